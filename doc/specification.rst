@@ -1,0 +1,357 @@
+Policy mapper specification
+===========================
+
+The policy mapper maps each ingress descriptor of the switch to a colored
+result for the traffic manager. It serves eight ingress pipes at 900 MHz,
+one descriptor per pipe per cycle (7.2 G descriptors/s), in ASAP7. It is
+built as a top level, ``policy_mapper``, that holds eight copies
+(``u_slice0`` to ``u_slice7``) of one hardened partition, ``policy_slice``.
+The ports, registers and formats seen by a user are given in the policy
+mapper interface document. This document gives the structure behind them:
+the pipeline, memories, clocking, floorplan and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Estimated cells
+   * - ``policy_mapper``
+     - T1 ingress and T2 SSID lookup for all pipes, the 32-entry SSID
+       profile table, the AXI4-Lite slave and the configuration bridge,
+       ``time_now``, reset registers, eight root clock gates with their
+       drain counters, T3 egress with the drop threshold
+     - 14,000 of its own
+   * - ``policy_slice``
+     - The per-pipe pipeline S1 to S8: client table, VLAN pick, six tuple
+       banks, merge, policer with ``POLICER_PROFILES`` profiles, the
+       configuration engine
+     - 24,000, nine SRAMs
+
+Pipeline
+--------
+
+A descriptor presented in cycle c is captured by T1 at the end of cycle c
+and appears on ``tm_result`` in cycle c + 11. Every stage below is one
+register, and edge n is the n-th rising edge of ``clk`` after the
+descriptor was presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+     - Work
+   * - 1
+     - T1
+     - top, west
+     - Ingress register.
+   * - 2
+     - T2
+     - top, west
+     - SSID profile read (32:1 from flops): default action, default QoS,
+       tuple-enable mask.
+   * - 3
+     - S1
+     - slice
+     - Slice input register. A waiting configuration operation joins the
+       slot.
+   * - 4
+     - S2
+     - slice
+     - Client table read (the SRAM takes the S1 address at this edge).
+   * - 5
+     - S3
+     - slice
+     - Role, VLAN pool, policer index, VLAN pick, six masked keys mapped to
+       index and tag.
+   * - 6
+     - S4
+     - slice
+     - Tuple bank reads, bucket array reads, profile index and profile
+       select for the policer.
+   * - 7
+     - S5
+     - slice
+     - Tag compare. Elapsed time of the stored buckets, shifted by the
+       rate exponent.
+   * - 8
+     - S6
+     - slice
+     - ACL and QoS merge. Refill of the stored buckets, capped at the
+       burst. Forwarding match and the constants of the selected distance.
+   * - 9
+     - S7
+     - slice
+     - Bucket loop: source select, cap, charge, conform, color.
+   * - 10
+     - S8
+     - slice
+     - Result register, the slice output. Both bucket arrays are written
+       from the loop register.
+   * - 11
+     - T3
+     - top, east
+     - Egress register, with ``fill_drop`` from ``tm_fill``.
+
+The latency is L = 11 cycles, two cycles inside the 13-cycle delay line of
+the TM. Those two cycles are kept for repeater flops that the top's wiring
+may need, and L is the same for every pipe.
+
+The bucket loop
+---------------
+
+A bucket written for descriptor n must serve the same policer's descriptor
+n + 1. The arrays are read at edge 6 and written at edge 10, so the
+descriptors 1 to 4 slots ahead of a descriptor have not yet written what it
+reads. The loop register (S7) and three holding registers H1 to H3, its
+copies one, two and three cycles old, each with policer index and an update
+flag, are the forwarding sources at distances 1 to 4. The newest matching
+source wins, and with none the stored value is used. Data read in the cycle
+of a write to the same address (distance 4) is never used.
+
+The loop closes in one cycle with one adder level:
+
+- S5 computes the elapsed time e = now - stamp of the stored buckets and
+  shifts it by the rate exponent, saturating at 36 bits.
+- S6 computes the stored source as a capped value, V = min(T + (e << x) * m,
+  B), or B when the age is 2 or the policer has not been written since
+  reset. It also finds the newest matching forwarding source, from index
+  compares made one stage early, and precomputes for the refill r of the
+  selected distance (r = d * R, or 0 for the stored source, which is
+  already capped) the values B - r, c - r, r and B - c.
+- S7 selects the token count T of the chosen source and computes in
+  parallel T >= B - r (cap), T >= c - r (conform), T + r and T - (c - r).
+  From these it forms the capped and the charged value of each bucket, the
+  color, and the values to write.
+
+A forwarded value is capped exactly like a stored one, so a flood of frames
+larger than the burst on one policer never earns tokens from forwarding.
+
+Policer set-up is an operation in a slot. At S3 it writes the profile index
+table, at S7 it produces full buckets of the new profile, and it is a
+forwarding source like any descriptor that meters.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per slice
+     - Macro
+     - Size (um)
+     - Use
+   * - 1 client table
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 256 client entries
+   * - 6 tuple banks
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 4 ACL and 2 QoS banks of 128 entries
+   * - 2 bucket arrays
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6
+     - committed and peak bucket of 128 policers: tokens [31:0], stamp
+       [59:32]
+
+There are 72 macros in all. Each is used through a wrapper
+(``sram_client_table``, ``sram_tuple_bank``, ``sram_bucket_array``) that holds
+its chip select low while ``scan_en`` is high. The kit ships no usable
+simulation model for these macros, so the project has its own in
+``models/``.
+
+A chip select rises only for a descriptor that needs the macro: the client
+table for a valid descriptor, bank b for a valid descriptor with
+``tuple_enable[b]`` set, the bucket arrays (read) for a valid descriptor
+whose client is policed, and (write) for a descriptor that meters or a
+set-up. Configuration operations select what they access.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - The slice's root-gated clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset from the top's reset register, active low, synchronous.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains.
+   * - ``time_now``
+     - in
+     - 28
+     - Free-running time from the top, on the ungated clock.
+   * - ``pipe_valid``
+     - in
+     - 1
+     - Descriptor valid, from T2.
+   * - ``pipe_desc``
+     - in
+     - 96
+     - Descriptor.
+   * - ``pipe_default_action``
+     - in
+     - 8
+     - SSID default action.
+   * - ``pipe_default_qos``
+     - in
+     - 8
+     - SSID default QoS action.
+   * - ``pipe_tuple_enable``
+     - in
+     - 6
+     - SSID tuple-enable mask.
+   * - ``result_valid``
+     - out
+     - 1
+     - Result valid, from S8.
+   * - ``result``
+     - out
+     - 64
+     - Result, with ``fill_drop`` = 0 (T3 adds it).
+   * - ``cfg_*``, ``busy``
+     - 
+     - 
+     - Configuration, below.
+
+Configuration engine
+--------------------
+
+The top's configuration bridge sends each slice at most one request at a
+time and waits for its response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port
+     - Dir
+     - Description
+   * - ``cfg_req_valid``
+     - in
+     - One-cycle request pulse.
+   * - ``cfg_req_write``
+     - in
+     - Write (1) or read (0).
+   * - ``cfg_req_addr[11:0]``
+     - in
+     - Word offset in the slice region (byte offset [13:2]).
+   * - ``cfg_req_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``cfg_rsp_valid``
+     - out
+     - One-cycle response pulse, exactly one for each request.
+   * - ``cfg_rsp_rdata[31:0]``
+     - out
+     - Read data, 0 for a write.
+   * - ``busy``
+     - out
+     - A clear is in progress, or an operation is waiting or still in the
+       pipeline.
+
+Flop registers (``KEY_MASK``, profiles) are read and written directly. Table
+accesses, clear steps and set-ups become operations that wait for a slot at
+S1 as the interface document states. The wait counter gives up after 64
+cycles, so under full load an operation enters 65 cycles after it was
+ready.
+
+Clocks and clock gating
+-----------------------
+
+``clk`` enters on the north edge at the centre. Its trunk runs down the
+centre channel and branches, with equal lengths, to eight root clock gates,
+one per slice, in the row channel above the slice and next to the slice's
+clock pin. A root gate passes the clock when its registered enable is set:
+
+- a valid descriptor for the pipe at T1 or T2,
+- the drain counter is not 0 (it reloads to 16 on each of the conditions in
+  this list and counts down otherwise, which covers the 13 edges until the
+  last holding register has cleared),
+- a configuration request to the slice is outstanding, or the slice is busy,
+- the cycle in which the slices see ``time_now[26:0]`` = 0 (the age step),
+- ``rst_n`` is low (taken before the reset register, so that the slices
+  see every edge of a reset).
+
+A slice therefore stops completely while its pipe is idle, and wakes with
+its pipelines empty.
+
+Inside each slice, unit gates load the stage data registers only for a valid
+slot, and profile, mask and staging flops only on a write. Every gate is an
+ASAP7 ICG cell behind the wrapper ``clock_gate``, with its test enable on
+``scan_en``.
+
+``axi_clk`` clocks only the AXI4-Lite slave in the north strip. Its edges
+are every second edge of ``clk``, and the two clocks are timed together.
+Requests cross to ``clk`` as toggles that stay stable for a whole
+``axi_clk`` cycle, so every crossing is an ordinary timed path.
+
+Resets
+------
+
+``rst_n`` is registered once on ``clk`` in the top. That register is the
+top's core reset and drives the slices' ``rst_n`` port, so the top and the
+slices leave reset at the same edge. An in-reset level, high from the edge after ``rst_n`` is first
+sampled low until one edge after the last core-reset edge, is seen by the
+AXI slave at one ``axi_clk`` edge at least, and holds the core side of the
+configuration bridge in reset. ``s_axi_aresetn`` resets the slave directly
+and reaches the bridge through a register on ``axi_clk`` and a copy of that
+on ``clk``, so that no path runs from the pin to a ``clk`` register in half
+a cycle. The slave's ready and valid outputs come from ``axi_clk``
+registers.
+
+Scan
+----
+
+Every flop is a muxed scan flop (``SDFH``), swapped in by script after
+synthesis. Each slice has four chains, which begin and end on slice ports.
+The top has two ``clk`` chains and one ``axi_clk`` chain. ``scan_en`` is held
+at 0 by case analysis in the ``func`` mode; in the ``shift`` mode it is an
+ordinary input and every clock runs at 10 ns.
+
+Slice port budgets
+------------------
+
+T2 to S1 and S8 to T3 are full-cycle paths across up to 300 um of channel
+at the top. The top keeps 600 ps of each such path for its own register and
+wiring, so every slice input has an input delay of 600 ps and every slice
+output an output delay of 600 ps, against the slice's clock pin. This
+leaves the slice 481 ps (1,111 - 600 - 30 ps of uncertainty) from its clock
+pin to an output port, and the same from an input port to the setup of its
+first register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Side
+     - Budget
+   * - ``pipe_*``
+     - west
+     - input 600 ps
+   * - ``result_valid``, ``result``
+     - east
+     - output 600 ps
+   * - ``cfg_*``, ``busy``, ``time_now``, ``rst_n``, ``scan_*``
+     - north, at mid-width
+     - input and output 600 ps
