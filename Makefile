@@ -1,0 +1,38 @@
+# Policy mapper build
+
+SHELL := /bin/bash
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+
+.PHONY: all cases check-cases bench ci early-slice early-top floorplan-check
+
+all: slice-place top-place
+
+# Regenerate the bench's vectors from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Fail when the committed vectors differ from the model's
+check-cases:
+	python3 model/gen_cases.py --check
+
+# Run the bench on the RTL at both levels
+bench:
+	signoff run signoff/policy_mapper.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_policy_mapper
+	signoff run signoff/policy_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_policy_slice
+
+# Constraints and taps before routing
+early-slice: slice-gpl
+	signoff run signoff/policy_slice.toml --early $(SLICE_DIR)/results/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early_policy_slice
+
+early-top: top-synth
+	signoff run signoff/policy_mapper.toml --early $(TOP_DIR)/results/1_synth.v --out $(SIGNOFF_OUT)/early_policy_mapper
+
+# Hold the placed slice and the flow settings to the floorplan and scan targets
+floorplan-check: slice-gpl
+	openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+# Everything that CI runs on a landing
+ci:
+	scripts/ci.sh

@@ -1,0 +1,137 @@
+// Token bucket datapath
+
+module policer_bucket (
+  // Stage clocks, gated in the policer
+  input  wire        clk_s5,
+  input  wire        clk_s6,
+  input  wire        clk_s7,
+  input  wire        clk_h1,
+  input  wire        clk_h2,
+
+  // S4 profile and time, array read data
+  input  wire [27:0] s4_now,
+  input  wire [7:0]  s4_mantissa,
+  input  wire [3:0]  s4_exponent,
+  input  wire [17:0] s4_burst,
+  input  wire [59:0] read_data,
+
+  // S5 to S6 controls
+  input  wire        s5_full,
+  input  wire [4:0]  source_next,
+  input  wire [27:0] charge_next,
+
+  // S7 loop controls
+  input  wire        charge_select,
+  output wire        conform,
+  output reg  [31:0] s7_tokens
+);
+
+  reg [35:0] s5_elapsed_scaled;
+  reg [31:0] s5_tokens;
+  reg [7:0]  s5_mantissa;
+  reg [22:0] s5_rate;
+  reg [24:0] s5_rate_times_three;
+  reg [17:0] s5_burst;
+
+  reg        s6_use_loop;
+  reg        s6_use_forward;
+  reg        s6_use_stored;
+  reg [31:0] s6_forward;
+  reg [31:0] s6_stored;
+  reg [17:0] s6_burst;
+  reg [32:0] s6_burst_less_refill;
+  reg [28:0] s6_charge_less_refill;
+  reg [24:0] s6_refill;
+  reg [32:0] s6_burst_less_charge;
+
+  reg [31:0] h1_tokens;
+  reg [31:0] h2_tokens;
+
+  // S5: elapsed time of the stored bucket, shifted by the exponent
+  wire [27:0] elapsed = s4_now - read_data[59:32];
+  wire [42:0] elapsed_shifted = {15'd0, elapsed} << s4_exponent;
+  wire        elapsed_overflow = |elapsed_shifted[42:36];
+  wire [35:0] elapsed_scaled = elapsed_overflow ? {36{1'b1}} : elapsed_shifted[35:0];
+
+  // S5: rate and three times the rate, for the forwarding distances
+  wire [9:0]  mantissa_times_three = {2'd0, s4_mantissa} + {1'b0, s4_mantissa, 1'b0};
+  wire [22:0] rate = {15'd0, s4_mantissa} << s4_exponent;
+  wire [24:0] rate_times_three = {15'd0, mantissa_times_three} << s4_exponent;
+
+  always @(posedge clk_s5) begin
+    s5_elapsed_scaled <= elapsed_scaled;
+    s5_tokens <= read_data[31:0];
+    s5_mantissa <= s4_mantissa;
+    s5_rate <= rate;
+    s5_rate_times_three <= rate_times_three;
+    s5_burst <= s4_burst;
+  end
+
+  // S6: refill of the stored bucket, saturated at 32 bits
+  // The cap at the burst is left to the loop, whose cap compare takes the
+  // stored value with a refill of 0, so this stage has one carry chain.
+  wire [44:0] stored_total = s5_elapsed_scaled * s5_mantissa + {13'd0, s5_tokens};
+  wire        stored_overflow = |stored_total[44:32];
+  wire [31:0] burst_tokens = {s5_burst, 14'd0};
+  wire [31:0] stored = s5_full ? burst_tokens : (stored_overflow ? 32'hFFFFFFFF : stored_total[31:0]);
+
+  // S6: refill over the forwarding distance
+  wire [24:0] refill = ({25{source_next[0]}} & {2'd0, s5_rate})
+                     | ({25{source_next[1]}} & {1'b0, s5_rate, 1'b0})
+                     | ({25{source_next[2]}} & s5_rate_times_three)
+                     | ({25{source_next[3]}} & {s5_rate, 2'd0});
+
+  // S6: sources at distance 2 to 4 are registers already, so pick one now
+  wire [31:0] forward = ({32{source_next[1]}} & s7_tokens)
+                      | ({32{source_next[2]}} & h1_tokens)
+                      | ({32{source_next[3]}} & h2_tokens);
+
+  // S6: constants of the loop
+  wire [32:0] burst_less_refill = {1'b0, burst_tokens} - {8'd0, refill};
+  wire [28:0] charge_less_refill = {1'b0, charge_next} - {4'd0, refill};
+  wire [32:0] burst_less_charge = {1'b0, burst_tokens} - {5'd0, charge_next};
+
+  always @(posedge clk_s6) begin
+    s6_use_loop <= source_next[0];
+    s6_use_forward <= |source_next[3:1];
+    s6_use_stored <= source_next[4];
+    s6_forward <= forward;
+    s6_stored <= stored;
+    s6_burst <= s5_burst;
+    s6_burst_less_refill <= burst_less_refill;
+    s6_charge_less_refill <= charge_less_refill;
+    s6_refill <= refill;
+    s6_burst_less_charge <= burst_less_charge;
+  end
+
+  // S7: loop register, the older source, or the stored value
+  wire [31:0] source = ({32{s6_use_loop}} & s7_tokens)
+                     | ({32{s6_use_forward}} & s6_forward)
+                     | ({32{s6_use_stored}} & s6_stored);
+
+  // S7: cap, conform and charge side by side
+  // The charge difference is exact whenever the cap is not reached, because
+  // the refilled value then stays below the burst.
+  wire        capped = s6_burst_less_refill[32] | (source >= s6_burst_less_refill[31:0]);
+  wire [32:0] charge_difference = {1'b0, source} - {{4{s6_charge_less_refill[28]}}, s6_charge_less_refill};
+  wire [31:0] refilled = source + {7'd0, s6_refill};
+
+  assign conform = capped ? ~s6_burst_less_charge[32] : ~charge_difference[32];
+
+  wire [31:0] capped_tokens = capped ? {s6_burst, 14'd0} : refilled;
+  wire [31:0] charged_tokens = capped ? s6_burst_less_charge[31:0] : charge_difference[31:0];
+
+  always @(posedge clk_s7) begin
+    s7_tokens <= charge_select ? charged_tokens : capped_tokens;
+  end
+
+  // Holding registers, one and two cycles behind the loop
+  always @(posedge clk_h1) begin
+    h1_tokens <= s7_tokens;
+  end
+
+  always @(posedge clk_h2) begin
+    h2_tokens <= h1_tokens;
+  end
+
+endmodule
