@@ -365,8 +365,11 @@ Color (two-rate three-color marker, color blind)
 Age and wrap
    ``time_now`` is a 28-bit counter that advances every cycle. Every
    policer's 2-bit age advances by one, saturating at 2, in each cycle in
-   which ``time_now[26:0]`` = 0 (a half wrap). A write of the policer clears
-   its age. Age and the bucket-valid bit are in flops and are cleared by core
+   which ``time_now[26:0]`` = 0 (a half wrap). The age counts the half wraps
+   since the stamp of the policer's last write: a write sets it to 0, or to
+   1 when a half wrap fell between the stamp and the write. The stamp of a
+   descriptor is the value of ``time_now`` five cycles after it was
+   presented. Age and the bucket-valid bit are in flops and are cleared by core
    reset, so random SRAM contents after power-up are never used.
 
    Because age 2 reads as full, a profile must fill its bursts within half a
@@ -375,6 +378,8 @@ Age and wrap
    up to 16 KB.
 
 Set-up
+   A policer must be set up before a client uses it, because its profile
+   index is not reset and reads as any profile until then.
    ``POLICER_SETUP`` writes the profile index of a policer and fills both of
    its buckets (T = B of the new profile, with the current time stamp). The
    set-up travels down the slice pipeline in a slot, as a bucket write, so
@@ -428,8 +433,8 @@ Top registers (region 0):
      - ``STATUS``
      - RO
      - 0
-     - [7:0] ``busy`` of each slice (a clear or a configuration access in
-       progress).
+     - [7:0] ``busy`` of each slice: a clear is running, or a configuration
+       operation is waiting for a slot or still in the slice pipeline.
    * - 0x0100 + 4*s
      - ``SSID_PROFILE[s]``
      - RW
@@ -464,8 +469,9 @@ Slice registers (regions 1 to 8 and 15, offsets within the region):
      - WO
      -
      - [6:0] policer, [13:8] profile. A profile at or above
-       ``POLICER_PROFILES`` selects profile 0. The response comes when the
-       set-up has taken its slot.
+       ``POLICER_PROFILES`` selects a profile of zero rates and bursts, so
+       every frame metered by that policer is red. The response comes when
+       the set-up has taken its slot. A set-up waits for a running clear.
    * - 0x000C
      - ``LOST_COUNT``
      - RO

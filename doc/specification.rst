@@ -73,7 +73,8 @@ descriptor was presented.
      - S4
      - slice
      - Tuple bank reads, bucket array reads, profile index and profile
-       select for the policer.
+       select for the policer. The descriptor's time stamp is taken from
+       ``time_now``.
    * - 7
      - S5
      - slice
@@ -108,26 +109,29 @@ The bucket loop
 A bucket written for descriptor n must serve the same policer's descriptor
 n + 1. The arrays are read at edge 6 and written at edge 10, so the
 descriptors 1 to 4 slots ahead of a descriptor have not yet written what it
-reads. The loop register (S7) and three holding registers H1 to H3, its
-copies one, two and three cycles old, each with policer index and an update
-flag, are the forwarding sources at distances 1 to 4. The newest matching
-source wins, and with none the stored value is used. Data read in the cycle
-of a write to the same address (distance 4) is never used.
+reads. Their values are taken from the pipeline instead: the loop register
+(S7) holds the descriptor one slot ahead, and the holding registers H1 and
+H2 hold copies one and two cycles older. The newest matching source wins,
+and with none the stored value is used. Data read in the cycle of a write
+to the same address (distance 4) is never used.
 
 The loop closes in one cycle with one adder level:
 
 - S5 computes the elapsed time e = now - stamp of the stored buckets and
-  shifts it by the rate exponent, saturating at 36 bits.
-- S6 computes the stored source as a capped value, V = min(T + (e << x) * m,
-  B), or B when the age is 2 or the policer has not been written since
-  reset. It also finds the newest matching forwarding source, from index
-  compares made one stage early, and precomputes for the refill r of the
-  selected distance (r = d * R, or 0 for the stored source, which is
-  already capped) the values B - r, c - r, r and B - c.
-- S7 selects the token count T of the chosen source and computes in
+  shifts it by the rate exponent, with an overflow flag beside the
+  shifter. It also precomputes the rate R and 3R.
+- S6 computes the stored source as one saturated multiply-add,
+  T + (e << x) * m, saturated at 32 bits (full when the age is 2 or the
+  policer has not been written since reset). From index compares made one
+  stage early it picks the newest match among the sources that will stand
+  at distances 2 to 4 in the next cycle (S7, H1 and H2 now), and it
+  precomputes for the refill r of the chosen distance the values B - r,
+  c - r, r and B - c.
+- S7 selects the token count T of the chosen source (the loop register at
+  distance 1, the source picked in S6, or the stored value) and computes in
   parallel T >= B - r (cap), T >= c - r (conform), T + r and T - (c - r).
   From these it forms the capped and the charged value of each bucket, the
-  color, and the values to write.
+  color, and the values to write. The stored value is capped here too.
 
 A forwarded value is capped exactly like a stored one, so a flood of frames
 larger than the burst on one policer never earns tokens from forwarding.

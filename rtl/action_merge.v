@@ -19,7 +19,8 @@ module action_merge (
 
   clock_gate u_gate_s6 (.clk(clk), .enable(s5_valid), .test_enable(scan_en), .gated_clk(clk_s6));
 
-  // Pick within bank pairs, the lower bank on equal priority
+  // Pick within bank pairs
+  // On equal priority the lower bank wins.
   wire pick_1 = s5_hit[1] & (~s5_hit[0] | (s5_priority[7:4] > s5_priority[3:0]));
   wire pick_3 = s5_hit[3] & (~s5_hit[2] | (s5_priority[15:12] > s5_priority[11:8]));
   wire pick_5 = s5_hit[5] & (~s5_hit[4] | (s5_priority[23:20] > s5_priority[19:16]));
@@ -31,7 +32,7 @@ module action_merge (
   wire [3:0] high_priority = pick_3 ? s5_priority[15:12] : s5_priority[11:8];
   wire [7:0] high_action = pick_3 ? s5_action[31:24] : s5_action[23:16];
 
-  // Pick between the ACL pairs
+  // Pick between ACL pairs
   wire       pick_high = high_hit & (~low_hit | (high_priority > low_priority));
   wire       acl_hit = low_hit | high_hit;
   wire [7:0] acl_action = pick_high ? high_action : low_action;

@@ -112,7 +112,7 @@ module client_stage (
   clock_gate u_gate_s2 (.clk(clk), .enable(s1_valid | s1_op), .test_enable(scan_en), .gated_clk(clk_s2));
   clock_gate u_gate_s3 (.clk(clk), .enable(s2_valid | s2_op), .test_enable(scan_en), .gated_clk(clk_s3));
 
-  // S1: descriptor and operation of the slot
+  // Load S1
   always @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -139,7 +139,7 @@ module client_stage (
     s1_op_profile <= op_profile;
   end
 
-  // S1: client table access, the operation before the descriptor
+  // Access the client table
   wire s1_op_client_access = s1_op & s1_op_client;
 
   assign client_select = (s1_valid & ~s1_lost) | s1_op_client_access;
@@ -148,7 +148,7 @@ module client_stage (
   assign client_write_data = s1_op_clear ? 64'd0 : table_write_data;
   assign client_write_done = client_write & ~s1_op_clear;
 
-  // S2 registers
+  // Load S2
   always @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -177,7 +177,7 @@ module client_stage (
 
   assign client_read_done = s2_op & s2_op_client_read;
 
-  // S2 descriptor fields
+  // Split the descriptor
   wire [4:0]  ssid = s2_desc[4:0];
   wire [7:0]  client = s2_desc[12:5];
   wire [11:0] desc_vlan = s2_desc[24:13];
@@ -189,7 +189,7 @@ module client_stage (
   wire [15:0] l4_sport = s2_desc[92:77];
   wire [2:0]  l3_class = s2_desc[95:93];
 
-  // Client entry fields
+  // Split the client entry
   wire        entry_valid = client_read_data[0];
   wire [3:0]  entry_role = client_read_data[4:1];
   wire [11:0] pool_base = client_read_data[16:5];
@@ -198,7 +198,7 @@ module client_stage (
   wire [6:0]  entry_policer = client_read_data[27:21];
   wire        entry_policed = client_read_data[28];
 
-  // S2 to S3: client hit, role and VLAN
+  // Resolve role and VLAN
   wire        lookup = s2_valid & ~s2_lost;
   wire        client_hit = lookup & entry_valid;
   wire [3:0]  role = client_hit ? entry_role : 4'd0;
@@ -207,11 +207,11 @@ module client_stage (
   wire [11:0] vlan = (client_hit & use_pool) ? pool_vlan : desc_vlan;
   wire        policed = client_hit & entry_policed;
 
-  // Key formats
+  // Build the keys
   wire [53:0] acl_key = {2'd0, l3_class, l4_sport, l4_dport, ip_proto, ssid, role};
   wire [53:0] qos_key = {5'd0, l3_class, l4_dport, ip_proto, dscp, vlan, role};
 
-  // Masked keys to index and tag
+  // Map masked keys to index and tag
   wire [41:0]  bank_index;
   wire [281:0] bank_tag;
 
@@ -228,7 +228,7 @@ module client_stage (
     end
   endgenerate
 
-  // S3 flags
+  // Load S3
   always @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
@@ -245,8 +245,9 @@ module client_stage (
     end
   end
 
-  // S3 descriptor
-  // A lost descriptor reports 0 for both actions, so its defaults are dropped.
+  // Load S3 data
+  // A lost descriptor drops its default actions, because its result reports
+  // both actions as 0.
   always @(posedge clk_s3) begin
     s3_client_hit <= client_hit;
     s3_role <= role;
@@ -267,7 +268,7 @@ module client_stage (
     s3_op_profile_field <= s2_op_profile;
   end
 
-  // S3 operation
+  // Qualify the operation
   assign s3_op_bank = s3_op_bank_field & {6{s3_op}};
   assign s3_op_write = s3_op_write_field;
   assign s3_op_clear = s3_op_clear_field;

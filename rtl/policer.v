@@ -97,8 +97,9 @@ module policer (
   clock_gate u_gate_h1 (.clk(clk), .enable(s7_update), .test_enable(scan_en), .gated_clk(clk_h1));
   clock_gate u_gate_h2 (.clk(clk), .enable(h1_update), .test_enable(scan_en), .gated_clk(clk_h2));
 
-  // S3: bucket index and profile of the slot
-  // A set-up selects its new profile directly, so it sees its own write.
+  // Select the bucket index and profile
+  // A set-up takes its new profile directly, because the table is written at
+  // the same edge.
   wire [6:0] s3_index = s3_setup ? s3_setup_policer : s3_policer;
 
   assign profile_select = s3_setup ? s3_setup_profile : profile_table[6 * s3_policer +: 6];
@@ -129,7 +130,7 @@ module policer (
     end
   endgenerate
 
-  // S4 registers
+  // Load S4
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_policed <= 1'b0;
@@ -147,7 +148,7 @@ module policer (
     s4_profile <= profile_data;
   end
 
-  // S5: bucket state and forwarding compares
+  // Read the bucket state and compare indexes
   wire       s4_full = ~bucket_valid[s4_index] | age_high[s4_index];
   wire [3:0] s4_match;
 
@@ -174,7 +175,7 @@ module policer (
     s5_match <= s4_match;
   end
 
-  // S6: newest writer of the same policer at distance 1 to 4
+  // Find the newest writer at distance 1 to 4
   wire [3:0] writer_match = s5_match & {h2_update, h1_update, s7_update, s6_update};
   wire [4:0] source_next;
 
@@ -184,7 +185,8 @@ module policer (
   assign source_next[3] = ~s5_setup & writer_match[3] & ~|writer_match[2:0];
   assign source_next[4] = s5_setup | ~|writer_match;
 
-  // Set-up charges nothing, so full buckets come out of the loop as green
+  // Charge the frame length
+  // A set-up charges nothing and leaves the loop with full, green buckets.
   wire [27:0] charge_next = s5_setup ? 28'd0 : {s5_length, 14'd0};
 
   always @(posedge clk) begin
@@ -202,7 +204,7 @@ module policer (
     s6_stamp <= s5_stamp;
   end
 
-  // Committed and peak buckets
+  // Run the committed and peak buckets
   wire committed_conform;
   wire peak_conform;
   wire red = ~peak_conform;
@@ -248,7 +250,7 @@ module policer (
     .s7_tokens      (peak_tokens)
   );
 
-  // S7: color and loop register
+  // Color the frame
   wire [1:0] color = red ? COLOR_RED : (green ? COLOR_GREEN : COLOR_YELLOW);
 
   always @(posedge clk) begin
@@ -272,13 +274,13 @@ module policer (
 
   assign s7_result_policer = s7_policed ? s7_index : 7'd0;
 
-  // S8: write both arrays from the loop register
+  // Write both arrays from the loop register
   assign array_write_enable = s7_update;
   assign array_write_address = s7_index;
   assign committed_write_data = {s7_stamp, committed_tokens};
   assign peak_write_data = {s7_stamp, peak_tokens};
 
-  // Holding registers
+  // Shift the holding flags
   always @(posedge clk) begin
     if (!rst_n) begin
       h1_update <= 1'b0;
@@ -293,10 +295,10 @@ module policer (
     h1_index <= s7_index;
   end
 
-  // Bucket-valid bits and ages
-  // The stamp is four cycles older than the write. A half wrap in between
-  // is kept by writing age 1, so the age always counts the half wraps since
-  // the stamp.
+  // Update bucket-valid bits and ages
+  // The stamp is four cycles older than the write. A half wrap between the
+  // two is kept by writing age 1, because the age must count the half wraps
+  // since the stamp.
   wire age_step = ~|time_now[26:0];
   wire write_wrapped = time_now[27] ^ s7_stamp[27];
 

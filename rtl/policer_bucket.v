@@ -27,6 +27,7 @@ module policer_bucket (
 );
 
   reg [35:0] s5_elapsed_scaled;
+  reg        s5_elapsed_overflow;
   reg [31:0] s5_tokens;
   reg [7:0]  s5_mantissa;
   reg [22:0] s5_rate;
@@ -47,19 +48,32 @@ module policer_bucket (
   reg [31:0] h1_tokens;
   reg [31:0] h2_tokens;
 
-  // S5: elapsed time of the stored bucket, shifted by the exponent
+  // Scale the elapsed time of the stored bucket
   wire [27:0] elapsed = s4_now - read_data[59:32];
-  wire [42:0] elapsed_shifted = {15'd0, elapsed} << s4_exponent;
-  wire        elapsed_overflow = |elapsed_shifted[42:36];
-  wire [35:0] elapsed_scaled = elapsed_overflow ? {36{1'b1}} : elapsed_shifted[35:0];
+  wire [35:0] elapsed_shifted = {8'd0, elapsed} << s4_exponent;
 
-  // S5: rate and three times the rate, for the forwarding distances
+  // Detect scaled time beyond 36 bits
+  // The check runs beside the shifter to keep the array read path short.
+  // Elapsed bit 21 + j leaves the 36 bits when j + exponent >= 15.
+  wire [6:0] overflow_mask;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin : overflow_bit
+      assign overflow_mask[bit_index] = ({1'b0, s4_exponent} + bit_index) >= 5'd15;
+    end
+  endgenerate
+
+  wire elapsed_overflow = |(elapsed[27:21] & overflow_mask);
+
+  // Precompute the rate and three times the rate
   wire [9:0]  mantissa_times_three = {2'd0, s4_mantissa} + {1'b0, s4_mantissa, 1'b0};
   wire [22:0] rate = {15'd0, s4_mantissa} << s4_exponent;
   wire [24:0] rate_times_three = {15'd0, mantissa_times_three} << s4_exponent;
 
   always @(posedge clk_s5) begin
-    s5_elapsed_scaled <= elapsed_scaled;
+    s5_elapsed_scaled <= elapsed_shifted;
+    s5_elapsed_overflow <= elapsed_overflow;
     s5_tokens <= read_data[31:0];
     s5_mantissa <= s4_mantissa;
     s5_rate <= rate;
@@ -67,26 +81,30 @@ module policer_bucket (
     s5_burst <= s4_burst;
   end
 
-  // S6: refill of the stored bucket, saturated at 32 bits
-  // The cap at the burst is left to the loop, whose cap compare takes the
-  // stored value with a refill of 0, so this stage has one carry chain.
+  // Refill the stored bucket
+  // The sum saturates at 32 bits and is capped at the burst by the loop,
+  // which compares the stored value with a refill of 0. This leaves one
+  // carry chain in the stage. Time beyond 36 bits saturates the sum unless
+  // the mantissa is 0.
   wire [44:0] stored_total = s5_elapsed_scaled * s5_mantissa + {13'd0, s5_tokens};
-  wire        stored_overflow = |stored_total[44:32];
+  wire        stored_overflow = (|stored_total[44:32]) | (s5_elapsed_overflow & (|s5_mantissa));
   wire [31:0] burst_tokens = {s5_burst, 14'd0};
   wire [31:0] stored = s5_full ? burst_tokens : (stored_overflow ? 32'hFFFFFFFF : stored_total[31:0]);
 
-  // S6: refill over the forwarding distance
+  // Select the refill of the distance
   wire [24:0] refill = ({25{source_next[0]}} & {2'd0, s5_rate})
                      | ({25{source_next[1]}} & {1'b0, s5_rate, 1'b0})
                      | ({25{source_next[2]}} & s5_rate_times_three)
                      | ({25{source_next[3]}} & {s5_rate, 2'd0});
 
-  // S6: sources at distance 2 to 4 are registers already, so pick one now
+  // Pick the source at distance 2 to 4
+  // These sources are registers one cycle early, which takes a mux level out
+  // of the loop.
   wire [31:0] forward = ({32{source_next[1]}} & s7_tokens)
                       | ({32{source_next[2]}} & h1_tokens)
                       | ({32{source_next[3]}} & h2_tokens);
 
-  // S6: constants of the loop
+  // Precompute the loop constants
   wire [32:0] burst_less_refill = {1'b0, burst_tokens} - {8'd0, refill};
   wire [28:0] charge_less_refill = {1'b0, charge_next} - {4'd0, refill};
   wire [32:0] burst_less_charge = {1'b0, burst_tokens} - {5'd0, charge_next};
@@ -104,12 +122,12 @@ module policer_bucket (
     s6_burst_less_charge <= burst_less_charge;
   end
 
-  // S7: loop register, the older source, or the stored value
+  // Select the token source
   wire [31:0] source = ({32{s6_use_loop}} & s7_tokens)
                      | ({32{s6_use_forward}} & s6_forward)
                      | ({32{s6_use_stored}} & s6_stored);
 
-  // S7: cap, conform and charge side by side
+  // Cap, conform and charge in parallel
   // The charge difference is exact whenever the cap is not reached, because
   // the refilled value then stays below the burst.
   wire        capped = s6_burst_less_refill[32] | (source >= s6_burst_less_refill[31:0]);
@@ -125,7 +143,7 @@ module policer_bucket (
     s7_tokens <= charge_select ? charged_tokens : capped_tokens;
   end
 
-  // Holding registers, one and two cycles behind the loop
+  // Hold the previous loop values
   always @(posedge clk_h1) begin
     h1_tokens <= s7_tokens;
   end

@@ -65,7 +65,7 @@ module policer_profiles #(
     end
   endgenerate
 
-  // Select for the bucket path, 0 beyond the last profile
+  // Select for the bucket path
   integer select_index;
 
   always @(*) begin
@@ -77,7 +77,7 @@ module policer_profiles #(
     end
   end
 
-  // Read one word for configuration
+  // Read one word
   reg [59:0] read_profile_data;
   integer read_index;
 

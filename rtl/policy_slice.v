@@ -31,7 +31,8 @@ module policy_slice #(
   output wire        busy
 );
 
-  // Scan chains are stitched after synthesis
+  // Tie off scan
+  // Chains are stitched after synthesis.
   assign scan_out = 4'd0;
 
   // Configuration engine
@@ -103,7 +104,7 @@ module policy_slice #(
     .bank_read_data       (bank_op_read_data)
   );
 
-  // S1 to S3: client read, VLAN and keys
+  // Client read, VLAN and keys
   wire         client_select;
   wire         client_write;
   wire [7:0]   client_address;
@@ -192,7 +193,7 @@ module policy_slice #(
     .read_data  (client_read_data)
   );
 
-  // S4 to S5: tuple banks and tag compare
+  // Tuple banks
   wire         s4_valid;
   wire         s5_valid;
   wire [5:0]   bank_select;
@@ -251,7 +252,7 @@ module policy_slice #(
     end
   endgenerate
 
-  // S6: merge
+  // Merge
   wire [7:0] s6_acl_action;
   wire [7:0] s6_qos_action;
   wire       s6_acl_hit;
@@ -272,7 +273,7 @@ module policy_slice #(
     .s6_qos_hit        (s6_qos_hit)
   );
 
-  // S3 to S8: policer
+  // Policer
   wire [5:0]  profile_select;
   wire [59:0] profile_data;
   wire        array_read_enable;
@@ -352,7 +353,7 @@ module policy_slice #(
     .write_data    (peak_write_data)
   );
 
-  // S7 to S8: result
+  // Result
   result_stage u_result (
     .clk           (clk),
     .rst_n         (rst_n),

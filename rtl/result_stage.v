@@ -58,7 +58,7 @@ module result_stage (
   clock_gate u_gate_s7 (.clk(clk), .enable(s6_valid), .test_enable(scan_en), .gated_clk(clk_s7));
   clock_gate u_gate_s8 (.clk(clk), .enable(s7_valid), .test_enable(scan_en), .gated_clk(clk_s8));
 
-  // Valid and lost flags
+  // Shift valid and lost flags
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
@@ -83,7 +83,7 @@ module result_stage (
     end
   end
 
-  // Descriptor fields from S4 to S7
+  // Carry descriptor fields
   always @(posedge clk_s4) begin
     s4_fields <= {s3_client_hit, s3_role, s3_vlan, s3_client, s3_ssid};
   end
@@ -101,7 +101,7 @@ module result_stage (
     s7_merge <= {s6_qos_hit, s6_acl_hit, s6_qos_action, s6_acl_action};
   end
 
-  // S8: result register
+  // Format the result
   wire        client_hit = s7_fields[29];
   wire [3:0]  role = s7_fields[28:25];
   wire [11:0] vlan = s7_fields[24:13];

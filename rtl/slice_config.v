@@ -108,7 +108,7 @@ module slice_config #(
   wire is_table = is_client | (|tuple_bank);
   wire high_word = request_address[0];
 
-  // Kinds of request
+  // Classify the request
   wire table_op = is_table & (~request_write | high_word);
   wire staging_write = is_table & request_write & ~high_word;
   wire setup_op = is_setup & request_write;
@@ -117,7 +117,7 @@ module slice_config #(
   wire immediate = request_valid & ~table_op & ~setup_op;
   wire register_write = request_valid & request_write;
 
-  // Staging register for the low word of a table entry
+  // Stage the low word
   wire clk_staging;
 
   clock_gate u_gate_staging (.clk(clk), .enable(register_write & staging_write), .test_enable(scan_en), .gated_clk(clk_staging));
@@ -128,7 +128,7 @@ module slice_config #(
 
   assign table_write_data = {request_data, staging_low};
 
-  // Key masks, two words a bank
+  // Store key masks
   genvar bank;
   generate
     for (bank = 0; bank < 6; bank = bank + 1) begin : mask
@@ -155,7 +155,7 @@ module slice_config #(
 
   wire [53:0] selected_mask = key_mask[54 * request_address[3:1] +: 54];
 
-  // Profile words
+  // Address profile words
   assign profile_write_enable = register_write & is_profile;
   assign profile_write_index = request_address[7:2];
   assign profile_write_word = request_address[1:0];
@@ -163,9 +163,9 @@ module slice_config #(
   assign profile_read_index = request_address[7:2];
   assign profile_read_word = request_address[1:0];
 
-  // Operation offered to the slot, clear steps first
-  // Table accesses wait for a clear, and a pending operation keeps its
-  // request registers stable until it is answered.
+  // Offer clear steps first
+  // Table accesses wait for the clear. A pending operation is read from the
+  // request registers, which hold until it is answered.
   wire [5:0] profile_requested = request_data[13:8];
 
   assign op_clear = clear_active;
@@ -179,7 +179,7 @@ module slice_config #(
                   : {1'b0, request_data[6:0]};
   assign op_profile = ({1'b0, profile_requested} < PROFILE_COUNT) ? profile_requested : 6'd0;
 
-  // Slot decision
+  // Decide the slot
   // After 64 slots without a free resource the operation takes the next
   // slot, and the descriptor in it loses its lookups.
   wire slot_request = clear_active | op_pending;
@@ -193,7 +193,7 @@ module slice_config #(
   wire clear_step = slot_take & clear_active;
   wire op_taken = slot_take & ~clear_active;
 
-  // Next state of the operation engine
+  // Track pending work
   wire       op_pending_next = op_start | (op_pending & ~op_taken);
   wire       clear_active_next = clear_start | (clear_active & ~(clear_step & (clear_index == LAST_ENTRY)));
   wire [3:0] drain_count_next = slot_take ? PIPELINE_DEPTH : drain_count - {3'd0, |drain_count};
@@ -214,7 +214,8 @@ module slice_config #(
     end
   end
 
-  // Clear sequencer, restarted by every clear request
+  // Step the clear
+  // Every clear request starts again from entry 0.
   always @(posedge clk) begin
     if (clear_start) begin
       clear_index <= 8'd0;
@@ -223,7 +224,7 @@ module slice_config #(
     end
   end
 
-  // Lost lookups, saturating
+  // Count lost lookups
   always @(posedge clk) begin
     if (!rst_n) begin
       lost_count <= 16'd0;
@@ -232,7 +233,7 @@ module slice_config #(
     end
   end
 
-  // Read data of a flop register
+  // Read flop registers
   reg [31:0] register_read_data;
 
   always @(*) begin
@@ -248,7 +249,8 @@ module slice_config #(
     end
   end
 
-  // Response: flop registers at once, operations when performed
+  // Answer the request
+  // Flop registers answer at once, table accesses when performed.
   wire response = immediate | (op_taken & is_setup) | client_write_done | bank_write_done | client_read_done | bank_read_done;
 
   reg [31:0] response_data;

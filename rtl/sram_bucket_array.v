@@ -13,7 +13,7 @@ module sram_bucket_array (
 
   wire [63:0] macro_read_data;
 
-  // Keep the top four bits of every word at 0
+  // Write the top four bits as 0
   fakeregfile_128x64 u_ram (
     .rclk      (clk),
     .wclk      (clk),

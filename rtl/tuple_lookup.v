@@ -50,7 +50,7 @@ module tuple_lookup (
   clock_gate u_gate_s4 (.clk(clk), .enable(s3_valid), .test_enable(scan_en), .gated_clk(clk_s4));
   clock_gate u_gate_s5 (.clk(clk), .enable(s4_valid), .test_enable(scan_en), .gated_clk(clk_s5));
 
-  // S3: bank selects, the operation's bank takes the operation's index
+  // Select the banks
   assign bank_select = s3_bank_enable | s3_op_bank;
   assign bank_write = s3_op_bank & {6{s3_op_write}};
   assign bank_write_data = s3_op_clear ? 64'd0 : table_write_data;
@@ -82,12 +82,12 @@ module tuple_lookup (
         .gated_clk   (bank_clock_s5)
       );
 
-      // S4: tag held for the compare
+      // Hold the tag
       always @(posedge bank_clock_s4) begin
         s4_tag[47 * bank +: 47] <= s3_bank_tag[47 * bank +: 47];
       end
 
-      // S5: tag compare, action and priority of the entry
+      // Compare the tag
       always @(posedge clk) begin
         entry_hit <= hit;
       end
@@ -103,7 +103,7 @@ module tuple_lookup (
     end
   endgenerate
 
-  // S4 flags
+  // Load S4 flags
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_bank_enable <= 6'd0;
@@ -114,7 +114,7 @@ module tuple_lookup (
     end
   end
 
-  // Defaults travel beside the lookup
+  // Carry the default actions
   always @(posedge clk_s4) begin
     s4_default_action <= s3_default_action;
     s4_default_qos <= s3_default_qos;
@@ -125,7 +125,7 @@ module tuple_lookup (
     s5_default_qos <= s4_default_qos;
   end
 
-  // Read data of the operation's bank
+  // Return the operation's entry
   reg [63:0] selected_read_data;
   integer read_bank;
 

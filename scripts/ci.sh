@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Run signoff and fail on FAIL or ERROR, keeping PARTIAL and OPEN
+run_signoff() {
+  local log=$1
+  shift
+  mkdir -p "$(dirname "$log")"
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+step "lock" signoff lock
+step "vectors" make --no-print-directory check-cases
+step "policy_mapper bench" run_signoff build/ci/bench_policy_mapper.log \
+  signoff/policy_mapper.toml --only lock,design,bench --out build/signoff/ci_policy_mapper
+step "policy_slice bench" run_signoff build/ci/bench_policy_slice.log \
+  signoff/policy_slice.toml --only lock,design,bench --out build/signoff/ci_policy_slice
+step "policy_slice flow to global placement" make --no-print-directory slice-gpl
+step "policy_slice early" run_signoff build/ci/early_policy_slice.log \
+  signoff/policy_slice.toml --early build/flow/policy_slice/results/3_3_place_gp.odb --out build/signoff/ci_early_policy_slice
+step "floorplan and scan targets" make --no-print-directory floorplan-check
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
