@@ -1,0 +1,230 @@
+Policy mapper verification
+==========================
+
+The top-level testbench ``policy_mapper_tb`` (``tb/policy_mapper_tb.sv``) drives
+``policy_mapper`` through its ports only and checks every result and every AXI
+response against vectors that the reference model has computed. The model
+(``model/policy_model.py``) implements the rules of the policy mapper interface
+document in plain Python, and the generator (``model/gen_cases.py``) turns a
+short script per run into the vectors in ``tests/cases/``. The bench has ten
+runs, chosen with ``+test=<run>``. A passing run ends with the line
+``BENCH PASS``. A failing run prints ``BENCH FAIL`` with the first error, then
+stops with ``$error``.
+
+Running the bench
+-----------------
+
+You regenerate the vectors, and check that the committed ones are current,
+with::
+
+   python3 model/gen_cases.py
+   python3 model/gen_cases.py --check
+
+The check writes every file into a scratch folder and fails when any file in
+``tests/cases/`` differs. Each file starts with a comment line that names the
+generator.
+
+You build and run the bench from the project's root with Verilator. The
+clock period is read from ``+period_ns`` and ``axi_clk`` gets twice that
+period, with its rising edges on every second rising edge of ``clk``::
+
+   verilator --binary --timing -j 4 --top-module policy_mapper_tb \
+       <ICG cell model> models/*.v rtl/*.v tb/policy_mapper_tb.sv -o tb
+   obj_dir/tb +test=workload +period_ns=1.111
+
+Sign-off builds and runs the bench itself with
+``signoff run signoff/policy_mapper.toml --only design,bench``.
+
+How the bench works
+-------------------
+
+Each run is a list of phases. A phase holds a descriptor stream and an AXI
+stream that start together on an ``axi_clk`` edge. The descriptor stream gives,
+cycle by cycle, the descriptors of each pipe, the ``tm_fill`` level for each
+result and any core reset. The AXI stream gives the accesses, each with its
+allowed responses and its expected read data, and may tie an access to a
+cycle of the phase. A phase ends when both streams have ended, every result has
+left and every response has arrived. The bench prints the name of each phase
+as it starts.
+
+The bench drives all inputs on the falling edge of ``clk``, samples the results
+on the same edge, and samples the AXI channels a quarter period later so that a
+ready that follows a valid in the same cycle is seen. It checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Results
+     - A descriptor presented in cycle c gives exactly its expected result in
+       cycle c + 11, on its pipe, and ``tm_result_valid`` is low in every
+       other cycle.
+   * - Results around an operation
+     - While a configuration operation waits for a slot, each result of its
+       slice may be the old one, the new one or the lost result. Old results
+       come first and new ones last, with at most one lost result between them
+       (for a clear, one for each step, at least 65 slots apart). The lost
+       results and the change must fall in the slots that the interface
+       allows, and their number must lie within the bounds that the model
+       gives.
+   * - Lost results
+     - ``LOST_COUNT`` of a slice equals the lost results seen since the last
+       core reset.
+   * - AXI responses
+     - Each response is in the allowed set, and read data matches under the
+       register's mask. ``BVALID`` and ``RVALID`` hold their payload until
+       ready. A response with no access outstanding is an error.
+   * - One access at a time
+     - The slave takes no read while a write is outstanding, and the other way
+       round.
+   * - Resets
+     - No AXI output is high while ``s_axi_aresetn`` holds the slave in reset.
+       No ready is high when the core has been in reset for three edges. An
+       access that is outstanding when the core enters reset is answered with
+       SLVERR. After an AXI reset the slave takes no access before the orphaned
+       operation has taken its slot.
+
+Where the interface lets the design choose, the bench accepts exactly the
+outcomes that the interface allows. The model enumerates every slot in which
+an operation may land, and the generator refuses a stimulus in which that
+choice would change a later result. Runs that meet a collision therefore use
+clients without policers in the window, or a policer whose state after the
+window does not depend on which descriptor lost.
+
+The workload, idle and partial runs print ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns`` around their steady window, for power analysis. The
+workload prints ``FIGURE results_per_cycle`` (results of all eight pipes over
+the window, divided by its length) and ``FIGURE latency_cycles`` (the largest
+latency seen). Every run prints ``FIGURE cycles``.
+
+Runs
+----
+
+Cycles are ``clk`` cycles of the whole run, configuration included. Seconds are
+the wall-clock time of each run in the sign-off tool's Verilator build of the
+RTL. All ten runs take about 5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Cycles
+     - Seconds
+   * - ``workload``
+     - Tables set up with a broadcast clear and 250 accesses, then 2,048
+       cycles with all eight pipes busy: random clients, policed clients on 16
+       policers of 8 profiles, tuple hits and misses, fill drops. Pipes 0 to 6
+       use SSIDs that enable all six banks, pipe 7 SSIDs that disable banks 3
+       and 5.
+     - 6,000
+     - 0.8
+   * - ``idle``
+     - Flop registers only (no table access), then 2,048 cycles with no
+       descriptor and no result.
+     - 3,100
+     - 0.2
+   * - ``partial``
+     - The workload's tables, pipes 0 and 1 at full rate and six idle.
+     - 6,100
+     - 0.7
+   * - ``core_reset``
+     - ``rst_n`` in mid-traffic with a table write waiting at a slice, a
+       one-cycle ``rst_n`` on each ``axi_clk`` phase with an idle slice,
+       descriptors and an AXI access in the first cycles after each reset,
+       results in flight, policers full and tables kept after reset, and
+       writes and reads taken just before or at a reset.
+     - 6,500
+     - 0.7
+   * - ``axi_reset``
+     - ``s_axi_aresetn`` with a write and with a read waiting at a slice, and
+       with a write queued behind a clear at full load. An access in the first
+       cycle after each reset, orphaned writes taking effect, traffic going on.
+     - 5,900
+     - 0.8
+   * - ``collisions``
+     - At full load: client read and write, tuple read and write, a tuple
+       write to a bank that the slice's SSIDs disable (no loss), a policer
+       set-up, a clear, and a torn-entry attempt. A lost descriptor on a
+       policer charges nothing, which a probe frame shows.
+     - 5,400
+     - 0.6
+   * - ``policer``
+     - A set-up under full load on a policer that gets a descriptor every
+       cycle, a set-up that lands in a deliberate idle slot, a flood of frames
+       larger than the burst, descriptors on one policer at distances 1 to 5,
+       two clients on one policer, and a set-up with profile 40.
+     - 3,600
+     - 0.4
+   * - ``keys``
+     - Two keys on one index with different tags, masks in both key formats,
+       priority merge and ties, defaults, client misses, VLAN pools with
+       wrap, a deny on a policed client, a disabled bank, and ``fill_drop``
+       at thresholds 8, 0 and 16.
+     - 2,500
+     - 0.3
+   * - ``wrap``
+     - ``TIME_NOW`` loads that cross half wraps with idle policers on an
+       awake slice and on a sleeping one: age 1 with a small elapsed time
+       (red), and age 2 (full, green).
+     - 3,000
+     - 0.3
+   * - ``registers``
+     - Reset values, read-back of every kind of RW register, masks of the
+       defined bits, SLVERR cases, unmapped addresses and aliases, reads of
+       write-only and writes of read-only registers, busy during a clear,
+       table and broadcast access, a write and a read taken together, and
+       delayed ready on both response channels.
+     - 2,500
+     - 0.3
+
+Reference model and vectors
+---------------------------
+
+The model holds the state that the ports and registers show: the SSID
+profiles, and for each slice the client table, tuple banks, key masks,
+profiles, profile index table, buckets with their stamps, and ``LOST_COUNT``.
+Contents that are random after power-up stay unknown until written, and the
+model raises an error when a run would read them. A generator script calls
+``PolicyMapper.write`` and ``read`` for the register map and
+``Slice.process`` for each descriptor. Time is kept as ``time_now`` against
+the cycle, so that loads of ``TIME_NOW`` and half wraps give the age of each
+policer.
+
+The generator replays each run twice, with short and long gaps between phases
+and with fast and slow AXI accesses, and fails when any expected value differs.
+A configuration operation under traffic is replayed once for every slot in
+which the interface lets it land, which gives the old and new result of each
+descriptor and the bounds on lost results.
+
+The bench relies on these bounds where the interface gives no number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+   * - From presenting an AXI access to its operation waiting at a slice
+     - 2,500
+   * - Spacing of lost descriptors during a clear at full load
+     - 0.3
+   * - ``TIME_NOW`` read against the cycle count since its load or reset
+     - within 64
+   * - Response of an access that a core reset meets
+     - SLVERR when the reset began at least 5 cycles before the response
+
+What is not covered
+-------------------
+
+The bench does not reach inside the design, so it does not see chip selects,
+clock gates or the scan chains. The power scripts count chip selects from the
+workload and idle activity. These cases are not run:
+
+- a core reset during a clear,
+- a write of a profile, key mask or SSID profile while its users have traffic,
+- a write of the low word of one entry followed by the high word of another,
+- more than one AXI access waiting at one slice.
+
+A write and a read that the slave takes in different cycles are checked only
+in the order that the slave chose.
