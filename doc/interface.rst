@@ -330,7 +330,7 @@ Policers
 
 Each slice has 128 policers. Each has a committed and a peak token bucket,
 stored in the two bucket arrays, and belongs to one of ``POLICER_PROFILES``
-profiles (32 in this build), chosen by a 128-entry profile index table in
+profiles (26 in this build), chosen by a 128-entry profile index table in
 flops that only ``POLICER_SETUP`` writes.
 
 Tokens are counted in units of 2^-14 byte in 32 bits. A profile gives, for

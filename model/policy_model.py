@@ -8,7 +8,7 @@ ACL_BANKS = (0, 1, 2, 3)
 QOS_BANKS = (4, 5)
 BANK_ENTRIES = 128
 POLICERS = 128
-POLICER_PROFILES = 32
+POLICER_PROFILES = 26
 LATENCY = 11
 
 TIME_MODULUS = 1 << 28
@@ -313,6 +313,11 @@ class Slice:
         number = self.profile_index[policer]
         if number is None:
             raise ModelError(f"slice {self.number} policer {policer} is used before its set-up")
+
+        # Select zero rates and bursts beyond the last profile
+        if number >= POLICER_PROFILES:
+            return {"committed_rate": 0, "committed_burst": 0, "peak_rate": 0, "peak_burst": 0}
+
         words = {word: self.profiles[word][number] for word in PROFILE_WORDS}
         if None in words.values():
             raise ModelError(f"slice {self.number} profile {number} is used before it is written")
@@ -367,8 +372,6 @@ class Slice:
     def setup(self, word, cycle, time):
         policer = word & 0x7F
         profile = (word >> 8) & 0x3F
-        if profile >= POLICER_PROFILES:
-            profile = 0
         self.profile_index[policer] = profile
         limits = self.profile(policer)
         self.write_policer(policer, limits["committed_burst"], limits["peak_burst"], cycle, time)

@@ -1,7 +1,7 @@
 // Policer profiles
 
 module policer_profiles #(
-  parameter integer POLICER_PROFILES = 32
+  parameter integer POLICER_PROFILES = 26
 ) (
   input  wire        clk,
   input  wire        scan_en,

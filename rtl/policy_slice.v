@@ -1,7 +1,7 @@
 // Policy mapper slice
 
 module policy_slice #(
-  parameter integer POLICER_PROFILES = 32
+  parameter integer POLICER_PROFILES = 26
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,7 +1,7 @@
 // Slice configuration engine
 
 module slice_config #(
-  parameter integer POLICER_PROFILES = 32
+  parameter integer POLICER_PROFILES = 26
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -4,9 +4,9 @@ design = "designs/policy_mapper.json"
 patience = 4
 
 [files]
-synth = "build/flow/policy_mapper/results/asap7/policy_mapper/base/1_2_yosys.v"
-odb = "build/flow/policy_mapper/results/asap7/policy_mapper/base/6_final.odb"
-gds = "build/flow/policy_mapper/results/asap7/policy_mapper/base/6_final.gds"
+synth = "build/flow/policy_mapper/results/1_2_yosys.v"
+odb = "build/flow/policy_mapper/results/6_final.odb"
+gds = "build/flow/policy_mapper/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,7 +19,7 @@ sdc = ["constraints/policy_mapper.shift.sdc"]
 [[macro]]
 name = "policy_slice"
 lef = "build/flow/policy_slice/abstract/policy_slice.lef"
-gds = "build/flow/policy_slice/results/asap7/policy_slice/base/6_final.gds"
+gds = "build/flow/policy_slice/results/6_final.gds"
 lib = { slow = "build/flow/policy_slice/abstract/policy_slice_slow.lib", fast = "build/flow/policy_slice/abstract/policy_slice_fast.lib", typical = "build/flow/policy_slice/abstract/policy_slice_typical.lib" }
 
 [[macro]]

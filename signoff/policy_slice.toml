@@ -3,9 +3,9 @@ include = "signoff/policy_slice.limits.toml"
 design = "designs/policy_slice.json"
 
 [files]
-synth = "build/flow/policy_slice/results/asap7/policy_slice/base/1_2_yosys.v"
-odb = "build/flow/policy_slice/results/asap7/policy_slice/base/6_final.odb"
-gds = "build/flow/policy_slice/results/asap7/policy_slice/base/6_final.gds"
+synth = "build/flow/policy_slice/results/1_2_yosys.v"
+odb = "build/flow/policy_slice/results/6_final.odb"
+gds = "build/flow/policy_slice/results/6_final.gds"
 
 [[mode]]
 name = "func"
