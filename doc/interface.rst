@@ -469,8 +469,7 @@ Slice registers (regions 1 to 8 and 15, offsets within the region):
      - WO
      -
      - [6:0] policer, [13:8] profile. A profile at or above
-       ``POLICER_PROFILES`` selects a profile of zero rates and bursts, so
-       every frame metered by that policer is red. The response comes when
+       ``POLICER_PROFILES`` selects profile 0. The response comes when
        the set-up has taken its slot. A set-up waits for a running clear.
    * - 0x000C
      - ``LOST_COUNT``

@@ -314,10 +314,6 @@ class Slice:
         if number is None:
             raise ModelError(f"slice {self.number} policer {policer} is used before its set-up")
 
-        # Select zero rates and bursts beyond the last profile
-        if number >= POLICER_PROFILES:
-            return {"committed_rate": 0, "committed_burst": 0, "peak_rate": 0, "peak_burst": 0}
-
         words = {word: self.profiles[word][number] for word in PROFILE_WORDS}
         if None in words.values():
             raise ModelError(f"slice {self.number} profile {number} is used before it is written")
@@ -372,6 +368,8 @@ class Slice:
     def setup(self, word, cycle, time):
         policer = word & 0x7F
         profile = (word >> 8) & 0x3F
+        if profile >= POLICER_PROFILES:
+            profile = 0
         self.profile_index[policer] = profile
         limits = self.profile(policer)
         self.write_policer(policer, limits["committed_burst"], limits["peak_burst"], cycle, time)
