@@ -82,7 +82,7 @@ foreach macro $macros {
   }
 }
 check macro_orientation [expr {[llength $macros] > 0 && [llength $turned] == 0}] \
-  "[llength $macros] macros, not R0: [join $turned {, }]"
+  "[llength $macros] macros, [llength $turned] not R0 [join $turned {, }]"
 check keep_out_setting [expr {[dict get $settings MACRO_ROWS_HALO_X] >= $keep_out
     && [dict get $settings MACRO_ROWS_HALO_Y] >= $keep_out}] \
   "row halo [dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um, target $keep_out um"
@@ -133,7 +133,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 check pin_sides [expr {[llength $misplaced] == 0}] \
-  "[llength $misplaced] pins off their side: [join [lrange $misplaced 0 4] {, }]"
+  "[llength $misplaced] pins off their side [join [lrange $misplaced 0 4] {, }]"
 
 # Scan flop share
 set scan 0
@@ -147,6 +147,56 @@ foreach inst [$block getInsts] {
   }
 }
 check scan_share [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops"
+
+# Scan chains: follow each from its scan_in port, through buffers, to its scan_out port
+proc next_on_chain {net port depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return [list end {}]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst]
+    }
+  }
+  if {$depth < 8} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set found [next_on_chain [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]
+        if {[llength $found] > 0} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+set on_chains 0
+set broken {}
+foreach chain [dict get $settings SCAN_CHAINS] {
+  set bit [lindex [split $chain :] 1]
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set length 0
+  set ended 0
+  while {$length <= $scan} {
+    lassign [next_on_chain $net "scan_out\[$bit\]" 0] kind flop
+    if {$kind ne "flop"} {
+      set ended [expr {$kind eq "end"}]
+      break
+    }
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  incr on_chains $length
+  if {!$ended} {
+    lappend broken "chain $bit stops after $length flops"
+  }
+}
+check chains [expr {[llength $broken] == 0 && $on_chains == $scan}] \
+  "$on_chains of $scan scan flops on [llength [dict get $settings SCAN_CHAINS]] chains [join $broken {, }]"
 
 # Slice utilization at floorplan, from the netlist it was sized from
 if {$level eq "policy_slice"} {

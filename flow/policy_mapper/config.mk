@@ -1,0 +1,54 @@
+# Policy mapper flow settings
+
+# Design
+export DESIGN_NAME = policy_mapper
+export PLATFORM = asap7
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_RTL_LIST = $(firstword $(wildcard $(PROJECT_ROOT)/rtl/policy_mapper.f) $(PROJECT_ROOT)/build/top_rtl/READY)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TOP_RTL_LIST)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/policy_mapper.flow.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/policy_slice/abstract
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/policy_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/policy_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_fast.lib
+export NUM_CORES = 4
+
+# Synthesis
+# The slice enters as a black box through its Liberty view.
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/top_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/short_row_taps.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The timing-driven placer's buffering stops on the scan_en net, which reaches
+# every flop and all eight slices (RSZ-2008); the resizer after placement
+# buffers it instead.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SCAN_CHAINS = clk:32 clk:33 axi_clk:34
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export OR_SEED = 1

@@ -1,0 +1,53 @@
+# Policy slice flow settings
+
+# Design
+export DESIGN_NAME = policy_slice
+export PLATFORM = asap7
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_RTL_LIST = $(firstword $(wildcard $(PROJECT_ROOT)/rtl/policy_slice.f) $(PROJECT_ROOT)/build/slice_rtl/READY)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(SLICE_RTL_LIST)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/policy_slice.flow.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export NUM_CORES = 4
+
+# Synthesis
+# Map at the slow corner with all three Vt flavours and without the stock adder
+# cells; ABC then maps for delay. The SLVT share is checked after each run.
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/slice_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export OR_SEED = 1

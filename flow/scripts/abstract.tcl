@@ -1,0 +1,35 @@
+# Slice abstract views
+
+set corner $::env(ABSTRACT_CORNER)
+set output $::env(ABSTRACT_DIR)
+file mkdir $output
+puts "Abstract of $::env(DESIGN_NAME) at the $corner corner"
+
+# Read the placed slice and this corner's Liberty only
+read_db $::env(RESULTS_DIR)/3_place.odb
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+
+# Read the functional constraints without the port drivers
+# write_timing_model counts the clock port's driver into every arc, so the
+# driver would be counted twice once the top drives the pin.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+read_sdc $::env(PROJECT_SDC)
+
+# Estimate wires from the placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view, without source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $output/$::env(DESIGN_NAME)_$corner.lib
+puts "Wrote $output/$::env(DESIGN_NAME)_$corner.lib"
+
+# Write the physical view once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $output/$::env(DESIGN_NAME).lef
+  puts "Wrote $output/$::env(DESIGN_NAME).lef"
+}

@@ -1,0 +1,50 @@
+# Top power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bump lattice: VDD bumps at 25 + 50k um in x and y, VSS bumps 25 um further.
+# Each M8 and M9 pair, VDD 3 um below or left of VSS, runs under a row or
+# column of bumps every 25 um, so every bump has a strap of its net under its pad.
+# The offsets place the centre of the first VDD strap.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $micron}]
+set core_bottom [expr {double([$core yMin]) / $micron}]
+set strap 1.6
+set pair_offset 3.0
+set m9_offset [expr {25.0 - $pair_offset - $core_left}]
+set m8_offset [expr {25.0 - $pair_offset - $core_bottom}]
+set pair_spacing [expr {2 * $pair_offset - $strap}]
+
+# Core grid: rails in the strips and channels, M7 straps that also land on the
+# slices' M6 pins, and the M8 and M9 mesh under the bumps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 25 \
+  -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing $pair_spacing -pitch 25 \
+  -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+
+# Cut pitches that keep the via arrays above M6 within the deck's spacing
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: the M7 straps drop onto their M6 supply pins
+set slice_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name slices -macro -cells [lsort -unique $slice_masters] -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
