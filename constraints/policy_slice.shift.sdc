@@ -14,10 +14,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 
-# Every input, scan_en included, keeps the functional budget because the top's wiring delay does not scale with the period
-set_input_delay {*}$outside -max 600 $data_inputs
+# Every port gets 60% of the shift period, because scan_in, scan_out and
+# scan_en run to the top's ports, which have half the period, plus the
+# channel wiring
+set shift_budget [expr {0.6 * $clk_period}]
+set_input_delay {*}$outside -max $shift_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-
-# Every output
-set_output_delay {*}$outside -max 600 [all_outputs]
+set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -59,7 +59,7 @@ descriptor was presented.
      - S1
      - slice
      - Slice input register. A waiting configuration operation joins the
-       slot.
+       slot here, decided from the registered valid and tuple-enable bits.
    * - 4
      - S2
      - slice
@@ -74,7 +74,7 @@ descriptor was presented.
      - slice
      - Tuple bank reads, bucket array reads, profile index and profile
        select for the policer. The descriptor's time stamp is taken from
-       ``time_now``.
+       the slice's registered copy of ``time_now``.
    * - 7
      - S5
      - slice

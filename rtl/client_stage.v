@@ -32,8 +32,10 @@ module client_stage (
   output wire [63:0]  client_write_data,
   input  wire [28:0]  client_read_data,
 
-  // Operation progress
-  output reg          s1_lost,
+  // S1 slot facts and operation progress
+  output reg          s1_valid,
+  output reg  [5:0]   s1_tuple_enable,
+  output reg          s2_lost,
   output wire         client_write_done,
   output wire         client_read_done,
   output wire         bank_write_done,
@@ -65,23 +67,12 @@ module client_stage (
 );
 
   // S1 registers
-  reg        s1_valid;
-  reg        s1_op;
   reg [95:0] s1_desc;
   reg [7:0]  s1_default_action;
   reg [7:0]  s1_default_qos;
-  reg [5:0]  s1_tuple_enable;
-  reg        s1_op_client;
-  reg [5:0]  s1_op_bank;
-  reg        s1_op_write;
-  reg        s1_op_clear;
-  reg        s1_op_setup;
-  reg [7:0]  s1_op_index;
-  reg [5:0]  s1_op_profile;
 
   // S2 registers
   reg        s2_valid;
-  reg        s2_lost;
   reg        s2_op;
   reg [95:0] s2_desc;
   reg [7:0]  s2_default_action;
@@ -108,20 +99,16 @@ module client_stage (
   wire clk_s2;
   wire clk_s3;
 
-  clock_gate u_gate_s1 (.clk(clk), .enable(pipe_valid | slot_take), .test_enable(scan_en), .gated_clk(clk_s1));
-  clock_gate u_gate_s2 (.clk(clk), .enable(s1_valid | s1_op), .test_enable(scan_en), .gated_clk(clk_s2));
+  clock_gate u_gate_s1 (.clk(clk), .enable(pipe_valid), .test_enable(scan_en), .gated_clk(clk_s1));
+  clock_gate u_gate_s2 (.clk(clk), .enable(s1_valid | slot_take), .test_enable(scan_en), .gated_clk(clk_s2));
   clock_gate u_gate_s3 (.clk(clk), .enable(s2_valid | s2_op), .test_enable(scan_en), .gated_clk(clk_s3));
 
   // Load S1
   always @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s1_lost <= 1'b0;
-      s1_op <= 1'b0;
     end else begin
       s1_valid <= pipe_valid;
-      s1_lost <= slot_lost;
-      s1_op <= slot_take;
     end
   end
 
@@ -130,23 +117,18 @@ module client_stage (
     s1_default_action <= pipe_default_action;
     s1_default_qos <= pipe_default_qos;
     s1_tuple_enable <= pipe_tuple_enable;
-    s1_op_client <= op_client;
-    s1_op_bank <= op_bank;
-    s1_op_write <= op_write;
-    s1_op_clear <= op_clear;
-    s1_op_setup <= op_setup;
-    s1_op_index <= op_index;
-    s1_op_profile <= op_profile;
   end
 
   // Access the client table
-  wire s1_op_client_access = s1_op & s1_op_client;
+  // The operation that takes the S1 slot addresses the table directly and
+  // joins the descriptor in S2.
+  wire op_client_access = slot_take & op_client;
 
-  assign client_select = (s1_valid & ~s1_lost) | s1_op_client_access;
-  assign client_write = s1_op_client_access & s1_op_write;
-  assign client_address = s1_op_client_access ? s1_op_index : s1_desc[12:5];
-  assign client_write_data = s1_op_clear ? 64'd0 : table_write_data;
-  assign client_write_done = client_write & ~s1_op_clear;
+  assign client_select = (s1_valid & ~slot_lost) | op_client_access;
+  assign client_write = op_client_access & op_write;
+  assign client_address = op_client_access ? op_index : s1_desc[12:5];
+  assign client_write_data = op_clear ? 64'd0 : table_write_data;
+  assign client_write_done = client_write & ~op_clear;
 
   // Load S2
   always @(posedge clk) begin
@@ -156,8 +138,8 @@ module client_stage (
       s2_op <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
-      s2_lost <= s1_lost;
-      s2_op <= s1_op;
+      s2_lost <= slot_lost;
+      s2_op <= slot_take;
     end
   end
 
@@ -166,13 +148,13 @@ module client_stage (
     s2_default_action <= s1_default_action;
     s2_default_qos <= s1_default_qos;
     s2_tuple_enable <= s1_tuple_enable;
-    s2_op_client_read <= s1_op_client & ~s1_op_write;
-    s2_op_bank <= s1_op_bank;
-    s2_op_write <= s1_op_write;
-    s2_op_clear <= s1_op_clear;
-    s2_op_setup <= s1_op_setup;
-    s2_op_index <= s1_op_index[6:0];
-    s2_op_profile <= s1_op_profile;
+    s2_op_client_read <= op_client & ~op_write;
+    s2_op_bank <= op_bank;
+    s2_op_write <= op_write;
+    s2_op_clear <= op_clear;
+    s2_op_setup <= op_setup;
+    s2_op_index <= op_index[6:0];
+    s2_op_profile <= op_profile;
   end
 
   assign client_read_done = s2_op & s2_op_client_read;

@@ -56,7 +56,6 @@ module policer (
   // Stage data
   reg [6:0]  s4_index;
   reg [13:0] s4_length;
-  reg [27:0] s4_now;
   reg [59:0] s4_profile;
   reg [6:0]  s5_index;
   reg [13:0] s5_length;
@@ -68,6 +67,9 @@ module policer (
   reg [6:0]  s7_index;
   reg [27:0] s7_stamp;
   reg [6:0]  h1_index;
+
+  // Time, registered at the slice input
+  reg [27:0] now;
 
   // Per-policer state
   wire [767:0] profile_table;
@@ -96,6 +98,14 @@ module policer (
   clock_gate u_gate_s7 (.clk(clk), .enable(s6_active), .test_enable(scan_en), .gated_clk(clk_s7));
   clock_gate u_gate_h1 (.clk(clk), .enable(s7_update), .test_enable(scan_en), .gated_clk(clk_h1));
   clock_gate u_gate_h2 (.clk(clk), .enable(h1_update), .test_enable(scan_en), .gated_clk(clk_h2));
+
+  // Register the time
+  // S4 takes its time stamp from this copy directly, without a register of
+  // its own. It holds time_now of the previous cycle, the stamp that the
+  // interface defines.
+  always @(posedge clk) begin
+    now <= time_now;
+  end
 
   // Select the bucket index and profile
   // A set-up takes its new profile directly, because the table is written at
@@ -144,12 +154,14 @@ module policer (
   always @(posedge clk_s4) begin
     s4_index <= s3_index;
     s4_length <= s3_length;
-    s4_now <= time_now;
     s4_profile <= profile_data;
   end
 
   // Read the bucket state and compare indexes
-  wire       s4_full = ~bucket_valid[s4_index] | age_high[s4_index];
+  // The ages step one cycle after the half wrap, so a step due at this edge
+  // is added here.
+  wire       age_step = ~|now[26:0];
+  wire       s4_full = ~bucket_valid[s4_index] | age_high[s4_index] | (age_low[s4_index] & age_step);
   wire [3:0] s4_match;
 
   assign s4_match[0] = s4_index == s5_index;
@@ -170,7 +182,7 @@ module policer (
   always @(posedge clk_s5) begin
     s5_index <= s4_index;
     s5_length <= s4_length;
-    s5_stamp <= s4_now;
+    s5_stamp <= now;
     s5_full <= s4_full;
     s5_match <= s4_match;
   end
@@ -218,7 +230,7 @@ module policer (
     .clk_s7         (clk_s7),
     .clk_h1         (clk_h1),
     .clk_h2         (clk_h2),
-    .s4_now         (s4_now),
+    .s4_now         (now),
     .s4_mantissa    (s4_profile[7:0]),
     .s4_exponent    (s4_profile[11:8]),
     .s4_burst       (s4_profile[29:12]),
@@ -237,7 +249,7 @@ module policer (
     .clk_s7         (clk_s7),
     .clk_h1         (clk_h1),
     .clk_h2         (clk_h2),
-    .s4_now         (s4_now),
+    .s4_now         (now),
     .s4_mantissa    (s4_profile[37:30]),
     .s4_exponent    (s4_profile[41:38]),
     .s4_burst       (s4_profile[59:42]),
@@ -296,11 +308,10 @@ module policer (
   end
 
   // Update bucket-valid bits and ages
-  // The stamp is four cycles older than the write. A half wrap between the
-  // two is kept by writing age 1, because the age must count the half wraps
-  // since the stamp.
-  wire age_step = ~|time_now[26:0];
-  wire write_wrapped = time_now[27] ^ s7_stamp[27];
+  // The stamp is three cycles older than the registered time at the write.
+  // A half wrap between the two is kept by writing age 1, because the age
+  // must count the half wraps since the stamp.
+  wire write_wrapped = now[27] ^ s7_stamp[27];
 
   integer policer_index;
 

@@ -54,7 +54,9 @@ module policy_slice #(
   wire [5:0]   profile_read_index;
   wire [1:0]   profile_read_word;
   wire [17:0]  profile_read_data;
-  wire         s1_lost;
+  wire         s1_valid;
+  wire [5:0]   s1_tuple_enable;
+  wire         s2_lost;
   wire         client_write_done;
   wire         client_read_done;
   wire         bank_write_done;
@@ -75,8 +77,8 @@ module policy_slice #(
     .cfg_rsp_valid        (cfg_rsp_valid),
     .cfg_rsp_rdata        (cfg_rsp_rdata),
     .busy                 (busy),
-    .pipe_valid           (pipe_valid),
-    .pipe_tuple_enable    (pipe_tuple_enable),
+    .s1_valid             (s1_valid),
+    .s1_tuple_enable      (s1_tuple_enable),
     .slot_take            (slot_take),
     .slot_lost            (slot_lost),
     .op_client            (op_client),
@@ -95,7 +97,7 @@ module policy_slice #(
     .profile_read_index   (profile_read_index),
     .profile_read_word    (profile_read_word),
     .profile_read_data    (profile_read_data),
-    .s1_lost              (s1_lost),
+    .s2_lost              (s2_lost),
     .client_write_done    (client_write_done),
     .client_read_done     (client_read_done),
     .client_read_data     (client_read_data),
@@ -156,7 +158,9 @@ module policy_slice #(
     .client_address      (client_address),
     .client_write_data   (client_write_data),
     .client_read_data    (client_read_data[28:0]),
-    .s1_lost             (s1_lost),
+    .s1_valid            (s1_valid),
+    .s1_tuple_enable     (s1_tuple_enable),
+    .s2_lost             (s2_lost),
     .client_write_done   (client_write_done),
     .client_read_done    (client_read_done),
     .bank_write_done     (bank_write_done),

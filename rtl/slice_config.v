@@ -16,9 +16,9 @@ module slice_config #(
   output reg  [31:0]  cfg_rsp_rdata,
   output reg          busy,
 
-  // Slot decision against the incoming descriptor
-  input  wire         pipe_valid,
-  input  wire [5:0]   pipe_tuple_enable,
+  // Slot decision against the S1 descriptor
+  input  wire         s1_valid,
+  input  wire [5:0]   s1_tuple_enable,
   output wire         slot_take,
   output wire         slot_lost,
 
@@ -43,7 +43,7 @@ module slice_config #(
   input  wire [17:0]  profile_read_data,
 
   // Progress of operations in the pipeline
-  input  wire         s1_lost,
+  input  wire         s2_lost,
   input  wire         client_write_done,
   input  wire         client_read_done,
   input  wire [63:0]  client_read_data,
@@ -180,11 +180,13 @@ module slice_config #(
   assign op_profile = ({1'b0, profile_requested} < PROFILE_COUNT) ? profile_requested : 6'd0;
 
   // Decide the slot
-  // After 64 slots without a free resource the operation takes the next
-  // slot, and the descriptor in it loses its lookups.
+  // The decision is made against the registered S1 descriptor, so that no
+  // slice input reaches the engine's state. After 64 slots without a free
+  // resource the operation takes the next slot, and the descriptor in it
+  // loses its lookups.
   wire slot_request = clear_active | op_pending;
   wire op_uses_all = clear_active | is_client | is_setup;
-  wire conflict = pipe_valid & (op_uses_all | (|(pipe_tuple_enable & tuple_bank)));
+  wire conflict = s1_valid & (op_uses_all | (|(s1_tuple_enable & tuple_bank)));
   wire forced = wait_count == WAIT_LIMIT;
 
   assign slot_take = slot_request & (~conflict | forced);
@@ -228,7 +230,7 @@ module slice_config #(
   always @(posedge clk) begin
     if (!rst_n) begin
       lost_count <= 16'd0;
-    end else if (s1_lost && (lost_count != 16'hFFFF)) begin
+    end else if (s2_lost && (lost_count != 16'hFFFF)) begin
       lost_count <= lost_count + 16'd1;
     end
   end

@@ -24,11 +24,12 @@ output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# scan ports run to the top's ports, which have half the shift period, plus the channel
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

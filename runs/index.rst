@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench that decided something. Runs
+at placement have no routing figures yet. Timing is at the SS corner with
+5% OCV, 30 ps setup uncertainty and ideal clocks, from the flow's own report
+(``placed_report.txt``); hold before the clock tree is not meaningful and is
+left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - S1
+     - slice
+     - synthesis, 32 profiles
+     -
+     -
+     -
+     -
+     -
+     - 24,764
+     - `Slice size and POLICER_PROFILES <slice_size.rst>`_
+   * - S2
+     - slice
+     - synthesis, 26 profiles
+     -
+     -
+     -
+     -
+     -
+     - 23,941
+     - `Slice size and POLICER_PROFILES <slice_size.rst>`_
+   * - P1
+     - slice
+     - detailed placement, 32 profiles
+     - -159.9
+     - -659
+     -
+     -
+     -
+     -
+     - `First placements <first_placement.rst>`_
+   * - P3
+     - slice
+     - detailed placement, 26 profiles
+     - -143.1
+     - -919
+     -
+     -
+     -
+     - 26,882
+     - `First placements <first_placement.rst>`_
+   * - T1
+     - top
+     - detailed placement
+     - -2554.4
+     - -2,489,434
+     -
+     -
+     -
+     - 44,541
+     - `First placements <first_placement.rst>`_
+   * - B2
+     - both
+     - bench on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_
+   * - M1
+     - top
+     - mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_
