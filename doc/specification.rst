@@ -333,6 +333,76 @@ The top has two ``clk`` chains and one ``axi_clk`` chain. ``scan_en`` is held
 at 0 by case analysis in the ``func`` mode; in the ``shift`` mode it is an
 ordinary input and every clock runs at 10 ns.
 
+Floorplan
+---------
+
+The top is a 2:1 rectangle. The eight slices stand in two columns of four
+rows, all in R0, with data flowing west to east inside each slice. M7, the
+top's only signal layer over a partition, is vertical, so east-west traffic
+of the top travels in horizontal channels, and two columns halve that
+traffic against four.
+
+The slice's core is sized from its first synthesis:
+(cell area + macro area) / 0.54 = (3,951 + 3,431) / 0.54 = 13,670 um2,
+which at about 4.5:1 gives a core of 245.8 x 55.6 um and an outline of
+250.1 x 59.9 um. The client table stands at the west end, the six tuple
+banks two to a column in the middle, and the two bucket arrays at the east
+end, all on the south core edge in R0, so that their pins (left edge, M4)
+face the logic that drives them. Columns stand 18 um apart, which leaves
+rows of 14 um beside the 2 um keep-outs, enough for a tap in every row.
+The slice's ``pipe_*`` pins are on its west edge, ``result_*`` on its east
+edge, and ``clk``, ``cfg_*``, ``busy``, ``time_now``, ``rst_n`` and ``scan_*`` at
+mid-width on its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - slice array
+     - 512.3 x 287.8
+     - two columns of slices with a 12 um centre channel, four rows each
+       with its 12 um channel above
+   * - west strip
+     - 43.9 wide
+     - ``desc_*`` pins, T1, the SSID table and T2 of all pipes
+   * - east strip
+     - 34.6 wide
+     - T3, ``tm_*`` pins
+   * - north strip
+     - 5.5 high
+     - ``s_axi_*``, ``scan_*``, ``clk``, ``axi_clk`` and ``rst_n`` pins, AXI slave,
+       configuration bridge, ``time_now``
+   * - die
+     - 595.1 x 297.5
+     - 2:1
+
+The strips are sized from the top's own cell area first (west 1,842 um2,
+east 376 um2, north 202 um2, at 54%), and the die then follows from the
+slice array, the channels and the strips at 2:1, with the remaining width
+shared between the west and east strips. Every channel is 12 um wide.
+
+Power grid
+----------
+
+The slice routes signals on M1 to M6. Its grid has M1 and M2 rails, M5
+straps at a 5.4 um pitch (over the macros too, to reach their M4 supply
+rails) and M6 straps at a 10.8 um pitch, which are the slice's supply pins.
+The top routes M1 to M7. Its grid has M7 straps at a 10.8 um pitch, which
+land on the slices' M6 straps, and M8 and M9 straps in pairs on a 25 um
+pitch, so that every VDD and VSS bump (50 um pitch per rail, VSS offset by
+25 um in x and y, over the whole outline) has a strap of its net under its
+pad.
+
+The IR budget is split between the levels, 1.9% at the top and 0.5% in a
+slice, at full-load power, which makes 3% at 1.25 times full load. The two
+figures only add up if the slice's own run is fed where the top really
+feeds it: the slice's IR analysis therefore takes its sources at the
+crossings of the top's M7 straps with the slice's M6 straps, not along whole
+straps, so that the drop along M6 between two landings is counted in the
+slice's figure.
+
 Slice port budgets
 ------------------
 

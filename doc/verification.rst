@@ -103,7 +103,7 @@ Runs
 
 Cycles are ``clk`` cycles of the whole run, configuration included. Seconds are
 the wall-clock time of each run in the sign-off tool's Verilator build of the
-RTL. All ten runs take about 5 s.
+RTL. All ten runs take about 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -119,12 +119,12 @@ RTL. All ten runs take about 5 s.
        use SSIDs that enable all six banks, pipe 7 SSIDs that disable banks 3
        and 5.
      - 6,000
-     - 0.8
+     - 1.1
    * - ``idle``
      - Flop registers only (no table access), then 2,048 cycles with no
        descriptor and no result.
      - 3,100
-     - 0.2
+     - 0.4
    * - ``partial``
      - The workload's tables, pipes 0 and 1 at full rate and six idle.
      - 6,100
@@ -133,51 +133,81 @@ RTL. All ten runs take about 5 s.
      - ``rst_n`` in mid-traffic with a table write waiting at a slice, a
        one-cycle ``rst_n`` on each ``axi_clk`` phase with an idle slice,
        descriptors and an AXI access in the first cycles after each reset,
-       results in flight, policers full and tables kept after reset, and
-       writes and reads taken just before or at a reset.
+       results in flight, tables kept after reset, and writes and reads
+       taken just before or at a reset. Every slice drains a policer just
+       before the first reset, with stamps that leave it short of a refill
+       afterwards, and must meter it full after the reset.
      - 6,500
-     - 0.7
+     - 0.9
    * - ``axi_reset``
      - ``s_axi_aresetn`` with a write and with a read waiting at a slice, and
        with a write queued behind a clear at full load. An access in the first
        cycle after each reset, orphaned writes taking effect, traffic going on.
      - 5,900
-     - 0.8
+     - 0.9
    * - ``collisions``
      - At full load: client read and write, tuple read and write, a tuple
        write to a bank that the slice's SSIDs disable (no loss), a policer
        set-up, a clear, and a torn-entry attempt. A lost descriptor on a
        policer charges nothing, which a probe frame shows.
      - 5,400
-     - 0.6
+     - 1.0
    * - ``policer``
      - A set-up under full load on a policer that gets a descriptor every
        cycle, a set-up that lands in a deliberate idle slot, a flood of frames
        larger than the burst, descriptors on one policer at distances 1 to 5,
-       two clients on one policer, and a set-up with profile 40.
-     - 3,600
-     - 0.4
+       two clients on one policer, and a set-up with profile 40. Then the
+       policer sweep and the cap boundary on every slice (see below).
+     - 14,500
+     - 2.5
    * - ``keys``
      - Two keys on one index with different tags, masks in both key formats,
        priority merge and ties, defaults, client misses, VLAN pools with
        wrap, a deny on a policed client, a disabled bank, and ``fill_drop``
        at thresholds 8, 0 and 16.
      - 2,500
-     - 0.3
+     - 0.4
    * - ``wrap``
-     - ``TIME_NOW`` loads that cross half wraps with idle policers on an
-       awake slice and on a sleeping one: age 1 with a small elapsed time
-       (red), and age 2 (full, green).
-     - 3,000
-     - 0.3
+     - ``TIME_NOW`` loads that cross half wraps with idle policers on the
+       even slices, kept awake by traffic, and on the odd ones, asleep: age 1
+       with a small elapsed time (red), and age 2 (full, green). Policers
+       are last written in cycles of either parity. Before the wraps, a
+       drained policer left idle for 300 cycles must stay red.
+     - 3,400
+     - 0.5
    * - ``registers``
      - Reset values, read-back of every kind of RW register, masks of the
        defined bits, SLVERR cases, unmapped addresses and aliases, reads of
        write-only and writes of read-only registers, busy during a clear,
        table and broadcast access, a write and a read taken together, and
-       delayed ready on both response channels.
-     - 2,500
-     - 0.3
+       delayed ready on both response channels. Broadcast writes to the
+       slice offsets that differ from ``CLEAR`` in one bit leave every client
+       table as it was. Every ``KEY_MASK`` and profile word is written with
+       a distinct pattern and read from all eight slices, then the same with
+       the complements.
+     - 31,900
+     - 1.9
+
+Policer sweep and cap boundary
+------------------------------
+
+The sweep writes 26 profiles whose committed bursts all differ, gives each
+policer a client (client 128 + policer), sets up all 128 policers of every
+slice through region 15 and meters each one with four frames: its committed
+burst, one byte, the rest of its peak burst, and one byte. Rates are a few
+units a cycle, so the frames are green, yellow, yellow and red with the
+policer's own profile. The generator checks that no other profile gives the
+same colors at the distance used on each pipe (1 to 6 cycles between frames
+of one policer). The sweep runs twice, with two mappings of policers to
+profiles.
+
+The cap boundary meters a one-byte frame, and 113 cycles later a 50-byte
+frame, at a rate of 145 units a cycle, so the refill passes the burst of
+100 bytes by exactly one unit and must be capped. The rate is then written to
+129 units while the policer is idle, and after 127 cycles a 51-byte frame
+finds the bucket one unit short. Policer 50 does this on the peak bucket
+(red), policer 51 on the committed bucket (yellow). The refill uses the rate
+that the profile holds when the frame is metered.
 
 Reference model and vectors
 ---------------------------

@@ -60,6 +60,16 @@ left out.
      -
      - 26,882
      - `First placements <first_placement.rst>`_
+   * - P4
+     - slice
+     - detailed placement, 26 profiles, slot decision from S1
+     - +7.5
+     - 0
+     -
+     -
+     -
+     - 27,185
+     - `First placements <first_placement.rst>`_
    * - T1
      - top
      - detailed placement
