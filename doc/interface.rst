@@ -646,8 +646,10 @@ otherwise specified.
    * - Write of ``CIR``, ``CBS``, ``PIR``, ``PBS`` or ``KEY_MASK`` under
        traffic
      - Each descriptor sees the old or the new value of each word; the order
-       is free. Write them while their users are idle, and set policers up
-       again after a profile change.
+       is free. Write them while their users are idle. A rate written while a
+       policer is idle applies to its whole refill at its next descriptor,
+       and its buckets keep their tokens; set the policer up again to fill
+       them.
    * - Write of ``SSID_PROFILE`` or ``DROP_THRESHOLD`` under traffic
      - Each descriptor sees the old or the new word; the order is free.
    * - Write of ``TIME_NOW`` under traffic

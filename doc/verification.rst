@@ -119,7 +119,7 @@ RTL. All ten runs take about 10 s.
        use SSIDs that enable all six banks, pipe 7 SSIDs that disable banks 3
        and 5.
      - 6,000
-     - 1.1
+     - 1.0
    * - ``idle``
      - Flop registers only (no table access), then 2,048 cycles with no
        descriptor and no result.
@@ -128,7 +128,7 @@ RTL. All ten runs take about 10 s.
    * - ``partial``
      - The workload's tables, pipes 0 and 1 at full rate and six idle.
      - 6,100
-     - 0.7
+     - 0.5
    * - ``core_reset``
      - ``rst_n`` in mid-traffic with a table write waiting at a slice, a
        one-cycle ``rst_n`` on each ``axi_clk`` phase with an idle slice,
@@ -138,7 +138,7 @@ RTL. All ten runs take about 10 s.
        before the first reset, with stamps that leave it short of a refill
        afterwards, and must meter it full after the reset.
      - 6,500
-     - 0.9
+     - 0.8
    * - ``axi_reset``
      - ``s_axi_aresetn`` with a write and with a read waiting at a slice, and
        with a write queued behind a clear at full load. An access in the first
@@ -151,15 +151,15 @@ RTL. All ten runs take about 10 s.
        set-up, a clear, and a torn-entry attempt. A lost descriptor on a
        policer charges nothing, which a probe frame shows.
      - 5,400
-     - 1.0
+     - 0.9
    * - ``policer``
      - A set-up under full load on a policer that gets a descriptor every
        cycle, a set-up that lands in a deliberate idle slot, a flood of frames
        larger than the burst, descriptors on one policer at distances 1 to 5,
        two clients on one policer, and a set-up with profile 40. Then the
-       policer sweep and the cap boundary on every slice (see below).
-     - 14,500
-     - 2.5
+       bucket cases on every slice (see below).
+     - 4,900
+     - 0.5
    * - ``keys``
      - Two keys on one index with different tags, masks in both key formats,
        priority merge and ties, defaults, client misses, VLAN pools with
@@ -168,13 +168,21 @@ RTL. All ten runs take about 10 s.
      - 2,500
      - 0.4
    * - ``wrap``
-     - ``TIME_NOW`` loads that cross half wraps with idle policers on the
-       even slices, kept awake by traffic, and on the odd ones, asleep: age 1
-       with a small elapsed time (red), and age 2 (full, green). Policers
-       are last written in cycles of either parity. Before the wraps, a
-       drained policer left idle for 300 cycles must stay red.
-     - 3,400
-     - 0.5
+     - Every policer of every slice: the policer sweep (see below), then
+       ``TIME_NOW`` loads that cross half wraps with the policers idle. Each
+       frame has the policer's committed burst, so it is green only from a
+       full bucket. A drained policer left idle for 300 cycles far from a
+       half wrap must stay short. Four half wraps are each followed by a
+       frame at age 1 with a small elapsed time, then two more by one at
+       age 2 (full). The even slices are kept awake by traffic through the
+       first two wraps and the odd ones through the next two, and every
+       slice sleeps through two wraps with its policers written on edges of
+       opposite parity. Last, every policer is drained with stamps just below
+       the wrap of ``time_now`` and must be full after a core reset, and 16
+       more resets each find a different drained policer of each slice as
+       the last one metered.
+     - 17,100
+     - 1.7
    * - ``registers``
      - Reset values, read-back of every kind of RW register, masks of the
        defined bits, SLVERR cases, unmapped addresses and aliases, reads of
@@ -184,30 +192,49 @@ RTL. All ten runs take about 10 s.
        slice offsets that differ from ``CLEAR`` in one bit leave every client
        table as it was. Every ``KEY_MASK`` and profile word is written with
        a distinct pattern and read from all eight slices, then the same with
-       the complements.
-     - 31,900
-     - 1.9
+       the complements, and so is one entry of the client table and of each
+       tuple bank.
+     - 36,300
+     - 2.4
 
-Policer sweep and cap boundary
+Policer sweep and bucket cases
 ------------------------------
 
-The sweep writes 26 profiles whose committed bursts all differ, gives each
-policer a client (client 128 + policer), sets up all 128 policers of every
-slice through region 15 and meters each one with four frames: its committed
-burst, one byte, the rest of its peak burst, and one byte. Rates are a few
-units a cycle, so the frames are green, yellow, yellow and red with the
-policer's own profile. The generator checks that no other profile gives the
-same colors at the distance used on each pipe (1 to 6 cycles between frames
-of one policer). The sweep runs twice, with two mappings of policers to
-profiles.
+The sweep of the ``wrap`` run writes 26 profiles whose committed bursts all
+differ, gives each policer a client (client 128 + policer), sets up all 128
+policers of every slice through region 15 and meters each one with four frames:
+its committed burst, one byte, the rest of its peak burst, and one byte. Rates
+are a few units a cycle, so the frames are green, yellow, yellow and red with
+the policer's own profile. The generator checks that no other profile gives the
+same colors at the distance used on each pipe (1 to 6 cycles between frames of
+one policer). The sweep runs twice, with two mappings of policers to profiles.
 
-The cap boundary meters a one-byte frame, and 113 cycles later a 50-byte
-frame, at a rate of 145 units a cycle, so the refill passes the burst of
-100 bytes by exactly one unit and must be capped. The rate is then written to
-129 units while the policer is idle, and after 127 cycles a 51-byte frame
-finds the bucket one unit short. Policer 50 does this on the peak bucket
-(red), policer 51 on the committed bucket (yellow). The refill uses the rate
-that the profile holds when the frame is metered.
+The bucket cases of the ``policer`` run each end with a frame that finds its
+bucket exactly full enough or one unit short, so an error of one token unit
+before it changes the color. A refill of 145 units a cycle for 113 cycles is
+16,385 units, one unit over a byte, and one of 129 units for 127 cycles is
+16,383 units, one unit under. The rates of profiles 0 and 1 are written from
+145 to 129 while their policers are idle, and the refill uses the rate that the
+profile holds when a frame is metered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Policer
+     - Case
+   * - 50, 51
+     - A refill that passes the burst by one unit must be capped (peak and
+       committed bucket).
+   * - 54, 55
+     - An odd refill of one cycle on a bucket that the frame does not charge
+       (committed and peak bucket).
+   * - 53
+     - A forwarded value three cycles old keeps its low bit.
+   * - 52
+     - A rate with exponent 15 over 8 cycles, far from any overflow. Then the
+       same policer 2^21 + 100 cycles after its last frame, through two
+       ``TIME_NOW`` loads, which shifted by 15 leaves the 36 bits of the
+       scaled time and must refill to full.
 
 Reference model and vectors
 ---------------------------
@@ -254,7 +281,13 @@ workload and idle activity. These cases are not run:
 - a core reset during a clear,
 - a write of a profile, key mask or SSID profile while its users have traffic,
 - a write of the low word of one entry followed by the high word of another,
-- more than one AXI access waiting at one slice.
+- more than one AXI access waiting at one slice,
+- ``LOST_COUNT`` above 32,767, which takes over two million cycles of forced
+  slots.
+
+``STATUS`` is read only after the slave has answered the access before it, so
+the bench does not see how long a slice stays busy after an operation has left
+its slot. The interface gives no cycle count for it.
 
 A write and a read that the slave takes in different cycles are checked only
 in the order that the slave chose.

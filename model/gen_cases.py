@@ -949,10 +949,18 @@ def build_core_reset():
         return special
 
     # Reset for five cycles with a table write waiting
-    # Stamps just below a wrap of time_now keep the drained policer short of a
-    # refill after the reset, so only the cleared bucket-valid bit makes it full.
+    # Stamps just below a wrap of time_now keep the drained policers short of a
+    # refill after the reset, so only the cleared bucket-valid bits make them
+    # full. Pipes 2 and 5 keep the flood out of the windows of their accesses.
     run.phase("reset, access waits")
-    flood = drained(41, 0, length=600, first=44)
+    floods = [drained(41, pipe, length=600, first=44) for pipe in range(pm.PIPES)]
+    held = {2: (170, 320), 5: (60, 180)}
+
+    def flood(pipe, cycle):
+        first, last = held.get(pipe, (1, 0))
+        if first <= cycle <= last:
+            return None
+        return floods[pipe](pipe, cycle)
     quiet = tuple((pipe, 0, 44) for pipe in range(pm.PIPES))
     load(run, plan, 320, special=flood, quiet=quiet + ((5, 60, 180), (2, 170, 320)))
     run.reset(5, at=60)
@@ -1167,6 +1175,9 @@ def build_policer():
         plan.policers[policer] = profile
     plan.policers[45] = 9
     plan.clients[65] = client_entry(role=1, policed=1, policer=44, use_pool=1, pool_base=7, pool_log2=1)
+    for policer in BUCKET_CASES:
+        plan.clients[CAP_CLIENT + policer - 50] = client_entry(role=4, policed=1, policer=policer)
+        plan.policers[policer] = 4
     configure(run, plan)
     run.write(broadcast(pm.SLICE_POLICER_SETUP), 45 | 40 << 8)
 
@@ -1209,9 +1220,135 @@ def build_policer():
 
     run.phase("after set-up")
     load(run, plan, 60, pipes=(0, 1), special=special)
+    bucket_cases(run, plan)
     run.phase("counts")
     read_lost_counts(run)
     return run
+
+
+# Profiles of the policer sweep, each with its own committed burst
+SWEEP_PROFILES = tuple((q + 1, 40 + 23 * q, 2 * q + 3, 240 + 32 * q) for q in range(pm.POLICER_PROFILES))
+SWEEP_CLIENT = 128
+CAP_CLIENT = 70
+
+
+def sweep_lengths(words):
+    _, cbs, _, pbs = words
+    return (cbs, 1, pbs - cbs - 1, 1)
+
+
+# Color a frame sequence on one policer of a profile, from full buckets
+def sweep_colors(words, lengths, distance):
+    slice_ = pm.Slice(0)
+    for name, word in zip(pm.PROFILE_WORDS, words):
+        slice_.profiles[name][0] = word
+    time = pm.TimeBase()
+    slice_.setup(0, 0, time)
+    return tuple(slice_.meter(0, length, 1000 + distance * step, time) for step, length in enumerate(lengths))
+
+
+# Meter all policers of every slice with frames that tell the profiles apart
+# Each policer gets its committed burst, one byte, the rest of its peak burst
+# and one byte, which gives green, yellow, yellow, red only with its own profile.
+def sweep_policers(run, plan):
+    distances = [1 + pipe % 6 for pipe in range(pm.PIPES)]
+    for distance in set(distances):
+        for profile, words in enumerate(SWEEP_PROFILES):
+            own = sweep_colors(words, sweep_lengths(words), distance)
+            for other, other_words in enumerate(SWEEP_PROFILES):
+                if other != profile and sweep_colors(other_words, sweep_lengths(words), distance) == own:
+                    raise ModelError(f"sweep frames of profile {profile} do not tell profile {other} apart")
+
+    run.phase("sweep clients")
+    for policer in range(pm.POLICERS):
+        client = SWEEP_CLIENT + policer
+        plan.clients[client] = client_entry(role=policer % 16, policed=1, policer=policer)
+        write_entry(run, pm.REGION_BROADCAST, pm.client_address(client), pm.CLIENT_ENTRY.pack(plan.clients[client]))
+
+    for sweep, (step, offset) in enumerate(((5, 3), (7, 16))):
+        run.phase(f"sweep {sweep + 1} set-up")
+        for policer in range(pm.POLICERS):
+            plan.policers[policer] = (step * policer + offset) % pm.POLICER_PROFILES
+            run.write(broadcast(pm.SLICE_POLICER_SETUP), policer | plan.policers[policer] << 8)
+
+        # Interleave groups of policers so that frames of one policer lie a pipe's distance apart
+        run.phase(f"sweep {sweep + 1} meter")
+        schedules = []
+        for pipe in range(pm.PIPES):
+            order = [(policer + 16 * pipe) % pm.POLICERS for policer in range(pm.POLICERS)]
+            slots = []
+            for first in range(0, pm.POLICERS, distances[pipe]):
+                group = order[first:first + distances[pipe]]
+                for frame in range(4):
+                    for policer in group:
+                        length = sweep_lengths(SWEEP_PROFILES[plan.policers[policer]])[frame]
+                        slots.append(descriptor(ssid=1, client=SWEEP_CLIENT + policer, length=length,
+                                                vlan=policer, l4_dport=frame))
+            schedules.append(slots)
+        for cycle in range(max(len(slots) for slots in schedules)):
+            run.cycle({pipe: slots[cycle] for pipe, slots in enumerate(schedules) if cycle < len(slots)})
+
+
+# Bucket cases that hinge on one token unit, on every slice
+# Each case ends with a frame that finds its bucket exactly full enough or one
+# unit short, so an error of one unit anywhere before it changes the color.
+# A refill of 145 units a cycle for 113 cycles is 16,385 units, one unit over
+# a byte, and one of 129 units for 127 cycles is 16,383 units, one unit under.
+# The rates of profiles 0 and 1 change from 145 to 129 while their policers
+# are idle, and the refill uses the rate that holds when a frame is metered.
+BUCKET_CASES = {
+    # Policer: (profile, frames as (cycle, length))
+    50: (0, ((0, 1), (113, 50), (240, 51))),
+    51: (1, ((1, 1), (114, 50), (241, 151))),
+    54: (1, ((4, 10), (116, 200), (117, 200), (244, 192))),
+    55: (0, ((6, 10), (118, 100), (119, 100), (246, 92))),
+    53: (3, ((8, 1), (132, 50), (135, 50))),
+    52: (2, ((10, 16383), (18, 16383))),
+}
+
+
+def bucket_cases(run, plan):
+    run.phase("bucket set-up")
+    plan.profiles[0] = (2, 5000, 145, 100)
+    plan.profiles[1] = (145, 200, 2, 5000)
+    plan.profiles[2] = (1 | 15 << 8, 20000, 1 | 15 << 8, 20000)
+    plan.profiles[3] = (2, 5000, 129, 100)
+    for number in range(4):
+        for name, word in zip(pm.PROFILE_WORDS, plan.profiles[number]):
+            run.write(broadcast(pm.profile_address(number, name)), word)
+    for policer, (profile, _) in sorted(BUCKET_CASES.items()):
+        plan.policers[policer] = profile
+        run.write(broadcast(pm.SLICE_POLICER_SETUP), policer | profile << 8)
+
+    # Meter the cases
+    # Policers 50 and 51 pass the burst by one unit after 113 cycles and must
+    # be capped. Policers 54 and 55 take an odd refill of one cycle on a bucket
+    # that a frame does not charge. Policer 53 takes a forwarded value three
+    # cycles old that must keep its low bit. Policer 52 refills at 2 bytes a
+    # cycle (exponent 15) over 8 cycles, far from any overflow.
+    run.phase("bucket boundary")
+    frames = {}
+    for policer, (_, cases) in BUCKET_CASES.items():
+        for cycle, length in cases:
+            if cycle in frames:
+                raise ModelError(f"bucket cases share cycle {cycle}")
+            frames[cycle] = descriptor(ssid=1, client=CAP_CLIENT + policer - 50, length=length, vlan=cycle)
+    for cycle in range(max(frames) + 1):
+        run.cycle({pipe: frames[cycle] for pipe in range(pm.PIPES)} if cycle in frames else None)
+    run.write(broadcast(pm.profile_address(0, "pir")), 129, at=122)
+    run.write(broadcast(pm.profile_address(1, "cir")), 129)
+
+    # Refill over an elapsed time whose scaled value passes 36 bits
+    # The second frame comes 2^21 + 100 cycles after the first, which shifted
+    # by exponent 15 leaves the 36 bits, so the refill must saturate to full.
+    run.phase("elapsed overflow")
+    start = 1 << 22
+    run.write(top(pm.TOP_TIME_NOW), start, at=0)
+    run.write(top(pm.TOP_TIME_NOW), start + (1 << 21), at=200)
+    for cycle in (100, 400):
+        while run.now() < cycle:
+            run.cycle()
+        run.cycle({pipe: descriptor(ssid=1, client=CAP_CLIENT + 2, length=16383) for pipe in range(pm.PIPES)})
 
 
 def build_keys():
@@ -1295,55 +1432,88 @@ def build_keys():
 
 
 def build_wrap():
-    run = Run("wrap", 109, "half wraps of time_now with idle policers")
+    run = Run("wrap", 109, "every policer: profiles, half wraps of time_now and core reset")
     rng = run.rng
     plan = Plan(rng)
     plan.base_ssids()
-    plan.profiles[0] = (2, 1000, 2, 1000)
-    for client, policer in ((20, 1), (21, 2), (22, 3), (23, 4)):
-        plan.clients[client] = client_entry(role=1, policed=1, policer=policer)
-        plan.policers[policer] = 0
+    plan.profiles = dict(enumerate(SWEEP_PROFILES))
     plan.clients[30] = client_entry(role=2)
     configure(run, plan)
+    sweep_policers(run, plan)
 
-    def frame(client):
-        return descriptor(ssid=1, client=client, length=600)
+    # Meter every policer once on every pipe, with its committed burst
+    # Only a full committed bucket gives green, so each frame tells a full
+    # policer from one refilled over a few hundred cycles. A trailing frame
+    # of an unpoliced client keeps the slice awake one cycle longer, which
+    # changes the parity of the slice clock edges between each policer's
+    # write and the next half wrap on a sleeping slice.
+    def meter_all(trailing=False):
+        for policer in range(pm.POLICERS):
+            length = SWEEP_PROFILES[plan.policers[policer]][1]
+            frame = descriptor(ssid=1, client=SWEEP_CLIENT + policer, length=length, vlan=policer)
+            run.cycle({pipe: frame for pipe in range(pm.PIPES)})
+        if trailing:
+            run.cycle({pipe: descriptor(ssid=1, client=30) for pipe in range(pm.PIPES)})
+        run.idle(20)
 
-    def background(cycles):
-        for _ in range(cycles):
-            run.cycle({2: random_descriptor(rng, rng.randrange(12), 30)})
+    def half_wrap(name, value, awake):
+        run.phase(name)
+        run.write(top(pm.TOP_TIME_NOW), value - 100, at=0)
+        for _ in range(250):
+            run.cycle({pipe: random_descriptor(rng, rng.randrange(12), 30) for pipe in awake})
 
-    # Stamp policers 1 and 3 on awake slice 2, 2 and 4 on sleeping slice 3
-    run.phase("stamp")
-    run.write(top(pm.TOP_TIME_NOW), 1000, at=0)
-    run.idle(80)
-    run.cycle({2: frame(20), 3: frame(21)})
-    run.cycle({2: frame(20), 3: frame(21)})
-    run.cycle({2: frame(22), 3: frame(23)})
-    run.cycle({2: frame(22), 3: frame(23)})
-    run.idle(20)
+    def age_phase(name, value):
+        run.phase(name)
+        run.write(top(pm.TOP_TIME_NOW), value, at=0)
+        run.idle(80)
 
-    run.phase("first half wrap")
-    run.write(top(pm.TOP_TIME_NOW), pm.HALF_WRAP - 300, at=0)
-    background(800)
+    # Drain every policer, then leave it idle for 300 cycles far from a half wrap
+    age_phase("stamp", 1000)
+    meter_all()
+    run.idle(300)
+    meter_all()
 
-    run.phase("age 1")
-    run.write(top(pm.TOP_TIME_NOW), 1300, at=0)
-    run.idle(80)
-    run.cycle({2: frame(20), 3: frame(21)})
-    run.idle(20)
-
-    run.phase("second half wrap")
-    run.write(top(pm.TOP_TIME_NOW), pm.TIME_MODULUS - 300, at=0)
-    background(800)
-
-    run.phase("age 2")
-    run.write(top(pm.TOP_TIME_NOW), 1500, at=0)
-    run.idle(80)
-    run.cycle({2: frame(22), 3: frame(23)})
-    run.cycle({2: frame(20), 3: frame(21)})
-    run.idle(20)
+    # Meter at age 1 after each of four half wraps, then at age 2
+    # The even slices are kept awake through the first two wraps and the odd
+    # ones through the next two, and each slice sleeps through two wraps whose
+    # writes lie at edges of opposite parity.
+    even = tuple(range(0, pm.PIPES, 2))
+    odd = tuple(range(1, pm.PIPES, 2))
+    for number, (awake, trailing) in enumerate(((even, True), (even, False), (odd, True), (odd, False))):
+        half_wrap(f"half wrap {number + 1}", pm.HALF_WRAP * (1 + number % 2), awake)
+        age_phase(f"age 1, wrap {number + 1}", 2000 + 1000 * number)
+        meter_all(trailing)
+    half_wrap("half wrap 5", pm.HALF_WRAP, even)
+    half_wrap("half wrap 6", pm.TIME_MODULUS, odd)
+    age_phase("age 2", 7000)
+    meter_all()
     run.read(top(pm.TOP_TIME_NOW), mode=READ_TIME)
+
+    # Drain every policer with stamps just below a wrap of time_now, then reset
+    # The refill after the reset is a few bytes at most, so each policer is
+    # green only because the reset cleared its bucket-valid bit.
+    age_phase("drain before reset", pm.TIME_MODULUS - 2000)
+    meter_all()
+    run.reset(1)
+    run.idle(4)
+    meter_all()
+
+    # Leave every policer index in the loop register over a core reset
+    # Each reset has one drained policer per slice as the last one metered, and
+    # the same policer must be full after the reset.
+    for event in range(pm.POLICERS // pm.PIPES):
+        age_phase(f"loop index {event + 1}", pm.TIME_MODULUS - 500)
+        frames = {}
+        for pipe in range(pm.PIPES):
+            policer = pm.PIPES * event + pipe
+            length = SWEEP_PROFILES[plan.policers[policer]][1]
+            frames[pipe] = descriptor(ssid=1, client=SWEEP_CLIENT + policer, length=length, vlan=policer)
+        run.cycle(frames)
+        run.idle(20)
+        run.reset(1)
+        run.idle(4)
+        run.cycle(frames)
+        run.idle(20)
     return run
 
 
@@ -1432,6 +1602,39 @@ def build_registers():
         run.read(in_slice(number, pm.tuple_address(0, 0, True)))
     run.read(in_slice(1, pm.client_address(9, True)))
 
+    # Write the words whose offsets differ from CLEAR in one bit
+    # None of them may start a clear, so every slice keeps its client table.
+    for offset in (0x0000, 0x000C, 0x0014, 0x0024, 0x0084, 0x0104, 0x0204):
+        run.write(broadcast(offset), 0xFFFFFFFF)
+    for number in range(pm.PIPES):
+        run.read(in_slice(number, pm.client_address(255)))
+
+    # Read every mask and profile word of every slice, then their complements
+    run.phase("mask words")
+    masks = {}
+    for bank in range(pm.BANKS):
+        masks[pm.key_mask_address(bank)] = 0xFFFFFFFF
+        masks[pm.key_mask_address(bank, True)] = pm.KEY_MASK_HIGH_MASK
+    flop_words(run, masks)
+    run.phase("profile words")
+    masks = {pm.profile_address(profile, name): pm.PROFILE_WORD_MASKS[name]
+             for profile in range(pm.POLICER_PROFILES) for name in pm.PROFILE_WORDS}
+    flop_words(run, masks)
+
+    # Read one entry of every table from every slice, then its complement
+    run.phase("table words")
+    entries = {pm.client_address(rng.randrange(pm.CLIENTS)): (1 << 29) - 1}
+    for bank in range(pm.BANKS):
+        entries[pm.tuple_address(bank, rng.randrange(pm.BANK_ENTRIES))] = (1 << 60) - 1
+    patterns = {address: rng.randrange(1 << 64) & mask for address, mask in entries.items()}
+    for complement in (False, True):
+        for address, pattern in sorted(patterns.items()):
+            write_entry(run, pm.REGION_BROADCAST, address, pattern ^ entries[address] if complement else pattern)
+        for number in range(pm.PIPES):
+            for address in sorted(patterns):
+                run.read(in_slice(number, address))
+                run.read(in_slice(number, address + 4))
+
     run.phase("handshake")
     run.write_read(top(pm.TOP_DROP_THRESHOLD), 3, 9)
     run.write(top(pm.TOP_SSID_PROFILE + 16), 0x00112233 & pm.SSID_PROFILE_MASK, data_delay=2)
@@ -1440,6 +1643,25 @@ def build_registers():
     run.read(top(pm.TOP_SSID_PROFILE + 20))
     run.read(top(pm.TOP_DROP_THRESHOLD))
     return run
+
+
+# Write distinct patterns to flop words, read them from every slice, and repeat with complements
+def flop_words(run, masks):
+    patterns = {}
+    seen = set()
+    for offset, mask in sorted(masks.items()):
+        while True:
+            value = run.rng.randrange(1 << 32) & mask
+            if (value, mask) not in seen and (value ^ mask, mask) not in seen:
+                break
+        seen.add((value, mask))
+        patterns[offset] = value
+    for complement in (False, True):
+        for offset, value in sorted(patterns.items()):
+            run.write(broadcast(offset), value ^ masks[offset] if complement else value)
+        for number in range(pm.PIPES):
+            for offset in sorted(patterns):
+                run.read(in_slice(number, offset))
 
 
 RUNS = (
