@@ -24,14 +24,13 @@ bench:
 
 # Constraints and taps before routing
 early-slice: slice-gpl
-	signoff run signoff/policy_slice.toml --early $(SLICE_DIR)/results/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early_policy_slice
+	signoff run signoff/policy_slice.toml --early $(FLOW_SLICE_DIR)/results/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early_policy_slice
 
 early-top: top-synth
-	signoff run signoff/policy_mapper.toml --early $(TOP_DIR)/results/1_synth.v --out $(SIGNOFF_OUT)/early_policy_mapper
+	signoff run signoff/policy_mapper.toml --early $(FLOW_TOP_DIR)/results/1_2_yosys.v --out $(SIGNOFF_OUT)/early_policy_mapper
 
 # Hold the placed slice and the flow settings to the floorplan and scan targets
-floorplan-check: slice-gpl
-	openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+floorplan-check: slice-check
 
 # Everything that CI runs on a landing
 ci:

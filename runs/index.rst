@@ -70,6 +70,16 @@ left out.
      -
      - 27,185
      - `First placements <first_placement.rst>`_
+   * - P5
+     - slice
+     - detailed placement, flow of this commit
+     - +17.3
+     - 0
+     -
+     -
+     -
+     - 27,150
+     - `First placements <first_placement.rst>`_
    * - T1
      - top
      - detailed placement
@@ -79,10 +89,20 @@ left out.
      -
      -
      - 44,541
-     - `First placements <first_placement.rst>`_
-   * - B2
+     - `Top placement <top_placement.rst>`_
+   * - T2
+     - top
+     - detailed placement, pins by row, port registers at their pins
+     - -44.5
+     - -73
+     -
+     -
+     -
+     - 31,858
+     - `Top placement <top_placement.rst>`_
+   * - B3
      - both
-     - bench on the RTL
+     - bench on the RTL, 10 of 10 runs pass
      -
      -
      -
@@ -92,7 +112,17 @@ left out.
      - `Bench and mutants <bench.rst>`_
    * - M1
      - top
-     - mutants on the RTL
+     - mutants, 60% and 65%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_
+   * - M2
+     - both
+     - mutants, top 93% and 100%, slice 97% and 95%
      -
      -
      -

@@ -32,16 +32,14 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/short_row_taps.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The timing-driven placer's buffering stops on the scan_en net, which reaches
-# every flop and all eight slices (RSZ-2008); the resizer after placement
-# buffers it instead.
-export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/port_registers.tcl
+export PORT_REGISTER_PORTS = tm_result*
 export SCAN_CHAINS = clk:32 clk:33 axi_clk:34
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 

@@ -6,8 +6,11 @@ file mkdir $output
 puts "Abstract of $::env(DESIGN_NAME) at the $corner corner"
 
 # Read the placed slice and this corner's Liberty only
+# The flow times the slow and fast corners; the typical view serves power.
 read_db $::env(RESULTS_DIR)/3_place.odb
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+set corner_libs [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 

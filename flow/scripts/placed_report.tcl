@@ -53,4 +53,5 @@ close $report
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $output
 
 # Estimate congestion from a global route of the placed cells
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt -verbose

@@ -43,13 +43,10 @@ proc port_buffer {block port name} {
 proc drive_port {block port net} {
   set old [$port getNet]
   $port disconnect
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$old getITerms]] == 0} {
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
       odb::dbNet_destroy $old
     }
   }

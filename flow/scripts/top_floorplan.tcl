@@ -33,7 +33,9 @@ set slice_height [expr {double([$master getHeight]) / $micron}]
 set west_x [expr {ceil(($core_left + $::env(TOP_WEST_STRIP)) / $grid) * $grid}]
 set east_x [snap_down [expr {$west_x + $slice_width + $channel}] $grid]
 set y [expr {ceil($core_bottom / $grid) * $grid}]
+set row_bottoms {}
 for {set row 0} {$row < 4} {incr row} {
+  lappend row_bottoms $y
   foreach x [list $west_x $east_x] name [lrange $slices [expr {2 * $row}] [expr {2 * $row + 1}]] {
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     [$block findInst $name] setPlacementStatus FIRM
@@ -42,29 +44,33 @@ for {set row 0} {$row < 4} {incr row} {
   set y [snap_down [expr {$y + $slice_height + $channel}] $grid]
 }
 
-# Sort the ports by side
-set west {}
-set east {}
+# Sort the ports by side, and the pipe ports by the slice row of their pipe
+set die [$block getDieArea]
+lappend row_bottoms [expr {double([$die yMax]) / $micron}]
 set north {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  switch -glob $name {
-    desc_* { lappend west $name }
-    tm_* { lappend east $name }
-    clk {}
-    default { lappend north $name }
+  if {[regexp {^(desc|tm)_(\w+)\[(\d+)\]$} $name -> interface field bit]} {
+    set width [dict get {data 96 valid 1 result 64 result_valid 1 fill 4} $field]
+    dict lappend pipe_ports [list $interface [expr {$bit / $width / 2}]] $name
+  } elseif {$name ne "clk"} {
+    lappend north $name
   }
 }
 
-# Descriptors on the west edge, the traffic manager on the east edge
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
+# Descriptors on the west edge and the traffic manager on the east edge, each
+# pipe beside the row of its slice
+dict for {key names} $pipe_ports {
+  lassign $key interface row
+  set side [dict get {desc left tm right} $interface]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side \
+    [lindex $row_bottoms $row] [lindex $row_bottoms [expr {$row + 1}]]]
+}
 
 # clk at the centre of the north edge, on the nearest M5 track
-set die [$block getDieArea]
 set middle [expr {double([$die xMax] + [$die xMin]) / 2 / $micron}]
 set clk_x [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x [expr {double([$die yMax]) / $micron}]] \
@@ -75,4 +81,4 @@ set_io_pin_constraint -pin_names $north -region top:*
 
 # Place the pins on M4 and M5 tracks
 place_pins -hor_layers M4 -ver_layers M5
-puts "Top pins: [llength $west] west, [llength $east] east, [expr {[llength $north] + 1}] north"
+puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + 1}] north"

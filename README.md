@@ -12,36 +12,43 @@ It is built in ASAP7 as a top level, `policy_mapper`, holding eight copies of
 one hardened partition, `policy_slice`, each with nine SRAM macros (72 in
 all).
 
-![Placed policy_slice](doc/images/policy_slice_placed.png)
+![Placed policy_mapper](doc/images/policy_mapper_placed.png)
 
-*Placed `policy_slice` (run P3 below): client table at the west end, six tuple
-banks in the middle, the two bucket arrays at the east end.*
+*Placed `policy_mapper` (run T2 in `runs/`): eight `policy_slice` partitions in
+two columns of four rows, the descriptor pins and the SSID lookup in the west
+strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and both levels'
-constraints are complete, the slice is placed, and the top is being placed.
-Routing, clock trees, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The RTL, the testbench and the constraints
+of both levels are complete, the bench passes with the mutant bars met, and
+both levels are placed at 1.111 ns within 5% of the period at the slow
+corner. Clock trees, routing, GDS, the full sign-off run at both levels and
+the power, IR and scan scripts are the next work, so every target that needs
+a routed design is still open.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle (bench `workload`) | bench B2 |
-| Latency | at most 13 cycles | 11 cycles | bench B2 |
-| Bench on the RTL, both levels | every run passes | 10 of 10 runs pass | bench B2 |
-| Mutants | 85% of 30, 70% of 20 | 60% and 65% | bench M1, open |
-| Slice size | about 24,000 cells | 23,941 cells at synthesis (`POLICER_PROFILES` = 26) | S2 |
-| Slice placed timing at SS | WNS no worse than -56 ps | -143 ps | P3, open |
-| Top placed timing at SS | WNS no worse than -56 ps | not yet placed | open |
-| Setup and hold, every mode and corner, 5% OCV | met | not yet routed | open |
-| SLVT share | at most 28% of cells | 14.1% of the placed slice | P3 |
-| Flops behind clock gates | at least 92% | not yet measured | open |
-| Static IR drop (1.25 x full load) | 3% (top 1.9%, slice 0.5% at full load) | not yet measured | open |
-| Idle standard-cell power | at most 15% of full load | not yet measured | open |
-| Two pipes busy, six idle | at most 38% of full load | not yet measured | open |
-| SRAM selects | none in idle, no masked bank under load | not yet measured | open |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3 |
+| Latency | at most 13 cycles | 11 cycles | B3 |
+| Bench on the RTL, both levels | every run passes | 10 of 10 runs pass, 9.6 s | B3 |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M2 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | M2 |
+| Slice size | about 24,000 cells | 23,941 cells at synthesis, `POLICER_PROFILES` = 26 | S2 |
+| Slice placed timing, SS, 5% OCV | WNS no worse than -56 ps | +17.3 ps, TNS 0 | P5 |
+| Top placed timing, SS, 5% OCV | WNS no worse than -56 ps | -44.5 ps, TNS -73 ps | T2 |
+| SLVT share | at most 28% of cells | slice 11.9%, top 2.3% (placed) | P5, T2 |
+| Setup and hold, every mode and corner, with parasitics | met | not routed yet | open |
+| Flops behind clock gates | at least 92% | not measured yet (top alone 95.8% in its RTL synthesis) | open |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | not measured yet | open |
+| Idle standard-cell power | at most 15% of full load | not measured yet | open |
+| Two pipes busy, six idle | at most 38% of full load | not measured yet | open |
+| SRAM selects | none in idle, no masked bank under load | not measured yet | open |
+| Scan shift through every chain | passes | chains not stitched yet | open |
 
-Figures come from commit `main` at the runs named; the run records are in
-`runs/`.
+The figures come from the commit that carries this README. The run records
+are in `runs/`, and the placed slice is shown in
+`doc/images/policy_slice_placed.png`.
 
 ## Using the repository
 
@@ -52,7 +59,7 @@ own scripts cover what it does not measure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench at both levels, the slice flow through global placement, the early sign-off check and the floorplan check |
+| `make ci` | The test command (`.ci/run` calls it): lock, design, bench and mutants at both levels, the vectors against the model, the slice flow through global placement, the early sign-off checks of both levels and the floorplan and scan check |
 | `make bench` | The bench on the RTL at both levels, through `signoff` |
 | `make cases` | Regenerates the bench's vectors from the reference model |
 | `make slice-place`, `make top-place` | The flow of each level through detailed placement |
