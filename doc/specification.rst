@@ -342,10 +342,12 @@ top's only signal layer over a partition, is vertical, so east-west traffic
 of the top travels in horizontal channels, and two columns halve that
 traffic against four.
 
-The slice's core is sized from its first synthesis:
-(cell area + macro area) / 0.54 = (3,951 + 3,431) / 0.54 = 13,670 um2,
-which at about 4.5:1 gives a core of 245.8 x 55.6 um and an outline of
-250.1 x 59.9 um. The client table stands at the west end, the six tuple
+The slice's core is sized from its synthesis, after the scan flops are
+swapped in: (cell area + macro area) / 0.54 = (3,951.9 + 3,430.9) / 0.54 =
+13,672 um2. At 4.5:1 the height is 55.12 um, rounded up to whole row pairs
+(0.54 um) as 55.62 um, and the width 245.8 um, rounded up to the M4 track
+grid as 246.24 um, for 53.9% utilization. A 2.16 um margin gives an outline
+of 250.56 x 59.94 um. The client table stands at the west end, the six tuple
 banks two to a column in the middle, and the two bucket arrays at the east
 end, all on the south core edge in R0, so that their pins (left edge, M4)
 face the logic that drives them. Columns stand 18 um apart, which leaves
@@ -361,27 +363,31 @@ mid-width on its north edge.
      - Size (um)
      - Contents
    * - slice array
-     - 512.3 x 287.8
+     - 513.12 x 287.76
      - two columns of slices with a 12 um centre channel, four rows each
        with its 12 um channel above
    * - west strip
-     - 43.9 wide
+     - 43.45 wide
      - ``desc_*`` pins, T1, the SSID table and T2 of all pipes
    * - east strip
-     - 34.6 wide
+     - 34.19 wide
      - T3, ``tm_*`` pins
    * - north strip
-     - 5.5 high
+     - 5.40 high
      - ``s_axi_*``, ``scan_*``, ``clk``, ``axi_clk`` and ``rst_n`` pins, AXI slave,
        configuration bridge, ``time_now``
    * - die
-     - 595.1 x 297.5
+     - 595.08 x 297.54
      - 2:1
 
-The strips are sized from the top's own cell area first (west 1,842 um2,
-east 376 um2, north 202 um2, at 54%), and the die then follows from the
-slice array, the channels and the strips at 2:1, with the remaining width
-shared between the west and east strips. Every channel is 12 um wide.
+The strips are sized from the top's own cell area first, at 54%: west
+1,842.3 um2 needs 11.6 um over the core height, east 375.7 um2 needs 2.4 um,
+and north 202.3 um2 needs 0.7 um, so the north strip keeps its minimum of
+ten rows (5.4 um). The core is then 293.22 um high and the die 297.54 um,
+and 2:1 makes it 595.08 um wide against 531.44 um needed. The surplus of
+63.64 um is shared equally between the west and east strips. Every channel
+is 12 um wide at most (11.9 um once the slices are snapped to the placement
+grid).
 
 Power grid
 ----------
@@ -401,7 +407,10 @@ figures only add up if the slice's own run is fed where the top really
 feeds it: the slice's IR analysis therefore takes its sources at the
 crossings of the top's M7 straps with the slice's M6 straps, not along whole
 straps, so that the drop along M6 between two landings is counted in the
-slice's figure.
+slice's figure. The M7 pitch of 10.8 um does not divide the column offset
+(262.46 um), so the landings of the east column lie 3.26 um east of those
+of the west column. Their spacing, which sets the drop, is the same, and the
+slice's run uses the landings of the west column.
 
 Slice port budgets
 ------------------
