@@ -9,7 +9,15 @@ clock gates in place, on the floorplan of the flow hooks (core 245.8 x
 Slice
 -----
 
-The first placements (P1 at 32 profiles, P3 at 26) missed by 140 to 160 ps.
+The first placement (P1, 32 profiles) missed by 160 ps on a path into a
+bucket array's read enable, behind a net with a 9 ns slew. The flow's SDC
+held ``scan_en`` by case analysis, so repair never buffered its 6,000 scan
+enable loads. The flow now reads its own SDC (``*.flow.sdc``), the
+functional one with ``scan_en`` left free and the scan ports under a
+multicycle of 9 (setup) and 8 (hold), so that the tree is buffered and
+shift paths get hold repair; sign-off reads the mode files.
+
+The next placements (P2 to P3, 32 and 26 profiles) missed by 140 ps.
 The worst paths of P3 all started at the input port ``pipe_tuple_enable``
 (600 ps input delay) and ran through 16 levels into the configuration
 engine's state::
@@ -52,11 +60,18 @@ operations are answered one cycle earlier.
      - 0
      - 27,185
      - 11.9%
+   * - P5, flow of this commit
+     - +17.3
+     - 0
+     - 27,150
+     - 11.9%
 
-The worst paths of P4 are the profile-index lookup and profile select
-(``u_client.s3_policer`` to ``u_policer.s4_profile``, +7.5 ps, 19 to 22
-levels), the client table read data into the bank index (+34 ps) and the
-bucket loop (``s6_use_loop`` to ``u_peak.s7_tokens``, +52 ps). The first has
+The worst paths of P5 are the bucket loop
+(``u_policer.u_committed.s6_use_forward`` to ``u_policer.u_peak.s7_tokens``,
++17.3 ps, 20 levels), the profile-index lookup and profile select
+(``u_client.s3_policer`` to ``u_policer.s4_profile``, +18.7 ps, 23 levels)
+and the client table read data into the bank index (+29.2 ps, 16 levels).
+Global routing of P5 has no overflow, at 23.8% usage. The profile path has
 little margin for the clock tree and routing. Moving the profile-index
 lookup one stage earlier, from the client entry's policer field with a
 forward of a set-up in S3, would give it a cycle; it is not done yet.

@@ -8,19 +8,22 @@ buffers::
    slack_ps  depth  startpoint -> endpoint
     -2554.4     41  pipe[6].u_ingress_stage.t1_desc[1]$_DFF_P_/QN -> pipe[6].u_ingress_stage.t2_tuple_enable[5]$_DFF_P_/D
 
-The ``desc_*`` pins of all eight pipes stood in one group in the middle of
-the west edge and the ``tm_*`` pins in one group on the east edge, while
-every pipe's T2 feeds a slice in its own row. The placer stretched each
-pipe's T1-to-T2 path between the pin group and the slice. The TM outputs
-(359 ps from T3 to the pin) then failed as well, because T3 was balanced
-between the slices and the pins.
+Placement had run without timing drive, which put the SSID read logic in
+the east strip, and the ``scan_en`` tree was timed at 1.1 ns. The runs that
+followed each changed one cause:
 
-For T2, each pipe's ``desc_*`` and ``tm_*`` pins are placed on the west and
-east edges beside the row of that pipe's slice, and the register behind
-each ``tm_*`` output, with its buffers, is moved next to its pin after global
-placement. ``scan_en``, a net of about 3,300 loads, is kept out of the
-timing-driven buffering during global placement and buffered from its port
-afterwards.
+- Fences for the strips (run B) left 1,233 cells that detailed placement
+  could not legalise (DPL-0036), so the fences were dropped.
+- Timing-driven placement was restored (run C) with ``scan_en`` kept out of
+  its buffering, which had stopped on the net's 3,300 loads (RSZ-2008). The
+  net is buffered from its port after global placement. The TM outputs then
+  led at -135 ps, and a hold figure of -8.6 ns came from the scan multicycle
+  counted from the launch clock, which ``-end`` corrected.
+- The ``desc_*`` and ``tm_*`` pins had stood in one group each, placed before
+  any cell. Each pipe's pins are now placed beside the row of its slice
+  (run D, -194 ps on the TM outputs).
+- The register behind each ``tm_*`` output, with its buffers, is moved next
+  to its pin before resizing (T2).
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +44,15 @@ afterwards.
      - 31,858
      - 2.3%
 
-The worst paths of T2 run from the bridge's registered address through the
-SSID table's configuration read mux into the response register (-44.5 ps,
-12 levels) and from ``rst_n`` into the root-gate enables (-18 ps). Both are
-configuration or reset paths in the north strip and the centre channel, and
-a register stage in the read-back path would remove the first.
+The worst paths of T2 run from the bridge's registered address in the north
+strip through the SSID table's configuration read mux in the west strip and
+back into the response register (-44.5 ps, 12 levels), and from ``rst_n``
+into the root-gate enables (-18 ps, a long wire from the pin). A register on
+the table's configuration read data would remove the first, and placing
+``rst_n`` beside ``clk`` at the north centre the second; neither is done yet.
+
+Global routing of T2 reports overflow in the slice footprints, almost all
+on M3 and M5, where the abstract blocks M1 to M6: north-south top wires
+that are not yet lifted onto M7, which is 1.5% used. Only two gcells
+outside the slices overflow, in the row-1 channel beside the SSID table.
+This is open and must be solved before detailed routing.
