@@ -46,9 +46,10 @@ a routed design is still open.
 | SRAM selects | none in idle, no masked bank under load | not measured yet | open |
 | Scan shift through every chain | passes | chains not stitched yet | open |
 
-The figures come from the commit that carries this README. The run records
-are in `runs/`, and the placed slice is shown in
-`doc/images/policy_slice_placed.png`.
+The figures come from commit `1708e57` (the later commits change documents
+only). The run records are in `runs/`, and the placed slice is shown in
+`doc/images/policy_slice_placed.png`. On a clean clone of that commit,
+`make ci` passed all eight of its steps in 19 minutes.
 
 ## Using the repository
 
