@@ -1,0 +1,60 @@
+# Policy mapper flow targets (included by flow/flow.mk)
+
+# Policy mapper
+FLOW_TOP := policy_mapper
+FLOW_TOP_DIR := $(FLOW_BUILD)/$(FLOW_TOP)
+FLOW_TOP_CONFIG := flow/$(FLOW_TOP)/config.mk
+FLOW_TOP_RTL_LIST := $(firstword $(wildcard rtl/$(FLOW_TOP).f) build/top_rtl/READY)
+FLOW_TOP_RTL := $(shell cat $(FLOW_TOP_RTL_LIST) 2>/dev/null)
+FLOW_TOP_SDC := $(addprefix constraints/$(FLOW_TOP).,flow.sdc func.sdc common.sdc)
+
+FLOW_TOP_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_SLICE_ABSTRACT_KEY) \
+  $(call flow_files_key,$(FLOW_TOP_RTL_LIST) $(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/scripts/scan_swap.tcl) \
+  $(call flow_section,$(FLOW_TOP_CONFIG),Design) $(call flow_section,$(FLOW_TOP_CONFIG),Synthesis))
+FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
+  $(call flow_files_key,flow/scripts/top_outline.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl) \
+  $(call flow_section,$(FLOW_TOP_CONFIG),Floorplan))
+FLOW_TOP_GPL_KEY := $(call flow_key,$(FLOW_TOP_FLOORPLAN_KEY) \
+  $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-report top-check top-bumps
+
+top-synth: $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY)
+top-floorplan: $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
+top-gpl: $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)
+top-place: $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY)
+
+$(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY): $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
+	@mkdir -p $(@D) && rm -f $(@D)/synth.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_SYNTH_STEPS)
+	@touch $@
+
+$(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY): $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY)
+	@rm -f $(@D)/floorplan.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_FLOORPLAN_STEPS)
+	@touch $@
+
+$(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY): $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
+	@rm -f $(@D)/gpl.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_GPL_STEPS)
+	@touch $@
+
+$(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY): $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)
+	@rm -f $(@D)/place.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_PLACE_STEPS)
+	IMAGE_ODB=$(FLOW_TOP_DIR)/results/3_place.odb IMAGE_PNG=$(FLOW_TOP_DIR)/$(FLOW_TOP)_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_TOP_DIR)/logs/image.log 2>&1
+	@touch $@
+
+# Worst paths and congestion of the placed top
+top-report: $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY)
+	$(call flow_script,$(FLOW_TOP),,flow/scripts/placed_report.tcl)
+
+# Floorplan and scan targets of the placed top
+top-check: $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)
+	CHECK_ODB=$(FLOW_TOP_DIR)/results/3_3_place_gp.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Supply bumps as the sign-off's power sources
+top-bumps: $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
+	BUMP_ODB=$(FLOW_TOP_DIR)/results/2_floorplan.odb BUMP_TOML=$(FLOW_TOP_DIR)/power_sources.toml \
+	  $(OPENROAD_RUN) flow/scripts/bump_sources.tcl
