@@ -243,7 +243,10 @@ Configuration engine
 --------------------
 
 The top's configuration bridge sends each slice at most one request at a
-time and waits for its response.
+time and waits for its response. A read of ``SSID_PROFILE`` takes one cycle
+more than the other top registers. The SSID table stands in the west strip,
+away from the bridge, so it registers the addressed entry on its side before
+the bridge answers.
 
 .. list-table::
    :header-rows: 1

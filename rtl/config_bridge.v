@@ -25,6 +25,7 @@ module config_bridge (
   output wire         profile_write,
   output wire [4:0]   profile_index,
   output wire [21:0]  profile_wdata,
+  output wire         profile_load,
   input  wire [21:0]  profile_rdata,
 
   output reg  [7:0]   cfg_req_valid,
@@ -37,12 +38,13 @@ module config_bridge (
   output reg  [7:0]   request_outstanding
 );
 
-  localparam [1:0] IDLE = 2'd0;
-  localparam [1:0] DECODE = 2'd1;
-  localparam [1:0] ISSUE = 2'd2;
-  localparam [1:0] WAIT = 2'd3;
+  localparam [2:0] IDLE = 3'd0;
+  localparam [2:0] DECODE = 3'd1;
+  localparam [2:0] ISSUE = 3'd2;
+  localparam [2:0] WAIT = 3'd3;
+  localparam [2:0] READ = 3'd4;
 
-  reg  [1:0]  state;
+  reg  [2:0]  state;
   reg         orphan;
   reg         command_write;
   reg  [19:2] command_address;
@@ -67,12 +69,14 @@ module config_bridge (
   wire        select_threshold;
   wire        select_status;
   wire        select_profile;
+  wire        profile_read;
   wire        decode_now;
   wire        top_write;
   wire        threshold_write;
   wire        threshold_clk;
   wire [7:0]  slice_answer;
   wire        decode_answer;
+  wire        read_answer;
   wire        wait_answer;
   wire        respond;
   wire        track_request;
@@ -119,6 +123,7 @@ module config_bridge (
   assign select_threshold = register_access && (word_offset == 14'd1);
   assign select_status = register_access && (word_offset == 14'd2);
   assign select_profile = register_access && (word_offset[13:5] == 9'd2);
+  assign profile_read = select_profile && !command_write;
 
   // Sequence each access
   assign decode_now = (state == DECODE) && !core_in_reset;
@@ -136,6 +141,8 @@ module config_bridge (
         DECODE: begin
           if (slice_access) begin
             state <= ISSUE;
+          end else if (profile_read) begin
+            state <= READ;
           end else begin
             state <= IDLE;
           end
@@ -147,6 +154,9 @@ module config_bridge (
           if (request_outstanding == 8'd0) begin
             state <= IDLE;
           end
+        end
+        READ: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -162,6 +172,11 @@ module config_bridge (
   assign profile_write = top_write && select_profile;
   assign profile_index = command_address[6:2];
   assign profile_wdata = {command_wdata[23:16], command_wdata[13:8], command_wdata[7:0]};
+
+  // Read a profile in two steps
+  // The SSID table stands in the west strip, far from this logic, so it
+  // registers the entry on its side in DECODE and the answer leaves from READ.
+  assign profile_load = decode_now && profile_read;
 
   // Drop threshold
   clock_gate u_threshold_gate (
@@ -234,10 +249,11 @@ module config_bridge (
   end
 
   // Answer the slave
-  assign decode_answer = decode_now && !slice_access;
+  assign decode_answer = decode_now && !slice_access && !profile_read;
+  assign read_answer = (state == READ) && !core_in_reset;
   assign wait_answer = (state == WAIT) && (request_outstanding == 8'd0) && !core_in_reset;
-  assign respond = decode_answer || wait_answer;
-  assign rdata_load = decode_answer || (slice_answer != 8'd0);
+  assign respond = decode_answer || read_answer || wait_answer;
+  assign rdata_load = decode_answer || read_answer || (slice_answer != 8'd0);
 
   clock_gate u_rdata_gate (
     .clk         (clk),
@@ -247,7 +263,7 @@ module config_bridge (
   );
 
   always @(posedge rdata_clk) begin
-    if (state == DECODE) begin
+    if (state == DECODE || state == READ) begin
       response_rdata <= top_rdata;
     end else begin
       response_rdata <= slice_rdata;

@@ -59,6 +59,7 @@ module policy_mapper (
   wire         profile_write;
   wire [4:0]   profile_index;
   wire [21:0]  profile_wdata;
+  wire         profile_load;
   wire [21:0]  profile_rdata;
   wire [39:0]  pipe_ssid;
   wire [175:0] pipe_profile;
@@ -152,6 +153,7 @@ module policy_mapper (
     .profile_write       (profile_write),
     .profile_index       (profile_index),
     .profile_wdata       (profile_wdata),
+    .profile_load        (profile_load),
     .profile_rdata       (profile_rdata),
     .cfg_req_valid       (cfg_req_valid),
     .cfg_req_write       (cfg_req_write),
@@ -180,6 +182,7 @@ module policy_mapper (
     .write_enable (profile_write),
     .write_index  (profile_index),
     .write_data   (profile_wdata),
+    .config_load  (profile_load),
     .config_index (profile_index),
     .config_data  (profile_rdata),
     .pipe_index   (pipe_ssid),

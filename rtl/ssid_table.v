@@ -6,8 +6,9 @@ module ssid_table (
   input  wire         write_enable,
   input  wire [4:0]   write_index,
   input  wire [21:0]  write_data,
+  input  wire         config_load,
   input  wire [4:0]   config_index,
-  output wire [21:0]  config_data,
+  output reg  [21:0]  config_data,
   input  wire [39:0]  pipe_index,
   output wire [175:0] pipe_data
 );
@@ -47,7 +48,18 @@ module ssid_table (
     end
   endgenerate
 
-  // Read the configuration port
-  assign config_data = entries[22*config_index +: 22];
+  // Register the configuration read
+  wire config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk) begin
+    config_data <= entries[22*config_index +: 22];
+  end
 
 endmodule
