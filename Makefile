@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all cases check-cases bench ci early-slice early-top floorplan-check
+.PHONY: all cases check-cases bench ci early-slice early-top floorplan-check ir-sources ir-sources-check
 
 all: slice-place top-place
 
@@ -31,6 +31,14 @@ early-top: top-synth
 
 # Hold the placed slice and the flow settings to the floorplan and scan targets
 floorplan-check: slice-check
+
+# Write the IR feed points of both levels from the floorplan and grid settings
+ir-sources:
+	python3 scripts/ir_sources.py
+
+# Fail when the committed IR feed points differ from fresh ones
+ir-sources-check:
+	python3 scripts/ir_sources.py --check
 
 # Everything that CI runs on a landing
 ci:

@@ -34,6 +34,7 @@ run_signoff() {
 
 step "lock" signoff lock
 step "vectors" make --no-print-directory check-cases
+step "IR feed points" make --no-print-directory ir-sources-check
 step "policy_mapper bench and mutants" run_signoff build/ci/bench_policy_mapper.log \
   signoff/policy_mapper.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_policy_mapper
 step "policy_slice bench and mutants" run_signoff build/ci/bench_policy_slice.log \

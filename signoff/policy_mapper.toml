@@ -1,5 +1,5 @@
 # policy_mapper: top level holding eight policy_slice partitions
-include = "signoff/policy_mapper.limits.toml"
+include = ["signoff/policy_mapper.limits.toml", "signoff/policy_mapper.power.toml"]
 design = "designs/policy_mapper.json"
 patience = 4
 
@@ -7,6 +7,10 @@ patience = 4
 synth = "build/flow/policy_mapper/results/1_2_yosys.v"
 odb = "build/flow/policy_mapper/results/6_final.odb"
 gds = "build/flow/policy_mapper/results/6_final.gds"
+
+# IR drop at full-load power, fed at the supply bumps
+[power]
+mode = "func"
 
 [[mode]]
 name = "func"

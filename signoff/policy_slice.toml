@@ -1,11 +1,15 @@
 # policy_slice: one hardened partition, tested where it stands by the top's bench
-include = "signoff/policy_slice.limits.toml"
+include = ["signoff/policy_slice.limits.toml", "signoff/policy_slice.power.toml"]
 design = "designs/policy_slice.json"
 
 [files]
 synth = "build/flow/policy_slice/results/1_2_yosys.v"
 odb = "build/flow/policy_slice/results/6_final.odb"
 gds = "build/flow/policy_slice/results/6_final.gds"
+
+# IR drop at full-load power, fed where the top's M7 straps land on the M6 straps
+[power]
+mode = "func"
 
 [[mode]]
 name = "func"
