@@ -24,8 +24,17 @@ The design is **not signed off**. The RTL, the testbench and the constraints
 of both levels are complete, the bench passes with the mutant bars met, and
 both levels are placed at 1.111 ns within 5% of the period at the slow
 corner. Clock trees, routing, GDS, the full sign-off run at both levels and
-the power, IR and scan scripts are the next work, so every target that needs
-a routed design is still open.
+the power, scan shift and flat timing scripts are still open, so every
+target that needs a routed design is open. RTL freeze is not declared yet.
+
+Since the placement runs, the SSID table registers its configuration read
+(commit `9d30473`), which answers the top's worst placed path (the bridge's
+read of the table, -44.5 ps in T2). The top has not been placed again on
+that RTL, so its placed figures below are from the RTL before the change.
+The bench and the top's mutants pass on the new RTL (mutants 28 of 30 and
+20 of 20 drawn, `signoff run --only mutants`). The IR feed points of both
+levels are generated into the sign-off configurations (commit `83d9cfa`),
+ready for the first routed run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,10 +53,11 @@ a routed design is still open.
 | Idle standard-cell power | at most 15% of full load | not measured yet | open |
 | Two pipes busy, six idle | at most 38% of full load | not measured yet | open |
 | SRAM selects | none in idle, no masked bank under load | not measured yet | open |
-| Scan shift through every chain | passes | chains not stitched yet | open |
+| Scan shift through every chain | passes | chains stitched at placement, no shift simulation yet | open |
 
-The figures come from commit `1708e57` (the later commits change documents
-only). The run records are in `runs/`, and the placed slice is shown in
+The placed figures come from commit `1708e57`. Later commits changed the
+documents, the SSID table's read and the IR feed points, and were not placed
+again. The run records are in `runs/`, and the placed slice is shown in
 `doc/images/policy_slice_placed.png`. On a clean clone of that commit,
 `make ci` passed all eight of its steps in 19 minutes.
 
