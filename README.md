@@ -36,6 +36,17 @@ The bench and the top's mutants pass on the new RTL (mutants 28 of 30 and
 levels are generated into the sign-off configurations (commit `83d9cfa`),
 ready for the first routed run.
 
+The slice's clock tree stage stands on the branch `backend-wip`, not on
+main, because its views would follow the routed slice, which the top's
+synthesis and CI's early check of it would then wait for. Its one run (C1,
+`4_1_cts.log`, placement wire estimates) met setup at +11.3 ps and missed
+hold by 26.7 ps at the fast corner and 20.3 ps at the slow one, with clock
+insertion 333 to 396 ps (slow). The SRAM clock pins were hung on the nearest
+leaf, which put eight of eleven on the clock-gate tree, 35 to 125 ps early.
+The next run must pick each SRAM's leaf by its arrival. Routing, GDS, the
+views from the routed slice, and the drafts of the power, flat timing, reset
+and scan benches on that branch have not run.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3 |
