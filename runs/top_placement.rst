@@ -56,3 +56,16 @@ on M3 and M5, where the abstract blocks M1 to M6: north-south top wires
 that are not yet lifted onto M7, which is 1.5% used. Only two gcells
 outside the slices overflow, in the row-1 channel beside the SSID table.
 This is open and must be solved before detailed routing.
+
+A probe of global routing on the T2 database, with the platform's routing
+settings and two congestion iterations, overflowed 81,667 (M3 69,213, M5
+11,771). Its route guides put north-south wires that cross a slice on M3,
+which the abstract blocks. For example, ``cfg_rsp_rdata[52]`` leaves
+u_slice1's M5 pin, jogs west on M4 and runs on M3 from y = 67.8 to 140.2 um
+straight over u_slice3. The whole design had only 144 M7 guides, all in the
+centre channel, and none over a slice. The overflowing cells report zero
+capacity in the router's combined view, so the router seems to count no
+vertical room over a slice, M7 included. The M7 power straps are not the
+cause, since their via stacks stand in the channels and strips only. The
+cause is not confirmed. Per-layer capacity maps over a slice, the CUGR
+router and per-region layer adjustments were not tried.
