@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include scripts/verify.mk
 
 .PHONY: all cases check-cases bench ci early-slice early-top floorplan-check ir-sources ir-sources-check
 

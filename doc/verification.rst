@@ -291,3 +291,64 @@ its slot. The interface gives no cycle count for it.
 
 A write and a read that the slave takes in different cycles are checked only
 in the order that the slave chose.
+
+Reset and scan simulations
+--------------------------
+
+Two short simulations in Icarus Verilog cover what the bench and sign-off do
+not see: unknown values after reset, and the scan chains. Both run on the
+netlists with cell models that ``make verify-cells`` generates under
+``build/verify/cells`` from the kit's typical Liberty files. Yosys skips the
+clock gates, whose Liberty view is a state table, so their models are in
+``tb/asap7_clock_gates.v``. Tap, filler and decap cells get empty modules.
+
+The reset simulation (``make reset-x``) runs ``tb/reset_x_tb.v`` on the RTL
+and on the synthesized netlists of both levels, with ``scan_en`` at 0. Both
+resets are held for eight ``axi_clk`` cycles from power-up. The bench then
+clears the tables, sends 32 descriptors on every pipe, resets the AXI slave
+alone and the core alone (for one cycle and for eight) under traffic, and
+checks at every falling edge of ``clk`` from the sixth edge of the first
+reset on. The control outputs are ``tm_result_valid``, the AXI ready and
+valid outputs, and ``result_valid``, ``busy`` and ``cfg_rsp_valid`` of every
+slice. ``tm_result``, ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_bresp`` and
+the slices' ``result`` are data that a valid qualifies, so they are checked
+only while their valid is high. ``scan_out`` is test data and is not
+checked. The run ends with ``RESET X PASS`` or ``RESET X FAIL``.
+
+The scan shift simulation (``make scan-shift``) takes the netlists of both
+levels as ``SCAN_TOP_NETLIST`` and ``SCAN_SLICE_NETLIST``, by default the
+routed ones. It first traces every chain in the netlists, from ``scan_in``
+through buffers, inverters, scan flops and the slices to ``scan_out``, and
+fails when a chain branches, ends on the wrong port or leaves a scan flop
+out. The trace gives each chain's length and its number of inversions,
+because the ``SDFH`` flops have only ``QN``. The top netlist is then
+simulated with the slice netlist under each of its eight instances, and
+every chain shifts a marker with the chain's number followed by ``0011``
+repeated. Each ``scan_out`` must show that stream, inverted when the count is
+odd, from the cycle equal to the chain's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Inversions
+   * - 0 to 31 (chain k of slice s is bit 4s + k)
+     - 1,385 each, all in the slice
+     - odd
+   * - 32 and 33 (``clk``)
+     - 1,559 each
+     - odd
+   * - 34 (``axi_clk``)
+     - 125
+     - odd
+
+Each check has a target that plants a fault in a copy under
+``build/verify`` and must fail: ``make reset-x-faults`` removes the AXI
+reset of the write response valid in the RTL and disconnects ``rst_n``
+inside the top netlist, and ``make scan-shift-fault`` ties the scan enable
+of one flop of chain 1 low in the slice netlist.
+
+The reset simulation takes about 10 s on the RTL and about 1 minute on the
+netlists. The scan shift simulation takes about 9 minutes for 1,639 shift
+cycles of the placed netlists (about 219,000 cells with the eight slices, tap cells aside).

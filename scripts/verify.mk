@@ -1,0 +1,56 @@
+# Reset and scan simulations
+
+VERIFY_DIR := build/verify
+VERIFY_CELLS := $(VERIFY_DIR)/cells/asap7_cells.v
+ASAP7_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*))
+ASAP7_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
+RESET_TOP_NETLIST ?= build/flow/policy_mapper/results/1_2_yosys.v
+RESET_SLICE_NETLIST ?= build/flow/policy_slice/results/1_2_yosys.v
+SCAN_TOP_NETLIST ?= build/flow/policy_mapper/results/6_final.v
+SCAN_SLICE_NETLIST ?= build/flow/policy_slice/results/6_final.v
+
+.PHONY: verify reset-x reset-x-rtl reset-x-netlist reset-x-faults scan-shift scan-shift-fault verify-cells
+
+verify: reset-x scan-shift
+
+# Generate the cell models from the kit's Liberty
+# Tap, filler and decap cells have no Liberty view and no signal pins, so
+# they get empty modules from the kit's LEF.
+verify-cells: $(VERIFY_CELLS)
+
+$(VERIFY_CELLS):
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@test $(words $(ASAP7_LIBERTY)) -eq 15 || { echo "expected 15 TT Liberty files, found $(words $(ASAP7_LIBERTY))"; exit 1; }
+	mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)yosys.log -p '$(foreach lib,$(ASAP7_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp'
+	awk '/^MACRO / { name = $$2 } /CLASS CORE (WELLTAP|SPACER)/ { print "module " name " ();\nendmodule\n" }' \
+	  $(ASAP7_CELL_LEFS) >> $@.tmp
+	mv $@.tmp $@
+
+# Check that no control output is unknown after reset
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	python3 scripts/reset_x.py rtl --out $(VERIFY_DIR)/reset_x_rtl
+
+reset-x-netlist: $(VERIFY_CELLS)
+	python3 scripts/reset_x.py netlist --top $(RESET_TOP_NETLIST) --slice $(RESET_SLICE_NETLIST) \
+	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/reset_x_netlist
+
+# Plant a lost reset in a copy of each and require the check to fail
+reset-x-faults: $(VERIFY_CELLS)
+	! python3 scripts/reset_x.py rtl --plant --out $(VERIFY_DIR)/reset_x_rtl_fault
+	! python3 scripts/reset_x.py netlist --plant --top $(RESET_TOP_NETLIST) --slice $(RESET_SLICE_NETLIST) \
+	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/reset_x_netlist_fault
+	@echo "reset-x-faults: both planted faults were caught"
+
+# Flush every scan chain of the top with the slices under it
+scan-shift: $(VERIFY_CELLS)
+	python3 scripts/scan_shift.py --top $(SCAN_TOP_NETLIST) --slice $(SCAN_SLICE_NETLIST) \
+	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/scan_shift
+
+# Tie one scan enable low in a copy of the slice and require the check to fail
+scan-shift-fault: $(VERIFY_CELLS)
+	! python3 scripts/scan_shift.py --plant --top $(SCAN_TOP_NETLIST) --slice $(SCAN_SLICE_NETLIST) \
+	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/scan_shift_fault
+	@echo "scan-shift-fault: the planted fault was caught"

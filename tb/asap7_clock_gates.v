@@ -1,0 +1,58 @@
+// ASAP7 clock gate models
+
+// Latch the enable while the clock is low
+// The Liberty view describes these cells by a state table, which read_liberty
+// skips, so every drive strength and threshold flavour is written out here.
+`define ASAP7_CLOCK_GATE(name) \
+module name ( \
+  input  wire CLK, \
+  input  wire ENA, \
+  input  wire SE, \
+  output wire GCLK \
+); \
+  reg latched; \
+  always @(CLK or ENA or SE) begin \
+    if (!CLK) begin \
+      latched = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & latched; \
+endmodule
+
+// Low threshold
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+
+// Regular threshold
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+
+// Super-low threshold
+`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
+
+`undef ASAP7_CLOCK_GATE
