@@ -64,7 +64,9 @@ and scan benches on that branch have not run.
 | Idle standard-cell power | at most 15% of full load | not measured yet | open |
 | Two pipes busy, six idle | at most 38% of full load | not measured yet | open |
 | SRAM selects | none in idle, no masked bank under load | not measured yet | open |
-| Scan shift through every chain | passes | chains stitched at placement, no shift simulation yet | open |
+| Scan shift through every chain | passes | 35 of 35 chains on the placed netlists (`make scan-shift`); routed netlists not run | open |
+| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | closed at synthesis |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches (signoff coverage) | closed |
 
 The placed figures come from commit `1708e57`. Later commits changed the
 documents, the SSID table's read and the IR feed points, and were not placed
