@@ -13,7 +13,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Content keys: a stage is redone when the text of its inputs changes
 flow_files_key = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-flow_section = $(shell awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ { section = substr($$0, 3) } section == "$(2)"' $(1) | sha256sum | cut -c1-16)
+flow_section = $(shell awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final)$$/ { section = substr($$0, 3) } section == "$(2)"' $(1) | sha256sum | cut -c1-16)
 flow_key = $(shell echo '$(1)' | sha256sum | cut -c1-16)
 
 # ORFS run of one level, with its build folders under build/flow
@@ -28,8 +28,10 @@ $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 endef
 
 # One of the project's scripts in a level's ORFS settings
+# The settings in $(2) also go to the variables file, which holds the views'
+# paths.
 define flow_script
-$(call flow_orfs,$(1)) vars > /dev/null
+$(call flow_orfs,$(1)) $(2) vars > /dev/null
 . $(FLOW_BUILD)/$(1)/objects/vars.sh && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
   $(2) $(OPENROAD_RUN) $(3) > $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(3)))$(4).log 2>&1
 endef
@@ -40,6 +42,10 @@ FLOW_FLOORPLAN_STEPS := do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 FLOW_GPL_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+FLOW_CTS_STEPS := do-4_1_cts do-4_cts
+FLOW_GRT_STEPS := do-5_1_grt
+FLOW_ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FLOW_FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 
 # Targets of each level

@@ -16,15 +16,30 @@ FLOW_SLICE_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SLICE_SYNTH_KEY) \
   $(call flow_section,$(FLOW_SLICE_CONFIG),Floorplan))
 FLOW_SLICE_GPL_KEY := $(call flow_key,$(FLOW_SLICE_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),Placement))
-FLOW_SLICE_ABSTRACT_KEY := $(call flow_key,$(FLOW_SLICE_GPL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
+FLOW_SLICE_CTS_KEY := $(call flow_key,$(FLOW_SLICE_GPL_KEY) \
+  $(call flow_files_key,flow/scripts/slice_pre_cts.tcl flow/scripts/slice_post_cts.tcl flow/scripts/slice_summary.tcl) \
+  $(call flow_section,$(FLOW_SLICE_CONFIG),Clock tree))
+FLOW_SLICE_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) $(call flow_files_key,flow/scripts/slice_clock_report.tcl))
+FLOW_SLICE_ROUTE_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) \
+  $(call flow_files_key,flow/scripts/slice_pre_global_route.tcl flow/scripts/slice_post_global_route.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),Routing))
+FLOW_SLICE_FINAL_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) \
+  $(call flow_files_key,flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl))
+FLOW_SLICE_ABSTRACT_KEY := $(call flow_key,$(FLOW_SLICE_FINAL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
+FLOW_SLICE_PLACED_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_GPL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract slice-report slice-check
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final \
+  slice-abstract slice-placed-views slice-report slice-check
 
 slice-synth: $(FLOW_SLICE_DIR)/stamps/synth.$(FLOW_SLICE_SYNTH_KEY)
 slice-floorplan: $(FLOW_SLICE_DIR)/stamps/floorplan.$(FLOW_SLICE_FLOORPLAN_KEY)
 slice-gpl: $(FLOW_SLICE_DIR)/stamps/gpl.$(FLOW_SLICE_GPL_KEY)
 slice-place: $(FLOW_SLICE_DIR)/stamps/place.$(FLOW_SLICE_GPL_KEY)
+slice-cts: $(FLOW_SLICE_DIR)/stamps/cts.$(FLOW_SLICE_CTS_KEY) $(FLOW_SLICE_DIR)/stamps/clock_report.$(FLOW_SLICE_CLOCK_REPORT_KEY)
+slice-grt: $(FLOW_SLICE_DIR)/stamps/grt.$(FLOW_SLICE_ROUTE_KEY)
+slice-route: $(FLOW_SLICE_DIR)/stamps/route.$(FLOW_SLICE_ROUTE_KEY)
+slice-final: $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY)
 slice-abstract: $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
+slice-placed-views: $(FLOW_SLICE_DIR)/stamps/placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY)
 
 $(FLOW_SLICE_DIR)/stamps/synth.$(FLOW_SLICE_SYNTH_KEY):
 	@mkdir -p $(@D) && rm -f $(@D)/synth.*
@@ -48,13 +63,52 @@ $(FLOW_SLICE_DIR)/stamps/place.$(FLOW_SLICE_GPL_KEY): $(FLOW_SLICE_DIR)/stamps/g
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_SLICE_DIR)/logs/image.log 2>&1
 	@touch $@
 
+$(FLOW_SLICE_DIR)/stamps/cts.$(FLOW_SLICE_CTS_KEY): $(FLOW_SLICE_DIR)/stamps/place.$(FLOW_SLICE_GPL_KEY)
+	@rm -f $(@D)/cts.*
+	$(call flow_orfs,$(FLOW_SLICE)) $(FLOW_CTS_STEPS)
+	@touch $@
+
+# Insertion delay, spread and SRAM clock arrivals of the built tree
+$(FLOW_SLICE_DIR)/stamps/clock_report.$(FLOW_SLICE_CLOCK_REPORT_KEY): $(FLOW_SLICE_DIR)/stamps/cts.$(FLOW_SLICE_CTS_KEY)
+	@rm -f $(@D)/clock_report.*
+	$(call flow_script,$(FLOW_SLICE),,flow/scripts/slice_clock_report.tcl)
+	@touch $@
+
+# Global route is judged before detailed routing starts
+$(FLOW_SLICE_DIR)/stamps/grt.$(FLOW_SLICE_ROUTE_KEY): $(FLOW_SLICE_DIR)/stamps/cts.$(FLOW_SLICE_CTS_KEY)
+	@rm -f $(@D)/grt.*
+	$(call flow_orfs,$(FLOW_SLICE)) $(FLOW_GRT_STEPS)
+	@touch $@
+
+$(FLOW_SLICE_DIR)/stamps/route.$(FLOW_SLICE_ROUTE_KEY): $(FLOW_SLICE_DIR)/stamps/grt.$(FLOW_SLICE_ROUTE_KEY)
+	@rm -f $(@D)/route.*
+	$(call flow_orfs,$(FLOW_SLICE)) $(FLOW_ROUTE_STEPS)
+	@touch $@
+
+$(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY): $(FLOW_SLICE_DIR)/stamps/route.$(FLOW_SLICE_ROUTE_KEY)
+	@rm -f $(@D)/final.*
+	$(call flow_orfs,$(FLOW_SLICE)) $(FLOW_FINAL_STEPS)
+	IMAGE_ODB=$(FLOW_SLICE_DIR)/results/6_final.odb IMAGE_PNG=$(FLOW_SLICE_DIR)/$(FLOW_SLICE)_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_SLICE_DIR)/logs/image_routed.log 2>&1
+	@touch $@
+
 # Each corner's view is written in a session of its own, so the fast view
-# never takes the slow corner's clock-to-output
-$(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY): $(FLOW_SLICE_DIR)/stamps/place.$(FLOW_SLICE_GPL_KEY)
+# never takes the slow corner's clock-to-output. The routed views serve the
+# top from its clock tree on and at sign-off.
+$(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY): $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY)
 	@rm -f $(@D)/abstract.*
-	$(call flow_script,$(FLOW_SLICE),ABSTRACT_CORNER=slow ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_slow)
-	$(call flow_script,$(FLOW_SLICE),ABSTRACT_CORNER=fast ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_fast)
-	$(call flow_script,$(FLOW_SLICE),ABSTRACT_CORNER=typical ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_typical)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=routed ABSTRACT_CORNER=slow ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_routed_slow)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=routed ABSTRACT_CORNER=fast ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_routed_fast)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=routed ABSTRACT_CORNER=typical ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_routed_typical)
+	@touch $@
+
+# The placed views carry the top through synthesis and placement, so that the
+# top's early stages do not wait for the routed slice
+$(FLOW_SLICE_DIR)/stamps/placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY): $(FLOW_SLICE_DIR)/stamps/place.$(FLOW_SLICE_GPL_KEY)
+	@rm -f $(@D)/placed_views.*
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=placed ABSTRACT_CORNER=slow ABSTRACT_DIR=$(FLOW_SLICE_DIR)/placed_views,flow/scripts/abstract.tcl,_placed_slow)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=placed ABSTRACT_CORNER=fast ABSTRACT_DIR=$(FLOW_SLICE_DIR)/placed_views,flow/scripts/abstract.tcl,_placed_fast)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=placed ABSTRACT_CORNER=typical ABSTRACT_DIR=$(FLOW_SLICE_DIR)/placed_views,flow/scripts/abstract.tcl,_placed_typical)
 	@touch $@
 
 # Worst paths and congestion of the placed slice

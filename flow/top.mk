@@ -8,7 +8,12 @@ FLOW_TOP_RTL_LIST := $(firstword $(wildcard rtl/$(FLOW_TOP).f) build/top_rtl/REA
 FLOW_TOP_RTL := $(shell cat $(FLOW_TOP_RTL_LIST) 2>/dev/null)
 FLOW_TOP_SDC := $(addprefix constraints/$(FLOW_TOP).,flow.sdc func.sdc common.sdc)
 
-FLOW_TOP_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_SLICE_ABSTRACT_KEY) \
+# The top runs on the slice's placed views through placement and on its
+# routed views from the clock tree on
+FLOW_TOP_PLACED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/placed_views
+FLOW_TOP_ROUTED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/abstract
+
+FLOW_TOP_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_SLICE_PLACED_VIEWS_KEY) \
   $(call flow_files_key,$(FLOW_TOP_RTL_LIST) $(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/scripts/scan_swap.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Design) $(call flow_section,$(FLOW_TOP_CONFIG),Synthesis))
 FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
@@ -16,39 +21,74 @@ FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Floorplan))
 FLOW_TOP_GPL_KEY := $(call flow_key,$(FLOW_TOP_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
+FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_SLICE_ABSTRACT_KEY) \
+  $(call flow_files_key,flow/scripts/post_cts.tcl flow/scripts/slice_summary.tcl) \
+  $(call flow_section,$(FLOW_TOP_CONFIG),Clock tree))
+FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \
+  $(call flow_files_key,flow/scripts/top_pre_global_route.tcl flow/scripts/top_post_global_route.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Routing))
+FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) \
+  $(call flow_files_key,flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Final))
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-report top-check top-bumps
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-report top-check top-bumps
 
 top-synth: $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY)
 top-floorplan: $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
 top-gpl: $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)
 top-place: $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY)
+top-cts: $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY)
+top-grt: $(FLOW_TOP_DIR)/stamps/grt.$(FLOW_TOP_ROUTE_KEY)
+top-route: $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY)
+top-final: $(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY)
 
-$(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY): $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
+$(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY): $(FLOW_SLICE_DIR)/stamps/placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY)
 	@mkdir -p $(@D) && rm -f $(@D)/synth.*
-	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_SYNTH_STEPS)
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_PLACED_VIEWS) $(FLOW_SYNTH_STEPS)
 	@touch $@
 
 $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY): $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY)
 	@rm -f $(@D)/floorplan.*
-	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_FLOORPLAN_STEPS)
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_PLACED_VIEWS) $(FLOW_FLOORPLAN_STEPS)
 	@touch $@
 
 $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY): $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
 	@rm -f $(@D)/gpl.*
-	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_GPL_STEPS)
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_PLACED_VIEWS) $(FLOW_GPL_STEPS)
 	@touch $@
 
 $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY): $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)
 	@rm -f $(@D)/place.*
-	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_PLACE_STEPS)
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_PLACED_VIEWS) $(FLOW_PLACE_STEPS)
 	IMAGE_ODB=$(FLOW_TOP_DIR)/results/3_place.odb IMAGE_PNG=$(FLOW_TOP_DIR)/$(FLOW_TOP)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_TOP_DIR)/logs/image.log 2>&1
 	@touch $@
 
+$(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY): $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY) \
+  $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
+	@rm -f $(@D)/cts.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_CTS_STEPS)
+	@touch $@
+
+# Global route is judged before detailed routing starts
+$(FLOW_TOP_DIR)/stamps/grt.$(FLOW_TOP_ROUTE_KEY): $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY)
+	@rm -f $(@D)/grt.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_GRT_STEPS)
+	@touch $@
+
+$(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY): $(FLOW_TOP_DIR)/stamps/grt.$(FLOW_TOP_ROUTE_KEY)
+	@rm -f $(@D)/route.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_ROUTE_STEPS)
+	@touch $@
+
+$(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY): $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY)
+	@rm -f $(@D)/final.*
+	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_FINAL_STEPS)
+	IMAGE_ODB=$(FLOW_TOP_DIR)/results/6_final.odb IMAGE_PNG=$(FLOW_TOP_DIR)/$(FLOW_TOP)_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_TOP_DIR)/logs/image_routed.log 2>&1
+	@touch $@
+
 # Worst paths and congestion of the placed top
 top-report: $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY)
-	$(call flow_script,$(FLOW_TOP),,flow/scripts/placed_report.tcl)
+	$(call flow_script,$(FLOW_TOP),$(FLOW_TOP_PLACED_VIEWS),flow/scripts/placed_report.tcl)
 
 # Floorplan and scan targets of the placed top
 top-check: $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)

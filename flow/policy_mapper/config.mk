@@ -49,4 +49,6 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 export OR_SEED = 1

@@ -45,9 +45,19 @@ export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 
 # Clock tree
+# Timing is repaired in POST_CTS_TCL, after the SRAM clock pins are back on the
+# tree and the port budgets are taken from its mean arrival.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone
+export HOLD_SLACK_MARGIN = 6
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/slice_post_global_route.tcl
 export OR_SEED = 1
+
+# Final
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl

@@ -1,13 +1,17 @@
 # Slice abstract views
 
+# The placed views (ABSTRACT_STAGE placed) carry the top through synthesis and
+# placement; the routed views (ABSTRACT_STAGE routed) from its clock tree on.
+# Both have the same pins, fixed by the slice's floorplan.
 set corner $::env(ABSTRACT_CORNER)
+set stage $::env(ABSTRACT_STAGE)
 set output $::env(ABSTRACT_DIR)
 file mkdir $output
-puts "Abstract of $::env(DESIGN_NAME) at the $corner corner"
+puts "Abstract of the $stage $::env(DESIGN_NAME) at the $corner corner"
 
-# Read the placed slice and this corner's Liberty only
+# Read the slice and this corner's Liberty only
 # The flow times the slow and fast corners; the typical view serves power.
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/[dict get {placed 3_place.odb routed 6_final.odb} $stage]
 set corner_libs [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
   typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 foreach lib [dict get $corner_libs $corner] {
@@ -16,14 +20,23 @@ foreach lib [dict get $corner_libs $corner] {
 
 # Read the functional constraints without the port drivers
 # write_timing_model counts the clock port's driver into every arc, so the
-# driver would be counted twice once the top drives the pin.
+# driver would be counted twice once the top drives the pin. The routed slice
+# has its clock tree, so its clock is propagated and the port budgets stand
+# at the tree's mean arrival.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
+if {$stage eq "routed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_SDC)
 
-# Estimate wires from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Wires: extracted parasitics of the routed slice, estimates of the placed one
+if {$stage eq "routed"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the timing view, without source latency
 set_clock_latency -source 0 [all_clocks]

@@ -56,7 +56,7 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(desc|tm)_(\w+)\[(\d+)\]$} $name -> interface field bit]} {
     set width [dict get {data 96 valid 1 result 64 result_valid 1 fill 4} $field]
     dict lappend pipe_ports [list $interface [expr {$bit / $width / 2}]] $name
-  } elseif {$name ne "clk"} {
+  } elseif {$name ni {clk rst_n}} {
     lappend north $name
   }
 }
@@ -76,9 +76,15 @@ set clk_x [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x [expr {double([$die yMax]) / $micron}]] \
   -pin_size {0.024 0.24} -force_to_die_boundary
 
-# AXI, scan, reset and the AXI clock on the north edge
+# rst_n beside clk, 1.92 um west
+# The reset feeds the root-gate enables in the centre channel, which missed
+# by 19 ps from a pin placed anywhere along the north edge.
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$clk_x - 1.92}] [expr {double([$die yMax]) / $micron}]] \
+  -pin_size {0.024 0.24} -force_to_die_boundary
+
+# AXI, scan and the AXI clock on the north edge
 set_io_pin_constraint -pin_names $north -region top:*
 
 # Place the pins on M4 and M5 tracks
 place_pins -hor_layers M4 -ver_layers M5
-puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + 1}] north"
+puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + 2}] north"
