@@ -107,8 +107,8 @@ no result yet, and the README lists it.
      - A one-cycle ``rst_n`` did not reach an idle slice, because the
        registered gate enable opened after the reset had gone.
      - minor
-     - The gate's reset term is taken from ``rst_n`` before its register,
-       and the slices get the registered reset.
+     - The registered core reset opens the gate directly, past the
+       enable register, and the slices get the same registered reset.
      - Bench run ``core_reset``, one-cycle reset with idle slices.
    * - 13
      - Counter wrap was not resolved while a slice was gated: a policer idle

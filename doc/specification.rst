@@ -297,8 +297,9 @@ clock pin. A root gate passes the clock when its registered enable is set:
   last holding register has cleared),
 - a configuration request to the slice is outstanding, or the slice is busy,
 - the cycle in which the slices see ``time_now[26:0]`` = 0 (the age step),
-- ``rst_n`` is low (taken before the reset register, so that the slices
-  see every edge of a reset).
+- the top's core reset (``rst_n`` after its register) is asserted. This
+  term also opens the gate directly, past the enable register, so that the
+  slices see every edge of even a one-cycle reset.
 
 A slice therefore stops completely while its pipe is idle, and wakes with
 its pipelines empty.

@@ -22,8 +22,9 @@ FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
 FLOW_TOP_GPL_KEY := $(call flow_key,$(FLOW_TOP_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
 FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_SLICE_ABSTRACT_KEY) \
-  $(call flow_files_key,flow/scripts/post_cts.tcl flow/scripts/slice_summary.tcl) \
+  $(call flow_files_key,flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/slice_summary.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Clock tree))
+FLOW_TOP_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) $(call flow_files_key,flow/scripts/top_clock_report.tcl))
 FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \
   $(call flow_files_key,flow/scripts/top_pre_global_route.tcl flow/scripts/top_post_global_route.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Routing))
 FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) \
@@ -35,7 +36,7 @@ top-synth: $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY)
 top-floorplan: $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
 top-gpl: $(FLOW_TOP_DIR)/stamps/gpl.$(FLOW_TOP_GPL_KEY)
 top-place: $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY)
-top-cts: $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY)
+top-cts: $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY) $(FLOW_TOP_DIR)/stamps/clock_report.$(FLOW_TOP_CLOCK_REPORT_KEY)
 top-grt: $(FLOW_TOP_DIR)/stamps/grt.$(FLOW_TOP_ROUTE_KEY)
 top-route: $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY)
 top-final: $(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY)
@@ -66,6 +67,12 @@ $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY): $(FLOW_TOP_DIR)/stamps/place.$(F
   $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
 	@rm -f $(@D)/cts.*
 	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_CTS_STEPS)
+	@touch $@
+
+# Insertion delay and skew of the top's registers and of each slice
+$(FLOW_TOP_DIR)/stamps/clock_report.$(FLOW_TOP_CLOCK_REPORT_KEY): $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY)
+	@rm -f $(@D)/clock_report.*
+	$(call flow_script,$(FLOW_TOP),$(FLOW_TOP_ROUTED_VIEWS),flow/scripts/top_clock_report.tcl)
 	@touch $@
 
 # Global route is judged before detailed routing starts

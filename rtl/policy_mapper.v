@@ -225,7 +225,7 @@ module policy_mapper (
   // Root clock gates
   root_gate_control u_root_gate_control (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .core_reset_n        (core_reset_n),
     .scan_en             (scan_en),
     .t1_valid            (t1_valid),
     .t2_valid            (t2_valid),

@@ -2,7 +2,7 @@
 
 module root_gate_control (
   input  wire       clk,
-  input  wire       rst_n,
+  input  wire       core_reset_n,
   input  wire       scan_en,
   input  wire [7:0] t1_valid,
   input  wire [7:0] t2_valid,
@@ -21,9 +21,7 @@ module root_gate_control (
       wire       wake;
 
       // Collect the wake terms
-      // The reset term is taken from rst_n before its register, so a slice
-      // sees every edge of even a one-cycle reset.
-      assign wake = !rst_n || t1_valid[s] || t2_valid[s] || request_outstanding[s] || slice_busy[s] || half_wrap_next;
+      assign wake = !core_reset_n || t1_valid[s] || t2_valid[s] || request_outstanding[s] || slice_busy[s] || half_wrap_next;
 
       // Count the drain cycles
       always @(posedge clk) begin
@@ -39,9 +37,13 @@ module root_gate_control (
         enable <= wake || (drain != 5'd0);
       end
 
+      // Open the gate in the first cycle of the core reset
+      // The reset term bypasses the enable register, so a slice sees every
+      // edge of even a one-cycle reset. Taken from the pin instead, it was a
+      // half-cycle path across the die.
       clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (enable || !core_reset_n),
         .test_enable (scan_en),
         .gated_clk   (slice_clk[s])
       );

@@ -1,0 +1,116 @@
+# Top timing repair after the clock tree
+
+# Time the built tree
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+# Slice insertion delay of a corner, from the slice's timing view
+proc top_slice_insertion {corner} {
+  set variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
+  foreach lib $::env($variable) {
+    if {![string match policy_slice_* [file tail $lib]]} continue
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      return [expr {$value * 1e-12}]
+    }
+    error "No max_clock_tree_path in $lib"
+  }
+  error "No policy_slice view among the $corner libraries"
+}
+
+# Mean register arrival of a clock and the slices' pin arrival at a corner
+proc top_arrivals {corner} {
+  sta::worst_slack -max
+  set found {}
+  foreach clock {clk axi_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict set found $clock [dict get $means $corner]
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [$inst getName]/clk]
+    lappend pins [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+  }
+  dict set found slices [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  return $found
+}
+
+# Set the delay chain ahead of a branch's head buffer to a given length
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+proc top_set_chain {block master head length} {
+  set head_inst [$block findInst $head]
+  set input [$head_inst findITerm A]
+  set net [$input getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${head}_delay_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    set net $upstream
+  }
+  lassign [$head_inst getLocation] x y
+  for {set index 0} {$index < $length} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${head}_delay_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set stage [odb::dbNet_create $block ${head}_delay_$index]
+    $stage setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $stage
+    $input connect $stage
+    set net $stage
+  }
+  global_connect
+}
+
+# Balance the branches at the slow corner
+# The register branch is delayed until the top's registers meet the slices'
+# flops (pin arrival plus the slice's insertion delay), and axi_clk until its
+# registers meet clk's. A stage adds about 15 ps; each pass measures again.
+set insertion [top_slice_insertion slow]
+set lengths [dict create clk_register_root 0 clk_slice_root 0 axi_clk_register_root 0]
+set stage_delay 15e-12
+for {set pass 0} {$pass < 5} {incr pass} {
+  set arrivals [top_arrivals slow]
+  set register_offset [expr {[dict get $arrivals slices] + $insertion - [dict get $arrivals clk]}]
+  set axi_offset [expr {[dict get $arrivals clk] - [dict get $arrivals axi_clk]}]
+  puts [format "Clock balance pass %d: clk registers %.1f ps, slice flops %.1f ps, axi_clk registers %.1f ps" \
+    $pass [expr {1e12 * [dict get $arrivals clk]}] \
+    [expr {1e12 * ([dict get $arrivals slices] + $insertion)}] [expr {1e12 * [dict get $arrivals axi_clk]}]]
+  if {abs($register_offset) < 8e-12 && abs($axi_offset) < 8e-12} break
+  set register_stages [expr {[dict get $lengths clk_register_root] - [dict get $lengths clk_slice_root] \
+    + round($register_offset / $stage_delay)}]
+  dict set lengths clk_register_root [expr {max(0, $register_stages)}]
+  dict set lengths clk_slice_root [expr {max(0, -$register_stages)}]
+  dict set lengths axi_clk_register_root [expr {max(0, [dict get $lengths axi_clk_register_root] \
+    + round(($axi_offset + $register_offset) / $stage_delay))}]
+  dict for {head length} $lengths {
+    top_set_chain $block $chain_master $head $length
+  }
+  estimate_parasitics -placement
+}
+puts "Delay chains: $lengths"
+
+# Take the port budgets from the built tree's mean arrival
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold against the propagated clocks, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Summarize the repaired tree
+source [file dirname [info script]]/slice_summary.tcl
+slice_summary cts placement
