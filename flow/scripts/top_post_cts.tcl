@@ -75,27 +75,57 @@ proc top_set_chain {block master head length} {
 }
 
 # Balance the branches at the slow corner
-# The register branch is delayed until the top's registers meet the slices'
-# flops (pin arrival plus the slice's insertion delay), and axi_clk until its
-# registers meet clk's. A stage adds about 15 ps; each pass measures again.
+# The register branch, or the slice branch when the registers are the later,
+# is delayed until the top's registers meet the slices' flops (pin arrival
+# plus the slice's insertion delay), and axi_clk until its registers meet
+# clk's. Each pass measures again and takes the delay of a stage from the
+# last change.
 set insertion [top_slice_insertion slow]
 set lengths [dict create clk_register_root 0 clk_slice_root 0 axi_clk_register_root 0]
-set stage_delay 15e-12
-for {set pass 0} {$pass < 5} {incr pass} {
+set register_stage 15e-12
+set axi_stage 15e-12
+set limit 80
+for {set pass 0} {$pass < 6} {incr pass} {
   set arrivals [top_arrivals slow]
-  set register_offset [expr {[dict get $arrivals slices] + $insertion - [dict get $arrivals clk]}]
-  set axi_offset [expr {[dict get $arrivals clk] - [dict get $arrivals axi_clk]}]
-  puts [format "Clock balance pass %d: clk registers %.1f ps, slice flops %.1f ps, axi_clk registers %.1f ps" \
-    $pass [expr {1e12 * [dict get $arrivals clk]}] \
-    [expr {1e12 * ([dict get $arrivals slices] + $insertion)}] [expr {1e12 * [dict get $arrivals axi_clk]}]]
+  set clk_arrival [dict get $arrivals clk]
+  set slice_arrival [expr {[dict get $arrivals slices] + $insertion}]
+  set axi_arrival [dict get $arrivals axi_clk]
+  puts [format "Clock balance pass %d, chains %s: clk registers %.1f ps, slice flops %.1f ps, axi_clk registers %.1f ps" \
+    $pass $lengths [expr {1e12 * $clk_arrival}] [expr {1e12 * $slice_arrival}] [expr {1e12 * $axi_arrival}]]
+  set register_offset [expr {$slice_arrival - $clk_arrival}]
+  set axi_offset [expr {$clk_arrival - $axi_arrival}]
   if {abs($register_offset) < 8e-12 && abs($axi_offset) < 8e-12} break
-  set register_stages [expr {[dict get $lengths clk_register_root] - [dict get $lengths clk_slice_root] \
-    + round($register_offset / $stage_delay)}]
-  dict set lengths clk_register_root [expr {max(0, $register_stages)}]
-  dict set lengths clk_slice_root [expr {max(0, -$register_stages)}]
+
+  # Take each chain's stage delay from the last pass
+  set register_stages [expr {[dict get $lengths clk_register_root] - [dict get $lengths clk_slice_root]}]
+  if {$pass > 0} {
+    set moved [expr {$register_stages - $last_register_stages}]
+    if {$moved != 0} {
+      set register_stage [expr {min(60e-12, max(5e-12, abs((($clk_arrival - $slice_arrival) - $last_skew) / $moved)))}]
+    }
+    set moved [expr {[dict get $lengths axi_clk_register_root] - $last_axi_stages}]
+    if {$moved != 0} {
+      set axi_stage [expr {min(60e-12, max(5e-12, abs(($axi_arrival - $last_axi_arrival) / $moved)))}]
+    }
+  }
+  set last_register_stages $register_stages
+  set last_skew [expr {$clk_arrival - $slice_arrival}]
+  set last_axi_stages [dict get $lengths axi_clk_register_root]
+  set last_axi_arrival $axi_arrival
+
+  # Set the new lengths, and stop when a stage is finer than what is left
+  set previous $lengths
+  set stages [expr {$register_stages + round($register_offset / $register_stage)}]
+  set clk_change [expr {(max(0, $stages) - max(0, $register_stages)) * $register_stage}]
+  dict set lengths clk_register_root [expr {max(0, $stages)}]
+  dict set lengths clk_slice_root [expr {max(0, -$stages)}]
   dict set lengths axi_clk_register_root [expr {max(0, [dict get $lengths axi_clk_register_root] \
-    + round(($axi_offset + $register_offset) / $stage_delay))}]
+    + round(($axi_offset + $clk_change) / $axi_stage))}]
+  if {$lengths eq $previous} break
   dict for {head length} $lengths {
+    if {$length > $limit} {
+      error "The $head chain would need $length stages: the branches are too far apart to balance"
+    }
     top_set_chain $block $chain_master $head $length
   }
   estimate_parasitics -placement

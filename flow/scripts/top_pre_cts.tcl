@@ -47,10 +47,18 @@ foreach iterm [$port_net getITerms] {
       }
     }
   }
+  # The gates' enable flops go with the gates
+  # On the register branch they would launch a slice insertion delay after
+  # the gates they feed capture.
+  if {[string match u_root_gate_control.* [$inst getName]]} {
+    set to_slice 1
+  }
   $iterm disconnect
   if {$to_slice} {
     $iterm connect [[$slice_root findITerm Y] getNet]
-    incr root_gates
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr root_gates
+    }
   } else {
     $iterm connect [[$register_root findITerm Y] getNet]
   }
@@ -58,7 +66,7 @@ foreach iterm [$port_net getITerms] {
 [$slice_root findITerm A] connect $port_net
 [$register_root findITerm A] connect $port_net
 global_connect
-puts "Split clk: $root_gates root gates on clk_slice_root, the registers on clk_register_root"
+puts "Split clk: $root_gates root gates and their enable flops on clk_slice_root, the registers on clk_register_root"
 if {$root_gates != 8} {
   error "Expected 8 root gates on clk, found $root_gates"
 }
