@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Full sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+failed=()
+jobs=${SIGNOFF_JOBS:-8}
+
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  local start=$SECONDS
+  if "$@"; then
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    echo "signoff: $name FAILED in $((SECONDS - start)) s"
+    failed+=("$name")
+  fi
+}
+
+# Run the sign-off command on one level and keep its verdict
+# OPEN passes here, since every open item stands in signoff/pending.
+level() {
+  local config=$1
+  local name
+  name=$(basename "$config" .toml)
+  mkdir -p build/signoff
+  signoff run "$config" -j "$jobs" --out "build/signoff/$name" 2>&1 | tee "build/signoff/$name.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "build/signoff/$name.log"
+}
+
+# Build both levels to GDS
+step "flow" make --no-print-directory slice-final slice-abstract top-final
+
+# Sign off the slice, then the top
+step "policy_slice" level signoff/policy_slice.toml
+step "policy_mapper" level signoff/policy_mapper.toml
+
+# Run the project's own checks on the routed design
+step "scan shift" make --no-print-directory scan-shift
+step "reset X" make --no-print-directory reset-x
+step "flat timing" make --no-print-directory flat-timing FLAT_RUN=routed
+step "power" make --no-print-directory power-report POWER_RUN=routed \
+  POWER_TOP_ODB=build/flow/policy_mapper/results/6_final.odb \
+  POWER_SLICE_ODB=build/flow/policy_slice/results/6_final.odb
+step "cells" make --no-print-directory cells-report POWER_RUN=routed \
+  POWER_TOP_ODB=build/flow/policy_mapper/results/6_final.odb \
+  POWER_SLICE_ODB=build/flow/policy_slice/results/6_final.odb
+
+echo "signoff: failed steps: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
