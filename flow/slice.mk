@@ -25,10 +25,11 @@ FLOW_SLICE_ROUTE_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) \
 FLOW_SLICE_FINAL_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) \
   $(call flow_files_key,flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl))
 FLOW_SLICE_ABSTRACT_KEY := $(call flow_key,$(FLOW_SLICE_FINAL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
+FLOW_SLICE_GLOBAL_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 FLOW_SLICE_PLACED_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_GPL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final \
-  slice-abstract slice-placed-views slice-report slice-check
+  slice-abstract slice-placed-views slice-global-views slice-report slice-check
 
 slice-synth: $(FLOW_SLICE_DIR)/stamps/synth.$(FLOW_SLICE_SYNTH_KEY)
 slice-floorplan: $(FLOW_SLICE_DIR)/stamps/floorplan.$(FLOW_SLICE_FLOORPLAN_KEY)
@@ -40,6 +41,7 @@ slice-route: $(FLOW_SLICE_DIR)/stamps/route.$(FLOW_SLICE_ROUTE_KEY)
 slice-final: $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY)
 slice-abstract: $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
 slice-placed-views: $(FLOW_SLICE_DIR)/stamps/placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY)
+slice-global-views: $(FLOW_SLICE_DIR)/stamps/global_views.$(FLOW_SLICE_GLOBAL_VIEWS_KEY)
 
 $(FLOW_SLICE_DIR)/stamps/synth.$(FLOW_SLICE_SYNTH_KEY):
 	@mkdir -p $(@D) && rm -f $(@D)/synth.*
@@ -100,6 +102,15 @@ $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY): $(FLOW_SLICE_DIR)/
 	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=routed ABSTRACT_CORNER=slow ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_routed_slow)
 	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=routed ABSTRACT_CORNER=fast ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_routed_fast)
 	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=routed ABSTRACT_CORNER=typical ABSTRACT_DIR=$(FLOW_SLICE_DIR)/abstract,flow/scripts/abstract.tcl,_routed_typical)
+	@touch $@
+
+# Views at global route, for a top whose clock tree starts before the slice
+# is routed
+$(FLOW_SLICE_DIR)/stamps/global_views.$(FLOW_SLICE_GLOBAL_VIEWS_KEY): $(FLOW_SLICE_DIR)/stamps/grt.$(FLOW_SLICE_ROUTE_KEY)
+	@rm -f $(@D)/global_views.*
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=global ABSTRACT_CORNER=slow ABSTRACT_DIR=$(FLOW_SLICE_DIR)/global_views,flow/scripts/abstract.tcl,_global_slow)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=global ABSTRACT_CORNER=fast ABSTRACT_DIR=$(FLOW_SLICE_DIR)/global_views,flow/scripts/abstract.tcl,_global_fast)
+	$(call flow_script,$(FLOW_SLICE),ABSTRACT_STAGE=global ABSTRACT_CORNER=typical ABSTRACT_DIR=$(FLOW_SLICE_DIR)/global_views,flow/scripts/abstract.tcl,_global_typical)
 	@touch $@
 
 # The placed views carry the top through synthesis and placement, so that the

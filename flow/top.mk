@@ -11,7 +11,13 @@ FLOW_TOP_SDC := $(addprefix constraints/$(FLOW_TOP).,flow.sdc func.sdc common.sd
 # The top runs on the slice's placed views through placement and on its
 # routed views from the clock tree on
 FLOW_TOP_PLACED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/placed_views
-FLOW_TOP_ROUTED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/abstract
+# FLOW_TOP_TREE_VIEWS = global runs the top from its clock tree on over the
+# slice's views at global route, before the slice is routed; sign-off reads
+# the routed views in either case.
+FLOW_TOP_TREE_VIEWS ?= routed
+FLOW_TOP_VIEWS_DIR := $(if $(filter global,$(FLOW_TOP_TREE_VIEWS)),global_views,abstract)
+FLOW_TOP_VIEWS_STAMP := $(if $(filter global,$(FLOW_TOP_TREE_VIEWS)),global_views.$(FLOW_SLICE_GLOBAL_VIEWS_KEY),abstract.$(FLOW_SLICE_ABSTRACT_KEY))
+FLOW_TOP_ROUTED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/$(FLOW_TOP_VIEWS_DIR)
 
 FLOW_TOP_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_SLICE_PLACED_VIEWS_KEY) \
   $(call flow_files_key,$(FLOW_TOP_RTL_LIST) $(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/scripts/scan_swap.tcl) \
@@ -21,7 +27,7 @@ FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Floorplan))
 FLOW_TOP_GPL_KEY := $(call flow_key,$(FLOW_TOP_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
-FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_SLICE_ABSTRACT_KEY) \
+FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_TOP_VIEWS_STAMP) \
   $(call flow_files_key,flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/slice_summary.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Clock tree))
 FLOW_TOP_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) $(call flow_files_key,flow/scripts/top_clock_report.tcl))
@@ -64,7 +70,7 @@ $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY): $(FLOW_TOP_DIR)/stamps/gpl.$(F
 	@touch $@
 
 $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY): $(FLOW_TOP_DIR)/stamps/place.$(FLOW_TOP_GPL_KEY) \
-  $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
+  $(FLOW_SLICE_DIR)/stamps/$(FLOW_TOP_VIEWS_STAMP)
 	@rm -f $(@D)/cts.*
 	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_CTS_STEPS)
 	@touch $@

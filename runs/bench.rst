@@ -40,6 +40,13 @@ edges (one unit short, one unit over) are metered.
      - 17 of 30, 13 of 20
      - 29 of 30, 19 of 20
 
+After the root gates were changed to take the registered core reset, the
+top's run was repeated (M3, ``signoff run --only
+lock,design,bench,coverage,mutants``): the bench passes 14 of 14 items,
+lines and branches are both covered to 100%, and 28 of 30 mutants and 20 of
+20 control mutants are caught, in 608 s. The two survivors are the first
+two below.
+
 Survivors left, none of which changes a result that the specification
 defines:
 

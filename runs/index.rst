@@ -130,3 +130,13 @@ left out.
      -
      -
      - `Bench and mutants <bench.rst>`_
+   * - M3
+     - top
+     - bench, coverage and mutants after the root-gate reset change: 93% and 100%, lines and branches 100%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_

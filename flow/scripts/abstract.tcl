@@ -2,7 +2,9 @@
 
 # The placed views (ABSTRACT_STAGE placed) carry the top through synthesis and
 # placement; the routed views (ABSTRACT_STAGE routed) from its clock tree on.
-# Both have the same pins, fixed by the slice's floorplan.
+# The views at global route (ABSTRACT_STAGE global) let the top's clock tree
+# start before the slice is routed. All have the same pins, fixed by the
+# slice's floorplan.
 set corner $::env(ABSTRACT_CORNER)
 set stage $::env(ABSTRACT_STAGE)
 set output $::env(ABSTRACT_DIR)
@@ -11,7 +13,7 @@ puts "Abstract of the $stage $::env(DESIGN_NAME) at the $corner corner"
 
 # Read the slice and this corner's Liberty only
 # The flow times the slow and fast corners; the typical view serves power.
-read_db $::env(RESULTS_DIR)/[dict get {placed 3_place.odb routed 6_final.odb} $stage]
+read_db $::env(RESULTS_DIR)/[dict get {placed 3_place.odb global 5_1_grt.odb routed 6_final.odb} $stage]
 set corner_libs [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
   typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 foreach lib [dict get $corner_libs $corner] {
@@ -25,14 +27,22 @@ foreach lib [dict get $corner_libs $corner] {
 # at the tree's mean arrival.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
-if {$stage eq "routed"} {
+if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(PROJECT_SDC)
 
-# Wires: extracted parasitics of the routed slice, estimates of the placed one
+# Wires: extracted parasitics of the routed slice, the global routes, or
+# estimates of the placed slice
 if {$stage eq "routed"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$stage eq "global"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source [file dirname [info script]]/slice_pre_global_route.tcl
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

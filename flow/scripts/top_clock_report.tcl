@@ -21,8 +21,9 @@ proc slice_insertion {corner} {
     set stream [open $lib]
     set text [read $stream]
     close $stream
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      return $value
+    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {[regexp "min$pattern" $text -> early] && [regexp "max$pattern" $text -> late]} {
+      return [expr {($early + $late) / 2}]
     }
   }
   error "No slice clock tree path at the $corner corner"

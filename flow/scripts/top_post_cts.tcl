@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Slice insertion delay of a corner, from the slice's timing view
+# Slice insertion delay of a corner, midway between the timing view's early
+# and late clock tree paths, as the register arrivals are taken
 proc top_slice_insertion {corner} {
   set variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
   foreach lib $::env($variable) {
@@ -15,10 +16,11 @@ proc top_slice_insertion {corner} {
     set stream [open $lib]
     set text [read $stream]
     close $stream
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      return [expr {$value * 1e-12}]
+    set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {[regexp "min$pattern" $text -> early] && [regexp "max$pattern" $text -> late]} {
+      return [expr {($early + $late) / 2 * 1e-12}]
     }
-    error "No max_clock_tree_path in $lib"
+    error "No clock tree paths in $lib"
   }
   error "No policy_slice view among the $corner libraries"
 }
