@@ -5,8 +5,10 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include scripts/verify.mk
+include scripts/power.mk
+include scripts/flat.mk
 
-.PHONY: all cases check-cases bench ci early-slice early-top floorplan-check ir-sources ir-sources-check
+.PHONY: all cases check-cases bench ci signoff early-slice early-top floorplan-check ir-sources ir-sources-check
 
 all: slice-place top-place
 
@@ -40,6 +42,10 @@ ir-sources:
 # Fail when the committed IR feed points differ from fresh ones
 ir-sources-check:
 	python3 scripts/ir_sources.py --check
+
+# Build both levels to GDS, sign them off and run the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # Everything that CI runs on a landing
 ci:
