@@ -138,6 +138,9 @@ puts "Delay chains: $lengths"
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# Save the balanced tree before repair
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # Repair setup and hold against the propagated clocks, then legalize
 repair_timing_helper
 detailed_placement

@@ -3,6 +3,19 @@
 # Estimate clock wires as M5
 set_wire_rc -clock -layer M5
 
+# Size the clock gates up for their trees
+# The wrapper's ICGx1 drove a gated tree's first wire with a 387 ps slew, which
+# put 285 ps into one gate and 480 ps of skew onto its pipe's T1 flops.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
+}
+puts "Sized $resized clock gates to ICGx4"
+
 # Split clk into a slice branch and a register branch
 # The slices' flops sit a slice insertion delay (about 360 ps at the slow
 # corner) behind their clock pins, so the top's registers must be clocked that
@@ -47,18 +60,10 @@ foreach iterm [$port_net getITerms] {
       }
     }
   }
-  # The gates' enable flops go with the gates
-  # On the register branch they would launch a slice insertion delay after
-  # the gates they feed capture.
-  if {[string match u_root_gate_control.* [$inst getName]]} {
-    set to_slice 1
-  }
   $iterm disconnect
   if {$to_slice} {
     $iterm connect [[$slice_root findITerm Y] getNet]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      incr root_gates
-    }
+    incr root_gates
   } else {
     $iterm connect [[$register_root findITerm Y] getNet]
   }
@@ -66,7 +71,7 @@ foreach iterm [$port_net getITerms] {
 [$slice_root findITerm A] connect $port_net
 [$register_root findITerm A] connect $port_net
 global_connect
-puts "Split clk: $root_gates root gates and their enable flops on clk_slice_root, the registers on clk_register_root"
+puts "Split clk: $root_gates root gates on clk_slice_root, the registers on clk_register_root"
 if {$root_gates != 8} {
   error "Expected 8 root gates on clk, found $root_gates"
 }
