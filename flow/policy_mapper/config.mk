@@ -44,16 +44,18 @@ export SCAN_CHAINS = clk:32 clk:33 axi_clk:34
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 
 # Clock tree
-# The slices' insertion delay is balanced by the project's hooks, not by the
-# tree builder, which would take the slice view's clock tree path as well.
+# The tree builder's insertion delay balancing stays on: without it the
+# clock gates' subtrees came 300 ps after the ungated registers.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 
 # Routing
+# Repair after global routing would meet the same hold budget as after the
+# tree and stop, so the top routes with the misses the tree stage reports.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 export OR_SEED = 1

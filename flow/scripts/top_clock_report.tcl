@@ -31,6 +31,7 @@ proc slice_insertion {corner} {
 
 # Summarize a set of clock pins at each corner
 proc clock_line {report label pins clock} {
+  sta::worst_slack -max
   set times {}
   foreach pin $pins {
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -40,6 +41,9 @@ proc clock_line {report label pins clock} {
     }
   }
   set line [format "%-28s %6d" $label [llength $pins]]
+  if {![dict exists $times slow]} {
+    error "$label: no $clock arrival at [llength $pins] pins"
+  }
   foreach corner $::env(CORNERS) {
     set values [dict get $times $corner]
     set minimum [tcl::mathfunc::min {*}$values]
@@ -56,19 +60,24 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict set registers $clock [dict keys $pins]
 }
 set descriptor_registers {}
-foreach pin [all_fanout -from [get_ports desc_*] -endpoints_only -flat] {
-  lappend descriptor_registers [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+set result_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match {pipe\[*\].u_ingress_stage.t1_*} $name]} {
+    lappend descriptor_registers [sta::find_pin $name/CLK]
+  } elseif {[string match {pipe\[*\].u_egress_stage.t3_*} $name]} {
+    lappend result_registers [sta::find_pin $name/CLK]
+  }
 }
-set result_registers [all_fanin -to [get_ports tm_*] -startpoints_only -flat]
-set result_registers [get_pins $result_registers -filter "direction == input"]
 
 # Report the registers' insertion
 puts $report "Insertion delay (ps): count, then min, mean, max and spread at each corner"
 dict for {clock pins} $registers {
   clock_line $report "$clock registers" $pins $clock
 }
-clock_line $report "descriptor port registers" [lsort -unique $descriptor_registers] clk
-clock_line $report "result port registers" $result_registers clk
+clock_line $report "T1 (descriptor port) registers" $descriptor_registers clk
+clock_line $report "T3 (result port) registers" $result_registers clk
 
 # Report each slice's clock pin and its flops
 puts $report "\nSlices: clock pin arrival and, with the slice's insertion delay, its flops (ps)"

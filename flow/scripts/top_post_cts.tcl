@@ -141,8 +141,15 @@ estimate_parasitics -placement
 # Save the balanced tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# Repair setup and hold against the propagated clocks, then legalize
-repair_timing_helper
+# Repair setup, then hold within a buffer budget, then legalize
+# About 2,300 endpoints miss hold by up to 50 ps, most between registers
+# whose clocks part near the root of a 600 ps tree, where the 5% derates
+# open more skew than the margin. Hold repair ran out of buffers (RSZ-0060
+# at 6,300), so it is held to 5% of the cells and what remains is reported.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+  puts "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 
