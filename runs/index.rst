@@ -140,3 +140,43 @@ left out.
      -
      -
      - `Bench and mutants <bench.rst>`_
+   * - T3
+     - top
+     - detailed placement, root gates on the registered reset, rst_n beside clk
+     - +28.0
+     - 0
+     - 
+     - 
+     - 
+     - 30,738
+     - `Top clock tree and routing <top_route.rst>`_
+   * - C5
+     - slice
+     - clock tree, SRAM clock buffers, hold margin 6 ps
+     - +11.3
+     - 0
+     - +6.0
+     - 
+     - 
+     - 29,835
+     - `Slice clock tree and routing <slice_route.rst>`_
+   * - G2
+     - slice
+     - global route, M3 to M6 derated by a fifth
+     - +8.0
+     - 0
+     - -17.2
+     - 0
+     - 
+     - 
+     - `Slice clock tree and routing <slice_route.rst>`_
+   * - K5
+     - top
+     - clock tree on the slice views at global route
+     - -55.0
+     - -124
+     - -164.2
+     - 
+     - 
+     - 24,483
+     - `Top clock tree and routing <top_route.rst>`_

@@ -4,9 +4,10 @@
 # This router blocks every routing layer over an instance of a CLASS BLOCK
 # master, M7 included, whatever the master's obstructions say, and then put
 # the north-south wires over the slices on M3 and M5 (80,000 edges over
-# capacity). For global routing only, the slices count as core cells under
-# obstructions on M1 to M6, the layers their abstract blocks, so M7 stays
-# free over them. The post-route hook restores both.
+# capacity). For the first global route only, the slices count as core cells
+# under obstructions on M1 to M6, the layers their abstract blocks, so M7
+# stays free over them. Both are restored as soon as that route is done,
+# before the stage checks the placement.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set ::top_slice_masters {}
@@ -28,3 +29,34 @@ foreach name $::top_slice_masters {
   [[ord::get_db] findMaster $name] setType CORE
 }
 puts "Global routing sees [llength $::top_slice_masters] partition master as core cells under [llength $::top_slice_obstructions] obstructions"
+
+# Restore the partitions after the first global route
+proc top_restore_slices {} {
+  foreach name $::top_slice_masters {
+    [[ord::get_db] findMaster $name] setType BLOCK
+  }
+  foreach obstruction $::top_slice_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::top_slice_obstructions {}
+  puts "Restored [llength $::top_slice_masters] partition master as blocks"
+}
+rename global_route top_stock_global_route
+proc global_route {args} {
+  top_stock_global_route {*}$args
+  if {[llength $::top_slice_obstructions] && "-start_incremental" ni $args && "-end_incremental" ni $args} {
+    top_restore_slices
+  }
+}
+
+# Take the non-default rules off the clock nets
+# The router spent 30 iterations on the clock nets' double spacing before it
+# dropped one rule and converged, 26 minutes in all.
+set relaxed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "Took the non-default rule off $relaxed clock nets"

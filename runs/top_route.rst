@@ -1,0 +1,130 @@
+Top clock tree and routing
+==========================
+
+The top was placed again (T3) after the root gates were changed to take the
+registered core reset and ``rst_n`` was moved beside ``clk``. Its clock tree
+and routing were then run on the slice's views written at global route
+(G2), because the slice's detailed route was still running; the flow's
+default reads the routed views, and sign-off reads them in every case.
+
+Placement
+---------
+
+T3 met setup at the slow corner with 28.0 ps to spare (TNS 0, 30,738 cells,
+SLVT 2.0%). Its worst paths are the bridge's configuration read of the SSID
+table::
+
+   slack_ps  depth  startpoint -> endpoint
+       28.0     13  u_config_bridge.command_address[2]$_DFF_P_/QN -> u_ssid_table.config_data[7]$_DFF_P_/D
+
+Before the reset change, with ``rst_n`` beside ``clk``, the worst path was
+the reset into the bottom row's gate enable (-42.1 ps), because the wake
+term took the pin before its register.
+
+Global routing over the slices
+------------------------------
+
+Probes of global routing on the placed top showed why the north-south wires
+over the slices had landed on M3 and M5. The router blocks every routing
+layer over an instance of a CLASS BLOCK master, M7 included, whatever the
+master's obstructions say:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Overflow
+     - Guides over a slice
+   * - Stock settings
+     - 79,277 (M3 68,781, M5 10,329)
+     - M3 and M5
+   * - Power grid removed
+     - 83,994
+     - M3 and M5
+   * - Slice obstructions removed
+     - unchanged
+     -
+   * - Slice master as a core cell
+     - 0
+     - 2,105 on M2 to M6
+   * - Core cell under M1 to M6 obstructions
+     - 0
+     - 1,024, all on M7
+
+The flow therefore routes the first global route with the slice master as a
+core cell under obstructions on M1 to M6 over each slice, and restores the
+block and removes the obstructions right after it. The clock nets' double
+spacing is taken off before global routing: with it, the router took 26
+minutes in two rounds of 30 iterations and converged only after dropping
+one rule. The first run with the restore in the post-route hook stopped at
+the stage's placement check (DPL-0033), which saw the slices as core cells
+off the site grid.
+
+Clock tree
+----------
+
+The top's clock splits at two head buffers beside the ``clk`` pin: the
+slice branch feeds the eight root gates, and the register branch every
+other ``clk`` load. ``axi_clk`` has a head buffer of its own. After the
+tree is built, delay chains ahead of the heads bring the top's registers to
+the slices' flops (pin arrival plus the midpoint of the slice view's clock
+tree paths) and ``axi_clk``'s registers to ``clk``'s. Runs K1 to K5 on T3:
+
+- K1 put the root gates' enable flops on the slice branch. Their scan
+  neighbours on the register branch then missed hold by up to 715 ps, so
+  they went back to the register branch, where the flop-to-gate path has
+  a cycle less a slice insertion delay, about 600 ps.
+- K2 showed the wrapper's ICGx1 driving its gated tree's first wire with a
+  387 ps slew, 285 ps in one gate and -479 ps of hold on that pipe's T1
+  inputs. Every gate is now sized to ICGx4 before the tree.
+- K3 ran hold repair out of buffers (RSZ-0060 at 6,325) on 2,322 endpoints.
+  Hold repair is now held to 5% of the cells.
+- K4 had the tree builder's insertion delay balancing turned off, and the
+  gated subtrees came about 300 ps after the ungated registers.
+- K5, with it on again, balanced in two passes (a chain of two stages on the
+  slice branch and 19 on ``axi_clk``)::
+
+     Clock balance pass 2, chains clk_register_root 0 clk_slice_root 2 axi_clk_register_root 19: clk registers 767.4 ps, slice flops 778.7 ps, axi_clk registers 763.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - K5, slow corner
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - ``clk`` registers
+     - 3,141
+     - 696.7
+     - 767.4
+     - 916.5
+     - 219.9
+   * - ``axi_clk`` registers
+     - 125
+     - 764.7
+     - 774.3
+     - 778.7
+     - 14.0
+   * - T1 registers
+     - 776
+     - 710.9
+     - 753.5
+     - 894.5
+     - 183.6
+   * - T3 registers
+     - 488
+     - 739.1
+     - 774.3
+     - 803.0
+     - 63.8
+
+The slice clock pins arrive between 380.2 and 469.7 ps (slow), so the
+slices' flops stand between 730 and 820 ps. After repair, K5 missed setup by
+55.0 ps (TNS -123.8 ps) and hold by 164.2 ps (slow) and 150.2 ps (fast),
+with 1,585 hold buffers and 24,483 cells. The register tree is 700 ps deep
+and spreads 220 ps, so registers whose clocks part near its root see more
+skew under the 5% derates than hold repair can buffer. A shallower tree
+with its gates placed near the root, and its spread halved, is the next
+step; it was not tried.
