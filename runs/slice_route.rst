@@ -105,3 +105,42 @@ Timing on the global routes, after repair, was +8.0 ps setup (slow) and
 +6.9 ps hold (slow). Hold at the fast corner missed by 17.2 ps on one
 endpoint, ``tuple_bank[4].u_bank.u_ram/addr_in[3]``, whose SRAM clock is
 55 ps later than the launching flop, and repair left it standing.
+
+Detailed route and final stage (R1)
+-----------------------------------
+
+Detailed routing of G2 took 2 h 18 min on eight threads, part of it beside
+other runs, and ended with three violations after 64 iterations::
+
+   [INFO DRT-0199]   Number of violations = 14654.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2797.
+   [INFO DRT-0199]   Number of violations = 2164.
+   [INFO DRT-0199]   Number of violations = 296.
+   [INFO DRT-0199]   Number of violations = 84.
+   [INFO DRT-0199]   Number of violations = 3.    (last)
+
+All three are M4 spacing between a tuple bank (0, 2 and 4) and the
+``read_data[0]`` wire of the bank beside it (1, 3 and 5), at the same
+height in each pair::
+
+   violation type: Metal Spacing
+   	srcs: inst:tuple_bank\[0\].u_bank.u_ram net:tuple_bank\[1\].u_bank.read_data\[0\]
+   	bbox = (54.8800, 23.7600) - (54.9040, 23.8080) on Layer M4
+
+The pairs stand too close for the lowest read-data pin of the right-hand
+bank to leave without passing the left-hand bank's edge. The gap between
+the banks of a pair must grow, or that corner get a routing blockage; this
+is not done yet.
+
+The final stage (fill, extraction and the GDS) gave, on the extracted
+parasitics::
+
+   final (extracted): slow setup WNS -32.8 ps TNS -86.8 ps, fast setup WNS 184.7 ps, slow hold WNS 3.6 ps, fast hold WNS -18.4 ps, cells 49831 (8677.9 um2), utilization 88.4%
+
+The cell count and utilization there include the decap and filler cells.
+The worst setup path is the slice's configuration read, from
+``u_config.request_address[1]`` through the read multiplexer into
+``u_config.cfg_rsp_rdata[5]``, where a weak register output drives a wire
+buffer chain and an AO32x1 drives 16 fF with a 258 ps slew. Nothing was
+repaired after the detailed route; an ECO stage on the routed database is
+not written yet.

@@ -54,3 +54,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Result bits 60 to 63 belong to the top: bit 60 is the fill drop that T3
+# adds, bits 61 to 63 are 0 (interface, section Result format)
+[[allow]]
+what = "constant_output"
+names = ["result[60]", "result[61]", "result[62]", "result[63]"]
+reason = "result bits 60 to 63 are set by the top (fill drop) or are 0, per the result format"
+
+# The VLAN pool holds at most 128 entries (pool_log2 up to 7), so the top bit
+# of mac_hash never selects
+[[allow]]
+what = "unread_input"
+names = ["pipe_desc[32]"]
+reason = "mac_hash[7]: pool_log2 is at most 7, so the pool offset uses mac_hash[6:0] only"

@@ -1,0 +1,18 @@
+name,figure,value
+policy_slice,bench_cycles,5995
+policy_slice,bench_latency_cycles,11
+policy_slice,bench_results_per_cycle,8
+policy_slice,bench_window_end_ns,6656.43
+policy_slice,bench_window_start_ns,4379.06
+policy_slice,cell_area_um2,4993.56
+policy_slice,core_area_um2,13695.9
+policy_slice,die_area_um2,15018.6
+policy_slice,excepted_endpoints,0
+policy_slice,exceptions,1
+policy_slice,hold_slack_ns,-0.018396
+policy_slice,period_ns,1.111
+policy_slice,power_mw,43.3898
+policy_slice,setup_slack_ns,-0.032773
+policy_slice,synth_cells,24110
+policy_slice,timed_endpoints,30052
+policy_slice,wire_length_um,257108
