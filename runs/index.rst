@@ -180,3 +180,23 @@ left out.
      - 
      - 24,483
      - `Top clock tree and routing <top_route.rst>`_
+   * - R1
+     - slice
+     - detailed route and final stage, GDS
+     - -32.8
+     - -87
+     - -18.4
+     - 0
+     - 3
+     - 49,831 with fill
+     - `Slice clock tree and routing <slice_route.rst>`_
+   * - V1
+     - slice
+     - sign-off run, 21 checks pass, 6 open
+     - -32.8
+     - -87
+     - -18.4
+     - 
+     - 3
+     - 31,848
+     - `Slice clock tree and routing <slice_route.rst>`_

@@ -144,3 +144,35 @@ The worst setup path is the slice's configuration read, from
 buffer chain and an AO32x1 drives 16 fF with a 258 ps slew. Nothing was
 repaired after the detailed route; an ECO stage on the routed database is
 not written yet.
+
+Sign-off (V1)
+-------------
+
+``signoff run signoff/policy_slice.toml --record`` on R1, its views and its
+GDS, in about ten minutes on six cores::
+
+   SIGNOFF FAIL policy_slice (not signed off): 21 passed; failed: structure, routing, ir, slack, clocks, electrical
+
+Passed: lock, design, bench, coverage, mutants (97% and 95%), equiv (with
+``scan_en`` at 0), lvs (traced, the kit has no LVS deck), drc (no marker
+beyond the stock ones), placement, macros, grid, size, parasitics, corners,
+crossings, constrained, exceptions and sdc. Power on the bench's workload
+was 43.4 mW, 36.7 mW of it in the SRAMs (an estimate on the abstract SRAM
+model).
+
+Failed, each now a row in ``signoff/pending``:
+
+- slack: setup -32.8 ps (func, SS; 7 endpoints) on the configuration read;
+  hold -18.4 ps (FF, both modes; 15 endpoints) worst at
+  ``tuple_bank[4]`` ``addr_in[3]``.
+- electrical: 3 data pins over the 0.32 ns slew limit, worst 0.342 ns.
+- clocks: 7 register clock pins over the 60 ps clock slew limit, worst
+  307.7 ps at ``u_client.s2_op_profile[5]``.
+- routing: the 3 M4 spacing violations of R1.
+- ir: 2.04% (14.3 mV) on VDD and VSS at ``tuple_bank[3]``, against 0.5%. The
+  M5 and M6 strap pitches of the slice grid were set for the 0.5% share and
+  are too sparse for the SRAMs; the grid must be denser over the banks.
+- structure: the result bits 60 to 63 (set at the top or 0) and
+  ``mac_hash[7]`` (unused, since a VLAN pool holds at most 128 entries) were
+  not listed. They now are, under ``[[allow]]`` with those reasons, and
+  ``--only structure`` passes.

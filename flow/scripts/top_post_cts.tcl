@@ -44,6 +44,8 @@ proc top_arrivals {corner} {
 }
 
 # Set the delay chain ahead of a branch's head buffer to a given length
+# Each stage's net is named apart from its buffer, since a netlist may not
+# give an instance and a net one name.
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 proc top_set_chain {block master head length} {
   set head_inst [$block findInst $head]
@@ -65,7 +67,7 @@ proc top_set_chain {block master head length} {
     set buffer [odb::dbInst_create $block $master ${head}_delay_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set stage [odb::dbNet_create $block ${head}_delay_$index]
+    set stage [odb::dbNet_create $block ${head}_delay_${index}_clk]
     $stage setSigType CLOCK
     $input disconnect
     [$buffer findITerm A] connect $net

@@ -14,65 +14,68 @@ all).
 
 ![Placed policy_mapper](doc/images/policy_mapper_placed.png)
 
-*Placed `policy_mapper` (run T2 in `runs/`): eight `policy_slice` partitions in
+*Placed `policy_mapper` (run T3 in `runs/`): eight `policy_slice` partitions in
 two columns of four rows, the descriptor pins and the SSID lookup in the west
 strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the constraints
-of both levels are complete, the bench passes with the mutant bars met, and
-both levels are placed at 1.111 ns within 5% of the period at the slow
-corner. Clock trees, routing, GDS, the full sign-off run at both levels and
-the power, scan shift and flat timing scripts are still open, so every
-target that needs a routed design is open. RTL freeze is not declared yet.
+The design is **not signed off**. This is the first full pass (run records
+in `runs/`, figures from commit `900d59f` and the runs named below):
 
-Since the placement runs, the SSID table registers its configuration read
-(commit `9d30473`), which answers the top's worst placed path (the bridge's
-read of the table, -44.5 ps in T2). The top has not been placed again on
-that RTL, so its placed figures below are from the RTL before the change.
-The bench and the top's mutants pass on the new RTL (mutants 28 of 30 and
-20 of 20 drawn, `signoff run --only mutants`). The IR feed points of both
-levels are generated into the sign-off configurations (commit `83d9cfa`),
-ready for the first routed run.
+- The slice is routed to GDS and was signed off once (run V1): 21 checks
+  pass, among them DRC, LVS (traced), equivalence, macros, grid and size.
+  Its open items stand in `signoff/pending` with their figures: setup
+  -32.8 ps on the configuration read, hold -18.4 ps on one SRAM address
+  input, slew on 3 data and 7 clock pins, 3 M4 spacing violations beside
+  the tuple banks, and a static drop of 2.04% against 0.5%.
+- The top is placed (T3, +28.0 ps), has its clock tree (K5) and a clean
+  global route over the slices on M7, and its detailed route had not
+  finished when these figures were taken. It has no GDS and no sign-off
+  run yet. After its clock tree it misses setup by 55 ps and hold by 164 ps,
+  because its register tree is 700 ps deep and spreads 220 ps
+  (`runs/top_route.rst`).
+- RTL freeze is declared at commit `9b5600d`: the last RTL change made the
+  root gates take the registered core reset, for the report line
+  `-42.1  rst_n -> u_root_gate_control.gate[0].enable` of the placed top.
+  The remaining misses are in the clock trees, the grid and the floorplan,
+  not in the RTL. A later RTL change needs a reason from a report, a review
+  or a failing test.
 
-The slice's clock tree stage stands on the branch `backend-wip`, not on
-main, because its views would follow the routed slice, which the top's
-synthesis and CI's early check of it would then wait for. Its one run (C1,
-`4_1_cts.log`, placement wire estimates) met setup at +11.3 ps and missed
-hold by 26.7 ps at the fast corner and 20.3 ps at the slow one, with clock
-insertion 333 to 396 ps (slow). The SRAM clock pins were hung on the nearest
-leaf, which put eight of eleven on the clock-gate tree, 35 to 125 ps early.
-The next run must pick each SRAM's leaf by its arrival. Routing, GDS, the
-views from the routed slice, and the drafts of the power, flat timing, reset
-and scan benches on that branch have not run.
+The top's clock tree and routing in this pass ran on the slice's views
+written at global route (`make top-final FLOW_TOP_TREE_VIEWS=global`),
+because the slice's detailed route took 2 h 18 min; the flow's default
+reads the routed views. The delay-chain nets of that tree shared their
+buffers' names, which the netlist simulators refuse; the hook now names
+them apart, and the netlists of this pass were renamed by hand for the
+power and scan runs.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3 |
-| Latency | at most 13 cycles | 11 cycles | B3 |
-| Bench on the RTL, both levels | every run passes | 10 of 10 runs pass, 9.6 s | B3 |
-| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M2 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | M2 |
-| Slice size | about 24,000 cells | 23,941 cells at synthesis, `POLICER_PROFILES` = 26 | S2 |
-| Slice placed timing, SS, 5% OCV | WNS no worse than -56 ps | +17.3 ps, TNS 0 | P5 |
-| Top placed timing, SS, 5% OCV | WNS no worse than -56 ps | -44.5 ps, TNS -73 ps | T2 |
-| SLVT share | at most 28% of cells | slice 11.9%, top 2.3% (placed) | P5, T2 |
-| Setup and hold, every mode and corner, with parasitics | met | not routed yet | open |
-| Flops behind clock gates | at least 92% | not measured yet (top alone 95.8% in its RTL synthesis) | open |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | not measured yet | open |
-| Idle standard-cell power | at most 15% of full load | not measured yet | open |
-| Two pipes busy, six idle | at most 38% of full load | not measured yet | open |
-| SRAM selects | none in idle, no masked bank under load | not measured yet | open |
-| Scan shift through every chain | passes | 35 of 35 chains on the placed netlists (`make scan-shift`); routed netlists not run | open |
-| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | closed at synthesis |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches (signoff coverage) | closed |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3, M3 |
+| Latency | at most 13 cycles | 11 cycles | B3, M3 |
+| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the top, 13 of 13 at the slice | M3, V1 |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V1 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V1 |
+| Slice size | about 24,000 cells | 24,110 cells at synthesis (22,498 logic cells), `POLICER_PROFILES` = 26 | V1 |
+| Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top +28.0 ps | P5, T3 |
+| Setup and hold, every mode and corner, with parasitics | met | slice: setup -32.8 ps (func SS), hold -18.4 ps (FF); top: not routed (after its clock tree, setup -55.0 ps, hold -164.2 ps) | V1, K5 |
+| SLVT share | at most 28% of cells | slice 11.1%, top 3.2% | R1, K5 (`make cells-report`) |
+| Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, K5 (`make cells-report`) |
+| Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | K5 (`make cells-report`) |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 2.04% at full load (open); top not run | V1 |
+| Idle standard-cell power | at most 15% of full load | POWER_IDLE | POWER_RUN |
+| Two pipes busy, six idle | at most 38% of full load | POWER_PARTIAL | POWER_RUN |
+| SRAM selects | none in idle, no masked bank under load | POWER_SELECTS | POWER_RUN |
+| Scan shift through every chain | passes | SCAN_RESULT | SCAN_RUN |
+| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists of `9b5600d` (`make reset-x`) | reset-x |
+| Flat timing across the hierarchy | met | machinery run on the placed databases only (`make flat-timing`); the routed run needs the routed top | open |
 
-The placed figures come from commit `1708e57`. Later commits changed the
-documents, the SSID table's read and the IR feed points, and were not placed
-again. The run records are in `runs/`, and the placed slice is shown in
-`doc/images/policy_slice_placed.png`. On a clean clone of that commit,
-`make ci` passed all eight of its steps in 19 minutes.
+The routed slice is shown in `doc/images/policy_slice_routed.png` and the
+placed top above. The routed picture of the top is not made yet. On a clean
+clone of commit `7dd2950`, `make ci` passed all nine of its steps in 16
+minutes.
 
 ## Using the repository
 
@@ -83,10 +86,20 @@ own scripts cover what it does not measure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): lock, design, bench and mutants at both levels, the vectors against the model, the slice flow through global placement, the early sign-off checks of both levels and the floorplan and scan check |
+| `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutants at both levels, the vectors against the model, the IR feed points, the slice flow through global placement, the early sign-off checks of both levels and the floorplan and scan check |
+| `make signoff` | Builds both levels to GDS, runs `signoff` on the slice and then the top, and the project's own checks; fails when any step does |
 | `make bench` | The bench on the RTL at both levels, through `signoff` |
 | `make cases` | Regenerates the bench's vectors from the reference model |
 | `make slice-place`, `make top-place` | The flow of each level through detailed placement |
+| `make slice-final`, `make top-final` | The flow of each level to GDS, stage by stage (`-cts`, `-grt`, `-route`, `-final`) |
+| `make slice-abstract` | The slice's LEF and its Liberty views, one corner a session, from the routed slice |
+| `make reset-x`, `make scan-shift` | The four-state reset simulation and the scan shift through every chain, in Icarus |
+| `make power-report`, `make cells-report` | Power and SRAM selects from netlist simulation, and the SLVT share, gated flops, utilization and channels |
+| `make flat-timing` | Timing across both levels in one sta session per mode and corner |
+| `make power-faults`, `make cells-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault` | Plant a fault for each own check and require it to fail |
+
+A stage is redone when the content of its inputs changes. Each flow run
+uses eight threads.
 
 `build/` holds every generated file and is not committed.
 
