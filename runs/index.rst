@@ -200,3 +200,23 @@ left out.
      - 3
      - 31,848
      - `Slice clock tree and routing <slice_route.rst>`_
+   * - P-K5
+     - both
+     - power, selects and cell checks on R1 under K5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top clock tree and routing <top_route.rst>`_
+   * - SC-K5
+     - both
+     - scan shift, 35 of 35 chains, on R1 under K5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top clock tree and routing <top_route.rst>`_

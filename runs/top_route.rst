@@ -128,3 +128,35 @@ and spreads 220 ps, so registers whose clocks part near its root see more
 skew under the 5% derates than hold repair can buffer. A shallower tree
 with its gates placed near the root, and its spread halved, is the next
 step; it was not tried.
+
+Own checks on the built trees
+-----------------------------
+
+With the top routed only globally, the project's power, cell and scan
+checks ran on the routed slice (R1) under the top after its clock tree
+(K5), with placement parasitics at both levels. The top's netlist was
+written from K5's database, and its delay-chain instances were renamed by
+hand, since they shared their nets' names (the hook now names the nets
+apart).
+
+Power and selects (P-K5, ``make power-report cells-report POWER_RUN=tree``)::
+
+   workload            window (ns) cycles    pins  cells mW  leakage  SRAM mW (est.)  total mW
+   workload      4379.1-6656.4       2048  100.0%   121.716    0.727         222.336   344.052
+   idle          1074.2-3351.6       2048  100.0%     4.081    0.851          10.320    14.402
+   partial       4521.4-6798.8       2048  100.0%    32.991    0.816          63.950    96.941
+   PASS idle/full standard-cell power 3.4%, limit 15%
+   PASS partial/full standard-cell power 27.1%, limit 38%
+   PASS idle: 0 of 72 macros selected after reset, 0 select cycles
+   PASS workload: 0 of 2 disabled banks selected in the window, 0 select cycles (slice 7 bank 3, slice 7 bank 5)
+
+The standard-cell power at full load doubled against the placed run (55.1
+mW), since the clock trees now switch. The SRAM column rests on the
+abstract macro models and is an estimate; it differs from the placed run's
+by a factor of ten and was not looked into.
+
+Cells: SLVT 11.1% of the slice's cells and 3.2% of the top's, 99.7% of
+flops behind clock gates (47,444 of 47,586), channels at most 11.904 um.
+
+Scan shift (SC-K5, ``make scan-shift``): 35 of 35 chains pass, 1,651 shift
+cycles, 615 s in Icarus.

@@ -65,12 +65,18 @@ power and scan runs.
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, K5 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | K5 (`make cells-report`) |
 | Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 2.04% at full load (open); top not run | V1 |
-| Idle standard-cell power | at most 15% of full load | POWER_IDLE | POWER_RUN |
-| Two pipes busy, six idle | at most 38% of full load | POWER_PARTIAL | POWER_RUN |
-| SRAM selects | none in idle, no masked bank under load | POWER_SELECTS | POWER_RUN |
-| Scan shift through every chain | passes | SCAN_RESULT | SCAN_RUN |
+| Idle standard-cell power | at most 15% of full load | 3.4% (4.08 of 121.7 mW, typical corner) | P-K5 (`make power-report`) |
+| Two pipes busy, six idle | at most 38% of full load | 27.1% (33.0 of 121.7 mW) | P-K5 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-K5 |
+| Scan shift through every chain | passes | 35 of 35 chains, 1,651 shift cycles, on the routed slice under the top after its clock tree | SC-K5 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists of `9b5600d` (`make reset-x`) | reset-x |
 | Flat timing across the hierarchy | met | machinery run on the placed databases only (`make flat-timing`); the routed run needs the routed top | open |
+
+Runs P-K5 and SC-K5 used the routed slice (R1) under the top after its
+clock tree (K5), with placement parasitics at both levels, so the power
+figures include both clock trees but no routed wires; the SRAM power of
+that run (222 mW at full load) rests on the abstract macro models and is an
+estimate. The power and scan checks have not run on a routed top.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` and the
 placed top above. The routed picture of the top is not made yet. On a clean
