@@ -33,8 +33,8 @@ FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_TOP_VIEWS_STAMP) 
 FLOW_TOP_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) $(call flow_files_key,flow/scripts/top_clock_report.tcl))
 FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \
   $(call flow_files_key,flow/scripts/top_pre_global_route.tcl flow/scripts/top_post_global_route.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Routing))
-FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) \
-  $(call flow_files_key,flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Final))
+FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) $(FLOW_SLICE_FINAL_KEY) \
+  $(call flow_files_key,flow/scripts/top_pre_final_report.tcl flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Final))
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-report top-check top-bumps
 
@@ -92,7 +92,8 @@ $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY): $(FLOW_TOP_DIR)/stamps/grt.$
 	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_ROUTE_STEPS)
 	@touch $@
 
-$(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY): $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY)
+$(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY): $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY) \
+  $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY)
 	@rm -f $(@D)/final.*
 	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_FINAL_STEPS)
 	IMAGE_ODB=$(FLOW_TOP_DIR)/results/6_final.odb IMAGE_PNG=$(FLOW_TOP_DIR)/$(FLOW_TOP)_routed.png \

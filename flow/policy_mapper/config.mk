@@ -59,3 +59,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 export OR_SEED = 1
+
+# Final
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/policy_slice/results/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl
