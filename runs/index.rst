@@ -220,3 +220,33 @@ left out.
      - 
      - 
      - `Top clock tree and routing <top_route.rst>`_
+   * - V2
+     - slice
+     - sign-off run with the open items listed: SIGNOFF OPEN, 23 pass
+     - -32.8
+     - -87
+     - -18.4
+     - 
+     - 3
+     - 31,848
+     - `Slice clock tree and routing <slice_route.rst>`_
+   * - R2
+     - top
+     - global and detailed route, final stage, GDS
+     - -344.3
+     - -7,587
+     - -342.6
+     - 0
+     - 1
+     - 171,085 with fill
+     - `Top clock tree and routing <top_route.rst>`_
+   * - V3
+     - top
+     - sign-off run: 16 checks pass, 9 fail, now in signoff/pending
+     - -344.3
+     - 
+     - -292.9
+     - 
+     - 1
+     - 
+     - `Top clock tree and routing <top_route.rst>`_

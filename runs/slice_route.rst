@@ -176,3 +176,8 @@ Failed, each now a row in ``signoff/pending``:
   ``mac_hash[7]`` (unused, since a VLAN pool holds at most 128 entries) were
   not listed. They now are, under ``[[allow]]`` with those reasons, and
   ``--only structure`` passes.
+
+A second run (V2), with the two ``[[allow]]`` entries and the open items in
+``signoff/pending``, ended::
+
+   SIGNOFF OPEN policy_slice (not signed off): 23 passed; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -160,3 +160,63 @@ flops behind clock gates (47,444 of 47,586), channels at most 11.904 um.
 
 Scan shift (SC-K5, ``make scan-shift``): 35 of 35 chains pass, 1,651 shift
 cycles, 615 s in Icarus.
+
+Global and detailed route, final stage (R2)
+-------------------------------------------
+
+Global routing of K5 took 5 minutes with the clock nets' rules off and
+ended with no overflow, 5% of M7 used, over the slices only on M7. Timing
+on the global routes, with repair skipped, was -367.4 ps setup and
+-330.8 ps hold at the slow corner. Detailed routing took 43 minutes and
+ended with one violation, an M4 wire 61 nm from ``u_slice6``'s west edge::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_slice6 net:pipe\[6\].u_ingress_stage.t2_default_qos\[1\]
+   	bbox = (45.6350, 225.7920) - (45.6960, 225.8160) on Layer M4
+
+The first final stage stopped on M8 and M9 at zero resistance (PSM-0021).
+The flow's hook now sets them, and the final stage was run again by hand
+(``do-6_1_fill`` to ``do-gds`` on R2's route), since the same make call
+would otherwise have built the tree again under the renamed chain nets.
+The GDS merges the routed slice's GDS. On the extracted parasitics::
+
+   final (extracted): slow setup WNS -344.3 ps TNS -7586.9 ps, fast setup WNS -33.0 ps, slow hold WNS -342.6 ps, fast hold WNS -304.4 ps, cells 171085 (47078.8 um2), utilization 96.5%
+
+(cells and utilization with the fill cells). The chain nets in R2 still had
+their buffers' names, which stopped the sign-off's netlist reads (yosys:
+cannot add cell, a signal of that name exists). The 21 nets were renamed in
+``6_final.odb`` by a one-off script, as the hook now names them, and the
+netlist written again. The flow's own SPEF keeps the old names, so the flat
+timing run, which reads it, was not made on R2.
+
+Sign-off (V3)
+-------------
+
+``signoff run signoff/policy_mapper.toml`` on R2 with the routed slice's
+views and GDS. Passed: lock, size, placement, design, equiv (with
+``scan_en`` at 0), grid, parasitics, corners, bench, rtl, coverage, power,
+exceptions, constrained, sdc and gatesim. Failed, each now in
+``signoff/pending``:
+
+- slack: setup -344.3 ps (SS) on the bridge's read of the SSID table, hold
+  -292.9 ps (SS) from ``desc_data`` into T1, 1,002 hold endpoints, and
+  minimum pulse width on 5 clock pins of the SSID table.
+- clocks: port registers spread 227 ps against 55.6 ps; 517 clock pins over
+  the 60 ps slew limit, worst 569 ps in the SSID table's row 27.
+- electrical: 254 pins over the 0.32 ns slew limit.
+- ir: 17.4% on VDD inside ``u_slice1`` and 17.6% on VSS inside
+  ``u_slice0``, against 1.9%. The cause is not found yet; the feed from the
+  top's M7 straps into the slices' M6 pins is the first suspect.
+- lvs: one short, ``net11734`` into ``u_slice2``.
+- macros: the slice LEF differs from the one the top was floorplanned with
+  (the placed slice's) in its obstructions, on the VT implant layers among
+  others.
+- routing: R2's one M4 spacing violation.
+- structure: 26 constant outputs (bits 61 to 63 of each ``tm_result`` and
+  bit 0 of BRESP and RRESP) were not listed; they now are, with the result
+  format and the slave's two responses as reasons.
+- crossings: 201 crossings between ``clk`` and ``axi_clk``, which the
+  specification times together; ``related_clocks`` now says so.
+
+The last two were fixed in the configuration after the run and were not run
+again.

@@ -20,57 +20,62 @@ strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 
 ## Status
 
-The design is **not signed off**. This is the first full pass (run records
-in `runs/`, figures from commit `900d59f` and the runs named below):
+The design is **not signed off**. This is the first full pass: both levels
+are routed to GDS and were run through `signoff` once each. Every miss
+stands in `signoff/pending` with its figure. Run records are in `runs/`;
+the figures below come from commit `9df5e3a` and the runs named.
 
-- The slice is routed to GDS and was signed off once (run V1): 21 checks
-  pass, among them DRC, LVS (traced), equivalence, macros, grid and size.
-  Its open items stand in `signoff/pending` with their figures: setup
-  -32.8 ps on the configuration read, hold -18.4 ps on one SRAM address
-  input, slew on 3 data and 7 clock pins, 3 M4 spacing violations beside
-  the tuple banks, and a static drop of 2.04% against 0.5%.
-- The top is placed (T3, +28.0 ps), has its clock tree (K5) and a clean
-  global route over the slices on M7, and its detailed route had not
-  finished when these figures were taken. It has no GDS and no sign-off
-  run yet. After its clock tree it misses setup by 55 ps and hold by 164 ps,
-  because its register tree is 700 ps deep and spreads 220 ps
-  (`runs/top_route.rst`).
+- The slice (runs R1, V2) is routed with 3 M4 spacing violations beside the
+  tuple banks and signed off to SIGNOFF OPEN: 23 checks pass, among them
+  DRC, LVS (traced), equivalence, gate simulation, power, macros, grid and
+  size. Open are setup -32.8 ps on the configuration read, hold -18.4 ps on
+  one SRAM address input, slew on 3 data and 7 clock pins, the spacing
+  violations, and a static drop of 2.04% against 0.5%.
+- The top (runs T3, K5, R2, V3) is routed with one M4 spacing violation and
+  its GDS holds the routed slice. Its sign-off run failed in slack (setup
+  -344 ps, hold -293 ps at SS), clock skew and slew, electrical slew, IR
+  (17.4% against 1.9%), one LVS short into `u_slice2`, the slice LEF it
+  was floorplanned with, and two items of configuration (constant outputs
+  and the clk-to-axi_clk crossings) that are now set and not yet run again.
+  The rest of the run is in `runs/top_route.rst`. The register tree is
+  700 ps deep and spreads 220 ps, which the next pass must cut first.
 - RTL freeze is declared at commit `9b5600d`: the last RTL change made the
   root gates take the registered core reset, for the report line
   `-42.1  rst_n -> u_root_gate_control.gate[0].enable` of the placed top.
-  The remaining misses are in the clock trees, the grid and the floorplan,
+  The remaining misses are in the clock trees, the grids and the floorplan,
   not in the RTL. A later RTL change needs a reason from a report, a review
   or a failing test.
 
 The top's clock tree and routing in this pass ran on the slice's views
 written at global route (`make top-final FLOW_TOP_TREE_VIEWS=global`),
 because the slice's detailed route took 2 h 18 min; the flow's default
-reads the routed views. The delay-chain nets of that tree shared their
-buffers' names, which the netlist simulators refuse; the hook now names
-them apart, and the netlists of this pass were renamed by hand for the
-power and scan runs.
+reads the routed views, and sign-off always does. The top's final stage was
+rerun by hand after the M8 and M9 resistance fix, and its delay-chain nets
+were renamed in the routed database, since they had their buffers' names
+(the hook now names them apart). `make signoff` has not been run from a
+clean checkout yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3, M3 |
 | Latency | at most 13 cycles | 11 cycles | B3, M3 |
-| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the top, 13 of 13 at the slice | M3, V1 |
+| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the top, 13 of 13 at the slice | M3, V2 |
 | Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V1 |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V1 |
-| Slice size | about 24,000 cells | 24,110 cells at synthesis (22,498 logic cells), `POLICER_PROFILES` = 26 | V1 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
+| Slice size | about 24,000 cells | 24,110 cells at synthesis (22,498 logic cells), `POLICER_PROFILES` = 26 | V2 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top +28.0 ps | P5, T3 |
-| Setup and hold, every mode and corner, with parasitics | met | slice: setup -32.8 ps (func SS), hold -18.4 ps (FF); top: not routed (after its clock tree, setup -55.0 ps, hold -164.2 ps) | V1, K5 |
+| Setup and hold, every mode and corner, with parasitics | met | slice: setup -32.8 ps (func SS), hold -18.4 ps (FF); top: setup -344.3 ps, hold -292.9 ps (SS) | V2, V3 |
 | SLVT share | at most 28% of cells | slice 11.1%, top 3.2% | R1, K5 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, K5 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | K5 (`make cells-report`) |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 2.04% at full load (open); top not run | V1 |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 2.04%, top 17.4% at full load (both open) | V2, V3 |
 | Idle standard-cell power | at most 15% of full load | 3.4% (4.08 of 121.7 mW, typical corner) | P-K5 (`make power-report`) |
 | Two pipes busy, six idle | at most 38% of full load | 27.1% (33.0 of 121.7 mW) | P-K5 |
 | SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-K5 |
 | Scan shift through every chain | passes | 35 of 35 chains, 1,651 shift cycles, on the routed slice under the top after its clock tree | SC-K5 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists of `9b5600d` (`make reset-x`) | reset-x |
-| Flat timing across the hierarchy | met | machinery run on the placed databases only (`make flat-timing`); the routed run needs the routed top | open |
+| Flat timing across the hierarchy | met | run on the placed databases only (`make flat-timing`); not run on R2, whose flow SPEF kept the old chain net names | open |
 
 Runs P-K5 and SC-K5 used the routed slice (R1) under the top after its
 clock tree (K5), with placement parasitics at both levels, so the power
@@ -78,8 +83,10 @@ figures include both clock trees but no routed wires; the SRAM power of
 that run (222 mW at full load) rests on the abstract macro models and is an
 estimate. The power and scan checks have not run on a routed top.
 
-The routed slice is shown in `doc/images/policy_slice_routed.png` and the
-placed top above. The routed picture of the top is not made yet. On a clean
+The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
+routed top in `doc/images/policy_mapper_routed.png` (run R2): M7 carries
+the north-south wires over the slices, the row channels the east-west
+buses. On a clean
 clone of commit `7dd2950`, `make ci` passed all nine of its steps in 16
 minutes.
 
