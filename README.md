@@ -86,9 +86,8 @@ estimate. The power and scan checks have not run on a routed top.
 The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
 routed top in `doc/images/policy_mapper_routed.png` (run R2): M7 carries
 the north-south wires over the slices, the row channels the east-west
-buses. On a clean
-clone of commit `7dd2950`, `make ci` passed all nine of its steps in 16
-minutes.
+buses. On a clean clone of commit `e46503c`, `make ci` passed all nine of
+its steps in 18 minutes.
 
 ## Using the repository
 
