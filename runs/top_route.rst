@@ -218,5 +218,6 @@ exceptions, constrained, sdc and gatesim. Failed, each now in
 - crossings: 201 crossings between ``clk`` and ``axi_clk``, which the
   specification times together; ``related_clocks`` now says so.
 
-The last two were fixed in the configuration after the run and were not run
-again.
+The last two were fixed in the configuration after the run. A second run
+(V4), stopped after those checks, passed both and asked for their pending
+rows to be removed, which they were.

@@ -34,9 +34,10 @@ the figures below come from commit `9df5e3a` and the runs named.
 - The top (runs T3, K5, R2, V3) is routed with one M4 spacing violation and
   its GDS holds the routed slice. Its sign-off run failed in slack (setup
   -344 ps, hold -293 ps at SS), clock skew and slew, electrical slew, IR
-  (17.4% against 1.9%), one LVS short into `u_slice2`, the slice LEF it
-  was floorplanned with, and two items of configuration (constant outputs
-  and the clk-to-axi_clk crossings) that are now set and not yet run again.
+  (17.4% against 1.9%), one LVS short into `u_slice2`, and the slice LEF it
+  was floorplanned with. Two items of configuration (constant outputs and
+  the clk-to-axi_clk crossings) failed in V3 and pass since they are set
+  (V4, a run stopped after those checks).
   The rest of the run is in `runs/top_route.rst`. The register tree is
   700 ps deep and spreads 220 ps, which the next pass must cut first.
 - RTL freeze is declared at commit `9b5600d`: the last RTL change made the
