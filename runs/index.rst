@@ -250,3 +250,13 @@ left out.
      - 1
      - 
      - `Top clock tree and routing <top_route.rst>`_
+   * - V5
+     - top
+     - sign-off run with the open items listed; DRC and mutants unfinished, no verdict
+     - -344.3
+     - 
+     - -292.9
+     - 
+     - 1
+     - 
+     - `Top clock tree and routing <top_route.rst>`_

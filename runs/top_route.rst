@@ -221,3 +221,12 @@ exceptions, constrained, sdc and gatesim. Failed, each now in
 The last two were fixed in the configuration after the run. A second run
 (V4), stopped after those checks, passed both and asked for their pending
 rows to be removed, which they were.
+
+A further run (V5) with the open items in ``signoff/pending`` passed or left
+open every check it had finished (lock, size, placement, design, structure,
+grid, equiv, parasitics, coverage, corners, crossings, bench, rtl,
+exceptions, constrained, sdc, power, gatesim pass; macros, electrical,
+slack, lvs, clocks, routing and ir open). V3's mutants passed (28 of 30,
+20 of 20). The top's DRC had run for over 30 minutes in both V3 and V5
+without a result when this record was written, so neither run has a
+verdict, and the DRC of the top is not known.
