@@ -227,6 +227,15 @@ open every check it had finished (lock, size, placement, design, structure,
 grid, equiv, parasitics, coverage, corners, crossings, bench, rtl,
 exceptions, constrained, sdc, power, gatesim pass; macros, electrical,
 slack, lvs, clocks, routing and ir open). V3's mutants passed (28 of 30,
-20 of 20). The top's DRC had run for over 30 minutes in both V3 and V5
-without a result when this record was written, so neither run has a
-verdict, and the DRC of the top is not known.
+20 of 20). V3 then finished in 40 minutes of DRC::
+
+   FAIL  drc          3 of 4 items passed, 2409 s
+           fail rule/V6.S.1-2-3: 37420 of 'Min. spacing between V6 : 45nm' at (36.84, 148.77) in policy_mapper ...; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+   SIGNOFF FAIL policy_mapper (not signed off): 18 passed; failed: structure, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical, record; open: levels
+
+The V6 markers stand in the via stacks from the M1 and M2 rails to the M7
+straps, whose ``add_pdn_connect`` has no cut pitch (the M6 to M7 landings on
+the slices have one). The deck ran on 360 of the die's 1,800 windows. No
+top run was made with ``--record``, so the record check has no row. Both
+are in ``signoff/pending``. V5's DRC had not finished when this record was
+written.

@@ -38,9 +38,11 @@ the figures below come from commit `9df5e3a` and the runs named.
   was floorplanned with. Two items of configuration (constant outputs and
   the clk-to-axi_clk crossings) failed in V3 and pass since they are set
   (V4, a run stopped after those checks).
-  A run with the open items listed (V5) gave OPEN on every check it had
-  finished, but its DRC and mutants, and V3's DRC, were still running
-  after 30 minutes when this was written, so the top has no verdict yet.
+  V3's DRC (40 minutes, 360 of 1,800 windows) found 37,420 V6 spacing
+  markers in the grid's via stacks from the rails to M7, which need a
+  wider cut pitch; V3's mutants passed. A run with the open items listed
+  (V5) gave OPEN on every check it had finished, but its DRC had not
+  finished when this was written.
   The rest of the run is in `runs/top_route.rst`. The register tree is
   700 ps deep and spreads 220 ps, which the next pass must cut first.
 - RTL freeze is declared at commit `9b5600d`: the last RTL change made the
