@@ -8,7 +8,7 @@ include scripts/verify.mk
 include scripts/power.mk
 include scripts/flat.mk
 
-.PHONY: all cases check-cases bench ci signoff early-slice early-top floorplan-check ir-sources ir-sources-check
+.PHONY: all cases check-cases bench ci signoff early-slice early-top floorplan-check ir-sources ir-sources-check sram-views
 
 all: slice-place top-place
 
@@ -42,6 +42,14 @@ ir-sources:
 # Fail when the committed IR feed points differ from fresh ones
 ir-sources-check:
 	python3 scripts/ir_sources.py --check
+
+# SRAM timing views for sign-off, without power of their own
+# Sign-off adds each SRAM's power from the specification (macro_mw) to what its
+# Liberty gives; with these views the specification's figure is all it counts.
+SRAM_VIEWS := build/sram_views
+SRAM_LIBRARIES := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_128x64.lib fakeregfile_128x64.lib)
+sram-views:
+	python3 scripts/sram_views.py $(SRAM_VIEWS) $(SRAM_LIBRARIES)
 
 # Build both levels to GDS, sign them off and run the project's own checks
 signoff:

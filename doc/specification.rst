@@ -384,6 +384,13 @@ mid-width on its north edge.
      - 595.08 x 297.54
      - 2:1
 
+The registers and clock gates of T1, T2 and the SSID table are fenced into
+the west strip, and those of T3 into the east strip, together with every gate
+that connects only to one strip's cells, its ports or other such gates.
+Without the fences the placer spread the T1 flops of an east-column pipe
+over 290 um of channel, and their clock gate's subtree came 340 ps after
+the mean register arrival.
+
 The strips are sized from the top's own cell area first, at 54%: west
 1,842.3 um2 needs 11.6 um over the core height, east 375.7 um2 needs 2.4 um,
 and north 202.3 um2 needs 0.7 um, so the north strip keeps its minimum of
@@ -415,6 +422,22 @@ slice's figure. The M7 pitch of 10.8 um does not divide the column offset
 (262.46 um), so the landings of the east column lie 3.26 um east of those
 of the west column. Their spacing, which sets the drop, is the same, and the
 slice's run uses the landings of the west column.
+
+The top's analysis takes each slice's current in at the middle of every
+shape of its supply pins. The slice's LEF therefore gives each M6 strap as
+pieces of 5.4 um, half the M7 pitch, so that the current enters along the
+strap as the landings draw it. With whole straps as pins, the current of a
+slice entered at six points and the top read 17.4% where the same layout
+with the pieces reads 3.2% (at the same power, 358 mW). The strap between a
+piece's middle and its landing is then counted at both levels, which errs
+on the safe side.
+
+SRAM power for IR is the figure that the requirements give for each macro
+accessed every cycle: 1.5 mW for a 256x64, 1.0 mW for a 128x64 and 1.4 mW
+for a 1R1W 128x64. Sign-off adds that figure to the power of the macro's
+Liberty view, so the views it reads carry no power of their own (``make
+sram-views`` writes them from the kit's views, with the same timing). With
+the kit's views, each SRAM counted 2.4 to 3.4 times its figure.
 
 Slice port budgets
 ------------------

@@ -8,9 +8,13 @@ FLOW_TOP_RTL_LIST := $(firstword $(wildcard rtl/$(FLOW_TOP).f) build/top_rtl/REA
 FLOW_TOP_RTL := $(shell cat $(FLOW_TOP_RTL_LIST) 2>/dev/null)
 FLOW_TOP_SDC := $(addprefix constraints/$(FLOW_TOP).,flow.sdc func.sdc common.sdc)
 
-# The top runs on the slice's placed views through placement and on its
-# routed views from the clock tree on
-FLOW_TOP_PLACED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/placed_views
+# The top runs on the slice's routed views from synthesis on, so that every
+# stage sees one LEF. FLOW_TOP_PLACE_VIEWS = placed starts synthesis and
+# placement on the placed slice's views instead, before the slice is routed.
+FLOW_TOP_PLACE_VIEWS ?= routed
+FLOW_TOP_PLACE_VIEWS_DIR := $(if $(filter placed,$(FLOW_TOP_PLACE_VIEWS)),placed_views,abstract)
+FLOW_TOP_PLACE_VIEWS_STAMP := $(if $(filter placed,$(FLOW_TOP_PLACE_VIEWS)),placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY),abstract.$(FLOW_SLICE_ABSTRACT_KEY))
+FLOW_TOP_PLACED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/$(FLOW_TOP_PLACE_VIEWS_DIR)
 # FLOW_TOP_TREE_VIEWS = global runs the top from its clock tree on over the
 # slice's views at global route, before the slice is routed; sign-off reads
 # the routed views in either case.
@@ -19,14 +23,14 @@ FLOW_TOP_VIEWS_DIR := $(if $(filter global,$(FLOW_TOP_TREE_VIEWS)),global_views,
 FLOW_TOP_VIEWS_STAMP := $(if $(filter global,$(FLOW_TOP_TREE_VIEWS)),global_views.$(FLOW_SLICE_GLOBAL_VIEWS_KEY),abstract.$(FLOW_SLICE_ABSTRACT_KEY))
 FLOW_TOP_ROUTED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/$(FLOW_TOP_VIEWS_DIR)
 
-FLOW_TOP_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_SLICE_PLACED_VIEWS_KEY) \
+FLOW_TOP_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) $(FLOW_TOP_PLACE_VIEWS_STAMP) \
   $(call flow_files_key,$(FLOW_TOP_RTL_LIST) $(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/scripts/scan_swap.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Design) $(call flow_section,$(FLOW_TOP_CONFIG),Synthesis))
 FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
   $(call flow_files_key,flow/scripts/top_outline.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Floorplan))
 FLOW_TOP_GPL_KEY := $(call flow_key,$(FLOW_TOP_FLOORPLAN_KEY) \
-  $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
+  $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/top_pre_resize.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
 FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_TOP_VIEWS_STAMP) \
   $(call flow_files_key,flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/slice_summary.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Clock tree))
@@ -47,7 +51,7 @@ top-grt: $(FLOW_TOP_DIR)/stamps/grt.$(FLOW_TOP_ROUTE_KEY)
 top-route: $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY)
 top-final: $(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY)
 
-$(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY): $(FLOW_SLICE_DIR)/stamps/placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY)
+$(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY): $(FLOW_SLICE_DIR)/stamps/$(FLOW_TOP_PLACE_VIEWS_STAMP)
 	@mkdir -p $(@D) && rm -f $(@D)/synth.*
 	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_PLACED_VIEWS) $(FLOW_SYNTH_STEPS)
 	@touch $@

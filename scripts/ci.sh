@@ -33,6 +33,7 @@ run_signoff() {
 }
 
 step "lock" signoff lock
+step "SRAM views" make --no-print-directory sram-views
 step "vectors" make --no-print-directory check-cases
 step "IR feed points" make --no-print-directory ir-sources-check
 step "policy_mapper bench, coverage and mutants" run_signoff build/ci/bench_policy_mapper.log \
@@ -43,7 +44,7 @@ step "policy_slice flow to global placement" make --no-print-directory slice-gpl
 step "policy_slice early" run_signoff build/ci/early_policy_slice.log \
   signoff/policy_slice.toml --early build/flow/policy_slice/results/3_3_place_gp.odb --out build/signoff/ci_early_policy_slice
 step "floorplan and scan targets" make --no-print-directory floorplan-check
-step "policy_mapper early" make --no-print-directory early-top
+step "policy_mapper early" make --no-print-directory early-top FLOW_TOP_PLACE_VIEWS=placed
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

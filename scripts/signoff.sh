@@ -35,6 +35,7 @@ level() {
 step "flow" make --no-print-directory slice-final slice-abstract top-final
 
 # Sign off the slice, then the top
+step "SRAM views" make --no-print-directory sram-views
 step "policy_slice" level signoff/policy_slice.toml
 step "policy_mapper" level signoff/policy_mapper.toml
 

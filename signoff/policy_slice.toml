@@ -37,17 +37,22 @@ output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# The SRAMs' views carry no power, so that each counts the specification's
+# figure alone (make sram-views)
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { slow = "build/sram_views/fakeram_256x64.lib", fast = "build/sram_views/fakeram_256x64.lib", typical = "build/sram_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+lib = { slow = "build/sram_views/fakeram7_128x64.lib", fast = "build/sram_views/fakeram7_128x64.lib", typical = "build/sram_views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = { slow = "build/sram_views/fakeregfile_128x64.lib", fast = "build/sram_views/fakeregfile_128x64.lib", typical = "build/sram_views/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

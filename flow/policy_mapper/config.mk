@@ -38,7 +38,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/port_registers.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_resize.tcl
 export PORT_REGISTER_PORTS = tm_result*
 export SCAN_CHAINS = clk:32 clk:33 axi_clk:34
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl

@@ -55,7 +55,61 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 puts "Wrote $output/$::env(DESIGN_NAME)_$corner.lib"
 
 # Write the physical view once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/$::env(DESIGN_NAME).lef
-  puts "Wrote $output/$::env(DESIGN_NAME).lef"
+if {$corner ne "slow"} {
+  exit
 }
+set lef_file $output/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+# Rewrite the obstructions and supply pins
+# The bloated obstructions stop at the lowest shape, 31 nm above the slice's
+# south edge (2.1 um in the placed view), and the top's router ran wires and
+# vias into that strip: each layer's obstruction becomes the whole outline.
+# An IR solver takes a block's current in at the middle of each supply shape,
+# so whole straps put a slice's current into six points, most of them far
+# from the top's M7 landings. Each strap is given as pieces of half the M7
+# pitch, which spread the current along it as the landings draw it.
+set piece 5.4
+set stream [open $lef_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set section ""
+set written {}
+foreach line $lines {
+  if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+    set outline [list 0 0 $width $height]
+  }
+  if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line]} {
+    set section supply
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
+    set section obstruction
+  } elseif {[regexp {^\s*END\s} $line] || [regexp {^\s*END\s*$} $line]} {
+    if {![regexp {^\s*END\s*$} $line] || $section eq "obstruction"} {
+      set section ""
+    }
+  }
+  if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] || $section eq ""} {
+    lappend written $line
+    continue
+  }
+  if {$section eq "obstruction"} {
+    lappend written "${indent}RECT [join $outline { }] ;"
+    continue
+  }
+  set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+  set start [expr {$horizontal ? $x0 : $y0}]
+  set end [expr {$horizontal ? $x1 : $y1}]
+  while {$start < $end - 1e-6} {
+    set stop [expr {min($end, $start + $piece)}]
+    if {$horizontal} {
+      lappend written [format "%sRECT %.3f %s %.3f %s ;" $indent $start $y0 $stop $y1]
+    } else {
+      lappend written [format "%sRECT %s %.3f %s %.3f ;" $indent $x0 $start $x1 $stop]
+    }
+    set start $stop
+  }
+}
+set stream [open $lef_file w]
+puts -nonewline $stream [join $written "\n"]
+close $stream
+puts "Wrote $lef_file"

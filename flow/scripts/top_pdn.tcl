@@ -32,9 +32,11 @@ add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $pair_spacing -pitch 25 \
   -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 
-# Cut pitches that keep the via arrays above M6 within the deck's spacing
+# Cut pitches that keep the via arrays above M5 within the deck's spacing
+# Without one, the V6 cuts of the rail-to-M7 stacks stood 34 nm apart, and the
+# deck wants 45 (V6.S.1-2-3, 37,420 markers).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
