@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Full sign-off of both levels
+# SIGNOFF_RECORD=1 records the figures in runs/signoff.csv
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,7 +27,7 @@ level() {
   local name
   name=$(basename "$config" .toml)
   mkdir -p build/signoff
-  signoff run "$config" -j "$jobs" --out "build/signoff/$name" 2>&1 | tee "build/signoff/$name.log"
+  signoff run "$config" -j "$jobs" ${SIGNOFF_RECORD:+--record} --out "build/signoff/$name" 2>&1 | tee "build/signoff/$name.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "build/signoff/$name.log"
 }

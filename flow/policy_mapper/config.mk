@@ -56,6 +56,9 @@ export HOLD_SLACK_MARGIN = 6
 # Repair after global routing would meet the same hold budget as after the
 # tree and stop, so the top routes with the misses the tree stage reports.
 export SKIP_INCREMENTAL_REPAIR = 1
+# With the edge strips fenced, 30 rounds left 31 overflows at the slices' west
+# pin edges, and the count was still falling.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 export OR_SEED = 1

@@ -196,12 +196,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Repair setup, then hold within a buffer budget, then legalize
-# About 2,300 endpoints miss hold by up to 50 ps, most between registers
-# whose clocks part near the root of a 600 ps tree, where the 5% derates
-# open more skew than the margin. Hold repair ran out of buffers (RSZ-0060
-# at 6,300), so it is held to 5% of the cells and what remains is reported.
+# About 2,500 endpoints miss hold by up to 70 ps, two thirds of them T1 and
+# T2 data inputs and the rest scan inputs, between registers whose clocks part
+# near the root of a 700 ps tree, where the 5% derates open more skew than the
+# margin. At 5% of the cells the buffers ran out with 2,083 endpoints left, so
+# repair may add 12% and what remains is reported.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 12 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
 detailed_placement
