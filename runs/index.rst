@@ -260,3 +260,53 @@ left out.
      - 1
      - 
      - `Top clock tree and routing <top_route.rst>`_
+   * - V6
+     - slice
+     - sign-off run of R1 with SRAMs at their specified power (17.06 mW), recorded
+     - -32.8
+     - -87
+     - -18.4
+     - 
+     - 3
+     - 31,848
+     - `Top second pass <top_second_pass.rst>`_
+   * - T4
+     - top
+     - detailed placement, edge strips fenced for global placement
+     - -174.0
+     - 
+     - 
+     - 
+     - 
+     - 29,276
+     - `Top second pass <top_second_pass.rst>`_
+   * - K6
+     - top
+     - clock tree and repair, hold repair at 5% of the cells
+     - -257.3
+     - -6,362
+     - -182.5
+     - 
+     - 
+     - 23,599
+     - `Top second pass <top_second_pass.rst>`_
+   * - K7
+     - top
+     - clock tree with early leaves trimmed, hold repair at 12%
+     - -257.3
+     - -6,623
+     - -182.5
+     - 
+     - 
+     - 25,838
+     - `Top second pass <top_second_pass.rst>`_
+   * - G3
+     - top
+     - global route, 60 congestion rounds, no repair
+     - -846.6
+     - -100,016
+     - -324.3
+     - 0
+     - 
+     - 25,838
+     - `Top second pass <top_second_pass.rst>`_

@@ -11,7 +11,7 @@ policy_slice,excepted_endpoints,0
 policy_slice,exceptions,1
 policy_slice,hold_slack_ns,-0.018396
 policy_slice,period_ns,1.111
-policy_slice,power_mw,43.3898
+policy_slice,power_mw,17.0629
 policy_slice,setup_slack_ns,-0.032773
 policy_slice,synth_cells,24110
 policy_slice,timed_endpoints,30052
