@@ -145,3 +145,23 @@ and into the bridge. The decoded row selects drive the row gates along the
 estimates, found only 9 slew violations. So these nets are seen only once
 routed: repair on the global routes is the next step. This run went on to
 detailed routing nevertheless, so that the pass could be signed off whole.
+
+Detailed route and final stage (run R3)
+---------------------------------------
+
+Detailed routing took 85 minutes (R2: 42) and ended after 64 rounds with 4
+violations: an M3 spacing between ``VSS`` and a signal in the west strip,
+two M4 spacings at ``u_slice6``'s west edge and one M6 wire 0.3 um inside
+that edge (reported as a short with the slice). The first round left
+12,498 violations and the second 2,677 (R2: 13,753 and 2,192).
+
+.. code-block:: text
+
+   final (extracted): slow setup WNS -955.1 ps TNS -100965.7 ps, fast setup WNS -260.6 ps,
+      slow hold WNS -300.1 ps, fast hold WNS -244.7 ps, cells 172376 (47050.8 um2)
+
+So the pass traded the clock structure, the IR feed, the LEF and the grid's
+vias for much worse setup slack, which comes from the SSID table's row
+selects and read paths along the west strip, unrepaired after global
+routing. The next pass must repair on the global routes (or restructure the
+table's select fan-out) before detailed routing.
