@@ -310,3 +310,53 @@ left out.
      - 
      - 25,838
      - `Top second pass <top_second_pass.rst>`_
+   * - R3
+     - top
+     - detailed route and final stage, GDS
+     - -955.1
+     - -100,966
+     - -300.1
+     - 0
+     - 4
+     - 172,376 with fill
+     - `Top second pass <top_second_pass.rst>`_
+   * - P-R3
+     - both
+     - power, selects and cell checks on R3 over R1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top second pass <top_second_pass.rst>`_
+   * - SC-R3
+     - both
+     - scan shift, 35 of 35 chains, on R3 over R1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top second pass <top_second_pass.rst>`_
+   * - FT-R3
+     - both
+     - flat timing of R3 over R1, both modes, slow and fast
+     - -955.1
+     - -148,480
+     - -300.1
+     - 
+     - 
+     - 
+     - `Top second pass <top_second_pass.rst>`_
+   * - V7
+     - top
+     - sign-off run of R3, every check; FAIL on pending rows that no longer matched; recorded
+     - -955.1
+     - 
+     - -300.1
+     - 
+     - 4
+     - 
+     - `Top second pass <top_second_pass.rst>`_

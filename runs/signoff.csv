@@ -1,4 +1,22 @@
 name,figure,value
+policy_mapper,bench_cycles,5995
+policy_mapper,bench_latency_cycles,11
+policy_mapper,bench_results_per_cycle,8
+policy_mapper,bench_window_end_ns,6656.43
+policy_mapper,bench_window_start_ns,4379.06
+policy_mapper,cell_area_um2,3595.84
+policy_mapper,core_area_um2,173223
+policy_mapper,descriptors_per_ns,7.20072
+policy_mapper,die_area_um2,177060
+policy_mapper,excepted_endpoints,0
+policy_mapper,exceptions,1
+policy_mapper,hold_slack_ns,-0.300129
+policy_mapper,period_ns,1.111
+policy_mapper,power_mw,147.104
+policy_mapper,setup_slack_ns,-0.955131
+policy_mapper,synth_cells,17580
+policy_mapper,timed_endpoints,20846
+policy_mapper,wire_length_um,768903
 policy_slice,bench_cycles,5995
 policy_slice,bench_latency_cycles,11
 policy_slice,bench_results_per_cycle,8

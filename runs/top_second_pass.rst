@@ -165,3 +165,79 @@ vias for much worse setup slack, which comes from the SSID table's row
 selects and read paths along the west strip, unrepaired after global
 routing. The next pass must repair on the global routes (or restructure the
 table's select fan-out) before detailed routing.
+
+Own checks on R3 over R1 (runs P-R3, SC-R3, FT-R3)
+--------------------------------------------------
+
+The project's checks ran on the routed netlists of both levels, with the
+commands that ``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Idle and partial standard-cell power (``make power-report``, typical
+       corner, OpenRCX parasitics)
+     - pass: idle 3.4% (4.23 of 123.1 mW), partial 27.1% (33.4 of 123.1 mW)
+   * - SRAM selects
+     - pass: none of 72 in idle, neither masked bank under full load
+   * - SLVT share, gated flops, channels (``make cells-report``)
+     - pass: slice 11.1%, top 4.7%; 99.7% of flops gated; channels 11.904
+       and 11.868 um
+   * - Scan shift (``make scan-shift``)
+     - pass: 35 of 35 chains, 1,651 shift cycles, in 785 s
+   * - Reset in four states (``make reset-x``)
+     - pass, on the RTL and the synthesized netlists
+   * - Flat timing (``make flat-timing FLAT_RUN=routed``, flow SPEFs)
+     - fail: setup -955.1 ps at SS, hold -300.1 ps at SS and -255.9 ps at
+       FF (2,194 endpoints), in 18 minutes
+
+Flat hold at FF is 11 ps worse than the top's own sign-off figure
+(-244.7 ps); the paths that make the difference were not read yet.
+
+Sign-off (runs V7, V8)
+----------------------
+
+V7 ran every check in both modes at every corner (42 minutes, DRC 2,503 s
+on the deck's 360 sampled windows) and ended SIGNOFF FAIL, each failure
+from a pending row that no longer matched: the slice LEF, the LVS short,
+the VDD drop and the V6 spacing markers all pass now, and the routing
+violations of R3 had no rows yet. Compared with the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - V3 (first pass)
+     - V7
+   * - setup, SS
+     - -344.3 ps
+     - -955.1 ps
+   * - hold, SS / FF
+     - -292.9 / -259.4 ps
+     - -300.1 / -244.7 ps
+   * - slew pins over 0.32 ns, SS
+     - 254
+     - 2,299
+   * - clock port skew, SS
+     - 227 ps
+     - 177 ps
+   * - IR drop VDD / VSS
+     - 17.4% / 17.6%
+     - 1.82% / 2.09%
+   * - LVS
+     - 1 short into ``u_slice2``
+     - pass (traced)
+   * - macros (LEF)
+     - 12 differences
+     - pass
+   * - DRC (judged rules)
+     - 37,420 V6 markers
+     - pass
+   * - routing
+     - 1 M4 spacing
+     - 2 M4 and 1 M3 spacing, 1 M6 short with ``u_slice6``
+
+The pending rows were brought up to date and V7 recorded the top's figures
+in ``runs/signoff.csv``. V8 is the same layout run again with those rows.

@@ -14,37 +14,40 @@ all).
 
 ![Placed policy_mapper](doc/images/policy_mapper_placed.png)
 
-*Placed `policy_mapper` (run T3 in `runs/`): eight `policy_slice` partitions in
+*Placed `policy_mapper` (run T4 in `runs/`): eight `policy_slice` partitions in
 two columns of four rows, the descriptor pins and the SSID lookup in the west
 strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 
 ## Status
 
-The design is **not signed off**. This is the first full pass: both levels
-are routed to GDS and were run through `signoff` once each. Every miss
-stands in `signoff/pending` with its figure. Run records are in `runs/`;
-the figures below come from commit `9df5e3a` and the runs named.
+The design is **not signed off**. Both levels are routed to GDS and have
+been through `signoff` in both modes at every corner. Every miss stands in
+`signoff/pending` with its figure. Run records are in `runs/`; this section
+names the runs and the commit of its figures, `fb3e98f` (the top's second
+pass, `runs/top_second_pass.rst`) unless a row says otherwise.
 
-- The slice (runs R1, V2) is routed with 3 M4 spacing violations beside the
-  tuple banks and signed off to SIGNOFF OPEN: 23 checks pass, among them
-  DRC, LVS (traced), equivalence, gate simulation, power, macros, grid and
-  size. Open are setup -32.8 ps on the configuration read, hold -18.4 ps on
-  one SRAM address input, slew on 3 data and 7 clock pins, the spacing
-  violations, and a static drop of 2.04% against 0.5%.
-- The top (runs T3, K5, R2, V3) is routed with one M4 spacing violation and
-  its GDS holds the routed slice. Its sign-off run failed in slack (setup
-  -344 ps, hold -293 ps at SS), clock skew and slew, electrical slew, IR
-  (17.4% against 1.9%), one LVS short into `u_slice2`, and the slice LEF it
-  was floorplanned with. Two items of configuration (constant outputs and
-  the clk-to-axi_clk crossings) failed in V3 and pass since they are set
-  (V4, a run stopped after those checks).
-  V3's DRC (40 minutes, 360 of 1,800 windows) found 37,420 V6 spacing
-  markers in the grid's via stacks from the rails to M7, which need a
-  wider cut pitch; V3's mutants passed. A run with the open items listed
-  (V5) gave OPEN on every check it had finished, but its DRC had not
-  finished when this was written.
-  The rest of the run is in `runs/top_route.rst`. The register tree is
-  700 ps deep and spreads 220 ps, which the next pass must cut first.
+- The slice (layout R1, sign-off V6) gives SIGNOFF OPEN: 23 checks pass,
+  among them DRC, LVS (traced), equivalence, gate simulation, power,
+  macros, grid and size. Open are setup -32.8 ps on the configuration read,
+  hold -18.4 ps on one SRAM address input, slew on 3 data and 7 clock pins,
+  3 M4 spacing violations at stacked tuple banks, and a static drop of
+  1.05% against 0.5%. The SRAMs now count exactly their specified power in
+  sign-off (`make sram-views`), which took the slice from 43.4 to 17.1 mW.
+- The top's second pass (T4, K7, G3, R3, sign-off V7) fixed what the first
+  one's sign-off (V3) found in the layout: the LVS short into `u_slice2`
+  and the mismatched slice LEF are gone, the VDD drop passes (the slice
+  abstract now gives its supply straps in pieces, and V3's 17.4% came from
+  six-point current injection), and the grid's via stacks to M7 have a cut
+  pitch. T1, T2 and the SSID table are fenced into the west strip, which
+  put every T1 clock gate beside its flops. Its timing is much worse than
+  the first pass: setup -955 ps, hold -300 ps at SS, 2,299 slew pins, from
+  the SSID table's row selects and reads along the 290 um strip, which the
+  flow does not repair after global routing. Clock port skew is 177 ps,
+  and the delay chains added for early leaves drive 104 clock pins over
+  60 ps. The VSS drop is 2.09% against 1.9%, and 4 routing violations
+  remain at `u_slice6`'s west edge and in the west strip.
+  V7 ran every check and failed only on pending rows that no longer
+  matched; V8 runs it again with the rows brought up to date.
 - RTL freeze is declared at commit `9b5600d`: the last RTL change made the
   root gates take the registered core reset, for the report line
   `-42.1  rst_n -> u_root_gate_control.gate[0].enable` of the placed top.
@@ -52,14 +55,17 @@ the figures below come from commit `9df5e3a` and the runs named.
   not in the RTL. A later RTL change needs a reason from a report, a review
   or a failing test.
 
-The top's clock tree and routing in this pass ran on the slice's views
-written at global route (`make top-final FLOW_TOP_TREE_VIEWS=global`),
-because the slice's detailed route took 2 h 18 min; the flow's default
-reads the routed views, and sign-off always does. The top's final stage was
-rerun by hand after the M8 and M9 resistance fix, and its delay-chain nets
-were renamed in the routed database, since they had their buffers' names
-(the hook now names them apart). `make signoff` has not been run from a
-clean checkout yet.
+The next pass must repair the top on its global routes, place the delay
+chains beside their loads, move the stacked tuple banks one M4 pitch apart
+and feed the slice's rows beside the SRAM columns from a closer M5 strap.
+A scripted ECO of the routed slice closed its setup and hold in the session
+(+19.8 ps, +12.0 ps at FF) but its detailed route rerouted every net and
+did not finish, so it is not part of the flow yet.
+
+`make signoff` runs the flow, both levels' sign-off and the project's own
+checks in that order. It has not been run in one piece from a clean
+checkout; the own checks of this pass were run with the commands it runs,
+on the layouts named below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,30 +76,30 @@ clean checkout yet.
 | Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2 |
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,110 cells at synthesis (22,498 logic cells), `POLICER_PROFILES` = 26 | V2 |
-| Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top +28.0 ps | P5, T3 |
-| Setup and hold, every mode and corner, with parasitics | met | slice: setup -32.8 ps (func SS), hold -18.4 ps (FF); top: setup -344.3 ps, hold -292.9 ps (SS) | V2, V3 |
-| SLVT share | at most 28% of cells | slice 11.1%, top 3.2% | R1, K5 (`make cells-report`) |
-| Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, K5 (`make cells-report`) |
-| Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | K5 (`make cells-report`) |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 2.04%, top 17.4% at full load (both open) | V2, V3 |
-| Idle standard-cell power | at most 15% of full load | 3.4% (4.08 of 121.7 mW, typical corner) | P-K5 (`make power-report`) |
-| Two pipes busy, six idle | at most 38% of full load | 27.1% (33.0 of 121.7 mW) | P-K5 |
-| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-K5 |
-| Scan shift through every chain | passes | 35 of 35 chains, 1,651 shift cycles, on the routed slice under the top after its clock tree | SC-K5 (`make scan-shift`) |
-| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists of `9b5600d` (`make reset-x`) | reset-x |
-| Flat timing across the hierarchy | met | run on the placed databases only (`make flat-timing`); not run on R2, whose flow SPEF kept the old chain net names | open |
+| Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
+| Setup and hold, every mode and corner, with parasitics | met | slice: setup -32.8 ps (func SS), hold -18.4 ps (FF); top: setup -955.1 ps, hold -300.1 ps (SS) | V6, V7 |
+| SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
+| Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
+| Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 1.05% (open); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates) | V6, V7 |
+| Idle standard-cell power | at most 15% of full load | 3.4% (4.23 of 123.1 mW, typical corner) | P-R3 (`make power-report`) |
+| Two pipes busy, six idle | at most 38% of full load | 27.1% (33.4 of 123.1 mW) | P-R3 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-R3 |
+| Scan shift through every chain | passes | 35 of 35 chains, 1,651 shift cycles, on the routed netlists of both levels (R3 over R1) | SC-R3 (`make scan-shift`) |
+| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists of `40b7c35` (`make reset-x`) | reset-x |
+| Flat timing across the hierarchy | met | R3 over R1 with the flows' SPEFs: setup -955.1 ps (SS), hold -300.1 ps (SS) and -255.9 ps (FF), 2,194 hold endpoints at FF (open) | FT-R3 (`make flat-timing FLAT_RUN=routed`) |
 
-Runs P-K5 and SC-K5 used the routed slice (R1) under the top after its
-clock tree (K5), with placement parasitics at both levels, so the power
-figures include both clock trees but no routed wires; the SRAM power of
-that run (222 mW at full load) rests on the abstract macro models and is an
-estimate. The power and scan checks have not run on a routed top.
+Runs P-R3, SC-R3 and FT-R3 used the routed top (R3) over the routed slice
+(R1), with parasitics extracted by OpenRCX for power and the flows' SPEFs
+for flat timing. The SRAM power of the power run (222 mW at full load)
+rests on the abstract macro models and is an estimate; sign-off counts each
+SRAM at its specified figure instead.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
-routed top in `doc/images/policy_mapper_routed.png` (run R2): M7 carries
-the north-south wires over the slices, the row channels the east-west
-buses. On a clean clone of commit `e46503c`, `make ci` passed all nine of
-its steps in 18 minutes.
+routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
+strips hold the top's logic, M7 carries the north-south wires over the
+slices and the row channels the east-west buses. On a clean clone of commit `9365c62`, `make ci` passed all ten of its
+steps in 21 minutes.
 
 ## Using the repository
 
@@ -111,6 +117,7 @@ own scripts cover what it does not measure.
 | `make slice-place`, `make top-place` | The flow of each level through detailed placement |
 | `make slice-final`, `make top-final` | The flow of each level to GDS, stage by stage (`-cts`, `-grt`, `-route`, `-final`) |
 | `make slice-abstract` | The slice's LEF and its Liberty views, one corner a session, from the routed slice |
+| `make sram-views` | The SRAM Liberty views that sign-off reads, without power of their own, so that each SRAM counts its specified figure |
 | `make reset-x`, `make scan-shift` | The four-state reset simulation and the scan shift through every chain, in Icarus |
 | `make power-report`, `make cells-report` | Power and SRAM selects from netlist simulation, and the SLVT share, gated flops, utilization and channels |
 | `make flat-timing` | Timing across both levels in one sta session per mode and corner |
