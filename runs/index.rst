@@ -360,3 +360,13 @@ left out.
      - 4
      - 
      - `Top second pass <top_second_pass.rst>`_
+   * - V8
+     - top
+     - sign-off run of R3 with the pending rows up to date: SIGNOFF OPEN, 24 pass
+     - -955.1
+     - 
+     - -300.1
+     - 
+     - 4
+     - 
+     - `Top second pass <top_second_pass.rst>`_

@@ -240,4 +240,10 @@ violations of R3 had no rows yet. Compared with the first pass:
      - 2 M4 and 1 M3 spacing, 1 M6 short with ``u_slice6``
 
 The pending rows were brought up to date and V7 recorded the top's figures
-in ``runs/signoff.csv``. V8 is the same layout run again with those rows.
+in ``runs/signoff.csv``. V8, the same layout run again with those rows,
+ends as follows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN policy_mapper (not signed off): 24 passed; open: routing, ir, slack,
+      clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults

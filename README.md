@@ -33,7 +33,7 @@ pass, `runs/top_second_pass.rst`) unless a row says otherwise.
   3 M4 spacing violations at stacked tuple banks, and a static drop of
   1.05% against 0.5%. The SRAMs now count exactly their specified power in
   sign-off (`make sram-views`), which took the slice from 43.4 to 17.1 mW.
-- The top's second pass (T4, K7, G3, R3, sign-off V7) fixed what the first
+- The top's second pass (T4, K7, G3, R3, sign-off V7 and V8) fixed what the first
   one's sign-off (V3) found in the layout: the LVS short into `u_slice2`
   and the mismatched slice LEF are gone, the VDD drop passes (the slice
   abstract now gives its supply straps in pieces, and V3's 17.4% came from
@@ -47,7 +47,9 @@ pass, `runs/top_second_pass.rst`) unless a row says otherwise.
   60 ps. The VSS drop is 2.09% against 1.9%, and 4 routing violations
   remain at `u_slice6`'s west edge and in the west strip.
   V7 ran every check and failed only on pending rows that no longer
-  matched; V8 runs it again with the rows brought up to date.
+  matched; V8, with the rows brought up to date, gives SIGNOFF OPEN: 24
+  checks pass, among them DRC, LVS (traced), macros, power, mutants and
+  gate simulation.
 - RTL freeze is declared at commit `9b5600d`: the last RTL change made the
   root gates take the registered core reset, for the report line
   `-42.1  rst_n -> u_root_gate_control.gate[0].enable` of the placed top.
@@ -58,9 +60,10 @@ pass, `runs/top_second_pass.rst`) unless a row says otherwise.
 The next pass must repair the top on its global routes, place the delay
 chains beside their loads, move the stacked tuple banks one M4 pitch apart
 and feed the slice's rows beside the SRAM columns from a closer M5 strap.
-A scripted ECO of the routed slice closed its setup and hold in the session
-(+19.8 ps, +12.0 ps at FF) but its detailed route rerouted every net and
-did not finish, so it is not part of the flow yet.
+A first scripted ECO of the routed slice met setup and hold before its
+routing, as the repair's own timer read them with the changed nets not yet
+extracted (+19.8 ps, +12.0 ps at FF), but its detailed route rerouted every
+net and did not finish, so it is not part of the flow.
 
 `make signoff` runs the flow, both levels' sign-off and the project's own
 checks in that order. It has not been run in one piece from a clean
