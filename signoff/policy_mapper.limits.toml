@@ -70,3 +70,9 @@ min = 7.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline at RTL freeze: eight slices at 54%, channels of at most 12 um and the
+# edge strips give a 177,060 um2 die (2:1); 2% covers a re-derived outline
+[[goal]]
+figure = "die_area_um2"
+max = 180600

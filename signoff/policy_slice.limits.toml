@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_128x64 = 1.0
 macro_mw.fakeregfile_128x64 = 1.4
+
+# outline at RTL freeze: 54% utilization of the synthesized cells and the nine
+# SRAMs gives a 15,018.6 um2 die; 2% covers a later change's re-derived outline
+[[goal]]
+figure = "die_area_um2"
+max = 15320
