@@ -251,9 +251,33 @@ module slice_config #(
     end
   end
 
+  // Hold flop register answers one cycle
+  // The read passes the profile and key mask multiplexers, whose select bits
+  // fan out to every profile entry, so it is registered ahead of the response
+  // multiplexer. The bridge waits for each response, and the request registers
+  // hold until it is given.
+  reg        immediate_answer;
+  reg [31:0] register_read_hold;
+  wire       clk_read;
+
+  clock_gate u_gate_read (.clk(clk), .enable(immediate & ~request_write), .test_enable(scan_en), .gated_clk(clk_read));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      immediate_answer <= 1'b0;
+    end else begin
+      immediate_answer <= immediate;
+    end
+  end
+
+  always @(posedge clk_read) begin
+    register_read_hold <= register_read_data;
+  end
+
   // Answer the request
-  // Flop registers answer at once, table accesses when performed.
-  wire response = immediate | (op_taken & is_setup) | client_write_done | bank_write_done | client_read_done | bank_read_done;
+  // Flop registers answer one cycle after the request, table accesses when
+  // performed.
+  wire response = immediate_answer | (op_taken & is_setup) | client_write_done | bank_write_done | client_read_done | bank_read_done;
 
   reg [31:0] response_data;
 
@@ -262,8 +286,8 @@ module slice_config #(
       response_data = high_word ? client_read_data[63:32] : client_read_data[31:0];
     end else if (bank_read_done) begin
       response_data = high_word ? bank_read_data[63:32] : bank_read_data[31:0];
-    end else if (immediate & ~request_write) begin
-      response_data = register_read_data;
+    end else if (immediate_answer & ~request_write) begin
+      response_data = register_read_hold;
     end else begin
       response_data = 32'd0;
     end
