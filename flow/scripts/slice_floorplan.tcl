@@ -43,28 +43,48 @@ proc height_of {inst} {
   return [expr {double([[$inst getMaster] getHeight]) / $micron}]
 }
 
-# Columns stand 18 um apart, which leaves 14 um rows beside the 2 um keep-outs,
-# enough for a tap in every row. Macros sit on the south core edge, so no short
-# rows form below them, and their pins (left edge, M4) face the logic to the west.
+# Columns stand at least 18 um apart, which leaves 14 um rows beside the 2 um
+# keep-outs, enough for a tap in every row. Macros sit on the south core edge,
+# so no short rows form below them, and their pins (left edge, M4) face the
+# logic to the west.
 set gap 18.0
 
+# Align each column's west edge 2.5 um east of an M5 strap pair
+# The grid's M5 straps (pitch 5.4 um, offset 0.3 um from the core edge, see
+# slice_pdn.tcl) stop at the 2 um keep-out, and rows beside a column were fed
+# from one side only, 4.5 um away (run V6: 1.05% drop beside tuple bank column
+# 3). A 16.72 um macro at this phase has a strap pair 0.19 um outside its west
+# keep-out and another 0.38 um outside its east one.
+set strap_pitch 5.4
+set column_phase [expr {$core_left + 0.3 + 2.5}]
+proc strap_aligned {x phase pitch direction} {
+  set steps [expr {($x - $phase) / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$phase + $steps * $pitch}]
+}
+
 # Client table at the west end, behind the S1 registers
-set x [expr {$core_left + $gap}]
+set x [strap_aligned [expr {$core_left + $gap}] $column_phase $strap_pitch up]
 place_at [lindex $client_table 0] $x $core_bottom
 set x [expr {$x + [width_of [lindex $client_table 0]] + $gap}]
 
 # Tuple banks in the middle, two to a column
+# The upper bank stands six M4 tracks (0.288 um) above the lower one: abutted,
+# rd_out[0] of the upper bank was 48 nm from the lower bank's obstruction,
+# where the wide-metal rule wants 72 nm (run V6).
+set stack_gap 0.288
 foreach {lower upper} $tuple_banks {
+  set x [strap_aligned $x $column_phase $strap_pitch up]
   place_at $lower $x $core_bottom
-  place_at $upper $x [expr {$core_bottom + [height_of $lower]}]
+  place_at $upper $x [expr {$core_bottom + [height_of $lower] + $stack_gap}]
   set x [expr {$x + [width_of $lower] + $gap}]
 }
 
 # Bucket arrays at the east end, with the S8 result registers beyond them
 set peak [lindex $bucket_arrays 1]
 set committed [lindex $bucket_arrays 0]
-set peak_x [expr {$core_right - $gap - [width_of $peak]}]
-set committed_x [expr {$peak_x - $gap - [width_of $committed]}]
+set peak_x [strap_aligned [expr {$core_right - $gap - [width_of $peak]}] $column_phase $strap_pitch down]
+set committed_x [strap_aligned [expr {$peak_x - $gap - [width_of $committed]}] $column_phase $strap_pitch down]
 place_at $committed $committed_x $core_bottom
 place_at $peak $peak_x $core_bottom
 

@@ -1,5 +1,66 @@
 # Slice timing repair after the clock tree
 
+# Split leaf nets whose registers spread far from their driver
+# A gated subtree's leaves can span 70 um or more (u_client's s2 and s3
+# registers feed every bank), and a BUFx24 at one end of such a net gave the
+# far clock pins up to 307 ps of slew (run V6), against 60 ps. Each such net's
+# sinks are grouped in 24 um squares, and each group gets a buffer of its own
+# at its centre, one level below the old leaf.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set square [expr {24 * $units}]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups [dict create]
+  set far 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 30 * $units} {
+      set far 1
+    }
+    dict lappend groups [list [expr {int($x / $square)}] [expr {int($y / $square)}]] $iterm
+  }
+  if {!$leaf || !$far || [dict size $groups] < 2} continue
+  dict for {cell sinks} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name leaf_split_${split_buffers}
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_clk]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    incr split_buffers
+  }
+  incr split_nets
+}
+global_connect
+puts "Split $split_nets leaf nets with $split_buffers buffers"
+
 # Collect the nets of the ungated register tree
 # Only nets reached from the clock port through the tree's buffers qualify, so
 # an SRAM never hangs behind a unit clock gate. Dummy loads of the tree have
@@ -97,7 +158,10 @@ global_connect
 # whose driver arrives 20 ps before the mean register arrival and measures
 # what the buffer and its wires add; the second picks the net whose driver
 # arrival plus that addition is nearest the mean. Nets whose driver lies
-# within 40 um of the pin are ranked; the radius grows by 40 um when none is.
+# within 80 um of the pin are ranked by their miss plus 0.2 ps for each um of
+# distance, since the wire's own delay is only known after the tap. With the
+# nearest 40 um only, some SRAMs came 28 to 35 ps after the mean, which is
+# hold lost at their address and data pins.
 proc slice_tap_srams {block tree_nets target sram_buffers delays} {
   set units [$block getDbUnitsPerMicron]
   set drivers [slice_tree_drivers $tree_nets]
@@ -110,12 +174,12 @@ proc slice_tap_srams {block tree_nets target sram_buffers delays} {
     lassign [$input getAvgXY] found x y
     set added [expr {[dict exists $delays $pin] ? [dict get $delays $pin] : 20e-12}]
     set best ""
-    for {set radius 40} {$best eq ""} {incr radius 40} {
+    for {set radius 80} {$best eq ""} {incr radius 40} {
       dict for {name driver} $drivers {
         lassign $driver net driver_x driver_y arrival
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
         if {$distance > $radius} continue
-        set off [expr {abs($arrival + $added - $target)}]
+        set off [expr {abs($arrival + $added - $target) + 0.2e-12 * $distance}]
         if {$best eq "" || $off < $best_off} {
           set best $net
           set best_off $off
@@ -129,18 +193,44 @@ proc slice_tap_srams {block tree_nets target sram_buffers delays} {
   return $chosen
 }
 
+# Tap, measure and tap again, keeping each SRAM's best tap
+# One measured pass left the bucket arrays 28 to 60 ps after the mean, since a
+# new tap's wire differs from the one measured. Up to five passes are made,
+# until every SRAM is within 10 ps of the mean.
 set chosen [slice_tap_srams $block $tree_nets $target $sram_buffers {}]
-estimate_parasitics -placement
-set delays {}
-dict for {pin choice} $chosen {
-  lassign $choice net distance
-  set driver_arrival [lindex [dict get [slice_tree_drivers [list $net]] [$net getName]] 3]
-  dict set delays $pin [expr {[slice_clock_arrival {*}$pin] - $driver_arrival}]
+set best {}
+for {set pass 0} {$pass < 5} {incr pass} {
+  estimate_parasitics -placement
+  set delays {}
+  set worst 0
+  dict for {pin choice} $chosen {
+    lassign $choice net distance
+    set arrival [slice_clock_arrival {*}$pin]
+    set off [expr {abs($arrival - $target)}]
+    set worst [expr {max($worst, $off)}]
+    if {![dict exists $best $pin] || $off < [lindex [dict get $best $pin] 1]} {
+      dict set best $pin [list $net $off $distance]
+    }
+    set driver_arrival [lindex [dict get [slice_tree_drivers [list $net]] [$net getName]] 3]
+    dict set delays $pin [expr {$arrival - $driver_arrival}]
+  }
+  puts [format "SRAM tap pass %d: worst %.1f ps from the mean" $pass [expr {1e12 * $worst}]]
+  if {$worst < 10e-12} break
+  set chosen [slice_tap_srams $block $tree_nets $target $sram_buffers $delays]
 }
-set chosen [slice_tap_srams $block $tree_nets $target $sram_buffers $delays]
+
+# Keep the best tap of each SRAM
+dict for {pin choice} $best {
+  lassign $choice net off distance
+  set input [[$block findInst [dict get $sram_buffers $pin]] findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+}
 estimate_parasitics -placement
-dict for {pin choice} $chosen {
-  lassign $choice net distance
+dict for {pin choice} $best {
+  lassign $choice net off distance
   set arrival [slice_clock_arrival {*}$pin]
   puts [format "Clocked %s through %s from %s, %.1f um from its driver: %.1f ps (%+.1f from the mean)" \
     [join $pin /] [dict get $sram_buffers $pin] [$net getName] $distance [expr {1e12 * $arrival}] \
