@@ -277,7 +277,9 @@ the bridge answers.
      - A clear is in progress, or an operation is waiting or still in the
        pipeline.
 
-Flop registers (``KEY_MASK``, profiles) are read and written directly. Table
+Flop registers (``KEY_MASK``, profiles) are read and written directly. Their
+response comes on the third clock edge after the request pulse, because the
+read data is registered once ahead of the response multiplexer. Table
 accesses, clear steps and set-ups become operations that wait for a slot at
 S1 as the interface document states. The wait counter gives up after 64
 cycles, so under full load an operation enters 65 cycles after it was
@@ -347,15 +349,21 @@ of the top travels in horizontal channels, and two columns halve that
 traffic against four.
 
 The slice's core is sized from its synthesis, after the scan flops are
-swapped in: (cell area + macro area) / 0.54 = (3,951.9 + 3,430.9) / 0.54 =
-13,672 um2. At 4.5:1 the height is 55.12 um, rounded up to whole row pairs
-(0.54 um) as 55.62 um, and the width 245.8 um, rounded up to the M4 track
-grid as 246.24 um, for 53.9% utilization. A 2.16 um margin gives an outline
-of 250.56 x 59.94 um. The client table stands at the west end, the six tuple
+swapped in: (cell area + macro area) / 0.54 = (3,982.9 + 3,430.9) / 0.54 =
+13,729 um2. At 4.5:1 the height is 55.24 um, rounded up to whole row pairs
+(0.54 um) as 55.62 um, and the width 246.8 um, rounded up to the M4 track
+grid as 247.104 um, for 53.9% utilization. A 2.16 um margin gives an outline
+of 251.424 x 59.94 um. The client table stands at the west end, the six tuple
 banks two to a column in the middle, and the two bucket arrays at the east
 end, all on the south core edge in R0, so that their pins (left edge, M4)
-face the logic that drives them. Columns stand 18 um apart, which leaves
-rows of 14 um beside the 2 um keep-outs, enough for a tap in every row.
+face the logic that drives them. Columns stand at least 18 um apart, which
+leaves rows of 14 um beside the 2 um keep-outs, enough for a tap in every
+row. Each column's west edge stands 2.5 um east of a pair of M5 straps, so
+that the rows on both sides of a 16.72 um column are fed by a strap pair
+within 0.4 um of the keep-out. The upper tuple bank of a column stands
+0.288 um (six M4 tracks) above the lower one, because the wide-metal rule
+wants 72 nm between the upper bank's ``rd_out[0]`` pin and the lower bank's
+obstruction.
 The slice's ``pipe_*`` pins are on its west edge, ``result_*`` on its east
 edge, and ``clk``, ``cfg_*``, ``busy``, ``time_now``, ``rst_n`` and ``scan_*`` at
 mid-width on its north edge.
@@ -367,8 +375,8 @@ mid-width on its north edge.
      - Size (um)
      - Contents
    * - slice array
-     - 513.12 x 287.76
-     - two columns of slices with a 12 um centre channel, four rows each
+     - 510.62 x 287.76
+     - two columns of slices with a 7.78 um centre channel, four rows each
        with its 12 um channel above
    * - west strip
      - 43.45 wide
@@ -396,9 +404,11 @@ The strips are sized from the top's own cell area first, at 54%: west
 and north 202.3 um2 needs 0.7 um, so the north strip keeps its minimum of
 ten rows (5.4 um). The core is then 293.22 um high and the die 297.54 um,
 and 2:1 makes it 595.08 um wide against 531.44 um needed. The surplus of
-63.64 um is shared equally between the west and east strips. Every channel
-is 12 um wide at most (11.9 um once the slices are snapped to the placement
-grid).
+63.64 um is shared equally between the west and east strips. Every row
+channel is 12 um wide at most (11.9 um once the slices are snapped to the
+placement grid). The centre channel is 7.78 um wide, because the east column
+stands a whole number of M7 pitches (24 x 10.8 = 259.2 um) east of the west
+column (section Power grid).
 
 Power grid
 ----------
@@ -410,7 +420,11 @@ The top routes M1 to M7. Its grid has M7 straps at a 10.8 um pitch, which
 land on the slices' M6 straps, and M8 and M9 straps in pairs on a 25 um
 pitch, so that every VDD and VSS bump (50 um pitch per rail, VSS offset by
 25 um in x and y, over the whole outline) has a strap of its net under its
-pad.
+pad. The rows of the strips and channels end 1 um from each slice, so one
+more pair of M7 straps stands just inside the rows at every slice column's
+west and east edge. Without them a rail beside a column was fed from one
+end only, up to 8 um away, and no regular strap crosses the centre
+channel.
 
 The IR budget is split between the levels, 1.9% at the top and 0.5% in a
 slice, at full-load power, which makes 3% at 1.25 times full load. The two
@@ -418,10 +432,9 @@ figures only add up if the slice's own run is fed where the top really
 feeds it: the slice's IR analysis therefore takes its sources at the
 crossings of the top's M7 straps with the slice's M6 straps, not along whole
 straps, so that the drop along M6 between two landings is counted in the
-slice's figure. The M7 pitch of 10.8 um does not divide the column offset
-(262.46 um), so the landings of the east column lie 3.26 um east of those
-of the west column. Their spacing, which sets the drop, is the same, and the
-slice's run uses the landings of the west column.
+slice's figure. The east column stands 259.2 um (24 M7 pitches) east of the
+west column, so both columns have the same landings, and ``make
+ir-sources`` fails if they differ.
 
 The top's analysis takes each slice's current in at the middle of every
 shape of its supply pins. The slice's LEF therefore gives each M6 strap as

@@ -17,7 +17,8 @@ PROJECT = Path(__file__).resolve().parent.parent
 # build then fails until they are brought up to date.
 TOP_DIE = (595.08, 297.54)
 TOP_WEST_STRIP = 43.45
-SLICE_DIE = (250.56, 59.94)
+TOP_CHANNEL = 12.0
+SLICE_DIE = (251.424, 59.94)
 
 # pdngen starts a pair of straps with the ground net unless told otherwise
 DEFAULT_FIRST_NET = "GROUND"
@@ -75,6 +76,7 @@ def read_settings(root):
         "top_margin": number(top_outline, "margin"),
         "slice_margin": number(slice_outline, "margin"),
         "placement_grid": number(top_floorplan, "grid"),
+        "m7_pitch": number(top_floorplan, "m7_pitch"),
     }
 
     # Top grid: M7 over the slices, M8 and M9 pairs under the bumps
@@ -99,6 +101,11 @@ def read_settings(root):
             "offset": stripe_value(options, "offset", variables),
             "first": options.get("starts_with", DEFAULT_FIRST_NET),
         }
+
+    # The east column stands whole M7 pitches east of the west column
+    if abs(settings["M7"]["pitch"] - settings["m7_pitch"]) > 1e-9:
+        raise SettingError(f"top floorplan aligns the columns to an M7 pitch of {settings['m7_pitch']} um, "
+                           f"the grid's is {settings['M7']['pitch']} um")
 
     # Slice grid: M6 straps, the slice's supply pins
     options = stripe(slice_pdn, "core", "M6")
@@ -170,14 +177,22 @@ def west_column_x(settings):
     return math.ceil((margin + TOP_WEST_STRIP) / grid - 1e-9) * grid
 
 
-def slice_sources(settings):
+def east_column_x(settings):
+    grid = settings["placement_grid"]
+    pitch = settings["m7_pitch"]
+    column_pitch = math.floor((SLICE_DIE[0] + TOP_CHANNEL) / pitch) * pitch
+    while abs(column_pitch / grid - round(column_pitch / grid)) > 1e-6:
+        column_pitch -= pitch
+    return west_column_x(settings) + column_pitch
+
+
+def landings(settings, origin):
     top_width, top_height = TOP_DIE
     top_margin = settings["top_margin"]
     m7 = straps(settings["M7"], top_margin, top_width - top_margin)
     width, height = SLICE_DIE
     margin = settings["slice_margin"]
     m6 = straps(settings["M6"], margin, height - margin)
-    origin = west_column_x(settings)
     half = settings["M7"]["width"] / 2
     sources = {}
     for net in ("VDD", "VSS"):
@@ -193,6 +208,15 @@ def slice_sources(settings):
                 points.append(("M6", (left + right) / 2, y))
         sources[net] = points
     return sources
+
+
+def slice_sources(settings):
+    west = landings(settings, west_column_x(settings))
+    east = landings(settings, east_column_x(settings))
+    for net in ("VDD", "VSS"):
+        if point_set(west[net]) != point_set(east[net]):
+            raise SettingError(f"{net} M7 landings differ between the west and east columns")
+    return west
 
 
 def render(generator_note, title, sources):
@@ -211,7 +235,7 @@ def generate(root):
         "policy_mapper.power.toml": render(
             note, "Supply bumps, fed on the M9 straps under each pad", top_sources(settings)),
         "policy_slice.power.toml": render(
-            note, "Landings of the top's M7 straps of the west column on the slice's M6 straps",
+            note, "Landings of the top's M7 straps on the slice's M6 straps, the same in both columns",
             slice_sources(settings)),
     }
 

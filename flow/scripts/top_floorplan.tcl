@@ -31,7 +31,18 @@ set slice_height [expr {double([$master getHeight]) / $micron}]
 
 # Keep each channel at most 12 um by snapping every next position down
 set west_x [expr {ceil(($core_left + $::env(TOP_WEST_STRIP)) / $grid) * $grid}]
-set east_x [snap_down [expr {$west_x + $slice_width + $channel}] $grid]
+
+# Stand the east column a whole number of M7 strap pitches east of the west one
+# Both columns then take the top's M7 straps at the same landings on their M6
+# supply pins, where the slice's IR run is fed. With the 12 um centre channel
+# the landings of the two columns differed by 3.26 um.
+set m7_pitch 10.8
+set column_pitch [expr {floor(($slice_width + $channel) / $m7_pitch) * $m7_pitch}]
+while {abs($column_pitch / $grid - round($column_pitch / $grid)) > 1e-6} {
+  set column_pitch [expr {$column_pitch - $m7_pitch}]
+}
+set east_x [expr {$west_x + $column_pitch}]
+puts [format "Centre channel %.3f um, column pitch %.1f um" [expr {$column_pitch - $slice_width}] $column_pitch]
 set y [expr {ceil($core_bottom / $grid) * $grid}]
 set row_bottoms {}
 for {set row 0} {$row < 4} {incr row} {

@@ -31,6 +31,31 @@ add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $pair_spacing -pitch 25 \
   -offset $m9_offset -starts_with POWER
+
+# Feed the rails at each slice column's edges
+# Rows end 1 um from a slice, so the regular straps left up to 8 um of rail
+# beside a column fed from one end (run V7: 2.09% VSS drop at a west-strip
+# clock buffer 7 um from its strap), and none of them crosses the centre
+# channel. A pair of M7 straps stands just inside the rows at each edge.
+set edge_pairs {}
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+  }
+}
+# The offset places the centre of a pair's first strap, VSS.
+set pair_width [expr {2 * 0.544 + 0.8}]
+foreach edges [lsort -unique -real -index 0 $slice_boxes] {
+  lassign $edges west east
+  lappend edge_pairs [expr {$west - 1.2 - $pair_width + 0.272}] [expr {$east + 1.2 + 0.272}]
+}
+foreach centre [lsort -unique -real $edge_pairs] {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 \
+    -offset [expr {$centre - $core_left}] -number_of_straps 1
+}
+puts "Edge strap pairs, VSS centres at [join [lmap centre [lsort -unique -real $edge_pairs] {format %.3f $centre}] {, }] um"
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Cut pitches that keep the via arrays above M5 within the deck's spacing

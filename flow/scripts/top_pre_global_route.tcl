@@ -4,10 +4,11 @@
 # This router blocks every routing layer over an instance of a CLASS BLOCK
 # master, M7 included, whatever the master's obstructions say, and then put
 # the north-south wires over the slices on M3 and M5 (80,000 edges over
-# capacity). For the first global route only, the slices count as core cells
-# under obstructions on M1 to M6, the layers their abstract blocks, so M7
-# stays free over them. Both are restored as soon as that route is done,
-# before the stage checks the placement.
+# capacity). For the whole global-route stage, repairs and their incremental
+# routes included, the slices count as core cells under obstructions on M1 to
+# M6, the layers their abstract blocks, so M7 stays free over them. The
+# placer and placement checks see them as blocks again while they run, and
+# the stage's last hook restores them before the database is written.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set ::top_slice_masters {}
@@ -25,28 +26,37 @@ foreach inst [$block getInsts] {
   }
   set_dont_touch [$inst getName]
 }
-foreach name $::top_slice_masters {
-  [[ord::get_db] findMaster $name] setType CORE
+proc top_slices_as {type} {
+  foreach name $::top_slice_masters {
+    [[ord::get_db] findMaster $name] setType $type
+  }
 }
+top_slices_as CORE
 puts "Global routing sees [llength $::top_slice_masters] partition master as core cells under [llength $::top_slice_obstructions] obstructions"
 
-# Restore the partitions after the first global route
+# Show the placer and the placement checks blocks
+foreach command {detailed_placement check_placement} {
+  rename $command top_stock_$command
+  proc $command {args} [format {
+    top_slices_as BLOCK
+    set failed [catch {top_stock_%s {*}$args} result options]
+    top_slices_as CORE
+    return -options $options $result
+  } $command]
+}
+
+# Restore the partitions at the end of the stage
 proc top_restore_slices {} {
-  foreach name $::top_slice_masters {
-    [[ord::get_db] findMaster $name] setType BLOCK
-  }
+  top_slices_as BLOCK
   foreach obstruction $::top_slice_obstructions {
     odb::dbObstruction_destroy $obstruction
   }
   set ::top_slice_obstructions {}
-  puts "Restored [llength $::top_slice_masters] partition master as blocks"
-}
-rename global_route top_stock_global_route
-proc global_route {args} {
-  top_stock_global_route {*}$args
-  if {[llength $::top_slice_obstructions] && "-start_incremental" ni $args && "-end_incremental" ni $args} {
-    top_restore_slices
+  foreach command {detailed_placement check_placement} {
+    rename $command {}
+    rename top_stock_$command $command
   }
+  puts "Restored [llength $::top_slice_masters] partition master as blocks"
 }
 
 # Take the non-default rules off the clock nets
