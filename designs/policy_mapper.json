@@ -18,6 +18,7 @@
     "rtl/time_counter.v",
     "rtl/axi_slave.v",
     "rtl/config_bridge.v",
+    "rtl/ssid_copy.v",
     "rtl/ssid_table.v",
     "rtl/ingress_stage.v",
     "rtl/egress_stage.v",
@@ -69,7 +70,8 @@
       "+test=policer",
       "+test=keys",
       "+test=wrap",
-      "+test=registers"
+      "+test=registers",
+      "+test=ssid"
     ]
   },
   "spec": "doc/specification.rst",

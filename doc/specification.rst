@@ -21,10 +21,10 @@ Levels
      - Estimated cells
    * - ``policy_mapper``
      - T1 ingress and T2 SSID lookup for all pipes, the 32-entry SSID
-       profile table, the AXI4-Lite slave and the configuration bridge,
-       ``time_now``, reset registers, eight root clock gates with their
-       drain counters, T3 egress with the drop threshold
-     - 14,000 of its own
+       profile table in four copies, the AXI4-Lite slave and the
+       configuration bridge, ``time_now``, reset registers, eight root clock
+       gates with their drain counters, T3 egress with the drop threshold
+     - 15,300 of its own
    * - ``policy_slice``
      - The per-pipe pipeline S1 to S8: client table, VLAN pick, six tuple
        banks, merge, policer with ``POLICER_PROFILES`` profiles, the
@@ -53,8 +53,8 @@ descriptor was presented.
    * - 2
      - T2
      - top, west
-     - SSID profile read (32:1 from flops): default action, default QoS,
-       tuple-enable mask.
+     - SSID profile read (32:1 from the flops of the row's copy): default
+       action, default QoS, tuple-enable mask.
    * - 3
      - S1
      - slice
@@ -102,6 +102,62 @@ descriptor was presented.
 The latency is L = 11 cycles, two cycles inside the 13-cycle delay line of
 the TM. Those two cycles are kept for repeater flops that the top's wiring
 may need, and L is the same for every pipe.
+
+SSID profile table
+------------------
+
+The 32 profiles are held in flops, in four copies, one for each slice row.
+The copy of row r stands in the west strip beside the T2 registers of pipes
+2r and 2r + 1 and serves only those two pipes, so the 32:1 multiplexer of a
+pipe reads entries that are placed next to it. Each entry has its own clock
+gate and is clocked only when it is written, so it needs no load
+multiplexer.
+
+A write reaches the copies through two register stages. The bridge's
+decoded access is registered on the table's side and broadcast to the four
+copies, and each copy registers it again and decodes its 32 entry-gate
+enables locally. Every copy is written at the same edge. Only the enable
+registers take the core reset, so a write that a core reset catches is
+performed in all four copies or in none. A configuration read is served by
+the copy of row 3, which is the row next to the north strip. Its entry is
+registered on the table's side, and the bridge's response register takes it
+one cycle later, which leaves a full cycle for the wire to the bridge.
+
+Edges are counted from edge 0, which ends the cycle in which the bridge
+decodes the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Write
+     - Read
+   * - 0
+     - Enable, index and data registered on the table's side
+     - Enable and index registered on the table's side
+   * - 1
+     - Registered again in every copy
+     - Index registered again in every copy
+   * - 2
+     - Entry written in every copy. The bridge answers.
+     - Entry of row 3 registered on the table's side
+   * - 3
+     -
+     - The bridge registers the read data and answers.
+
+A write of ``SSID_PROFILE`` is therefore answered two cycles later than a
+write of another top register, and a read three cycles later. The write
+response leaves the bridge at the edge at which every copy takes the new
+word. A descriptor that T1 captures at that edge or later is looked up in
+the new word on every pipe, so every descriptor presented once ``BVALID`` is
+high sees the new profile. A descriptor presented earlier, while the write
+is outstanding, sees the old or the new word, as the interface document
+allows.
+
+The copies add 2,254 flops and 101 clock gates to the top, counted from the
+RTL: 2,112 entry flops and 96 entry gates for the three extra copies, 28
+broadcast flops and one gate in each copy, and 30 flops and one gate on the
+table's side.
 
 The bucket loop
 ---------------
@@ -243,10 +299,8 @@ Configuration engine
 --------------------
 
 The top's configuration bridge sends each slice at most one request at a
-time and waits for its response. A read of ``SSID_PROFILE`` takes one cycle
-more than the other top registers. The SSID table stands in the west strip,
-away from the bridge, so it registers the addressed entry on its side before
-the bridge answers.
+time and waits for its response. It answers an access to ``SSID_PROFILE``
+after a fixed wait for the table, as given under `SSID profile table`_.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +426,7 @@ mid-width on its north edge.
        with its 12 um channel above
    * - west strip
      - 43.45 wide
-     - ``desc_*`` pins, T1, the SSID table and T2 of all pipes
+     - ``desc_*`` pins, T1, the four SSID table copies and T2 of all pipes
    * - east strip
      - 34.19 wide
      - T3, ``tm_*`` pins

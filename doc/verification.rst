@@ -6,7 +6,7 @@ The top-level testbench ``policy_mapper_tb`` (``tb/policy_mapper_tb.sv``) drives
 response against vectors that the reference model has computed. The model
 (``model/policy_model.py``) implements the rules of the policy mapper interface
 document in plain Python, and the generator (``model/gen_cases.py``) turns a
-short script per run into the vectors in ``tests/cases/``. The bench has ten
+short script per run into the vectors in ``tests/cases/``. The bench has eleven
 runs, chosen with ``+test=<run>``. A passing run ends with the line
 ``BENCH PASS``. A failing run prints ``BENCH FAIL`` with the first error, then
 stops with ``$error``.
@@ -103,7 +103,7 @@ Runs
 
 Cycles are ``clk`` cycles of the whole run, configuration included. Seconds are
 the wall-clock time of each run in the sign-off tool's Verilator build of the
-RTL. All ten runs take about 10 s.
+RTL. All eleven runs take about 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,15 @@ RTL. All ten runs take about 10 s.
        tuple bank.
      - 36,300
      - 2.4
+   * - ``ssid``
+     - Every ``SSID_PROFILE`` entry written with a distinct pattern and read
+       back, then looked up from all eight pipes, then the same with the
+       complements, each read back right after its write. Six templates hit
+       one bank each, with the SSID masked out of the ACL keys, so every bit
+       of every entry changes a result on every pipe, whichever row's copy
+       serves it.
+     - 2,600
+     - 0.3
 
 Policer sweep and bucket cases
 ------------------------------

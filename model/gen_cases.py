@@ -1645,6 +1645,63 @@ def build_registers():
     return run
 
 
+def build_ssid():
+    run = Run("ssid", 111, "every SSID profile entry written, read back and looked up on every pipe")
+    rng = run.rng
+    plan = Plan(rng)
+    plan.clients[1] = client_entry(role=5)
+
+    # Leave the SSID out of the ACL keys, so one rule per bank hits under every SSID
+    _, low, width = next(field for field in pm.KEY_FORMAT_A.fields if field[0] == "ssid")
+    ssid_bits = ((1 << width) - 1) << low
+    for bank in pm.ACL_BANKS:
+        plan.masks[bank] &= ~ssid_bits
+
+    # Place one template per bank, each hitting in its own bank only
+    # A lookup of template b then shows tuple_enable[b] as a hit or a miss, and
+    # the defaults of the other merge.
+    templates = []
+    for bank in range(pm.BANKS):
+        rule = (bank, rng.randrange(256), rng.randrange(16))
+        templates.append(plan.place(lambda: random_descriptor(rng, 0, 1), [rule]))
+    lookups = [(ssid, template) for ssid in range(pm.SSIDS) for template in templates]
+    configure(run, plan)
+
+    # Pick distinct patterns whose complements are distinct too
+    mask = pm.SSID_PROFILE_MASK
+    patterns = []
+    while len(patterns) < pm.SSIDS:
+        value = rng.randrange(1 << 32) & mask
+        if value not in patterns and value ^ mask not in patterns:
+            patterns.append(value)
+
+    # Look every entry up from every pipe, each pipe in its own order
+    def look_up_all(name):
+        run.phase(name)
+        for cycle in range(len(lookups)):
+            slots = {}
+            for pipe in range(pm.PIPES):
+                ssid, template = lookups[(cycle + 24 * pipe) % len(lookups)]
+                slots[pipe] = dict(template, ssid=ssid, length=rng.randrange(64, 1519))
+            run.cycle(slots)
+
+    # Write every entry, then read each back
+    run.phase("write all entries")
+    for ssid, value in enumerate(patterns):
+        run.write(top(pm.TOP_SSID_PROFILE + 4 * ssid), value)
+    for ssid in range(pm.SSIDS):
+        run.read(top(pm.TOP_SSID_PROFILE + 4 * ssid))
+    look_up_all("look up entries")
+
+    # Write the complements, each read back at once
+    run.phase("write complements")
+    for ssid, value in enumerate(patterns):
+        run.write(top(pm.TOP_SSID_PROFILE + 4 * ssid), value ^ mask)
+        run.read(top(pm.TOP_SSID_PROFILE + 4 * ssid))
+    look_up_all("look up complements")
+    return run
+
+
 # Write distinct patterns to flop words, read them from every slice, and repeat with complements
 def flop_words(run, masks):
     patterns = {}
@@ -1675,6 +1732,7 @@ RUNS = (
     build_keys,
     build_wrap,
     build_registers,
+    build_ssid,
 )
 
 

@@ -43,6 +43,8 @@ module config_bridge (
   localparam [2:0] ISSUE = 3'd2;
   localparam [2:0] WAIT = 3'd3;
   localparam [2:0] READ = 3'd4;
+  localparam [2:0] PROFILE = 3'd5;
+  localparam [2:0] SETTLE = 3'd6;
 
   reg  [2:0]  state;
   reg         orphan;
@@ -76,6 +78,7 @@ module config_bridge (
   wire        threshold_clk;
   wire [7:0]  slice_answer;
   wire        decode_answer;
+  wire        profile_answer;
   wire        read_answer;
   wire        wait_answer;
   wire        respond;
@@ -141,8 +144,8 @@ module config_bridge (
         DECODE: begin
           if (slice_access) begin
             state <= ISSUE;
-          end else if (profile_read) begin
-            state <= READ;
+          end else if (select_profile) begin
+            state <= PROFILE;
           end else begin
             state <= IDLE;
           end
@@ -153,6 +156,16 @@ module config_bridge (
         WAIT: begin
           if (request_outstanding == 8'd0) begin
             state <= IDLE;
+          end
+        end
+        PROFILE: begin
+          state <= SETTLE;
+        end
+        SETTLE: begin
+          if (command_write) begin
+            state <= IDLE;
+          end else begin
+            state <= READ;
           end
         end
         READ: begin
@@ -173,9 +186,10 @@ module config_bridge (
   assign profile_index = command_address[6:2];
   assign profile_wdata = {command_wdata[23:16], command_wdata[13:8], command_wdata[7:0]};
 
-  // Read a profile in two steps
-  // The SSID table stands in the west strip, far from this logic, so it
-  // registers the entry on its side in DECODE and the answer leaves from READ.
+  // Wait for the SSID table
+  // The table registers the access on its side and again in each row copy.
+  // A write is answered from SETTLE, at the edge that writes all four copies,
+  // and a read from READ, once row 3's entry is registered on the table's side.
   assign profile_load = decode_now && profile_read;
 
   // Drop threshold
@@ -249,10 +263,11 @@ module config_bridge (
   end
 
   // Answer the slave
-  assign decode_answer = decode_now && !slice_access && !profile_read;
+  assign decode_answer = decode_now && !slice_access && !select_profile;
+  assign profile_answer = (state == SETTLE) && command_write && !core_in_reset;
   assign read_answer = (state == READ) && !core_in_reset;
   assign wait_answer = (state == WAIT) && (request_outstanding == 8'd0) && !core_in_reset;
-  assign respond = decode_answer || read_answer || wait_answer;
+  assign respond = decode_answer || profile_answer || read_answer || wait_answer;
   assign rdata_load = decode_answer || read_answer || (slice_answer != 8'd0);
 
   clock_gate u_rdata_gate (

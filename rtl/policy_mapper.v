@@ -178,13 +178,13 @@ module policy_mapper (
   // SSID profiles
   ssid_table u_ssid_table (
     .clk          (clk),
+    .core_reset_n (core_reset_n),
     .scan_en      (scan_en),
     .write_enable (profile_write),
-    .write_index  (profile_index),
+    .read_enable  (profile_load),
+    .index        (profile_index),
     .write_data   (profile_wdata),
-    .config_load  (profile_load),
-    .config_index (profile_index),
-    .config_data  (profile_rdata),
+    .read_data    (profile_rdata),
     .pipe_index   (pipe_ssid),
     .pipe_data    (pipe_profile)
   );

@@ -2,64 +2,91 @@
 
 module ssid_table (
   input  wire         clk,
+  input  wire         core_reset_n,
   input  wire         scan_en,
   input  wire         write_enable,
-  input  wire [4:0]   write_index,
+  input  wire         read_enable,
+  input  wire [4:0]   index,
   input  wire [21:0]  write_data,
-  input  wire         config_load,
-  input  wire [4:0]   config_index,
-  output reg  [21:0]  config_data,
+  output reg  [21:0]  read_data,
   input  wire [39:0]  pipe_index,
   output wire [175:0] pipe_data
 );
 
-  wire [703:0] entries;
+  reg          side_write;
+  reg          side_read;
+  reg  [4:0]   side_index;
+  reg  [21:0]  side_data;
+  reg          copy_read;
+  wire         side_clk;
+  wire         read_clk;
+  wire [87:0]  copy_read_data;
 
-  genvar i;
-  genvar p;
+  genvar r;
 
-  // Store the entries
-  // Each entry has its own clock gate, so the table's flops are clocked only
-  // by a write and need no load multiplexer.
-  generate
-    for (i = 0; i < 32; i = i + 1) begin : row
-      reg  [21:0] profile;
-      wire        entry_clk;
-
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (write_enable && (write_index == i)),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        profile <= write_data;
-      end
-
-      assign entries[22*i +: 22] = profile;
+  // Register the access on the table's side
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      side_write <= 1'b0;
+      side_read <= 1'b0;
+    end else begin
+      side_write <= write_enable;
+      side_read <= read_enable;
     end
-  endgenerate
+  end
 
-  // Read one port per pipe
-  generate
-    for (p = 0; p < 8; p = p + 1) begin : port
-      assign pipe_data[22*p +: 22] = entries[22*pipe_index[5*p +: 5] +: 22];
-    end
-  endgenerate
-
-  // Register the configuration read
-  wire config_clk;
-
-  clock_gate u_config_gate (
+  clock_gate u_side_gate (
     .clk         (clk),
-    .enable      (config_load),
+    .enable      (write_enable || read_enable),
     .test_enable (scan_en),
-    .gated_clk   (config_clk)
+    .gated_clk   (side_clk)
   );
 
-  always @(posedge config_clk) begin
-    config_data <= entries[22*config_index +: 22];
+  always @(posedge side_clk) begin
+    side_index <= index;
+    side_data <= write_data;
+  end
+
+  // Broadcast to one copy per slice row
+  // Copy r serves pipes 2r and 2r+1. Every copy registers the broadcast once,
+  // so all four take a write at the same edge.
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : row
+      ssid_copy u_ssid_copy (
+        .clk          (clk),
+        .core_reset_n (core_reset_n),
+        .scan_en      (scan_en),
+        .write_enable (side_write),
+        .load         (side_write || side_read),
+        .index        (side_index),
+        .write_data   (side_data),
+        .read_data    (copy_read_data[22*r +: 22]),
+        .pipe_index   (pipe_index[10*r +: 10]),
+        .pipe_data    (pipe_data[44*r +: 44])
+      );
+    end
+  endgenerate
+
+  // Register the configuration read from row 3
+  // Row 3 stands next to the north strip and the bridge. The read ports of
+  // the other copies drive nothing and are removed in synthesis.
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      copy_read <= 1'b0;
+    end else begin
+      copy_read <= side_read;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (copy_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    read_data <= copy_read_data[66 +: 22];
   end
 
 endmodule

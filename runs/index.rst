@@ -370,3 +370,33 @@ left out.
      - 4
      - 
      - `Top second pass <top_second_pass.rst>`_
+   * - S3
+     - top
+     - synthesis, SSID table in four row copies
+     -
+     -
+     -
+     -
+     -
+     - 15,245
+     - `SSID table in row copies <ssid_table.rst>`_
+   * - B4
+     - both
+     - bench on the RTL, 11 of 11 runs pass, run ``ssid`` added
+     -
+     -
+     -
+     -
+     -
+     -
+     - `SSID table in row copies <ssid_table.rst>`_
+   * - M4
+     - top
+     - mutants with the SSID table in row copies: 93% and 100%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `SSID table in row copies <ssid_table.rst>`_
