@@ -70,7 +70,7 @@ Mutants (M4)
 ------------
 
 ``signoff run signoff/policy_mapper.toml --only lock,design,bench,mutants``
-(1,147 s)::
+on the committed RTL (1,039 s)::
 
    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
