@@ -159,6 +159,17 @@ RTL: 2,112 entry flops and 96 entry gates for the three extra copies, 28
 broadcast flops and one gate in each copy, and 30 flops and one gate on the
 table's side.
 
+The row copies were chosen over one table whose entries are buffered along
+the strip to a 32:1 multiplexer beside each pipe's T2 registers. Both were
+placed from the same floorplan (runs T5-A and T5-B). With one table, the
+704 entry bits run the length of the strip to eight multiplexers: the T2
+registers kept 202 ps of setup slack at the slow corner and the placement
+had 156 slew violations. With the copies the multiplexers read entries
+placed beside them, the T2 registers kept 282 ps and there were 107 slew
+violations, for 3,972 more cells (904 um2) in a die that does not change.
+The write path has slack in both (211 ps with copies, 371 ps with one
+table).
+
 The bucket loop
 ---------------
 

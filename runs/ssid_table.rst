@@ -18,9 +18,55 @@ the specification, section SSID profile table). The enable flops of the four
 copies have one input, and a first synthesis merged them into one, so they
 carry a keep attribute.
 
-This pass was run on the RTL and on the top's synthesized netlist only. The
-figures for placement, which decide between these copies and a single table
-with each pipe's multiplexer beside its T2 registers, are not taken yet.
+The copies were chosen over a single table with each pipe's multiplexer
+beside its T2 registers by placing both, and the commit before either, from
+the same flow scripts and the first pass's routed slice views (runs T5-base,
+T5-A and T5-B). The figures are placement estimates at the slow corner with
+ideal clocks, read by a short STA script on each 3_place database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - WNS / TNS (ps)
+     - T2 profile registers (ps)
+     - Table registers (ps)
+     - Cells
+     - Area (um2)
+     - Slew violations
+   * - T5-base
+     - one table, unregistered write
+     - -174.0 / -1,809.5
+     - 228.9
+     - 155.7
+     - 29,268
+     - 3,098.8
+     - 44
+   * - T5-A
+     - one table, multiplexers in the T2 stage
+     - -224.6 / -3,098.2
+     - 202.1
+     - 371.1
+     - 29,703
+     - 3,172.3
+     - 156
+   * - T5-B
+     - four row copies
+     - -92.2 / -1,073.0
+     - 282.5
+     - 211.3
+     - 33,240
+     - 4,076.4
+     - 107
+
+In none of the three is an SSID path among the failing ones: the worst
+paths are the slices' configuration responses into the bridge's response
+register and ``tm_fill`` into T3. The first pass's 955 ps miss came after
+global routing, which these figures do not include. The copies give the T2
+registers 80 ps more than one table and 49 fewer slew violations, because
+the 704 entry bits no longer run the length of the strip, for 13.6% more
+cells.
 
 Bench (B4)
 ----------
