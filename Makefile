@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include scripts/verify.mk
 include scripts/power.mk
+include scripts/workload.mk
 include scripts/flat.mk
 
 .PHONY: all cases check-cases bench ci signoff early-slice early-top floorplan-check ir-sources ir-sources-check sram-views

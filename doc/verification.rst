@@ -352,3 +352,43 @@ of one flop of chain 1 low in the slice netlist.
 The reset simulation takes about 10 s on the RTL and about 1 minute on the
 netlists. The scan shift simulation takes about 9 minutes for 1,639 shift
 cycles of the placed netlists (about 219,000 cells with the eight slices, tap cells aside).
+
+Workload power and static IR
+----------------------------
+
+``make workload-summary`` reports the power and static IR drop of the three
+power workloads at both levels. It takes the routed netlists, their OpenRCX
+parasitics and the netlist simulations of the power run (``POWER_RUN=routed``
+with the two ``6_final.odb`` databases), and makes them first when they are
+missing. ``WORKLOAD_SOURCE`` can name the folder of an earlier power run, which
+is then only read.
+
+OpenSTA gives every cell's power over each workload's window at the typical
+corner. An SRAM that is selected in the window counts the specification's
+figure, and one that is not counts nothing. The grid solver then runs on each
+routed database, fed at the points of ``signoff/<level>.power.toml``, in four
+cases: full load, idle, partial load, and every instance at 1.25 times its
+full-load power. At the top each slice is one instance that draws its cells'
+power and its SRAMs' figures. At the slice level the slice that draws most in
+the workload is analysed. The check fails in these cases:
+
+- idle or partial standard-cell power of both levels over 15% or 38% of full
+  load,
+- an SRAM selected in the idle run, or a mask-disabled bank selected under
+  full load,
+- the top's and the slice's drops at 1.25 times full load adding up to more
+  than 3% on either supply,
+- any input, report or solution that is missing or cannot be read.
+
+Each level's drop at full load is printed against its share in
+``signoff/<level>.limits.toml``, which sign-off judges. The reports are
+``build/workloads/workload_power.rpt``, ``workload_selects.rpt``,
+``workload_ir.rpt`` and ``workload_summary.rpt``, the last with every verdict.
+``make workload-faults`` plants four faults (the full-load activity as idle,
+the slice at three times its power, no analysis of the top, and the slice's
+analysis cut short), and each must fail.
+
+Note that the solver takes an instance's power from its Liberty view whenever
+that view gives any, at default activity, and then disregards the power set
+for it. The analysis therefore reads only the SRAM views without power
+(``make sram-views``), which give the command units.

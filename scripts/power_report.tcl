@@ -72,4 +72,16 @@ foreach {name cells} [list total $leaves macro $macros] {
   puts [format "POWER %s_mw %.6f %.6f %.6f %.6f" $name [expr {1e3 * ($internal + $switching + $leakage)}] \
     [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}]]
 }
+
+# Write the power of every leaf cell for the grid analysis
+if {[info exists ::env(POWER_INSTANCES)]} {
+  puts "power_report: writing the power of [llength $leaves] cells to $::env(POWER_INSTANCES)"
+  set output [open $::env(POWER_INSTANCES) w]
+  foreach cell $leaves {
+    lassign [sta::instance_power $cell [sta::cmd_scene]] cell_internal cell_switching cell_leakage
+    puts $output [format "%s %s %.6e" [get_full_name $cell] [get_property $cell ref_name] \
+      [expr {$cell_internal + $cell_switching + $cell_leakage}]]
+  }
+  close $output
+}
 puts "power_report: done"
