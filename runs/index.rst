@@ -370,3 +370,13 @@ left out.
      - 4
      - 
      - `Top second pass <top_second_pass.rst>`_
+   * - W-R3
+     - both
+     - power, selects and static IR of the three workloads and of 1.25 x full load on R3 over R1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Workload power and static IR <workload_power.rst>`_

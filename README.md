@@ -85,6 +85,7 @@ on the layouts named below.
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
 | Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 1.05% (open); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates) | V6, V7 |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 3.23% (top) + 1.70% (slice) = 4.93%, VSS 4.43% + 1.74% = 6.17% (open), with each workload's activity and the SRAMs at their specified figure (estimates) | W-R3 (`make workload-summary`) |
 | Idle standard-cell power | at most 15% of full load | 3.4% (4.23 of 123.1 mW, typical corner) | P-R3 (`make power-report`) |
 | Two pipes busy, six idle | at most 38% of full load | 27.1% (33.4 of 123.1 mW) | P-R3 |
 | SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-R3 |
@@ -97,6 +98,15 @@ Runs P-R3, SC-R3 and FT-R3 used the routed top (R3) over the routed slice
 for flat timing. The SRAM power of the power run (222 mW at full load)
 rests on the abstract macro models and is an estimate; sign-off counts each
 SRAM at its specified figure instead.
+
+Run W-R3 (`runs/workload_power.rst`) took the activity of P-R3's three
+workloads to the grid solver at both levels. At 1.25 times full load the
+top reads 3.23% on VDD and 4.43% on VSS and the busiest slice 1.70% and
+1.74%, so the two levels add up to 4.93% and 6.17% against the 3% of the
+specification, with the split between the levels kept as locked (1.9% and
+0.5% at full load, 3.0% at 1.25 times). The top's worst points are the T1
+and T2 clock buffers and flops in the west strip. Both figures rest on the
+specified SRAM power and are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
 routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
@@ -124,7 +134,8 @@ own scripts cover what it does not measure.
 | `make reset-x`, `make scan-shift` | The four-state reset simulation and the scan shift through every chain, in Icarus |
 | `make power-report`, `make cells-report` | Power and SRAM selects from netlist simulation, and the SLVT share, gated flops, utilization and channels |
 | `make flat-timing` | Timing across both levels in one sta session per mode and corner |
-| `make power-faults`, `make cells-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault` | Plant a fault for each own check and require it to fail |
+| `make workload-summary` | Power, SRAM selects and static IR drop of the full-load, idle and partial workloads at both levels, and the levels' drops added at 1.25 x full load (`build/workloads/*.rpt`) |
+| `make power-faults`, `make cells-faults`, `make workload-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault` | Plant a fault for each own check and require it to fail |
 
 A stage is redone when the content of its inputs changes. Each flow run
 uses eight threads.
