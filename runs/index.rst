@@ -400,3 +400,13 @@ left out.
      -
      -
      - `SSID table in row copies <ssid_table.rst>`_
+   * - W-R3
+     - both
+     - power, selects and static IR of the three workloads and of 1.25 x full load on R3 over R1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Workload power and static IR <workload_power.rst>`_
