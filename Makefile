@@ -7,6 +7,7 @@ include flow/flow.mk
 include scripts/verify.mk
 include scripts/power.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 .PHONY: all cases check-cases bench ci signoff early-slice early-top floorplan-check ir-sources ir-sources-check sram-views
 

@@ -65,6 +65,10 @@ routing, as the repair's own timer read them with the changed nets not yet
 extracted (+19.8 ps, +12.0 ps at FF), but its detailed route rerouted every
 net and did not finish, so it is not part of the flow.
 
+The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
+from R3 over R1 and read back; it is not a release, and the integration
+notes (`doc/integration.rst`) give its figures and open items.
+
 `make signoff` runs the flow, both levels' sign-off and the project's own
 checks in that order. It has not been run in one piece from a clean
 checkout; the own checks of this pass were run with the commands it runs,
@@ -124,7 +128,9 @@ own scripts cover what it does not measure.
 | `make reset-x`, `make scan-shift` | The four-state reset simulation and the scan shift through every chain, in Icarus |
 | `make power-report`, `make cells-report` | Power and SRAM selects from netlist simulation, and the SLVT share, gated flops, utilization and channels |
 | `make flat-timing` | Timing across both levels in one sta session per mode and corner |
-| `make power-faults`, `make cells-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault` | Plant a fault for each own check and require it to fail |
+| `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, workload reports) and their manifest in `build/handoff/`, each read back once; needs `build/workloads/` from the power scripts |
+| `make power-faults`, `make cells-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault`, `make handoff-faults` | Plant a fault for each own check and require it to fail |
+| `make handoff-fault` | Leaves one view out of a copy of the hand-off; fails |
 
 A stage is redone when the content of its inputs changes. Each flow run
 uses eight threads.
@@ -143,5 +149,5 @@ uses eight threads.
 | `flow/` | OpenROAD-flow-scripts configurations and the project's Tcl hooks |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `designs/` | Design descriptions read by `signoff` |
-| `doc/` | Specification, interface, verification and design review |
+| `doc/` | Specification, interface, verification, design review and integration notes |
 | `runs/` | Table and records of the runs |
