@@ -370,3 +370,13 @@ left out.
      - 4
      - 
      - `Top second pass <top_second_pass.rst>`_
+   * - H1
+     - both
+     - hand-off views of R3 over R1, read back in both modes at three corners
+     - -955.1
+     - 
+     - -300.1
+     - 
+     - 
+     - 
+     - `Hand-off <handoff.rst>`_

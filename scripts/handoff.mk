@@ -148,16 +148,16 @@ $(HANDOFF_WORK)/readback_$(1)_$(2).txt: $(HANDOFF_DIR)/netlist/$(1).v $(call han
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
   $(if $(filter policy_mapper,$(1)),$(HANDOFF_LEF) $(HANDOFF_LIBERTY)) $(HANDOFF_WORK)/kit.txt scripts/handoff_readback.tcl
 	@echo "Hand-off: reading back $(1) in $(2)"
-	@$$(call handoff_readback,$(1),$(2),$(HANDOFF_DIR)/netlist/$(1).v,$(call handoff_sdc,$(1),$(2)),$(call handoff_spef,$(1),slow),$$@) \
+	@$$(call handoff_readback,$(1),$(2),$(HANDOFF_DIR)/netlist/$(1).v,$(call handoff_sdc,$(1),$(2)),$(call handoff_spef,$(1),slow),$$@,$(HANDOFF_DIR)/lib) \
 	  || { tail -3 $(HANDOFF_WORK)/readback_$(1)_$(2).log; exit 1; }
 endef
 
-# One read-back session: level, mode, netlist, SDC, slow SPEF, summary
+# One read-back session: level, mode, netlist, SDC, slow SPEF, summary, folder of the slice Liberty
 # The typical and fast SPEF stand beside the slow one. The session's log
 # goes beside the summary.
 handoff_readback = READBACK_LEVEL=$(1) READBACK_MODE=$(2) HANDOFF_KIT=$(HANDOFF_WORK)/kit.txt \
   READBACK_NETLIST=$(3) READBACK_SDC=$(4) READBACK_LEF="$(if $(filter policy_mapper,$(1)),$(HANDOFF_LEF))" \
-  READBACK_LIBERTY="$(if $(filter policy_mapper,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call handoff_liberty,$(corner))))" \
+  READBACK_LIBERTY="$(if $(filter policy_mapper,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(7)/policy_slice_$(corner).lib))" \
   READBACK_SPEF="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(subst .SS.spef,.$(HANDOFF_EXTRACTION_$(corner)).spef,$(5)))" \
   READBACK_SUMMARY=$(6) $(HANDOFF_OPENROAD) scripts/handoff_readback.tcl > $(basename $(6)).log 2>&1; \
   status=$$?; grep '^Read-back' $(basename $(6)).log; [ $$status -eq 0 ] && grep -qx 'result PASS' $(6)
@@ -205,9 +205,11 @@ handoff-fault: $(HANDOFF_DIR)/MANIFEST
 	@$(call handoff_manifest,$(HANDOFF_FAULTS)/missing_view,$(HANDOFF_CHECKS))
 
 # Plant a fault for every other check and require that each fails for its reason
+# The fault folders hold hard links to the hand-off's files, so they are
+# removed first: a file written through a link would damage the hand-off.
 HANDOFF_FAULT_SLICE := $(HANDOFF_FAULTS)/policy_slice
 handoff-faults: $(HANDOFF_DIR)/MANIFEST
-	@rm -rf $(HANDOFF_FAULT_SLICE) && mkdir -p $(HANDOFF_FAULT_SLICE)
+	@rm -rf $(HANDOFF_FAULT_SLICE) $(HANDOFF_FAULTS)/liberty $(HANDOFF_FAULTS)/fast && mkdir -p $(HANDOFF_FAULT_SLICE)
 	@echo "Fault: the workload reports are missing"
 	! $(MAKE) --no-print-directory handoff-inputs HANDOFF_WORKLOADS=$(HANDOFF_FAULTS)/no_workloads \
 	  > $(HANDOFF_FAULTS)/inputs.log 2>&1
@@ -223,18 +225,38 @@ handoff-faults: $(HANDOFF_DIR)/MANIFEST
 	grep 'FAIL, spef/policy_slice.SS.spef differs from its source' $(HANDOFF_FAULTS)/run.log
 	@echo "Fault: a cell of the slice netlist has no view"
 	sed 's/^ SDFHx1_ASAP7_75t_L /SDFHx9_ASAP7_75t_L /' $(HANDOFF_DIR)/netlist/policy_slice.v > $(HANDOFF_FAULT_SLICE)/cell.v
-	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_FAULT_SLICE)/cell.v,$(call handoff_sdc,policy_slice,func),$(call handoff_spef,policy_slice,slow),$(HANDOFF_FAULT_SLICE)/cell.txt) )
+	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_FAULT_SLICE)/cell.v,$(call handoff_sdc,policy_slice,func),$(call handoff_spef,policy_slice,slow),$(HANDOFF_FAULT_SLICE)/cell.txt,$(HANDOFF_DIR)/lib) )
 	grep 'FAIL, .*link_design policy_slice stopped: .*SDFHx9_ASAP7_75t_L not found' $(HANDOFF_FAULT_SLICE)/cell.log
 	@echo "Fault: a constraint names a port that the slice does not have"
 	sed 's/get_ports {cfg_req_valid}/get_ports {cfg_req_ready}/' $(call handoff_sdc,policy_slice,func) > $(HANDOFF_FAULT_SLICE)/port.sdc
-	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_DIR)/netlist/policy_slice.v,$(HANDOFF_FAULT_SLICE)/port.sdc,$(call handoff_spef,policy_slice,slow),$(HANDOFF_FAULT_SLICE)/port.txt) )
+	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_DIR)/netlist/policy_slice.v,$(HANDOFF_FAULT_SLICE)/port.sdc,$(call handoff_spef,policy_slice,slow),$(HANDOFF_FAULT_SLICE)/port.txt,$(HANDOFF_DIR)/lib) )
 	grep "FAIL, .*port.sdc gave [0-9]* warnings, the first: .*port 'cfg_req_ready' not found" $(HANDOFF_FAULT_SLICE)/port.log
 	@echo "Fault: the slice's slow SPEF is cut in half"
 	ln -f $(HANDOFF_DIR)/spef/policy_slice.TT.spef $(HANDOFF_DIR)/spef/policy_slice.FF.spef $(HANDOFF_FAULT_SLICE)/
 	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/spef/policy_slice.SS.spef) / 2 )) $(HANDOFF_DIR)/spef/policy_slice.SS.spef \
 	  > $(HANDOFF_FAULT_SLICE)/policy_slice.SS.spef
-	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_DIR)/netlist/policy_slice.v,$(call handoff_sdc,policy_slice,func),$(HANDOFF_FAULT_SLICE)/policy_slice.SS.spef,$(HANDOFF_FAULT_SLICE)/spef.txt) )
+	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_DIR)/netlist/policy_slice.v,$(call handoff_sdc,policy_slice,func),$(HANDOFF_FAULT_SLICE)/policy_slice.SS.spef,$(HANDOFF_FAULT_SLICE)/spef.txt,$(HANDOFF_DIR)/lib) )
 	grep 'FAIL, .*policy_slice.SS.spef' $(HANDOFF_FAULT_SLICE)/spef.log
+	@echo "Fault: the slice's slow SPEF leaves out its first net"
+	mkdir -p $(HANDOFF_FAULT_SLICE)/net
+	ln -f $(HANDOFF_DIR)/spef/policy_slice.TT.spef $(HANDOFF_DIR)/spef/policy_slice.FF.spef $(HANDOFF_FAULT_SLICE)/net/
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	  $(HANDOFF_DIR)/spef/policy_slice.SS.spef > $(HANDOFF_FAULT_SLICE)/net/policy_slice.SS.spef
+	! ( $(call handoff_readback,policy_slice,func,$(HANDOFF_DIR)/netlist/policy_slice.v,$(call handoff_sdc,policy_slice,func),$(HANDOFF_FAULT_SLICE)/net/policy_slice.SS.spef,$(HANDOFF_FAULT_SLICE)/net.txt,$(HANDOFF_DIR)/lib) )
+	grep 'FAIL, .*drives a loaded net that .*policy_slice.SS.spef does not annotate' $(HANDOFF_FAULT_SLICE)/net.log
+	@echo "Fault: the slice's Liberty names another cell at every corner"
+	mkdir -p $(HANDOFF_FAULTS)/liberty
+	for corner in $(HANDOFF_CORNERS); do \
+	  sed 's/cell ("policy_slice")/cell ("policy_slice_spare")/' $(call handoff_liberty,$$corner) \
+	    > $(HANDOFF_FAULTS)/liberty/policy_slice_$$corner.lib; done
+	! ( $(call handoff_readback,policy_mapper,func,$(HANDOFF_DIR)/netlist/policy_mapper.v,$(call handoff_sdc,policy_mapper,func),$(call handoff_spef,policy_mapper,slow),$(HANDOFF_FAULTS)/liberty.txt,$(HANDOFF_FAULTS)/liberty) )
+	grep 'FAIL, .*link_design policy_mapper gave .*LEF master policy_slice has no liberty cell' $(HANDOFF_FAULTS)/liberty.log
+	@echo "Fault: the slice's fast Liberty alone names another cell"
+	mkdir -p $(HANDOFF_FAULTS)/fast
+	ln -f $(call handoff_liberty,slow) $(call handoff_liberty,typical) $(HANDOFF_FAULTS)/fast/
+	ln -f $(HANDOFF_FAULTS)/liberty/policy_slice_fast.lib $(HANDOFF_FAULTS)/fast/
+	! ( $(call handoff_readback,policy_mapper,func,$(HANDOFF_DIR)/netlist/policy_mapper.v,$(call handoff_sdc,policy_mapper,func),$(call handoff_spef,policy_mapper,slow),$(HANDOFF_FAULTS)/fast.txt,$(HANDOFF_FAULTS)/fast) )
+	grep 'FAIL, .*link_design policy_mapper stopped: .*policy_slice for corner fast.* not found' $(HANDOFF_FAULTS)/fast.log
 	@echo "handoff-faults: every planted fault failed its check"
 
 handoff-clean:

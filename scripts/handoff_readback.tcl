@@ -71,19 +71,9 @@ foreach file $view_lef {
   step $file view {read_lef $file}
 }
 
-# Read each corner's Liberty and note the libraries it adds
-proc libraries {} {
-  set found {}
-  set iterator [sta::liberty_library_iterator]
-  while {[$iterator has_next]} {
-    lappend found [$iterator next]
-  }
-  $iterator finish
-  return $found
-}
+# Read each corner's Liberty
 define_corners {*}$corners
 foreach corner $corners {
-  set before [libraries]
   foreach line $kit {
     if {[lindex $line 0] eq "liberty" && [lindex $line 1] eq $corner} {
       step [file tail [lindex $line 2]] kit {read_liberty -corner $corner [lindex $line 2]}
@@ -93,17 +83,12 @@ foreach corner $corners {
     set file [dict get $view_liberty $corner]
     step $file view {read_liberty -corner $corner $file}
   }
-  set added {}
-  foreach library [libraries] {
-    if {$library ni $before} {
-      lappend added $library
-    }
-  }
-  dict set corner_libraries $corner $added
 }
 puts "Read-back: LEF and Liberty read at [elapsed] s"
 
 # Read and link the netlist
+# Linking fails on a master without LEF, and warns of one without Liberty at
+# some corner.
 step $netlist view {read_verilog $netlist}
 step "link_design $level" view {link_design $level}
 set block [ord::get_db_block]
@@ -111,22 +96,6 @@ set instances [$block getInsts]
 set masters {}
 foreach inst $instances {
   dict incr masters [[$inst getMaster] getName]
-}
-
-# Require a Liberty cell of every master at every corner
-foreach corner $corners {
-  dict for {master count} $masters {
-    set found 0
-    foreach library [dict get $corner_libraries $corner] {
-      if {[$library find_liberty_cell $master] ne "NULL"} {
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      fail "$master ($count instances) has no Liberty cell at the $corner corner"
-    }
-  }
 }
 set macros {}
 dict for {master count} $masters {
@@ -159,22 +128,24 @@ foreach corner $corners {
     fail "$partial drivers are partly annotated by $file"
   }
   set unloaded 0
-  foreach name [string trim $listed] {
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      set own_pins 1
-      set own_ports 0
-    } else {
-      set net [get_nets -quiet $name]
-      set own_pins 0
-      set own_ports 1
+  step "drivers without parasitics in $file" view {
+    foreach name [string trim $listed] {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set own_pins 1
+        set own_ports 0
+      } else {
+        set net [get_nets -quiet $name]
+        set own_pins 0
+        set own_ports 1
+      }
+      if {$net ni {"" NULL} && ([llength [get_pins -quiet -of_objects $net]] > $own_pins
+          || [llength [get_ports -quiet -of_objects $net]] > $own_ports)} {
+        fail "$name drives a loaded net that $file does not annotate"
+      }
+      incr unloaded
     }
-    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > $own_pins
-        || [llength [get_ports -quiet -of_objects $net]] > $own_ports)} {
-      fail "$name drives a loaded net that $file does not annotate"
-    }
-    incr unloaded
   }
   if {$unloaded != $count} {
     fail "report_parasitic_annotation counts $count drivers without parasitics in $file but lists $unloaded"
@@ -196,10 +167,12 @@ puts "Read-back: $commands SDC commands read, clocks $clocks, at [elapsed] s"
 
 # Time the views once at each corner
 set timing {}
-foreach corner $corners {
-  set setup [worst_slack -corner $corner -max]
-  set hold [worst_slack -corner $corner -min]
-  lappend timing [format "%s setup %.1f hold %.1f" $corner $setup $hold]
+step "timing" view {
+  foreach corner $corners {
+    set setup [worst_slack -corner $corner -max]
+    set hold [worst_slack -corner $corner -min]
+    lappend timing [format "%s setup %.1f hold %.1f" $corner $setup $hold]
+  }
 }
 
 # Write the summary
