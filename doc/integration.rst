@@ -3,7 +3,7 @@ Policy mapper integration notes
 
 ``policy_mapper`` is placed on the chip as one hard block of 595.08 x 297.54
 um in ASAP7. It holds eight copies of the partition ``policy_slice``, routes
-its signals on M1 to M7 and carries its supply grid on M7 to M9. Its pins
+its signals on M1 to M7 and has its power straps on M7 to M9. Its pins
 stand on three edges: the descriptor inputs on the west edge, the traffic
 manager (TM) interface on the east edge, each pipe beside the row of its
 slice, and ``clk``, ``axi_clk``, ``rst_n``, the AXI4-Lite slave and the scan

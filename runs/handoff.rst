@@ -5,7 +5,8 @@ H1 is the first hand-off of both levels. ``make -j2 handoff`` ran on the
 routed top R3 over the routed slice R1, with the parasitics that sign-off
 extracted in V8 and V6 and the slice views that V8 read. The power scripts
 do not yet write ``build/workloads/``, so H1 took six stand-in files from a
-folder in the build, and its views hold no real workload report. Neither
+folder in the build, and its views hold no real workload report. The run
+took 3 minutes 13 seconds with two sessions at a time. Neither
 level is signed off, and the manifest says so:
 
 .. code-block:: text
@@ -36,28 +37,28 @@ the hand-off LEF and Liberty.
      - 4,583
      - 0
      - 124
-     - 38 s
+     - 40 s
    * - ``policy_mapper`` shift
      - 25,846
      - 27,350
      - 4,582
      - 0
      - 124
-     - 37 s
+     - 40 s
    * - ``policy_slice`` func
      - 31,857 (9 SRAMs)
      - 32,338
      - 933
      - 0
      - 124
-     - 50 s
+     - 48 s
    * - ``policy_slice`` shift
      - 31,857
      - 32,338
      - 932
      - 0
      - 124
-     - 48 s
+     - 47 s
 
 The kit's warnings are its own Liberty files' (STA-1212, STA-1111) and the
 SRAM views read once for each corner (STA-1140). 273 drivers of the top and
