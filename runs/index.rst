@@ -410,3 +410,13 @@ left out.
      - 
      - 
      - `Workload power and static IR <workload_power.rst>`_
+   * - H1
+     - both
+     - hand-off views of R3 over R1, read back in both modes at three corners
+     - -955.1
+     - 
+     - -300.1
+     - 
+     - 
+     - 
+     - `Hand-off <handoff.rst>`_
