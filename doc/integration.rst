@@ -327,7 +327,7 @@ the commit that wrote it and the sign-off run that read its source.
      - The parasitics that sign-off extracted at each of its corners
    * - ``sdc/{policy_mapper,policy_slice}.{func,shift}.sdc``
      - The constraints of each mode, as read on the final database
-   * - ``workloads/{power,ir}_{workload,idle,partial}.rpt``
+   * - ``workloads/workload_{power,selects,ir,summary}.rpt``
      - The power and IR reports of the full-load, idle and partial-load
        workloads, copied from ``build/workloads/``
    * - ``MANIFEST``
