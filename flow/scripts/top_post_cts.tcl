@@ -1,5 +1,8 @@
 # Top timing repair after the clock tree
 
+# Build the slice branch as a balanced trunk
+source [file dirname [info script]]/top_trunk.tcl
+
 # Time the built tree
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -135,50 +138,6 @@ for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
 }
 puts "Delay chains: $lengths"
-
-# Delay the registers that the tree clocks early
-# The tree builder balances the ungated registers only coarsely against those
-# behind clock gates: the T1 and T2 valid flops and the root gates' enables
-# came 100 ps before the mean. The early loads of each leaf net get a chain of
-# delay buffers of their own, long enough to bring the latest of them up to
-# the mean, at about 30 ps a stage at the slow corner.
-set trim_margin 25e-12
-set trim_stage 30e-12
-lassign [::clock_arrival::measure clk] name pins means
-set clk_mean [dict get $means slow]
-set early_loads [dict create]
-dict for {pin corners} $pins {
-  set time [dict get $corners slow]
-  if {$time > $clk_mean - $trim_margin} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-  dict lappend early_loads [[$iterm getNet] getName] [list [get_full_name $pin] $time]
-}
-set trimmed 0
-set trim_buffers 0
-dict for {net_name loads} $early_loads {
-  set latest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
-  set stages [expr {min(6, int(round(($clk_mean - $latest) / $trim_stage)))}]
-  if {$stages < 1} continue
-  set load_pins [lmap load $loads {lindex $load 0}]
-  set first_load [sta::sta_to_db_pin [get_pins [lindex $load_pins 0]]]
-  set net $net_name
-  for {set index 0} {$index < $stages} {incr index} {
-    set buffer trim_${trimmed}_$index
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $load_pins \
-      -buffer_name $buffer -net_name ${buffer}_clk
-    # Take the new net from a load, since the command numbers the names
-    set stage_net [$first_load getNet]
-    $stage_net setSigType CLOCK
-    set net [$stage_net getName]
-    incr trim_buffers
-  }
-  incr trimmed
-}
-estimate_parasitics -placement
-lassign [::clock_arrival::measure clk] name pins means
-puts [format "Trimmed %d leaf nets with %d delay buffers: clk registers now at %.1f ps mean" \
-  $trimmed $trim_buffers [expr {1e12 * [dict get $means slow]}]]
 
 # Take the port budgets from the built tree's mean arrival
 read_sdc $::env(PROJECT_SDC)
