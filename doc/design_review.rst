@@ -175,3 +175,94 @@ Checked with no fault: pin counts and pitch on every edge, row-channel track
 counts, the ``desc_`` and AXI budgets, the 11-cycle latency against 13, the
 IR split (1.9% + 0.5% = 2.4% at full load, 3.0% at 1.25 times), the idle
 and partial power ratios, the gated-flop share and the SLVT share.
+
+SSID table in four row copies
+-----------------------------
+
+The change that holds the SSID profile table in four copies, one for each
+slice row, written through a registered broadcast, was reviewed in the same
+way. The review read the specification, the interface document and the change
+itself (the table and its row copy, the configuration bridge, the top level,
+and the ``ssid`` run of the bench generator). Writes, reads and both resets
+were then worked through the RTL cycle by cycle in a simulation of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 21
+     - A copy that takes a write one edge after the others, or a copy whose
+       write enable misses the core reset, passes every bench run. The
+       ``ssid`` run writes an entry only while no descriptor uses it, with no
+       reset, and reads back from row 3 alone. Both faults were planted in the
+       RTL and gave BENCH PASS in all eleven runs.
+     - minor
+     - The ``ssid`` run writes entries while every pipe looks them up, resets
+       the core at each edge of a write and of a read, and resets the AXI
+       slave during both. The bench requires one switch slot for all pipes of
+       a group. The interface must then say for ``SSID_PROFILE`` that all
+       pipes switch at one slot, where it now leaves the order free.
+     - Bench run ``ssid``, which both planted faults fail. Interface text
+       *open*.
+   * - 22
+     - Until an entry is written, each copy holds its own power-up or scan
+       contents. With four different words in entry 9, a read returned
+       ``0x00CC2A31`` (the copy of row 3), while pipes 0 to 5 looked the SSID
+       up in three other words. The interface gives no reset value and does
+       not say that an entry must be written before it is used.
+     - minor
+     - The interface states that every entry must be written before
+       descriptors use its SSID, that an unwritten entry can differ between
+       pipes, and that a read returns the word of pipes 6 and 7.
+     - The model refuses a lookup of an unwritten entry, so no run depends
+       on one. Interface text *open*.
+   * - 23
+     - The Floorplan section sizes the strips from 1,842.3 um2 of west-strip
+       cells, the area before the copies, and from a slice array 513.12 um
+       wide (531.44 um needed, 63.64 um surplus). The copies add 904 um2,
+       which the same derivation turns into a west strip of 17.3 um instead
+       of 11.6 um. The array is now 510.62 um, so the strips of the table
+       (43.45 um and 34.19 um) and the 4.32 um of margin add up to 592.58 um
+       against a die of 595.08 um.
+     - minor
+     - Derive the strips again from the synthesized west area with the
+       copies and the 510.62 um array, and give the widths that the
+       floorplan script uses.
+     - Floorplan check and placed utilization of the strips (*open*).
+   * - 24
+     - The specification places the copy of row r beside pipes 2r and 2r + 1
+       and serves reads from row 3 as the row next to the north strip, but
+       the Floorplan section never says which slices form a row or which row
+       is north, so neither claim can be checked from it.
+     - minor
+     - The Floorplan section gives the position of each slice.
+     - Floorplan check (*open*).
+
+Checked with no fault: the access timing table (a write answered at edge 2,
+the edge at which all four copies take the word, and a read at edge 3, two and
+three cycles after the other top registers), and a write and a read taken
+together, where the read returns the new word. Under load on all eight pipes
+every pipe switched with the same descriptor, three cycles before the slave
+raised ``BVALID``, so the promise that a descriptor presented after ``BVALID``
+sees the new word holds. A core reset of one to three cycles at each of the
+first eleven edges of a write left the word written in all four copies or in
+none, with OKAY only when it was written, and a read cut by a reset was never
+answered OKAY with stale data. An AXI reset at each edge of a write finished
+every write that the bridge had taken, and the next access was answered
+correctly. The new enable flops are known after reset, and the project's
+four-state reset check passes. A flat synthesis with the flow's frontend keeps
+the four copy enable flops, which merge into one without the ``keep``
+attribute, and counts 2,254 more flops and 101 more clock gates than the
+single table, as the specification says. The read path has one register on the
+table's side and one in the bridge, with no logic between them beyond the
+bridge's read multiplexer. In scan shift the copies shift like every other
+flop, because their gates pass the clock on ``scan_en``. The 101 extra gates
+add about 0.11 mW of clock-pin power at idle, an estimate from the
+typical-corner Liberty view (1.25 fJ per cycle and gate at 0.7 V) that leaves
+out the tree's own buffers. A flop register of a slice answers on the third
+edge after the request pulse, as the Configuration engine section says.

@@ -68,6 +68,11 @@ ready that follows a valid in the same cycle is seen. It checks the following.
        results and the change must fall in the slots that the interface
        allows, and their number must lie within the bounds that the model
        gives.
+   * - Results around a profile write
+     - While an ``SSID_PROFILE`` word may change, each result that uses it may
+       be the old one or the new one. All eight pipes switch at one slot, because
+       every row copy takes the word at the same edge: no old result may come in
+       a slot at or after the first new one on any pipe.
    * - Lost results
      - ``LOST_COUNT`` of a slice equals the lost results seen since the last
        core reset.
@@ -202,9 +207,14 @@ RTL. All eleven runs take about 10 s.
        complements, each read back right after its write. Six templates hit
        one bank each, with the SSID masked out of the ACL keys, so every bit
        of every entry changes a result on every pipe, whichever row's copy
-       serves it.
-     - 2,600
-     - 0.3
+       serves it. Then four entries are written while every pipe looks them
+       up in every cycle, the core is reset at each of the first ten edges of
+       a write under load (and twice for three cycles) and at eight edges of
+       a read, and the AXI slave is reset at six edges of a write under load
+       and five of a read. After each reset the lookups on all pipes must show
+       one word, and the next access must be answered correctly.
+     - 6,400
+     - 1.3
 
 Policer sweep and bucket cases
 ------------------------------

@@ -110,6 +110,7 @@ class Phase:
         self.resets = {}
         self.marks = {}
         self.commands = []
+        self.profile_windows = []
 
     def low_cycles(self):
         low = set()
@@ -173,6 +174,10 @@ class Run:
 
     def axi_reset(self, count, at=None):
         self.current.commands.append(Command("axi_reset", count=count, at=at))
+
+    # Allow the old or the new word of one SSID profile from slot first to slot last
+    def profile_window(self, ssid, old, new, first, last):
+        self.current.profile_windows.append((ssid, old, new, first, last))
 
 
 # Replay of a run on the model
@@ -281,6 +286,12 @@ class Replay:
         self.windows = {}
         self.clears = {}
         self.groups[number] = []
+        self.profile_groups = []
+        for ssid, old, new, first, last in phase.profile_windows:
+            self.group_count += 1
+            group = Group(self.group_count, 0, first, last, 0, 0)
+            self.groups[number].append(group)
+            self.profile_groups.append((ssid, old, new, group))
         timeline = self.schedule(phase)
         effects = {}
         for command, present, effect in timeline:
@@ -344,11 +355,26 @@ class Replay:
         if not self.gives_result(cycle):
             self.expectations[key] = (None, None, 0, True)
             return
-        profile = self.model.ssid_profile(descriptor["ssid"])
         threshold = self.model.drop_threshold
         time = self.model.time
         window = self.windows.get(pipe)
         clear = self.clears.get(pipe)
+
+        # Compute both results while an SSID profile may change
+        for ssid, old, new, group in self.profile_groups:
+            if ssid != descriptor["ssid"] or not group.first <= cycle <= group.last:
+                continue
+            if window is not None or clear is not None:
+                raise ModelError(f"{self.where(cycle, pipe)}: profile window beside a slot operation")
+            slice_ = self.model.slices[pipe]
+            results = [slice_.process(descriptor, pm.SSID_PROFILE.unpack(word), absolute, fill, threshold, time)
+                       for word in (old, new)]
+            if any(pm.RESULT.unpack(result)["policed"] for result in results):
+                raise ModelError(f"{self.where(cycle, pipe)}: a metered descriptor in a profile window")
+            alternative = results[1] if results[1] != results[0] else None
+            self.expectations[key] = (results[0], alternative, group.number, False)
+            return
+        profile = self.model.ssid_profile(descriptor["ssid"])
         if clear is not None:
             old = self.model.slices[pipe].process(descriptor, profile, absolute, fill, threshold, time)
             new = clear.cleared.process(descriptor, profile, absolute, fill, threshold, time)
@@ -1699,6 +1725,83 @@ def build_ssid():
         run.write(top(pm.TOP_SSID_PROFILE + 4 * ssid), value ^ mask)
         run.read(top(pm.TOP_SSID_PROFILE + 4 * ssid))
     look_up_all("look up complements")
+    current = [value ^ mask for value in patterns]
+
+    # Look one entry up from every pipe, each pipe with its own template
+    def look_up(cycle, ssid):
+        slots = {}
+        for pipe in range(pm.PIPES):
+            template = templates[(cycle + pipe) % len(templates)]
+            slots[pipe] = dict(template, ssid=ssid, length=rng.randrange(64, 1519))
+        run.cycle(slots)
+
+    # Write entries under load
+    # Every pipe looks the entry up in every slot of the window, so the group
+    # sees the slot at which each pipe switches to the new word.
+    run.phase("write under load")
+    span = ACCESS_LATENCY + 8
+    writes = ((3, 20), (12, 80), (21, 140), (30, 200))
+    for cycle in range(writes[-1][1] + span + 20):
+        active = [ssid for ssid, present in writes if present <= cycle <= present + span]
+        look_up(cycle, active[0] if active else rng.randrange(pm.SSIDS))
+    for ssid, present in writes:
+        address = top(pm.TOP_SSID_PROFILE + 4 * ssid)
+        run.write(address, current[ssid] ^ mask, at=present)
+        run.profile_window(ssid, current[ssid], current[ssid] ^ mask, present, present + span)
+        current[ssid] ^= mask
+
+    # Reset the core at each step of a write under load
+    # The write may take effect or not, and the lookups after the reset show one
+    # of the two words, the same on every pipe.
+    for offset, length in [(offset, 1) for offset in range(10)] + [(3, 3), (6, 3)]:
+        ssid = (5 + 7 * offset + length) % pm.SSIDS
+        address = top(pm.TOP_SSID_PROFILE + 4 * ssid)
+        old = current[ssid]
+        run.phase(f"reset +{offset}, write" if length == 1 else f"reset +{offset}x{length}, write")
+        for cycle in range(90):
+            look_up(cycle, ssid)
+        run.write(address, old ^ mask, at=40, nowait=True, uncertain=True,
+                  response=response_set(pm.OKAY, pm.SLVERR))
+        run.reset(length, at=40 + offset)
+        run.profile_window(ssid, old, old ^ mask, 40, 89)
+        run.read(address, at=100, mode=READ_AFTER_WRITE, expect=old ^ mask, alternative=old, mask=mask)
+        run.write(address, old, at=120)
+
+    # Reset the core at each step of a read
+    for offset in range(2, 10):
+        ssid = (9 + 5 * offset) % pm.SSIDS
+        address = top(pm.TOP_SSID_PROFILE + 4 * ssid)
+        run.phase(f"reset +{offset}, read")
+        run.idle(80)
+        run.read(address, at=40, nowait=True, mask=0, response=response_set(pm.OKAY, pm.SLVERR))
+        run.reset(1, at=40 + offset)
+        run.read(address, at=60)
+
+    # Reset the AXI slave at each step of a write under load
+    # An access after the reset reads another entry, so a late answer of the
+    # dropped write would show.
+    for offset in range(2, 14, 2):
+        ssid = (2 + 3 * offset) % pm.SSIDS
+        other = (ssid + 16) % pm.SSIDS
+        address = top(pm.TOP_SSID_PROFILE + 4 * ssid)
+        old = current[ssid]
+        run.phase(f"axi reset +{offset}, write")
+        for cycle in range(90):
+            look_up(cycle, ssid)
+        run.write(address, old ^ mask, at=40, nowait=True, uncertain=True)
+        run.axi_reset(2, at=40 + offset)
+        run.read(top(pm.TOP_SSID_PROFILE + 4 * other))
+        run.profile_window(ssid, old, old ^ mask, 40, 89)
+        run.write(address, old, at=120)
+
+    # Reset the AXI slave at each step of a read
+    for offset in range(2, 12, 2):
+        ssid = (7 + 5 * offset) % pm.SSIDS
+        run.phase(f"axi reset +{offset}, read")
+        run.idle(80)
+        run.read(top(pm.TOP_SSID_PROFILE + 4 * ssid), at=40, nowait=True)
+        run.axi_reset(2, at=40 + offset)
+        run.read(top(pm.TOP_SSID_PROFILE + 4 * ((ssid + 1) % pm.SSIDS)))
     return run
 
 

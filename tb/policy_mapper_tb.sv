@@ -181,6 +181,8 @@ module policy_mapper_tb;
   int group_lost [GROUPS];
   int group_last_lost [GROUPS];
   logic group_switched [GROUPS];
+  int group_old_slot [GROUPS];
+  int group_new_slot [GROUPS];
 
   // Throughput window
   int window_start = -1;
@@ -338,6 +340,14 @@ module policy_mapper_tb;
       error($sformatf("group %0d on pipe %0d: %0d lost results, at least %0d expected", group,
                       group_pipe[group], group_lost[group], group_min[group]));
     end
+
+    // Require one switch slot for the whole group
+    // A group can hold several pipes, whose results are checked pipe by pipe
+    // within a cycle, so a late switch on a low pipe shows only here.
+    if (group_old_slot[group] >= group_new_slot[group]) begin
+      error($sformatf("group %0d: old state at slot %0d, new state already at slot %0d", group,
+                      group_old_slot[group], group_new_slot[group]));
+    end
   endtask
 
   task automatic check_in_group(int pipe, int index, int slot, logic [63:0] seen);
@@ -370,6 +380,14 @@ module policy_mapper_tb;
       bench_lost[pipe]++;
       lost_count++;
       return;
+    end
+    if (expected != alternative) begin
+      if (seen == expected && slot > group_old_slot[group]) begin
+        group_old_slot[group] = slot;
+      end
+      if (seen == alternative && slot < group_new_slot[group]) begin
+        group_new_slot[group] = slot;
+      end
     end
     if (!group_switched[group]) begin
       if (seen == expected) begin
@@ -486,6 +504,8 @@ module policy_mapper_tb;
     group_lost[group] = 0;
     group_last_lost[group] = 0;
     group_switched[group] = 1'b0;
+    group_old_slot[group] = -1;
+    group_new_slot[group] = 1 << 30;
   endtask
 
   // Mark the steady window
@@ -1085,6 +1105,8 @@ module policy_mapper_tb;
       group_lost[group] = 0;
       group_last_lost[group] = 0;
       group_switched[group] = 1'b0;
+      group_old_slot[group] = -1;
+      group_new_slot[group] = 1 << 30;
     end
     load_vectors();
     $display("[0] phase reset");
