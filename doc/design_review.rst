@@ -207,8 +207,9 @@ were then worked through the RTL cycle by cycle in a simulation of the top.
        slave during both. The bench requires one switch slot for all pipes of
        a group. The interface must then say for ``SSID_PROFILE`` that all
        pipes switch at one slot, where it now leaves the order free.
-     - Bench run ``ssid``, which both planted faults fail. Interface text
-       *open*.
+     - Bench run ``ssid``, which both planted faults fail. The interface's
+       table of configuration against traffic now states the one switch
+       slot.
    * - 22
      - Until an entry is written, each copy holds its own power-up or scan
        contents. With four different words in entry 9, a read returned
@@ -220,7 +221,7 @@ were then worked through the RTL cycle by cycle in a simulation of the top.
        descriptors use its SSID, that an unwritten entry can differ between
        pipes, and that a read returns the word of pipes 6 and 7.
      - The model refuses a lookup of an unwritten entry, so no run depends
-       on one. Interface text *open*.
+       on one. The interface's register map now states the rule.
    * - 23
      - The Floorplan section sizes the strips from 1,842.3 um2 of west-strip
        cells, the area before the copies, and from a slice array 513.12 um
@@ -233,7 +234,10 @@ were then worked through the RTL cycle by cycle in a simulation of the top.
      - Derive the strips again from the synthesized west area with the
        copies and the 510.62 um array, and give the widths that the
        floorplan script uses.
-     - Floorplan check and placed utilization of the strips (*open*).
+     - The Floorplan section derives the strips from run T6 (west 45.97 um,
+       east 34.17 um, 2,835.5 um2 of west-strip cells), and ``make
+       ir-sources`` takes the same west strip. Placed utilization of the
+       strips (*open*).
    * - 24
      - The specification places the copy of row r beside pipes 2r and 2r + 1
        and serves reads from row 3 as the row next to the north strip, but
@@ -241,7 +245,9 @@ were then worked through the RTL cycle by cycle in a simulation of the top.
        is north, so neither claim can be checked from it.
      - minor
      - The Floorplan section gives the position of each slice.
-     - Floorplan check (*open*).
+     - The Floorplan section names the slices of each row (run T6 places
+       ``u_slice0`` and ``u_slice1`` at y 2.3 um and ``u_slice6`` and
+       ``u_slice7`` at y 217.7 um). Floorplan check (*open*).
 
 Checked with no fault: the access timing table (a write answered at edge 2,
 the edge at which all four copies take the word, and a read at edge 3, two and

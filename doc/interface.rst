@@ -440,7 +440,9 @@ Top registers (region 0):
      - RW
      - none
      - s = 0 to 31. [7:0] ``default_action``, [13:8] ``tuple_enable``,
-       [23:16] ``default_qos``.
+       [23:16] ``default_qos``. Write every entry before its SSID is used:
+       an entry never written has no defined value and can differ between
+       pipes, and a read of it returns the word that pipes 6 and 7 see.
 
 Slice registers (regions 1 to 8 and 15, offsets within the region):
 
@@ -650,7 +652,11 @@ otherwise specified.
        policer is idle applies to its whole refill at its next descriptor,
        and its buckets keep their tokens; set the policer up again to fill
        them.
-   * - Write of ``SSID_PROFILE`` or ``DROP_THRESHOLD`` under traffic
+   * - Write of ``SSID_PROFILE`` under traffic
+     - Every pipe changes to the new word at the same slot: descriptors
+       taken at T1 before it see the old word, those at or after it the new
+       one, and the slot is at or before the one in which ``BVALID`` rises.
+   * - Write of ``DROP_THRESHOLD`` under traffic
      - Each descriptor sees the old or the new word; the order is free.
    * - Write of ``TIME_NOW`` under traffic
      - Refill of policers last written before the write is computed from the

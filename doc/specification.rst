@@ -408,7 +408,10 @@ Floorplan
 ---------
 
 The top is a 2:1 rectangle. The eight slices stand in two columns of four
-rows, all in R0, with data flowing west to east inside each slice. M7, the
+rows, all in R0, with data flowing west to east inside each slice. Row r
+holds ``u_slice``\ 2r in the west column and ``u_slice``\ 2r+1 in the east
+column, and serves pipes 2r and 2r + 1. Row 0 is at the south edge and
+row 3 next to the north strip. M7, the
 top's only signal layer over a partition, is vertical, so east-west traffic
 of the top travels in horizontal channels, and two columns halve that
 traffic against four.
@@ -444,10 +447,10 @@ mid-width on its north edge.
      - two columns of slices with a 7.78 um centre channel, four rows each
        with its 12 um channel above
    * - west strip
-     - 43.45 wide
+     - 45.97 wide
      - ``desc_*`` pins, T1, the four SSID table copies and T2 of all pipes
    * - east strip
-     - 34.19 wide
+     - 34.17 wide
      - T3, ``tm_*`` pins
    * - north strip
      - 5.40 high
@@ -465,11 +468,15 @@ over 290 um of channel, and their clock gate's subtree came 340 ps after
 the mean register arrival.
 
 The strips are sized from the top's own cell area first, at 54%: west
-1,842.3 um2 needs 11.6 um over the core height, east 375.7 um2 needs 2.4 um,
-and north 202.3 um2 needs 0.7 um, so the north strip keeps its minimum of
+2,835.5 um2 needs 17.9 um over the core height, east 298.7 um2 needs 1.9 um,
+and north 161.4 um2 needs 0.6 um, so the north strip keeps its minimum of
 ten rows (5.4 um). The core is then 293.22 um high and the die 297.54 um,
-and 2:1 makes it 595.08 um wide against 531.44 um needed. The surplus of
-63.64 um is shared equally between the west and east strips. Every row
+and 2:1 makes it 595.08 um wide against the 539.0 um that the strips, a
+514.85 um array with 12 um channels and the margins need. The surplus of
+56.1 um is shared equally between the west and east strips, which gives
+45.97 um and 29.95 um (run T6). The east column then stands 259.2 um east
+of the west one, so the array itself is 510.62 um wide and the east strip
+gains the 4.22 um that the narrower centre channel leaves. Every row
 channel is 12 um wide at most (11.9 um once the slices are snapped to the
 placement grid). The centre channel is 7.78 um wide, because the east column
 stands a whole number of M7 pitches (24 x 10.8 = 259.2 um) east of the west

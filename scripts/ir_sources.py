@@ -16,7 +16,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 # They move only when a new synthesis moves the outline; the check against the
 # build then fails until they are brought up to date.
 TOP_DIE = (595.08, 297.54)
-TOP_WEST_STRIP = 43.45
+TOP_WEST_STRIP = 45.967
 TOP_CHANNEL = 12.0
 SLICE_DIE = (251.424, 59.94)
 
