@@ -420,3 +420,13 @@ left out.
      - 
      - 
      - `Hand-off <handoff.rst>`_
+   * - FH-R3
+     - both
+     - flat hold at FF, functional mode, against the abstract (V8), with V8's port reference: -244.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Flat hold at the fast corner <flat_hold.rst>`_

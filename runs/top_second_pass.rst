@@ -194,7 +194,8 @@ commands that ``make signoff`` runs.
        FF (2,194 endpoints), in 18 minutes
 
 Flat hold at FF is 11 ps worse than the top's own sign-off figure
-(-244.7 ps); the paths that make the difference were not read yet.
+(-244.7 ps). Run FH-R3 (*Flat hold at the fast corner*) traces the gap to
+the register that the port budgets are measured from.
 
 Sign-off (runs V7, V8)
 ----------------------
