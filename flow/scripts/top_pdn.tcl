@@ -45,11 +45,24 @@ foreach inst [$block getInsts] {
     lappend slice_boxes [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
   }
 }
-# The offset places the centre of a pair's first strap, VSS.
+# The offset places the centre of a pair's first strap, VSS. The pairs in the
+# outer strips stand 3.5 um from the slices: at 1.2 um their via stacks took
+# the M4 and M6 tracks that the west column's pipe pins are reached on, and
+# global routing ended with 9 overflows along that edge (run T6).
 set pair_width [expr {2 * 0.544 + 0.8}]
 foreach edges [lsort -unique -real -index 0 $slice_boxes] {
   lassign $edges west east
-  lappend edge_pairs [expr {$west - 1.2 - $pair_width + 0.272}] [expr {$east + 1.2 + 0.272}]
+  set west_gap 3.5
+  set east_gap 3.5
+  foreach other [lsort -unique -real -index 0 $slice_boxes] {
+    if {[lindex $other 1] < $west} {
+      set west_gap 1.2
+    }
+    if {[lindex $other 0] > $east} {
+      set east_gap 1.2
+    }
+  }
+  lappend edge_pairs [expr {$west - $west_gap - $pair_width + 0.272}] [expr {$east + $east_gap + 0.272}]
 }
 foreach centre [lsort -unique -real $edge_pairs] {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 \
