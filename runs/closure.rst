@@ -145,3 +145,22 @@ the reference register. With 5% derates on a tree about 700 ps deep the
 early and late clocks of one register differ by some 70 ps, so the top's
 trees must be shallower, not only balanced; the slice insertion and the
 trunk set that depth. The script was not kept in the flow.
+
+Run T6's global route ended with 9 overflows, every one in the gcells at
+x 47.9 to 48.5 um, the west column's west edge, where the pipe pins are
+reached on M4 and M6 and the new edge strap pairs' via stacks stood 1.2 um
+away. Run T7 moves the pairs of the outer strips to 3.5 um from the slices
+(the centre channel keeps 1.2 um) and converged with none::
+
+   M4   1513295   252998   16.72%   0 / 0 / 0
+   M6   1033121    73368    7.10%   0 / 0 / 0
+   global_route (global_routing): slow setup WNS -583.8 ps TNS -23336.8 ps,
+      fast setup WNS -132.4 ps, slow hold WNS -274.8 ps, fast hold WNS -282.3 ps,
+      cells 30759 (4777.0 um2), utilization 72.4%
+
+After its tree T7 read setup -199.9 ps and hold -143.0 ps (SS) and
+-162.2 ps (FF). Global routing takes another 384 ps of setup and 130 ps of
+hold, with nothing repaired after it. The paths on the global routes were
+not read in this pass: reading them needs the global route again (18
+minutes), and with the register tree still unbalanced the top is not ready
+for detailed routing.
