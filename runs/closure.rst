@@ -160,7 +160,21 @@ away. Run T7 moves the pairs of the outer strips to 3.5 um from the slices
 
 After its tree T7 read setup -199.9 ps and hold -143.0 ps (SS) and
 -162.2 ps (FF). Global routing takes another 384 ps of setup and 130 ps of
-hold, with nothing repaired after it. The paths on the global routes were
-not read in this pass: reading them needs the global route again (18
-minutes), and with the register tree still unbalanced the top is not ready
-for detailed routing.
+hold, with nothing repaired after it. The worst endpoint groups on the
+global routes (slow corner, the database's own global routes) are::
+
+   -583.8  12  pipe[*].u_ingress_stage.t2_desc[*] -> u_slice5/pipe_desc[*]
+   -533.5   4  u_time_counter.time_now[*] -> u_slice1/time_now[*]
+   -402.2   2  u_root_gate_control.gate[*].enable -> gate[*].u_root_gate.u_icg/ENA
+   -378.0   7  desc_data[*] -> pipe[*].u_ingress_stage.t1_desc[*]
+   -316.5  13  u_config_bridge.command_wdata[*] -> u_slice1/cfg_req_wdata[*]
+
+Three causes stand out. The root gates' enable registers hang on the
+register tree, about 350 ps after the gates they enable, which the trunk
+clocks at the slices' depth; they belong on the trunk beside their gates.
+The time counter in the north strip drives its 28 bits to all eight
+slices, up to 450 um away, in one cycle. And the T2, bridge and port paths
+to the slices meet their budgets on the placement estimates and miss them
+by 300 to 580 ps on the global routes, which no repair sees (run G-R3).
+With the register tree still unbalanced the top is not ready for detailed
+routing.
