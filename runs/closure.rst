@@ -178,3 +178,14 @@ to the slices meet their budgets on the placement estimates and miss them
 by 300 to 580 ps on the global routes, which no repair sees (run G-R3).
 With the register tree still unbalanced the top is not ready for detailed
 routing.
+
+Run T8 moved the 48 enable and drain registers of the root gates onto the
+trunk beside their gates, from T7's placement. Their gating check then has
+a full cycle, but their own inputs lose the 350 ps that the move takes off
+their clock: the configuration bridge's command register now misses setup
+into the drain counters by 243.9 ps on placement estimates
+(``u_config_bridge.command_write -> gate[4].drain[1]``), and scan shift
+into them misses hold by up to 405.6 ps. After the tree T8 read setup
+-571.7 ps and hold -743.2 ps at FF, against T7's -199.9 and -162.2 ps, so
+the move was taken back. The wake terms need their own register beside the
+gates, one cycle earlier, for the enable to move.
