@@ -12,58 +12,46 @@ It is built in ASAP7 as a top level, `policy_mapper`, holding eight copies of
 one hardened partition, `policy_slice`, each with nine SRAM macros (72 in
 all).
 
-![Placed policy_mapper](doc/images/policy_mapper_placed.png)
+![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Placed `policy_mapper` (run T4 in `runs/`): eight `policy_slice` partitions in
+*Routed `policy_mapper` (run R3 in `runs/`): eight `policy_slice` partitions in
 two columns of four rows, the descriptor pins and the SSID lookup in the west
 strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through `signoff` in both modes at every corner. Every miss stands in
-`signoff/pending` with its figure. Run records are in `runs/`; this section
-names the runs and the commit of its figures, `fb3e98f` (the top's second
-pass, `runs/top_second_pass.rst`) unless a row says otherwise.
+The design is **not signed off**. Run records are in `runs/`; the latest
+pass is `runs/closure.rst`, and its figures come from commits `c7f92c7` to
+`adf4ebb` unless a row of the table says otherwise.
 
-- The slice (layout R1, sign-off V6) gives SIGNOFF OPEN: 23 checks pass,
-  among them DRC, LVS (traced), equivalence, gate simulation, power,
-  macros, grid and size. Open are setup -32.8 ps on the configuration read,
-  hold -18.4 ps on one SRAM address input, slew on 3 data and 7 clock pins,
-  3 M4 spacing violations at stacked tuple banks, and a static drop of
-  1.05% against 0.5%. The SRAMs now count exactly their specified power in
-  sign-off (`make sram-views`), which took the slice from 43.4 to 17.1 mW.
-- The top's second pass (T4, K7, G3, R3, sign-off V7 and V8) fixed what the first
-  one's sign-off (V3) found in the layout: the LVS short into `u_slice2`
-  and the mismatched slice LEF are gone, the VDD drop passes (the slice
-  abstract now gives its supply straps in pieces, and V3's 17.4% came from
-  six-point current injection), and the grid's via stacks to M7 have a cut
-  pitch. T1, T2 and the SSID table are fenced into the west strip, which
-  put every T1 clock gate beside its flops. Its timing is much worse than
-  the first pass: setup -955 ps, hold -300 ps at SS, 2,299 slew pins, from
-  the SSID table's row selects and reads along the 290 um strip, which the
-  flow does not repair after global routing. Clock port skew is 177 ps,
-  and the delay chains added for early leaves drive 104 clock pins over
-  60 ps. The VSS drop is 2.09% against 1.9%, and 4 routing violations
-  remain at `u_slice6`'s west edge and in the west strip.
-  V7 ran every check and failed only on pending rows that no longer
-  matched; V8, with the rows brought up to date, gives SIGNOFF OPEN: 24
-  checks pass, among them DRC, LVS (traced), macros, power, mutants and
-  gate simulation.
-- RTL freeze is declared at commit `9b5600d`: the last RTL change made the
-  root gates take the registered core reset, for the report line
-  `-42.1  rst_n -> u_root_gate_control.gate[0].enable` of the placed top.
-  The remaining misses are in the clock trees, the grids and the floorplan,
-  not in the RTL. A later RTL change needs a reason from a report, a review
-  or a failing test.
+- The slice was rebuilt from synthesis with the closure pass's fixes (R4):
+  the configuration read registered ahead of the response multiplexer, SRAM
+  columns on the M5 strap phase for the rails beside them, the stacked
+  tuple banks 0.288 um apart, long clock leaves split and the SRAM clock
+  taps within 10 ps of the mean. Its outline is 251.424 x 59.94 um
+  (15,070 um2, goal at most 15,320 um2). Detailed routing ended with no
+  violation; the final report reads setup -34.1 ps at SS, still on the
+  configuration read (now `u_config.request_address[5]` to
+  `register_read_hold[14]`), and hold +6.9 ps (SS) and +0.1 ps (FF). Its
+  sign-off run on R4 had not finished when this README was written;
+  `signoff/pending` still holds the rows of V6.
+- The top's SSID table is now four row copies with a registered broadcast
+  write, chosen from placement (T5-A against T5-B) and reviewed (design
+  review rows 21 to 24). The columns stand 24 M7 pitches apart so both
+  have the same IR landings, edge strap pairs feed the rails beside the
+  slices, and a placed trunk clocks the eight root gates within 19.5 ps
+  (T6). The top was taken to global route only (T7: no overflow, setup
+  -583.8 ps, hold -282.3 ps at FF): its register tree is unbalanced and the
+  flow's repair on the global routes is too slow at this size (G-R3). The
+  routed top is still R3, signed off as V8 (SIGNOFF OPEN).
+- RTL changed after the freeze at `9b5600d` for the report lines of V6
+  (slice configuration read) and V7 (SSID row selects), each quoted in its
+  commit.
 
-The next pass must repair the top on its global routes, place the delay
-chains beside their loads, move the stacked tuple banks one M4 pitch apart
-and feed the slice's rows beside the SRAM columns from a closer M5 strap.
-A first scripted ECO of the routed slice met setup and hold before its
-routing, as the repair's own timer read them with the changed nets not yet
-extracted (+19.8 ps, +12.0 ps at FF), but its detailed route rerouted every
-net and did not finish, so it is not part of the flow.
+The next pass must balance the top's register tree and make it shallower,
+order the scan chains by clock branch, register the time counter's and the
+wake terms' long paths, and close the slice's configuration read (the read
+register should take a second cycle, which the request registers allow).
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
