@@ -16,7 +16,6 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_fast.lib
-export NUM_CORES = 4
 
 # Synthesis
 # The slice enters as a black box through its Liberty view.

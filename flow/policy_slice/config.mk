@@ -19,7 +19,6 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export NUM_CORES = 4
 
 # Synthesis
 # Map at the slow corner with all three Vt flavours and without the stock adder
