@@ -78,6 +78,26 @@ edge are 10 um high::
       fast setup WNS 143.5 ps, slow hold WNS 13.1 ps, fast hold WNS 5.5 ps,
       cells 30833 (4946.8 um2), utilization 61.0%
 
+Slice: detailed route (run R4)
+------------------------------
+
+Detailed routing took 3 h 34 min from global route to GDS on 8 threads
+(0th pass 14,092 violations, 2,708 after the first, none at the end), and
+antenna checks found none. The final report on the extracted parasitics::
+
+   final (extracted): slow setup WNS -34.1 ps TNS -102.3 ps, fast setup WNS 132.9 ps,
+      slow hold WNS 6.9 ps, fast hold WNS 0.1 ps, cells 48964 (8705.9 um2)
+
+The worst setup path is still the configuration read, now from
+``u_config.request_address[5]`` to the new ``register_read_hold[14]``: the
+register took the response multiplexer off the path, but most of it is the
+fan-out of the request address to every profile entry and the profile
+multiplexer, which stays in one cycle. The request registers hold until
+the response, so the read register can take a second cycle; that needs a
+multicycle path with its assertion in the bench, and is not built yet.
+Sign-off of R4 (V9) was started at the end of this pass; its result is not
+in this record.
+
 Top: the SSID table and the slice trunk (runs T5, T6, G-R3)
 -----------------------------------------------------------
 
