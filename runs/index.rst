@@ -430,3 +430,103 @@ left out.
      -
      -
      - `Flat hold at the fast corner <flat_hold.rst>`_
+   * - S4
+     - slice
+     - synthesis, configuration read registered
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, first pass <closure.rst>`_
+   * - K8
+     - slice
+     - five clock trees from one placement, K8-E kept
+     - 11.2
+     - 0
+     - 6.0
+     -
+     -
+     - 30,059
+     - `Closure, first pass <closure.rst>`_
+   * - G4
+     - slice
+     - global route
+     - -5.7
+     - -5.7
+     - 5.5
+     - 0
+     -
+     - 30,833
+     - `Closure, first pass <closure.rst>`_
+   * - R4
+     - slice
+     - detailed route to GDS
+     - -34.1
+     - -102.3
+     - 0.1
+     - 0
+     - 0
+     - 48,964
+     - `Closure, first pass <closure.rst>`_
+   * - T5-base, T5-A, T5-B
+     - top
+     - placement of the SSID table candidates
+     - -174.0, -224.6, -92.2
+     -
+     -
+     -
+     -
+     - 29,268, 29,703, 33,240
+     - `SSID table in row copies <ssid_table.rst>`_
+   * - G-R3
+     - top
+     - repair on the global routes of R3, stopped after 70 min
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `Closure, first pass <closure.rst>`_
+   * - T6
+     - top
+     - clock tree with the slice trunk; global route with 9 overflows
+     - -262.7
+     - -5,100
+     - -160.3
+     - 9
+     -
+     - 30,799
+     - `Closure, first pass <closure.rst>`_
+   * - GT-T6
+     - top
+     - clock gate taps on T6's tree, not kept
+     - -251.7
+     -
+     - -143.4
+     -
+     -
+     -
+     - `Closure, first pass <closure.rst>`_
+   * - T7
+     - top
+     - global route, outer edge straps 3.5 um from the slices
+     - -583.8
+     - -23,337
+     - -282.3
+     - 0
+     -
+     - 30,759
+     - `Closure, first pass <closure.rst>`_
+   * - T8
+     - top
+     - root gate enables on the trunk, taken back
+     - -571.7
+     - -7,159
+     - -743.2
+     -
+     -
+     - 30,755
+     - `Closure, first pass <closure.rst>`_
