@@ -209,3 +209,26 @@ into them misses hold by up to 405.6 ps. After the tree T8 read setup
 -571.7 ps and hold -743.2 ps at FF, against T7's -199.9 and -162.2 ps, so
 the move was taken back. The wake terms need their own register beside the
 gates, one cycle earlier, for the enable to move.
+
+Sign-off of R4 (run V9)
+-----------------------
+
+``signoff run signoff/policy_slice.toml`` on R4 gave SIGNOFF FAIL, on the
+pending row of the M4 spacing (which no longer fails and is removed), on 33
+data slew pins that are new, and on the record figures of a new run. With
+the rows brought up to date the open items are::
+
+   fail setup/func/SS: -0.034142 ns, u_config.request_address[5]$_DFF_P_/QN to
+      u_config.register_read_hold[14]$_SDFF_PP0_/D; 5 of 12086 endpoints miss
+   fail hold/func/FF: -0.008074 ns, pipe_desc[81] to u_client.s1_desc[81]$_DFF_P_/D; 78 endpoints
+   fail slew/func/TT: 33 pins over; worst _39272_/B1 0.3474 ns (at most 0.32)
+   fail slew/func/TT (clocks): 75.087 ps (at most 60), u_client.s2_op_profile[1]$_SDFF_PP0_/CLK; 11 pins
+   fail drop/VDD: 0.57257 % (at most 0.5), 4.01 mV at tuple_bank[5].u_bank.u_ram (142.92, 34.848)
+   fail drop/VSS: 0.59629 % (at most 0.5), 4.17 mV at tuple_bank[5].u_bank.u_ram (142.92, 34.464)
+
+Against V6: the M4 markers are gone, clock slew fell from 307.7 to 75.1 ps,
+the drop from 1.05% / 0.83% to 0.57% / 0.60% (now at an SRAM's own pins),
+and hold at FF from -18.4 to -8.1 ps; setup is unchanged at -34.1 ps.
+DRC (sampled windows), LVS (traced), equivalence, gate simulation, mutants
+and the macros pass. The run was not recorded (``--record`` was not given),
+and it was not repeated with the updated rows.
