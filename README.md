@@ -32,9 +32,11 @@ pass is `runs/closure.rst`, and its figures come from commits `c7f92c7` to
   (15,070 um2, goal at most 15,320 um2). Detailed routing ended with no
   violation; the final report reads setup -34.1 ps at SS, still on the
   configuration read (now `u_config.request_address[5]` to
-  `register_read_hold[14]`), and hold +6.9 ps (SS) and +0.1 ps (FF). Its
-  sign-off run on R4 had not finished when this README was written;
-  `signoff/pending` still holds the rows of V6.
+  `register_read_hold[14]`), and hold +6.9 ps (SS) and +0.1 ps (FF).
+  Sign-off of R4 (V9, not recorded) leaves open setup -34.1 ps, hold
+  -8.1 ps at FF, 33 data and 11 clock slew pins (worst 75.1 ps, V6 307.7 ps)
+  and a drop of 0.57% / 0.60% against 0.5% (V6 1.05% / 0.83%); the M4
+  markers are gone, and `signoff/pending` holds V9's figures.
 - The top's SSID table is now four row copies with a registered broadcast
   write, chosen from placement (T5-A against T5-B) and reviewed (design
   review rows 21 to 24). The columns stand 24 M7 pitches apart so both
