@@ -24,3 +24,19 @@ set_input_delay {*}$outside -min 0 $data_inputs
 # Result, configuration response and scan outputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Two-cycle path of the flop-register read
+# The read data register takes the profile and key mask multiplexers' output
+# on the second edge after the request registers load, and the request
+# registers load only on a request, which the bridge sends only after the
+# previous request's response (specification, section Configuration engine).
+# The checker tb/read_hold_check.sv, bound into every slice in the bench's
+# reading tests (make read-hold), fails any load whose address loaded on the
+# edge before. Hold stays at the launch edge.
+set read_launch [get_cells {u_config.request_address*}]
+set read_capture [get_pins {u_config.register_read_hold*/D}]
+if {[llength $read_launch] != 12 || [llength $read_capture] != 32} {
+  error "two-cycle read: [llength $read_launch] request address and [llength $read_capture] read data registers found, 12 and 32 expected"
+}
+set_multicycle_path -setup -end 2 -from $read_launch -to $read_capture
+set_multicycle_path -hold -end 1 -from $read_launch -to $read_capture

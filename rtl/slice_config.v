@@ -251,22 +251,30 @@ module slice_config #(
     end
   end
 
-  // Hold flop register answers one cycle
+  // Hold flop register answers two cycles
   // The read passes the profile and key mask multiplexers, whose select bits
   // fan out to every profile entry, so it is registered ahead of the response
-  // multiplexer. The bridge waits for each response, and the request registers
-  // hold until it is given.
+  // multiplexer, and the register takes the read data on the second edge after
+  // the request registers: the path from the request address to it is a
+  // two-cycle path. The bridge waits for each response, so the request
+  // registers hold until the read data is taken.
   reg        immediate_answer;
+  reg        read_wait;
+  reg        read_answer;
   reg [31:0] register_read_hold;
   wire       clk_read;
 
-  clock_gate u_gate_read (.clk(clk), .enable(immediate & ~request_write), .test_enable(scan_en), .gated_clk(clk_read));
+  clock_gate u_gate_read (.clk(clk), .enable(read_wait), .test_enable(scan_en), .gated_clk(clk_read));
 
   always @(posedge clk) begin
     if (!rst_n) begin
       immediate_answer <= 1'b0;
+      read_wait <= 1'b0;
+      read_answer <= 1'b0;
     end else begin
-      immediate_answer <= immediate;
+      immediate_answer <= immediate & request_write;
+      read_wait <= immediate & ~request_write;
+      read_answer <= read_wait;
     end
   end
 
@@ -275,9 +283,9 @@ module slice_config #(
   end
 
   // Answer the request
-  // Flop registers answer one cycle after the request, table accesses when
-  // performed.
-  wire response = immediate_answer | (op_taken & is_setup) | client_write_done | bank_write_done | client_read_done | bank_read_done;
+  // Flop register writes answer one cycle after the request, their reads two
+  // cycles after it, table accesses when performed.
+  wire response = immediate_answer | read_answer | (op_taken & is_setup) | client_write_done | bank_write_done | client_read_done | bank_read_done;
 
   reg [31:0] response_data;
 
@@ -286,7 +294,7 @@ module slice_config #(
       response_data = high_word ? client_read_data[63:32] : client_read_data[31:0];
     end else if (bank_read_done) begin
       response_data = high_word ? bank_read_data[63:32] : bank_read_data[31:0];
-    end else if (immediate_answer & ~request_write) begin
+    end else if (read_answer) begin
       response_data = register_read_hold;
     end else begin
       response_data = 32'd0;

@@ -40,6 +40,8 @@ step "policy_mapper bench, coverage and mutants" run_signoff build/ci/bench_poli
   signoff/policy_mapper.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_policy_mapper
 step "policy_slice bench, coverage and mutants" run_signoff build/ci/bench_policy_slice.log \
   signoff/policy_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_policy_slice
+step "two-cycle read" make --no-print-directory read-hold
+step "two-cycle read, planted fault" make --no-print-directory read-hold-fault
 step "policy_slice flow to global placement" make --no-print-directory slice-gpl
 step "policy_slice early" run_signoff build/ci/early_policy_slice.log \
   signoff/policy_slice.toml --early build/flow/policy_slice/results/3_3_place_gp.odb --out build/signoff/ci_early_policy_slice

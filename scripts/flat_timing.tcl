@@ -122,6 +122,21 @@ foreach command $derates {
   eval $command
 }
 
+# Give every slice copy the two-cycle configuration read of the slice's own
+# constraints, which the top's constraints leave out
+if {$mode eq "func"} {
+  foreach slice $slices {
+    set read_launch [get_cells "$slice/u_config.request_address*"]
+    set read_capture [get_pins "$slice/u_config.register_read_hold*/D"]
+    if {[llength $read_launch] != 12 || [llength $read_capture] != 32} {
+      fail "$slice: [llength $read_launch] request address and [llength $read_capture] read data registers for the two-cycle read, 12 and 32 expected"
+    }
+    set_multicycle_path -setup -end 2 -from $read_launch -to $read_capture
+    set_multicycle_path -hold -end 1 -from $read_launch -to $read_capture
+  }
+  puts "Flat timing: two-cycle configuration read set in [llength $slices] slices"
+}
+
 # Propagate the clocks
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]

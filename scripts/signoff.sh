@@ -41,6 +41,7 @@ step "policy_slice" level signoff/policy_slice.toml
 step "policy_mapper" level signoff/policy_mapper.toml
 
 # Run the project's own checks on the routed design
+step "two-cycle read" make --no-print-directory read-hold
 step "scan shift" make --no-print-directory scan-shift
 step "reset X" make --no-print-directory reset-x
 step "flat timing" make --no-print-directory flat-timing FLAT_RUN=routed

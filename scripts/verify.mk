@@ -54,3 +54,14 @@ scan-shift-fault: $(VERIFY_CELLS)
 	! python3 scripts/scan_shift.py --plant --top $(SCAN_TOP_NETLIST) --slice $(SCAN_SLICE_NETLIST) \
 	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/scan_shift_fault
 	@echo "scan-shift-fault: the planted fault was caught"
+
+# Two-cycle read of the slice configuration engine, judged in the top's bench
+.PHONY: read-hold read-hold-fault
+read-hold:
+	python3 scripts/read_hold.py --out $(VERIFY_DIR)/read_hold
+
+# Load the read data register one cycle after the request in a copy, and
+# require the check to fail
+read-hold-fault:
+	! python3 scripts/read_hold.py --plant --out $(VERIFY_DIR)/read_hold_fault
+	@echo "read-hold-fault: the planted fault was caught"

@@ -39,6 +39,10 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# Repair slew to 80% of the limit: sign-off of the routed slice (run V9) read
+# 33 data pins up to 0.347 ns against 0.32 ns on nets that the repair on the
+# global routes and every repair before it had left within the limit
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
@@ -50,8 +54,12 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
-# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone
-export HOLD_SLACK_MARGIN = 6
+# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone,
+# and sign-off of the routed slice (run V9) read hold at the descriptor inputs
+# 14 ps worse than the flow's repair had left it (-8.1 ps against its margin
+# of 6), as the routed tree moved the mean arrival that the port budgets
+# follow
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_global_route.tcl

@@ -20,6 +20,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid: M5 straps over each macro reach its M4 supply rails and rise to M6
+# At a pitch of 5.4 um the drop peaked at a tuple bank's own supply pins
+# (0.57% VDD, 0.60% VSS in run V9, against 0.5%), so the straps over the macros,
+# where no signal is routed on M5, stand at half the core's pitch.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -29,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
   -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

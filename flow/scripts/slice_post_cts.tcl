@@ -23,6 +23,11 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
+    # The tree builder's dummy loads are buffers with no output net: they stay
+    # on the old leaf and do not make it an inner net. Missing them left a
+    # gated leaf of run V9 unsplit, its BUFx24 70 um from six registers (75 ps
+    # of clock slew against 60 ps).
+    if {[string match BUF* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] eq "NULL"} continue
     if {[$master isBlock] || [string match BUF* [$master getName]]} {
       set leaf 0
       break
