@@ -344,18 +344,19 @@ after a fixed wait for the table, as given under `SSID profile table`_.
 
 Flop registers (``KEY_MASK``, profiles) are read and written directly. A
 write is answered on the third clock edge after the request pulse, a read on
-the fourth: the read data is registered ahead of the response multiplexer,
+the fourth. The read data is registered ahead of the response multiplexer,
 and that register takes it on the second edge after the request registers
-load, so that the path through the profile and key mask multiplexers, whose
-select bits reach every profile entry, has two cycles. The constraints give
-this path two cycles for setup. It is safe because the bridge sends a slice
-its next request only after the response to the last one, so the request
-registers hold over the edge between; a checker bound into every slice's
-configuration engine judges that at every read in the bench's register and
-reset tests (``make read-hold``). Table
-accesses, clear steps and set-ups become operations that wait for a slot at
-S1 as the interface document states. The wait counter gives up after 64
-cycles, so under full load an operation enters 65 cycles after it was
+load, because the profile and key mask multiplexers, whose select bits reach
+every profile entry, need more than one cycle. The constraints give this
+path two cycles for setup. The request registers hold over the edge between,
+since the bridge sends a slice its next request only after the response to
+the last one. A checker bound into every slice's configuration engine judges
+this at every read in the bench's register and reset tests
+(``make read-hold``).
+
+Table accesses, clear steps and set-ups become operations that wait for a
+slot at S1 as the interface document states. The wait counter gives up after
+64 cycles, so under full load an operation enters 65 cycles after it was
 ready.
 
 Clocks and clock gating

@@ -362,11 +362,25 @@ odd, from the cycle equal to the chain's length.
      - 125
      - odd
 
+The two-cycle read check (``make read-hold``) covers the one timing
+exception inside a clock. The slice's constraints give the path from the
+configuration request address to the flop-register read data register two
+cycles, which is safe only if the address never loads on the edge before
+that register does. ``tb/read_hold_check.sv`` is bound into every
+``slice_config`` and compares the address, at each edge where the read data
+register's clock gate is enabled, with its value one edge earlier. The
+script builds the top's testbench with Verilator, runs the ``registers``,
+``core_reset`` and ``axi_reset`` tests, and passes when each run ends with
+``BENCH PASS`` and all eight checkers report at least one load and no miss.
+The first run read 1,943 loads with no miss.
+
 Each check has a target that plants a fault in a copy under
 ``build/verify`` and must fail: ``make reset-x-faults`` removes the AXI
 reset of the write response valid in the RTL and disconnects ``rst_n``
 inside the top netlist, and ``make scan-shift-fault`` ties the scan enable
-of one flop of chain 1 low in the slice netlist.
+of one flop of chain 1 low in the slice netlist. ``make read-hold-fault``
+loads the read data register one cycle after the request in a copy of
+``slice_config``, which gave 1,904 misses.
 
 The reset simulation takes about 10 s on the RTL and about 1 minute on the
 netlists. The scan shift simulation takes about 9 minutes for 1,639 shift
