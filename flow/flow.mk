@@ -13,7 +13,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Content keys: a stage is redone when the text of its inputs changes
 flow_files_key = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-flow_section = $(shell awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final)$$/ { section = substr($$0, 3) } section == "$(2)"' $(1) | sha256sum | cut -c1-16)
+flow_section = $(shell awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final|ECO)$$/ { section = substr($$0, 3) } section == "$(2)"' $(1) | sha256sum | cut -c1-16)
 flow_key = $(shell echo '$(1)' | sha256sum | cut -c1-16)
 
 # ORFS run of one level, with its build folders under build/flow
@@ -46,6 +46,20 @@ FLOW_CTS_STEPS := do-4_1_cts do-4_cts
 FLOW_GRT_STEPS := do-5_1_grt
 FLOW_ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FLOW_FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# GDS of a level's ECO database, merged as the flow's do-gds merges the final
+# one (same cells' GDS, seal and layer map; the DEF stays in the results
+# folder, where klayout.lyt finds its LEFs)
+define flow_eco_gds
+$(call flow_orfs,$(1)) $(2) do-klayout_tech do-klayout > /dev/null
+. $(FLOW_BUILD)/$(1)/objects/vars.sh && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
+  KLAYOUT_CMD=$$(command -v klayout) $$SCRIPTS_DIR/klayout.sh -zz -rd design_name=$$DESIGN_NAME \
+  -rd in_def=$$RESULTS_DIR/7_eco.def -rd in_files="$$GDSOAS_FILES $$WRAPPED_GDSOAS" \
+  -rd seal_file="$$SEAL_GDSOAS" -rd out_file=$$RESULTS_DIR/7_eco.gds \
+  -rd tech_file=$$OBJECTS_DIR/klayout.lyt -rd layer_map=$$GDS_LAYER_MAP \
+  -r $$UTILS_DIR/def2stream.py > $(FLOW_BUILD)/$(1)/logs/7_eco_gds.log 2>&1
+test -s $(FLOW_BUILD)/$(1)/results/7_eco.gds
+endef
 
 
 # Targets of each level

@@ -24,12 +24,15 @@ FLOW_SLICE_ROUTE_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) \
   $(call flow_files_key,flow/scripts/slice_pre_global_route.tcl flow/scripts/slice_post_global_route.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),Routing))
 FLOW_SLICE_FINAL_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) \
   $(call flow_files_key,flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl))
+FLOW_SLICE_ECO_KEY := $(call flow_key,$(FLOW_SLICE_FINAL_KEY) \
+  $(call flow_files_key,flow/scripts/eco.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),ECO))
+FLOW_SLICE_ECO_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_ECO_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 FLOW_SLICE_ABSTRACT_KEY := $(call flow_key,$(FLOW_SLICE_FINAL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 FLOW_SLICE_GLOBAL_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 FLOW_SLICE_PLACED_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_GPL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-grt slice-route slice-final \
-  slice-abstract slice-placed-views slice-global-views slice-report slice-check
+  slice-eco slice-eco-views slice-abstract slice-placed-views slice-global-views slice-report slice-check
 
 slice-synth: $(FLOW_SLICE_DIR)/stamps/synth.$(FLOW_SLICE_SYNTH_KEY)
 slice-floorplan: $(FLOW_SLICE_DIR)/stamps/floorplan.$(FLOW_SLICE_FLOORPLAN_KEY)
@@ -39,6 +42,8 @@ slice-cts: $(FLOW_SLICE_DIR)/stamps/cts.$(FLOW_SLICE_CTS_KEY) $(FLOW_SLICE_DIR)/
 slice-grt: $(FLOW_SLICE_DIR)/stamps/grt.$(FLOW_SLICE_ROUTE_KEY)
 slice-route: $(FLOW_SLICE_DIR)/stamps/route.$(FLOW_SLICE_ROUTE_KEY)
 slice-final: $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY)
+slice-eco: $(FLOW_SLICE_DIR)/stamps/eco.$(FLOW_SLICE_ECO_KEY)
+slice-eco-views: $(FLOW_SLICE_DIR)/stamps/eco_views.$(FLOW_SLICE_ECO_VIEWS_KEY)
 slice-abstract: $(FLOW_SLICE_DIR)/stamps/abstract.$(FLOW_SLICE_ABSTRACT_KEY)
 slice-placed-views: $(FLOW_SLICE_DIR)/stamps/placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY)
 slice-global-views: $(FLOW_SLICE_DIR)/stamps/global_views.$(FLOW_SLICE_GLOBAL_VIEWS_KEY)
@@ -94,6 +99,30 @@ $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY): $(FLOW_SLICE_DIR)/stamps
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_SLICE_DIR)/logs/image_routed.log 2>&1
 	@touch $@
 
+# ECO: repair what the routed slice still misses on its extracted wires and
+# route only the changed nets, from 6_final into 7_eco (odb, v, def, sdc, spef,
+# gds), which sign-off reads. Every run starts again from 6_final; its summary
+# is reports/7_eco.txt and its logs logs/eco.log and logs/7_eco_*.
+$(FLOW_SLICE_DIR)/stamps/eco.$(FLOW_SLICE_ECO_KEY): $(FLOW_SLICE_DIR)/stamps/final.$(FLOW_SLICE_FINAL_KEY)
+	@rm -f $(@D)/eco.*
+	$(call flow_script,$(FLOW_SLICE),,flow/scripts/eco.tcl)
+	$(call flow_eco_gds,$(FLOW_SLICE),)
+	@touch $@
+
+# Views of the ECO'd slice, for the top's ECO and for sign-off, written by the
+# routed views' script from 7_eco through links named as it reads them
+# (eco_db/6_final.odb and .spef), one session a corner. The top's flow keeps
+# the views of 6_final, so a slice ECO reruns no stage of the top's flow.
+$(FLOW_SLICE_DIR)/stamps/eco_views.$(FLOW_SLICE_ECO_VIEWS_KEY): $(FLOW_SLICE_DIR)/stamps/eco.$(FLOW_SLICE_ECO_KEY)
+	@rm -f $(@D)/eco_views.*
+	mkdir -p $(FLOW_SLICE_DIR)/eco_db
+	ln -sf ../results/7_eco.odb $(FLOW_SLICE_DIR)/eco_db/6_final.odb
+	ln -sf ../results/7_eco.spef $(FLOW_SLICE_DIR)/eco_db/6_final.spef
+	$(call flow_eco_view,slow)
+	$(call flow_eco_view,fast)
+	$(call flow_eco_view,typical)
+	@touch $@
+
 # Each corner's view is written in a session of its own, so the fast view
 # never takes the slow corner's clock-to-output. The routed views serve the
 # top from its clock tree on and at sign-off.
@@ -130,3 +159,12 @@ slice-report: $(FLOW_SLICE_DIR)/stamps/place.$(FLOW_SLICE_GPL_KEY)
 slice-check: $(FLOW_SLICE_DIR)/stamps/gpl.$(FLOW_SLICE_GPL_KEY)
 	CHECK_ODB=$(FLOW_SLICE_DIR)/results/3_3_place_gp.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+
+# One corner's view of the ECO'd slice
+define flow_eco_view
+$(call flow_orfs,$(FLOW_SLICE)) vars > /dev/null
+. $(FLOW_SLICE_DIR)/objects/vars.sh && export SCRIPTS_DIR=$$FLOW_HOME/scripts && \
+  RESULTS_DIR=$(CURDIR)/$(FLOW_SLICE_DIR)/eco_db ABSTRACT_STAGE=routed ABSTRACT_CORNER=$(1) \
+  ABSTRACT_DIR=$(FLOW_SLICE_DIR)/eco_views $(OPENROAD_RUN) flow/scripts/abstract.tcl \
+  > $(FLOW_SLICE_DIR)/logs/abstract_eco_$(1).log 2>&1
+endef

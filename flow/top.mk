@@ -39,8 +39,14 @@ FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \
   $(call flow_files_key,flow/scripts/top_pre_global_route.tcl flow/scripts/top_post_global_route.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Routing))
 FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) $(FLOW_SLICE_FINAL_KEY) \
   $(call flow_files_key,flow/scripts/top_pre_final_report.tcl flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Final))
+FLOW_TOP_ECO_KEY := $(call flow_key,$(FLOW_TOP_FINAL_KEY) $(FLOW_SLICE_ECO_VIEWS_KEY) \
+  $(call flow_files_key,flow/scripts/eco.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),ECO))
+# The top's ECO times the slices by the views of the ECO'd slice and merges
+# its GDS
+FLOW_TOP_ECO_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/eco_views \
+  ADDITIONAL_GDS=$(CURDIR)/$(FLOW_SLICE_DIR)/results/7_eco.gds
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-report top-check top-bumps
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco top-report top-check top-bumps
 
 top-synth: $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY)
 top-floorplan: $(FLOW_TOP_DIR)/stamps/floorplan.$(FLOW_TOP_FLOORPLAN_KEY)
@@ -50,6 +56,7 @@ top-cts: $(FLOW_TOP_DIR)/stamps/cts.$(FLOW_TOP_CTS_KEY) $(FLOW_TOP_DIR)/stamps/c
 top-grt: $(FLOW_TOP_DIR)/stamps/grt.$(FLOW_TOP_ROUTE_KEY)
 top-route: $(FLOW_TOP_DIR)/stamps/route.$(FLOW_TOP_ROUTE_KEY)
 top-final: $(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY)
+top-eco: $(FLOW_TOP_DIR)/stamps/eco.$(FLOW_TOP_ECO_KEY)
 
 $(FLOW_TOP_DIR)/stamps/synth.$(FLOW_TOP_SYNTH_KEY): $(FLOW_SLICE_DIR)/stamps/$(FLOW_TOP_PLACE_VIEWS_STAMP)
 	@mkdir -p $(@D) && rm -f $(@D)/synth.*
@@ -102,6 +109,14 @@ $(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY): $(FLOW_TOP_DIR)/stamps/route
 	$(call flow_orfs,$(FLOW_TOP)) $(FLOW_TOP_ROUTED_VIEWS) $(FLOW_FINAL_STEPS)
 	IMAGE_ODB=$(FLOW_TOP_DIR)/results/6_final.odb IMAGE_PNG=$(FLOW_TOP_DIR)/$(FLOW_TOP)_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/scripts/save_image.tcl > $(FLOW_TOP_DIR)/logs/image_routed.log 2>&1
+	@touch $@
+
+# ECO of the top, as the slice's: 6_final into 7_eco, which sign-off reads
+$(FLOW_TOP_DIR)/stamps/eco.$(FLOW_TOP_ECO_KEY): $(FLOW_TOP_DIR)/stamps/final.$(FLOW_TOP_FINAL_KEY) \
+  $(FLOW_SLICE_DIR)/stamps/eco_views.$(FLOW_SLICE_ECO_VIEWS_KEY)
+	@rm -f $(@D)/eco.*
+	$(call flow_script,$(FLOW_TOP),$(FLOW_TOP_ECO_VIEWS),flow/scripts/eco.tcl)
+	$(call flow_eco_gds,$(FLOW_TOP),$(FLOW_TOP_ECO_VIEWS))
 	@touch $@
 
 # Worst paths and congestion of the placed top

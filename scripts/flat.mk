@@ -41,11 +41,11 @@ ir-sources-faults:
 # Flat timing
 
 # Pick the run: placed (3_place.odb, estimated wires, ideal clocks) or routed
-# (6_final.odb with the flow's extracted 6_final.spef, propagated clocks)
+# (7_eco.odb with the ECO's extracted 7_eco.spef, propagated clocks)
 FLAT_RUN ?= placed
 FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_RUN)
 FLAT_STAGE_placed := 3_place
-FLAT_STAGE_routed := 6_final
+FLAT_STAGE_routed := 7_eco
 FLAT_CLOCKS_placed := ideal
 FLAT_CLOCKS_routed := propagated
 FLAT_STAGE = $(FLAT_STAGE_$(FLAT_RUN))
@@ -62,7 +62,7 @@ FLAT_TIMEOUT := 1800
 # Inputs of each level
 flat_database = $(FLOW_BUILD)/$(1)/results/$(FLAT_STAGE).odb
 flat_netlist = $(FLAT_RUN_DIR)/$(1).v
-flat_spef = $(if $(filter routed,$(FLAT_RUN)),$(FLOW_BUILD)/$(1)/results/6_final.spef,$(FLAT_RUN_DIR)/$(1).spef)
+flat_spef = $(if $(filter routed,$(FLAT_RUN)),$(FLOW_BUILD)/$(1)/results/7_eco.spef,$(FLAT_RUN_DIR)/$(1).spef)
 
 # Liberty of each corner, as the slice's flow reads it: the kit's cells of
 # every Vt, then the SRAMs
@@ -125,8 +125,8 @@ FLAT_INPUTS_placed := Both levels were read together in sta: the netlists that o
   and these figures show only that the check runs. Each mode and corner had its own sta session, with the \
   top constraints of the mode and the Liberty of the corner.
 FLAT_INPUTS_routed := Both levels were read together in sta: the netlists that openroad wrote from \
-  build/flow/policy_mapper/results/6_final.odb and build/flow/policy_slice/results/6_final.odb, the top \
-  6_final.spef, and the slice 6_final.spef once for each of u_slice0 to u_slice7 (read_spef -path). \
+  build/flow/policy_mapper/results/7_eco.odb and build/flow/policy_slice/results/7_eco.odb, the top \
+  7_eco.spef, and the slice 7_eco.spef once for each of u_slice0 to u_slice7 (read_spef -path). \
   Clocks are propagated through the built trees. Each mode and corner had its own sta session, with the \
   top constraints of the mode and the Liberty of the corner.
 

@@ -3,7 +3,8 @@
 # Inputs
 # The final databases and GDS of both levels, the slice's abstract views, and
 # the parasitics and reports of the sign-off runs. The ECO stage is taken with
-#   make handoff HANDOFF_STAGE=7_eco HANDOFF_SLICE_RUN=... HANDOFF_TOP_RUN=...
+#   make handoff HANDOFF_STAGE=7_eco HANDOFF_SLICE_VIEWS=build/flow/policy_slice/eco_views \
+#     HANDOFF_SLICE_RUN=... HANDOFF_TOP_RUN=...
 # and another build's results with HANDOFF_FLOW and HANDOFF_SIGNOFF.
 HANDOFF_FLOW ?= build/flow
 HANDOFF_SIGNOFF ?= build/signoff

@@ -3,8 +3,8 @@
 # Inputs
 # The routed run reads the final databases and the slice views beside them,
 #   make power-report cells-report POWER_RUN=routed \
-#     POWER_TOP_ODB=build/flow/policy_mapper/results/6_final.odb \
-#     POWER_SLICE_ODB=build/flow/policy_slice/results/6_final.odb
+#     POWER_TOP_ODB=build/flow/policy_mapper/results/7_eco.odb \
+#     POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb
 # and extracts parasitics with OpenRCX unless POWER_TOP_SPEF and
 # POWER_SLICE_SPEF name the ones that sign-off extracted.
 POWER_RUN ?= placed

@@ -32,8 +32,8 @@ level() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "build/signoff/$name.log"
 }
 
-# Build both levels to GDS
-step "flow" make --no-print-directory slice-final slice-abstract top-final
+# Build both levels to GDS, ECOs included: sign-off reads 7_eco
+step "flow" make --no-print-directory slice-eco slice-eco-views top-eco
 
 # Sign off the slice, then the top
 step "SRAM views" make --no-print-directory sram-views
@@ -46,14 +46,17 @@ step "scan shift" make --no-print-directory scan-shift
 step "reset X" make --no-print-directory reset-x
 step "flat timing" make --no-print-directory flat-timing FLAT_RUN=routed
 step "power" make --no-print-directory power-report POWER_RUN=routed \
-  POWER_TOP_ODB=build/flow/policy_mapper/results/6_final.odb \
-  POWER_SLICE_ODB=build/flow/policy_slice/results/6_final.odb
+  POWER_TOP_ODB=build/flow/policy_mapper/results/7_eco.odb \
+  POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb \
+  POWER_SLICE_VIEWS=build/flow/policy_slice/eco_views
 step "workloads" make --no-print-directory workload-summary POWER_RUN=routed \
-  POWER_TOP_ODB=build/flow/policy_mapper/results/6_final.odb \
-  POWER_SLICE_ODB=build/flow/policy_slice/results/6_final.odb
+  POWER_TOP_ODB=build/flow/policy_mapper/results/7_eco.odb \
+  POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb \
+  POWER_SLICE_VIEWS=build/flow/policy_slice/eco_views
 step "cells" make --no-print-directory cells-report POWER_RUN=routed \
-  POWER_TOP_ODB=build/flow/policy_mapper/results/6_final.odb \
-  POWER_SLICE_ODB=build/flow/policy_slice/results/6_final.odb
+  POWER_TOP_ODB=build/flow/policy_mapper/results/7_eco.odb \
+  POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb \
+  POWER_SLICE_VIEWS=build/flow/policy_slice/eco_views
 
 echo "signoff: failed steps: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]

@@ -6,8 +6,8 @@ ASAP7_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7
 ASAP7_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 RESET_TOP_NETLIST ?= build/flow/policy_mapper/results/1_2_yosys.v
 RESET_SLICE_NETLIST ?= build/flow/policy_slice/results/1_2_yosys.v
-SCAN_TOP_NETLIST ?= build/flow/policy_mapper/results/6_final.v
-SCAN_SLICE_NETLIST ?= build/flow/policy_slice/results/6_final.v
+SCAN_TOP_NETLIST ?= build/flow/policy_mapper/results/7_eco.v
+SCAN_SLICE_NETLIST ?= build/flow/policy_slice/results/7_eco.v
 
 .PHONY: verify reset-x reset-x-rtl reset-x-netlist reset-x-faults scan-shift scan-shift-fault verify-cells
 

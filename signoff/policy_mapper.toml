@@ -9,8 +9,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/policy_mapper/results/1_2_yosys.v"
-odb = "build/flow/policy_mapper/results/6_final.odb"
-gds = "build/flow/policy_mapper/results/6_final.gds"
+odb = "build/flow/policy_mapper/results/7_eco.odb"
+gds = "build/flow/policy_mapper/results/7_eco.gds"
 
 # IR drop at full-load power, fed at the supply bumps
 [power]
@@ -26,9 +26,9 @@ sdc = ["constraints/policy_mapper.shift.sdc"]
 
 [[macro]]
 name = "policy_slice"
-lef = "build/flow/policy_slice/abstract/policy_slice.lef"
-gds = "build/flow/policy_slice/results/6_final.gds"
-lib = { slow = "build/flow/policy_slice/abstract/policy_slice_slow.lib", fast = "build/flow/policy_slice/abstract/policy_slice_fast.lib", typical = "build/flow/policy_slice/abstract/policy_slice_typical.lib" }
+lef = "build/flow/policy_slice/eco_views/policy_slice.lef"
+gds = "build/flow/policy_slice/results/7_eco.gds"
+lib = { slow = "build/flow/policy_slice/eco_views/policy_slice_slow.lib", fast = "build/flow/policy_slice/eco_views/policy_slice_fast.lib", typical = "build/flow/policy_slice/eco_views/policy_slice_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

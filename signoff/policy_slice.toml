@@ -4,8 +4,8 @@ design = "designs/policy_slice.json"
 
 [files]
 synth = "build/flow/policy_slice/results/1_2_yosys.v"
-odb = "build/flow/policy_slice/results/6_final.odb"
-gds = "build/flow/policy_slice/results/6_final.gds"
+odb = "build/flow/policy_slice/results/7_eco.odb"
+gds = "build/flow/policy_slice/results/7_eco.gds"
 
 # IR drop at full-load power, fed where the top's M7 straps land on the M6 straps
 [power]

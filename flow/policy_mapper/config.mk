@@ -66,3 +66,11 @@ export OR_SEED = 1
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/policy_slice/results/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl
+# ECO
+# As the slice's (make top-eco), with the ECO'd slice's views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
+export ECO_ROUNDS = 2
+export ECO_CLOCK_SLEW = 60
+export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_BUFFER_PERCENT = 1

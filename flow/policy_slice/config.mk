@@ -68,3 +68,14 @@ export OR_SEED = 1
 
 # Final
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl
+# ECO
+# The ECO (flow/scripts/eco.tcl, make slice-eco) repairs on the extracted
+# wires to the margins above, and judges clock slew at the typical corner
+# against sign-off's 60 ps, buffering register clock pins over it with the
+# tree's buffer. Hold buffers are budgeted at 1% of the cells.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_ROUNDS = 2
+export ECO_CLOCK_SLEW = 60
+export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_BUFFER_PERCENT = 1

@@ -1,0 +1,551 @@
+# Routed-level ECO
+#
+# Fixes what a level's routed database still misses, in place of another run
+# of the flow: clock slew at the register clock pins, data slew and
+# capacitance, setup, then hold, each timed on the extracted wires of the
+# routed database at every corner. Only new and resized cells move, and only
+# the nets whose pins changed or moved lose their wires: an incremental global
+# route gives them guides and the detailed route keeps every other wire.
+#
+# Reads $RESULTS_DIR/$ECO_INPUT.odb, .sdc and .spef (6_final) and writes
+# $ECO_OUTPUT.odb, .v, .def, .sdc and .spef (7_eco), the summary
+# $REPORTS_DIR/$ECO_OUTPUT.txt and a log of each detailed route. A missing
+# input, a crash, a pin the router cannot reach or a route that ends with
+# violations stops it with an error, and no $ECO_OUTPUT.odb is left behind.
+#
+# Settings (environment; defaults in brackets):
+#   ECO_ROUNDS [2]              rounds of edits and routing, while misses remain
+#   ECO_CLOCK_SLEW [60]         clock slew limit (ps) at register clock pins
+#   ECO_CLOCK_SLEW_CORNER [typical]   the corner that judges it
+#   ECO_CLOCK_BUFFER            buffer put in front of clock pins over it
+#   ECO_SLEW_MARGIN [10], ECO_CAP_MARGIN [10]   repair_design's margins (%)
+#   SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN [0]   repair_timing's margins (ps)
+#   ECO_SETUP_SEQUENCE [sizeup,swap,buffer]   setup repair's moves
+#   ECO_HOLD_BUFFER_PERCENT [1] hold buffers at most, in % of the cells
+#   ECO_DELAY_CELL, ECO_DELAY_CELLS [50]   delay cells for hold endpoints that
+#                               repair_timing leaves, at most this many a round
+#   ECO_ROUTE_RETRIES [3]       detailed routes after DRT-1231 unroutable pins
+#   TYPICAL_LIB_FILES           Liberty of the typical corner [TC_NLDM_LIB_FILES
+#                               and ADDITIONAL_LIBS]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set results $::env(RESULTS_DIR)
+set input [eco_setting ECO_INPUT 6_final]
+set output [eco_setting ECO_OUTPUT 7_eco]
+set rounds [eco_setting ECO_ROUNDS 2]
+set clock_slew_limit [eco_setting ECO_CLOCK_SLEW 60]
+set clock_corner [eco_setting ECO_CLOCK_SLEW_CORNER typical]
+set setup_margin [eco_setting SETUP_SLACK_MARGIN 0]
+set hold_margin [eco_setting HOLD_SLACK_MARGIN 0]
+set summary_file $::env(REPORTS_DIR)/$output.txt
+puts "eco: $::env(DESIGN_NAME), $input to $output, at most $rounds rounds,\
+  setup margin $setup_margin ps, hold margin $hold_margin ps,\
+  clock slew limit $clock_slew_limit ps at the $clock_corner corner"
+
+# A missing input stops the stage, and no output of an earlier run survives
+foreach extension {odb sdc spef} {
+  if {![file exists $results/$input.$extension]} {
+    error "eco: missing input $results/$input.$extension"
+  }
+}
+foreach extension {odb v def sdc spef gds} {
+  file delete -force $results/$output.$extension
+}
+file delete -force $summary_file
+
+# Read the database and the Liberty of each corner as the flow does
+# The flow times its own corners (CORNERS); sign-off judges clock slew at the
+# typical one, which is read too.
+set ::eco_timing_corners $::env(CORNERS)
+set ::eco_corners $::eco_timing_corners
+if {$clock_corner ni $::eco_corners} {
+  lappend ::eco_corners $clock_corner
+}
+if {![info exists ::env(TYPICAL_LIB_FILES)]} {
+  set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) [eco_setting ADDITIONAL_LIBS ""]]
+}
+set ::env(CORNERS) $::eco_corners
+load_design $input.odb $input.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Extracted wires into every corner; the wires that the edits change get
+# placement estimates, and every other net keeps its extracted one
+proc eco_read_parasitics {spef} {
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
+}
+
+# Escape a pin name for get_pins
+proc eco_pin {name} {
+  return [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+}
+
+# Register clock pins over the clock slew limit at one corner
+proc eco_report_slews {corner pins} {
+  foreach pin $pins {
+    report_slews -scenes $corner $pin
+  }
+}
+proc eco_clock_slews {corner limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  tee -quiet -variable text [list eco_report_slews $corner [dict values $pins]]
+  set over {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \^ \S+:(\S+) v \S+:(\S+)} $line -> name rise fall]
+        && max($rise, $fall) > $limit && [dict exists $pins $name]} {
+      lappend over [dict get $pins $name]
+    }
+  }
+  return $over
+}
+
+# Endpoints that miss setup (max) or hold (min) at one corner
+proc eco_failing_endpoints {corner delay} {
+  tee -quiet -variable text [list report_checks -path_delay $delay -scenes $corner \
+    -group_path_count 1000000 -slack_max -1e-6 -format end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) .*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Pins over their maximum slew or capacitance at one corner
+proc eco_check_pins {corner check} {
+  tee -quiet -variable text [list report_check_types -$check -violators -scenes $corner \
+    -max_count 1000000]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) .*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Record and print the figures of one state of the database
+# Slack is in ps. A state is clean when no corner misses setup, hold, slew or
+# capacitance and no register clock pin is over the clock slew limit.
+set ::eco_table {}
+set ::eco_header [format "%-10s %-8s %9s %10s %6s %9s %10s %6s %6s %6s %6s" \
+  state corner setup_wns setup_tns setup hold_wns hold_tns hold slew cap clock]
+proc eco_figures {label} {
+  set clean 1
+  foreach corner $::eco_corners {
+    set setup [llength [eco_failing_endpoints $corner max]]
+    set hold [llength [eco_failing_endpoints $corner min]]
+    set slew [llength [eco_check_pins $corner max_slew]]
+    set cap [llength [eco_check_pins $corner max_capacitance]]
+    set clock [expr {$corner eq $::clock_corner ? [llength [eco_clock_slews $corner $::clock_slew_limit]] : "-"}]
+    set row [format "%-10s %-8s %9.1f %10.1f %6d %9.1f %10.1f %6d %6d %6d %6s" $label $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] $setup \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner] $hold \
+      $slew $cap $clock]
+    lappend ::eco_table $row
+    puts "eco: $row"
+    if {$setup || $hold || $slew || $cap || ($clock ne "-" && $clock)} {
+      set clean 0
+    }
+  }
+  return $clean
+}
+
+# Placement and connections, to find what the edits changed
+proc eco_cell {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Signature of a net's routed wire: its number of entries and its length
+proc eco_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  return [list [$wire length] [$wire getLength]]
+}
+
+# Nets whose wires an unreachable pin calls for
+# Each DRT-1231 message names the pin or the net, so every word of it that is
+# a pin or a net of the block counts.
+proc eco_unroutable_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ni $nets && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Arguments of the detailed route, as the flow's route stage gives them
+set route_args [list -or_seed [eco_setting OR_SEED 1] -verbose 1]
+foreach {variable option} {OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter \
+    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+    dbProcessNode -db_process_node} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend route_args $option $::env($variable)
+  }
+}
+
+# Judge the routed database
+eco_read_parasitics $results/$input.spef
+set clean [eco_figures $input]
+define_process_corner -ext_model_index 0 X
+
+set changes {}
+set edited 0
+for {set round 1} {$round <= $rounds && !$clean} {incr round} {
+  set start [clock seconds]
+  puts "eco: round $round"
+
+  # Take the fillers out and note every cell and connection
+  remove_fillers
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [eco_cell $inst]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [eco_net_pins $net]
+  }
+  set wires {}
+  foreach net [$block getNets] {
+    dict set wires [$net getName] [eco_wire $net]
+  }
+
+  # The level's own global routing settings, which may add obstructions and
+  # change master types for the router; both are put back before the
+  # detailed route
+  source $::env(FASTROUTE_TCL)
+  set obstructions [$block getObstructions]
+  set master_types {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      dict set master_types $master [$master getType]
+    }
+  }
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+  global_route -start_incremental
+
+  # The incremental route would time the edited nets on its own routes,
+  # which it cannot build from a routed database (RSZ-0074): they get
+  # placement estimates instead
+  est::set_parasitics_src placement
+
+  # Buffer register clock pins over the slew limit, beside their registers
+  # A leaf net that runs far from its driver slows its last pins; a buffer at
+  # their centre takes the long wire off them.
+  set clock_pins [eco_clock_slews $clock_corner $clock_slew_limit]
+  set groups {}
+  foreach pin $clock_pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {net pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {double($x) / [llength $pins] / $units}] [expr {double($y) / [llength $pins] / $units}]]
+    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_CLOCK_BUFFER) -location $location \
+      -buffer_name eco${round}_clock_$index -net_name eco${round}_clock_net_$index
+    puts "eco: buffered [llength $pins] clock pins of $net at $location um"
+    incr index
+  }
+
+  # Repair slew and capacitance
+  repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN 10] -cap_margin [eco_setting ECO_CAP_MARGIN 10] -verbose
+
+  # Size up the drivers of pins still over their slew limit
+  # repair_design sizes a net's driver by its own estimate of the wire, which
+  # can be far shorter than the routed one.
+  foreach corner $::eco_timing_corners {
+    foreach name [eco_check_pins $corner max_slew] {
+      set pin [eco_pin $name]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        rsz::resize_to_target_slew $driver
+        if {[get_property $cell ref_name] ne $master} {
+          puts "eco: driver of $name, [get_full_name $cell], $master to [get_property $cell ref_name]"
+        }
+      }
+    }
+  }
+
+  # Repair setup, then hold at every corner, within a budget of hold buffers
+  # Setup repair sizes, swaps pins and buffers: its cloning and load splitting
+  # build their trees from global routes, which a routed database lacks
+  # (RSZ-0074).
+  set setup_misses 0
+  set hold_misses 0
+  foreach corner $::eco_timing_corners {
+    if {[sta::worst_slack -max -scene $corner] < 0} {
+      set setup_misses 1
+    }
+    if {[sta::worst_slack -min -scene $corner] < 0} {
+      set hold_misses 1
+    }
+  }
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin $setup_margin -sequence [eco_setting ECO_SETUP_SEQUENCE sizeup,swap,buffer] \
+      -skip_buffer_removal -verbose
+  }
+  if {$hold_misses} {
+    repair_timing -hold -hold_margin $hold_margin \
+      -max_buffer_percent [eco_setting ECO_HOLD_BUFFER_PERCENT 1] -verbose
+  }
+
+  # Give endpoints that hold repair left up to three delay cells each
+  # A cell goes in only where setup keeps three times its margin and 10 ps.
+  set index 0
+  if {[env_var_exists_and_non_empty ECO_DELAY_CELL]} {
+    set budget [eco_setting ECO_DELAY_CELLS 50]
+    foreach corner $::eco_timing_corners {
+      foreach name [eco_failing_endpoints $corner min] {
+        set pin [eco_pin $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+        for {set count 0} {$count < 3 && $index < $budget} {incr count} {
+          if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < 3 * $setup_margin + 10} break
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> pin_x pin_y
+          insert_buffer -load_pins $pin -buffer_cell $::env(ECO_DELAY_CELL) \
+            -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
+            -buffer_name eco${round}_hold_$index -net_name eco${round}_hold_net_$index
+          incr index
+        }
+        if {$count} {
+          puts [format "eco: %d delay cells before %s, hold slack %.1f ps" $count $name [get_property $pin slack_min]]
+        }
+      }
+    }
+  }
+
+  # Legalize the new and resized cells around the others, which are locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [eco_cell $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Find the cells and nets that changed
+  set changed_cells {}
+  set new_cells 0
+  set resized 0
+  set moved_old 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr new_cells
+      dict set changed_cells $name 1
+    } elseif {[dict get $cells $name] ne [eco_cell $inst]} {
+      dict set changed_cells $name 1
+      if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+      } else {
+        incr moved_old
+      }
+    }
+  }
+  if {$moved_old} {
+    error "eco: $moved_old cells that were neither new nor resized moved"
+  }
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [eco_net_pins $net]
+    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins}]
+    foreach pin $pins {
+      if {[dict exists $changed_cells [file dirname $pin]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend changed_nets $net
+    }
+  }
+  puts "eco: [dict size $changed_cells] cells changed ($new_cells new, $resized resized), [llength $changed_nets] nets changed"
+
+  # Stop when the edits changed nothing
+  if {![llength $changed_nets]} {
+    puts "eco: round $round found no edit for what misses"
+    global_route -end_incremental
+    if {[llength [info procs top_restore_slices]]} {
+      top_restore_slices
+    }
+    break
+  }
+  incr edited
+
+  # Take the wires off the changed nets and route them globally
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -verbose
+
+  # Put back the database edits of the routing settings
+  if {[llength [info procs top_restore_slices]]} {
+    top_restore_slices
+  }
+  foreach obstruction [$block getObstructions] {
+    if {$obstruction ni $obstructions} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  dict for {master type} $master_types {
+    if {[$master getType] ne $type} {
+      $master setType $type
+    }
+  }
+
+  # Route the changed nets
+  # The router can stop with DRT-1231 on a pin of a net that was not changed,
+  # whose access the new cells beside it took. That net's wire is taken off
+  # as well and the route is run again.
+  set drc_report $::env(REPORTS_DIR)/${output}_drc_$round.rpt
+  set unroutable {}
+  set route_seconds 0
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/${output}_route_${round}_$attempt.log
+    set route_start [clock seconds]
+    set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report {*}$route_args]} message]
+    set route_seconds [expr {$route_seconds + [clock seconds] - $route_start}]
+    if {!$failed} break
+    set stream [open $route_log]
+    set nets [eco_unroutable_nets "[read $stream]\n$message"]
+    close $stream
+    set nets [lmap net $nets {expr {$net in $unroutable ? [continue] : $net}}]
+    if {$attempt >= [eco_setting ECO_ROUTE_RETRIES 3] || ![llength $nets]} {
+      error "eco: detailed route failed in round $round: $message"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend unroutable $net
+    }
+    puts "eco: DRT-1231 on [llength $nets] nets, their wires taken off, routing again:\
+      [join [lmap net $nets {$net getName}]]"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    write_db $results/${output}_failed.odb
+    error "eco: detailed route ended with $violations violations in round $round ($drc_report,\
+      $results/${output}_failed.odb)"
+  }
+  if {![design_is_routed]} {
+    write_db $results/${output}_failed.odb
+    error "eco: nets left unrouted in round $round ($results/${output}_failed.odb)"
+  }
+
+  # Count the nets whose wires the router changed beyond those taken off
+  set rerouted {}
+  foreach net [concat $changed_nets $unroutable] {
+    dict set rerouted [$net getName] 1
+  }
+  set others 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $rerouted $name] || ![dict exists $wires $name]} continue
+    if {[dict get $wires $name] ne [eco_wire $net]} {
+      incr others
+    }
+  }
+
+  # Fill the rows and connect the supplies of the new cells
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Extract the routed wires and judge them
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/$output.spef
+  eco_read_parasitics $results/$output.spef
+  set clean [eco_figures "round $round"]
+  set antennas [check_antennas]
+  set line [format "round %d: %d cells changed (%d new, %d resized), %d nets rerouted,\
+    %d more for DRT-1231, %d other nets rerouted by the router, %d routing violations,\
+    %d antenna violations, detailed route %d s, round %d s" \
+    $round [dict size $changed_cells] $new_cells $resized [llength $changed_nets] \
+    [llength $unroutable] $others $violations $antennas $route_seconds [expr {[clock seconds] - $start}]]
+  lappend changes $line
+  puts "eco: $line"
+}
+
+# Write the ECO database and its views
+# With nothing to fix or no edit found, the output is the routed database.
+if {!$edited} {
+  puts "eco: no edit made, $output is a copy of $input"
+  file copy -force $results/$input.spef $results/$output.spef
+}
+if {!$clean} {
+  puts "eco: misses remain after the last round"
+}
+write_db $results/$output.odb
+file copy -force $results/$input.sdc $results/$output.sdc
+write_verilog -remove_cells [find_physical_only_masters] $results/$output.v
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/$output.def
+
+# Write the summary
+set report [open $summary_file w]
+puts $report "ECO of $::env(DESIGN_NAME): $input to $output\n\n$::eco_header\n[join $::eco_table \n]\n"
+puts $report [expr {[llength $changes] ? [join $changes \n] : "No edit made"}]
+puts $report [expr {$clean ? "\nNo miss remains" : "\nMisses remain after the last round"}]
+close $report
+puts "eco: wrote $results/$output.odb and $summary_file"
