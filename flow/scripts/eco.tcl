@@ -24,7 +24,11 @@
 #   ECO_HOLD_BUFFER_PERCENT [1] hold buffers at most, in % of the cells
 #   ECO_DELAY_CELL, ECO_DELAY_CELLS [50]   delay cells for hold endpoints that
 #                               repair_timing leaves, at most this many a round
-#   ECO_ROUTE_RETRIES [3]       detailed routes after DRT-1231 unroutable pins
+#   ECO_HOLD_WIRES [1]          hold the unchanged nets' wires for the route
+#   ECO_FULL_ROUTE_FALLBACK [1] route in full when the held route fails
+#   ECO_ROUTE_END_ITER [10]     detailed route iterations of one attempt
+#   ECO_ROUTE_RETRIES [3]       detailed routes, after DRT-1231 unroutable pins
+#                               or violations on held nets
 #   TYPICAL_LIB_FILES           Liberty of the typical corner [TC_NLDM_LIB_FILES
 #                               and ADDITIONAL_LIBS]
 
@@ -216,9 +220,99 @@ proc eco_unroutable_nets {text} {
   return $nets
 }
 
+# Hold the wires of the nets that keep them
+# The detailed router reroutes every regular net of a routed database, which
+# took the first draft over 90 minutes on the slice. A special net is only an
+# obstacle to it, so each kept net becomes one for the route, with its wire's
+# segments and vias copied as special wires, and is put back after it; its
+# own wire is not touched.
+proc eco_hold_nets {nets} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    # The router would read the held net's guides as a regular net's and
+    # stop on them (DRT-0218): they are kept aside
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set ::eco_held_guides [$net getName] $guides
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+  return $held
+}
+proc eco_release_nets {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach guide [dict get $::eco_held_guides [$net getName]] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
+  }
+}
+
+# Nets named by the violations of a detailed route's report
+proc eco_violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $stream
+  return $nets
+}
+
 # Arguments of the detailed route, as the flow's route stage gives them
+# With the other wires held, the route converges in a few iterations or not at
+# all: ECO_ROUTE_END_ITER bounds it, and the held nets that its violations
+# name are then given up and routed with the changed ones.
 set route_args [list -or_seed [eco_setting OR_SEED 1] -verbose 1]
-foreach {variable option} {OR_K -or_k DETAILED_ROUTE_END_ITERATION -droute_end_iter \
+lappend route_args -droute_end_iter [eco_setting ECO_ROUTE_END_ITER 10] -no_pin_access
+set pin_access_args {}
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend pin_access_args $option $::env($variable)
+  }
+}
+foreach {variable option} {OR_K -or_k \
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
     dbProcessNode -db_process_node} {
   if {[env_var_exists_and_non_empty $variable]} {
@@ -456,32 +550,83 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   # The router can stop with DRT-1231 on a pin of a net that was not changed,
   # whose access the new cells beside it took. That net's wire is taken off
   # as well and the route is run again.
+  set changed_names {}
+  foreach net $changed_nets {
+    dict set changed_names [$net getName] 1
+  }
+  set keep {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]
+        && ![dict exists $changed_names [$net getName]]} {
+      lappend keep $net
+    }
+  }
+  # Pin access of every pin while all nets are regular: the router's own
+  # would skip the held nets' pins, and writing their access points back
+  # then crashes it (DRT-0300, or a segmentation fault)
+  pin_access {*}$pin_access_args
+  # Clock nets stay regular: held, the tree's wires broke spacing at its
+  # buffers in the gcd test, and the router may move them
+  set held [expr {[eco_setting ECO_HOLD_WIRES 1] ? [eco_hold_nets $keep] : {}}]
+  puts "eco: [llength $held] nets held as special for the route"
   set drc_report $::env(REPORTS_DIR)/${output}_drc_$round.rpt
+  file delete -force $drc_report
   set unroutable {}
   set route_seconds 0
+  set violations 0
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LOG_DIR)/${output}_route_${round}_$attempt.log
     set route_start [clock seconds]
     set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report {*}$route_args]} message]
     set route_seconds [expr {$route_seconds + [clock seconds] - $route_start}]
-    if {!$failed} break
-    set stream [open $route_log]
-    set nets [eco_unroutable_nets "[read $stream]\n$message"]
-    close $stream
-    set nets [lmap net $nets {expr {$net in $unroutable ? [continue] : $net}}]
-    if {$attempt >= [eco_setting ECO_ROUTE_RETRIES 3] || ![llength $nets]} {
-      error "eco: detailed route failed in round $round: $message"
+    if {$failed} {
+      set stream [open $route_log]
+      set nets [eco_unroutable_nets "[read $stream]\n$message"]
+      close $stream
+      # An error after the iterations (DRT-0300) leaves the violations'
+      # report, whose nets are given up too
+      foreach net [eco_violation_nets $drc_report] {
+        if {$net ni $nets} {
+          lappend nets $net
+        }
+      }
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+      if {!$violations} break
+      set nets [eco_violation_nets $drc_report]
     }
+    # Only held nets can be given up: the others were routed anew already.
+    # When none is left to give up, every held net is released and the route
+    # runs once more in full, as the flow's route stage runs it (slow, but
+    # it converged where holding left a short in the gcd test).
+    set nets [lmap net $nets {expr {$net in $held ? $net : [continue]}}]
+    if {($attempt >= [eco_setting ECO_ROUTE_RETRIES 3] || ![llength $nets])
+        && [llength $held] && [eco_setting ECO_FULL_ROUTE_FALLBACK 1]} {
+      puts "eco: releasing all [llength $held] held nets for a full detailed route"
+      eco_release_nets $held
+      set held {}
+      lset route_args [expr {[lsearch -exact $route_args -droute_end_iter] + 1}] \
+        [eco_setting DETAILED_ROUTE_END_ITERATION 64]
+      continue
+    }
+    if {$attempt >= [eco_setting ECO_ROUTE_RETRIES 3] + 1 || ![llength $nets]} {
+      if {$failed} {
+        error "eco: detailed route failed in round $round: $message"
+      }
+      break
+    }
+    eco_release_nets $nets
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend unroutable $net
+      set held [lsearch -all -inline -not -exact $held $net]
     }
-    puts "eco: DRT-1231 on [llength $nets] nets, their wires taken off, routing again:\
-      [join [lmap net $nets {$net getName}]]"
+    puts "eco: [expr {$failed ? "route error" : "$violations violations"}] on [llength $nets] held nets,\
+      their wires taken off, routing again: [join [lmap net $nets {$net getName}]]"
   }
-  set violations [drt::detailed_route_num_drvs]
+  eco_release_nets $held
   if {$violations} {
     write_db $results/${output}_failed.odb
     error "eco: detailed route ended with $violations violations in round $round ($drc_report,\
