@@ -20,7 +20,7 @@
 #   ECO_CLOCK_BUFFER            buffer put in front of clock pins over it
 #   ECO_SLEW_MARGIN [10], ECO_CAP_MARGIN [10]   repair_design's margins (%)
 #   SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN [0]   repair_timing's margins (ps)
-#   ECO_SETUP_SEQUENCE [sizeup,swap,buffer]   setup repair's moves
+#   ECO_SETUP_SEQUENCE [sizeup,swap]   setup repair's moves
 #   ECO_HOLD_BUFFER_PERCENT [1] hold buffers at most, in % of the cells
 #   ECO_DELAY_CELL, ECO_DELAY_CELLS [50]   delay cells for hold endpoints that
 #                               repair_timing leaves, at most this many a round
@@ -411,9 +411,9 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   }
 
   # Repair setup, then hold at every corner, within a budget of hold buffers
-  # Setup repair sizes, swaps pins and buffers: its cloning and load splitting
-  # build their trees from global routes, which a routed database lacks
-  # (RSZ-0074).
+  # Setup repair sizes and swaps pins: its buffering, cloning and load
+  # splitting build their trees from global routes, which a routed database
+  # lacks (RSZ-0074, in the gcd test with buffering too).
   set setup_misses 0
   set hold_misses 0
   foreach corner $::eco_timing_corners {
@@ -425,7 +425,7 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     }
   }
   if {$setup_misses} {
-    repair_timing -setup -setup_margin $setup_margin -sequence [eco_setting ECO_SETUP_SEQUENCE sizeup,swap,buffer] \
+    repair_timing -setup -setup_margin $setup_margin -sequence [eco_setting ECO_SETUP_SEQUENCE sizeup,swap] \
       -skip_buffer_removal -verbose
   }
   if {$hold_misses} {
