@@ -530,3 +530,13 @@ left out.
      -
      - 30,755
      - `Closure, first pass <closure.rst>`_
+   * - G5
+     - slice
+     - global route, two-cycle read, slew and hold margins
+     - -1.6
+     - -2.2
+     - 14.6
+     - 0
+     -
+     - 34,472
+     - `Closure, second pass <closure_second.rst>`_
