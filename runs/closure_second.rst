@@ -98,3 +98,41 @@ This needs a fix in the tap search before the next routed run.
 The slice was not detailed-routed in this pass: its detailed route takes
 about three and a half hours, which did not fit the time left, so V9
 remains the latest sign-off of a routed slice.
+
+Top: clock tree and global route on the new slice views (run T9)
+----------------------------------------------------------------
+
+The top was rebuilt from synthesis on the committed flow (the first pass's
+T7 settings), with G5's placed slice views through placement and its views
+at global route from the clock tree on. Placement read setup -54.3 ps, TNS
+-460 ps on ideal clocks. The slice insertion of G5's views put the slice
+flops at 728.4 ps at SS, and the register branch needed one delay stage
+(registers at 743.5 ps) and the ``axi_clk`` branch 15::
+
+   Clock balance pass 2, chains clk_register_root 1 clk_slice_root 0 axi_clk_register_root 15:
+      clk registers 743.5 ps, slice flops 728.4 ps, axi_clk registers 741.6 ps
+   [INFO RSZ-0032] Inserted 4258 hold buffers.
+   Hold repair stopped: RSZ-0060
+   cts (placement): slow setup WNS -301.5 ps TNS -4985.0 ps, fast setup WNS 58.7 ps,
+      slow hold WNS -160.5 ps, fast hold WNS -158.9 ps, cells 30947 (4812.1 um2)
+
+Against T7 (-199.9 ps setup, -143.0 / -162.2 ps hold) setup is 100 ps
+worse after the tree, while hold is about the same and again stopped at the
+12% buffer budget. The register tree is as deep as before (about 740 ps),
+since the slices' flops set its depth.
+
+Global route did not converge. After 60 rounds five edges stayed over
+capacity, every one in the gcell column from x 48.45 to 49.02 um, which
+holds the west column's west edge (x 48.576 um) and its pins::
+
+   M6             1035484         68302            6.60%             1 /  0 /  4
+   Total         10173294       1314590           12.92%             1 /  1 /  5
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The slice's west edge leaves 0.126 um of that column outside the slice, so
+its horizontal capacity is 0 and every net into a west pin needs the
+neighbouring column. T7 converged with the same column position on the
+first pass's slice, whose pins lay differently. Placing the columns so that
+the slice edges fall on gcell boundaries is the fix for the next run. The
+timing on the global routes could not be read, since the failed database
+keeps no routes.

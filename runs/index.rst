@@ -540,3 +540,13 @@ left out.
      -
      - 34,472
      - `Closure, second pass <closure_second.rst>`_
+   * - T9
+     - top
+     - clock tree on G5's views; global route stopped with 5 overflows
+     - -301.5
+     - -4,985
+     - -160.5
+     - 5
+     -
+     - 30,947
+     - `Closure, second pass <closure_second.rst>`_

@@ -21,39 +21,46 @@ strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 ## Status
 
 The design is **not signed off**. Run records are in `runs/`; the latest
-pass is `runs/closure.rst`, and its figures come from commits `c7f92c7` to
-`adf4ebb` unless a row of the table says otherwise.
+pass is `runs/closure_second.rst` (commits `35fde59` to the README's own
+commit), and the routed figures still come from `runs/closure.rst`
+(commits `c7f92c7` to `adf4ebb`) unless a row of the table says otherwise.
 
-- The slice was rebuilt from synthesis with the closure pass's fixes (R4):
-  the configuration read registered ahead of the response multiplexer, SRAM
-  columns on the M5 strap phase for the rails beside them, the stacked
-  tuple banks 0.288 um apart, long clock leaves split and the SRAM clock
-  taps within 10 ps of the mean. Its outline is 251.424 x 59.94 um
-  (15,070 um2, goal at most 15,320 um2). Detailed routing ended with no
-  violation; the final report reads setup -34.1 ps at SS, still on the
-  configuration read (now `u_config.request_address[5]` to
-  `register_read_hold[14]`), and hold +6.9 ps (SS) and +0.1 ps (FF).
-  Sign-off of R4 (V9, not recorded) leaves open setup -34.1 ps, hold
-  -8.1 ps at FF, 33 data and 11 clock slew pins (worst 75.1 ps, V6 307.7 ps)
-  and a drop of 0.57% / 0.60% against 0.5% (V6 1.05% / 0.83%); the M4
-  markers are gone, and `signoff/pending` holds V9's figures.
-- The top's SSID table is now four row copies with a registered broadcast
+- Slice, second pass (G5, global route): the flop-register read now has
+  two cycles (read answered one cycle later, a two-cycle setup path in the
+  constraints, held by the bound checker of `make read-hold`), the repairs
+  keep a 20% slew margin and a 15 ps hold margin, the tree builder's dummy
+  loads no longer stop the leaf split, and the SRAM straps stand at 2.7 um.
+  Global route reads setup -1.6 ps at SS, hold +18.8 ps (SS) and +14.6 ps
+  (FF), no overflow; the configuration read is no longer among the worst
+  paths. The slice was not detailed-routed in this pass, so the last routed
+  slice is still R4 and its sign-off V9 (setup -34.1 ps, hold -8.1 ps at FF,
+  33 data and 11 clock slew pins, drop 0.57% / 0.60% against 0.5%), whose
+  figures stand in `signoff/pending`. The SRAM clock taps did not settle in
+  G5 (the committed array 37.1 ps after the mean), which must be fixed
+  before the next routed run.
+- The top's SSID table is four row copies with a registered broadcast
   write, chosen from placement (T5-A against T5-B) and reviewed (design
   review rows 21 to 24). The columns stand 24 M7 pitches apart so both
   have the same IR landings, edge strap pairs feed the rails beside the
-  slices, and a placed trunk clocks the eight root gates within 19.5 ps
-  (T6). The top was taken to global route only (T7: no overflow, setup
-  -583.8 ps, hold -282.3 ps at FF): its register tree is unbalanced and the
-  flow's repair on the global routes is too slow at this size (G-R3). The
-  routed top is still R3, signed off as V8 (SIGNOFF OPEN).
-- RTL changed after the freeze at `9b5600d` for the report lines of V6
-  (slice configuration read) and V7 (SSID row selects), each quoted in its
-  commit.
+  slices, and a placed trunk clocks the eight root gates. Rebuilt on G5's
+  views (T9), the top reads setup -301.5 ps and hold -160.5 ps (SS) after
+  its tree, with hold repair again at its 12% budget, and global route
+  stopped with five overflows in the gcell column of the west slices' edge.
+  The routed top is still R3 of the first pass, signed off as V8 (SIGNOFF
+  OPEN).
+- The ECO stage (`make slice-eco`, `make top-eco`, `flow/scripts/eco.tcl`)
+  repairs clock slew, slew, setup and hold on the routed database and
+  routes only the changed nets, holding every other net's wires. It was
+  tried on the flow's small example design only; it has not yet run on
+  either level, and `make signoff` now runs it and signs off its results.
+- RTL changed after the freeze at `9b5600d` for the report lines of V6 and
+  V9 (slice configuration read) and V7 (SSID row selects), each quoted in
+  its commit.
 
 The next pass must balance the top's register tree and make it shallower,
 order the scan chains by clock branch, register the time counter's and the
-wake terms' long paths, and close the slice's configuration read (the read
-register should take a second cycle, which the request registers allow).
+wake terms' long paths, settle the slice's SRAM clock taps, and route the
+slice again.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
@@ -69,8 +76,8 @@ on the layouts named below.
 | Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3, M3 |
 | Latency | at most 13 cycles | 11 cycles | B3, M3 |
 | Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the top, 13 of 13 at the slice | M3, V2 |
-| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2 |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3, again on `35fde59` |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2, again on `35fde59` |
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,110 cells at synthesis (22,498 logic cells), `POLICER_PROFILES` = 26 | V2 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
@@ -126,11 +133,13 @@ own scripts cover what it does not measure.
 | `make slice-abstract` | The slice's LEF and its Liberty views, one corner a session, from the routed slice |
 | `make sram-views` | The SRAM Liberty views that sign-off reads, without power of their own, so that each SRAM counts its specified figure |
 | `make reset-x`, `make scan-shift` | The four-state reset simulation and the scan shift through every chain, in Icarus |
+| `make read-hold` | The top's bench with a checker in every slice that fails a read data load whose address loaded on the edge before (the two-cycle read path) |
+| `make slice-eco`, `make top-eco` | The ECO stage on each level's routed database: repairs and an incremental route of the changed nets, into `7_eco` |
 | `make power-report`, `make cells-report` | Power and SRAM selects from netlist simulation, and the SLVT share, gated flops, utilization and channels |
 | `make flat-timing` | Timing across both levels in one sta session per mode and corner |
 | `make workload-summary` | Power, SRAM selects and static IR drop of the full-load, idle and partial workloads at both levels, and the levels' drops added at 1.25 x full load (`build/workloads/*.rpt`) |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, workload reports) and their manifest in `build/handoff/`, each read back once; needs `build/workloads/` from `make workload-summary` |
-| `make power-faults`, `make cells-faults`, `make workload-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault`, `make handoff-faults` | Plant a fault for each own check and require it to fail |
+| `make power-faults`, `make cells-faults`, `make workload-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault`, `make read-hold-fault`, `make handoff-faults` | Plant a fault for each own check and require it to fail |
 | `make handoff-fault` | Leaves one view out of a copy of the hand-off; fails |
 
 A stage is redone when the content of its inputs changes. Each flow run
