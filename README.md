@@ -112,8 +112,8 @@ specified SRAM power and are estimates.
 The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
 routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
-slices and the row channels the east-west buses. On a clean clone of commit `9365c62`, `make ci` passed all ten of its
-steps in 21 minutes.
+slices and the row channels the east-west buses. On a clean clone of commit `848e164`, `make ci` passed all twelve of its
+steps in 40 minutes, while the machine also ran the top's global route.
 
 ## Using the repository
 
