@@ -1,36 +1,8 @@
 # Routed-level ECO
-#
-# Fixes what a level's routed database still misses, in place of another run
-# of the flow: clock slew at the register clock pins, data slew and
-# capacitance, setup, then hold, each timed on the extracted wires of the
-# routed database at every corner. Only new and resized cells move, and only
-# the nets whose pins changed or moved lose their wires: an incremental global
-# route gives them guides and the detailed route keeps every other wire.
-#
-# Reads $RESULTS_DIR/$ECO_INPUT.odb, .sdc and .spef (6_final) and writes
-# $ECO_OUTPUT.odb, .v, .def, .sdc and .spef (7_eco), the summary
-# $REPORTS_DIR/$ECO_OUTPUT.txt and a log of each detailed route. A missing
-# input, a crash, a pin the router cannot reach or a route that ends with
-# violations stops it with an error, and no $ECO_OUTPUT.odb is left behind.
-#
-# Settings (environment; defaults in brackets):
-#   ECO_ROUNDS [2]              rounds of edits and routing, while misses remain
-#   ECO_CLOCK_SLEW [60]         clock slew limit (ps) at register clock pins
-#   ECO_CLOCK_SLEW_CORNER [typical]   the corner that judges it
-#   ECO_CLOCK_BUFFER            buffer put in front of clock pins over it
-#   ECO_SLEW_MARGIN [10], ECO_CAP_MARGIN [10]   repair_design's margins (%)
-#   SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN [0]   repair_timing's margins (ps)
-#   ECO_SETUP_SEQUENCE [sizeup,swap]   setup repair's moves
-#   ECO_HOLD_BUFFER_PERCENT [1] hold buffers at most, in % of the cells
-#   ECO_DELAY_CELL, ECO_DELAY_CELLS [50]   delay cells for hold endpoints that
-#                               repair_timing leaves, at most this many a round
-#   ECO_HOLD_WIRES [1]          hold the unchanged nets' wires for the route
-#   ECO_FULL_ROUTE_FALLBACK [1] route in full when the held route fails
-#   ECO_ROUTE_END_ITER [10]     detailed route iterations of one attempt
-#   ECO_ROUTE_RETRIES [3]       detailed routes, after DRT-1231 unroutable pins
-#                               or violations on held nets
-#   TYPICAL_LIB_FILES           Liberty of the typical corner [TC_NLDM_LIB_FILES
-#                               and ADDITIONAL_LIBS]
+
+# Unchanged nets keep their wires: they are held as special nets during the
+# detailed route, which a plain detailed_route on a routed database would
+# otherwise redo in full.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
