@@ -113,7 +113,7 @@ The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
 routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
 slices and the row channels the east-west buses. On a clean clone of commit `5a030bc`, `make ci` passed all twelve of its
-steps in 37 minutes (the two mutant steps take 12 and 10 minutes), which is
+steps in 37 minutes (the top's bench, coverage and mutants take 12 of them), which is
 over the 20 minutes that CI aims at.
 
 ## Using the repository
