@@ -25,6 +25,43 @@ proc serpentine {flops micron} {
   return $ordered
 }
 
+# Order flops by clock branch, then along a serpentine within each branch
+# A branch is the net at the flops' clock pins before the tree is built: the
+# clock itself or one clock gate's output. The tree builder balances branches
+# only coarsely (66 ps between the gated and the ungated leaves of one slice
+# tree at FF), and a shift path from one flop's QN to the next SI is a few
+# tens of ps, so a chain that hopped between branches along a plain serpentine
+# gave 1,281 scan inputs under the hold margin after the tree (run K10). The
+# branches follow each other by their centres along the same serpentine, so
+# a chain changes branch once per branch.
+proc branch_order {flops micron} {
+  set branches {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend branches [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set column [expr {int($x / (10.0 * $micron))}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $branches [lindex $entry 2]] $micron]
+  }
+  puts "Scan order: [llength $flops] flops in [dict size $branches] clock branches"
+  return $ordered
+}
+
 # Put a port buffer, as the flow's other ports have, between a port and its net
 # The ports get their buffers here because the flow buffered its ports before
 # the chains existed.
@@ -77,7 +114,7 @@ dict for {clock bits} $chains {
       lappend flops $inst
     }
   }
-  set flops [serpentine $flops $micron]
+  set flops [branch_order $flops $micron]
   set count [llength $bits]
   for {set chain 0} {$chain < $count} {incr chain} {
     set bit [lindex $bits $chain]

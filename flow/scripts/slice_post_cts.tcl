@@ -157,85 +157,93 @@ foreach pin $::slice_macro_clock_pins {
 }
 global_connect
 
-# Tap each SRAM buffer on a tree net near it, in two passes
-# The nearest leaf alone put most SRAMs on leaves that feed clock gates, up to
-# 125 ps ahead of the registers. The first pass taps each buffer on the net
-# whose driver arrives 20 ps before the mean register arrival and measures
-# what the buffer and its wires add; the second picks the net whose driver
-# arrival plus that addition is nearest the mean. Nets whose driver lies
-# within 80 um of the pin are ranked by their miss plus 0.2 ps for each um of
-# distance, since the wire's own delay is only known after the tap. With the
-# nearest 40 um only, some SRAMs came 28 to 35 ps after the mean, which is
-# hold lost at their address and data pins.
-proc slice_tap_srams {block tree_nets target sram_buffers delays} {
+# Tap each SRAM buffer on a tree net near it, one SRAM at a time
+# A tap's wire loads the net it joins, and so moves the registers and the
+# other SRAMs on that net. Re-tapping every SRAM at once from predicted delays
+# oscillated (run G5: arrivals from 37 to 98 ps off the mean over five passes,
+# the kept taps 37 ps late). Here each SRAM in turn tries the six nets whose
+# driver arrival plus the buffer's estimated delay lies nearest the mean,
+# within 80 um of its pin (ranked with 0.2 ps for each um of distance), is
+# timed on each and keeps the best; a late arrival counts twice, since it is
+# hold lost at the SRAM's address and data pins. A second round repeats this
+# with the other SRAMs in place.
+proc slice_sram_miss {arrival target} {
+  set off [expr {$arrival - $target}]
+  return [expr {$off > 0 ? 2 * $off : -$off}]
+}
+proc slice_tap_sram {block tree_nets target pin buffer_name added} {
   set units [$block getDbUnitsPerMicron]
   set drivers [slice_tree_drivers $tree_nets]
-  set chosen {}
-  dict for {pin buffer_name} $sram_buffers {
-    set input [[$block findInst $buffer_name] findITerm A]
+  set input [[$block findInst $buffer_name] findITerm A]
+  set current [$input getNet]
+  lassign [$input getAvgXY] found x y
+  set ranked {}
+  for {set radius 80} {[llength $ranked] == 0} {incr radius 40} {
+    dict for {name driver} $drivers {
+      lassign $driver net driver_x driver_y arrival
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+      if {$distance > $radius} continue
+      lappend ranked [list [expr {abs($arrival + $added - $target) + 0.2e-12 * $distance}] $net $distance]
+    }
+  }
+  set candidates [lrange [lsort -real -index 0 $ranked] 0 5]
+  if {$current ne "NULL"} {
+    set seen 0
+    foreach candidate $candidates {
+      if {[lindex $candidate 1] eq $current} {
+        set seen 1
+      }
+    }
+    if {!$seen} {
+      lappend candidates [list 0 $current -1]
+    }
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate predicted net distance
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    lassign [$input getAvgXY] found x y
-    set added [expr {[dict exists $delays $pin] ? [dict get $delays $pin] : 20e-12}]
-    set best ""
-    for {set radius 80} {$best eq ""} {incr radius 40} {
-      dict for {name driver} $drivers {
-        lassign $driver net driver_x driver_y arrival
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
-        if {$distance > $radius} continue
-        set off [expr {abs($arrival + $added - $target) + 0.2e-12 * $distance}]
-        if {$best eq "" || $off < $best_off} {
-          set best $net
-          set best_off $off
-          set best_distance $distance
-        }
-      }
-    }
-    $input connect $best
-    dict set chosen $pin [list $best $best_distance]
-  }
-  return $chosen
-}
-
-# Tap, measure and tap again, keeping each SRAM's best tap
-# One measured pass left the bucket arrays 28 to 60 ps after the mean, since a
-# new tap's wire differs from the one measured. Up to five passes are made,
-# until every SRAM is within 10 ps of the mean.
-set chosen [slice_tap_srams $block $tree_nets $target $sram_buffers {}]
-set best {}
-for {set pass 0} {$pass < 5} {incr pass} {
-  estimate_parasitics -placement
-  set delays {}
-  set worst 0
-  dict for {pin choice} $chosen {
-    lassign $choice net distance
+    $input connect $net
+    estimate_parasitics -placement
     set arrival [slice_clock_arrival {*}$pin]
-    set off [expr {abs($arrival - $target)}]
-    set worst [expr {max($worst, $off)}]
-    if {![dict exists $best $pin] || $off < [lindex [dict get $best $pin] 1]} {
-      dict set best $pin [list $net $off $distance]
+    set miss [slice_sram_miss $arrival $target]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net $distance $arrival]
     }
-    set driver_arrival [lindex [dict get [slice_tree_drivers [list $net]] [$net getName]] 3]
-    dict set delays $pin [expr {$arrival - $driver_arrival}]
   }
-  puts [format "SRAM tap pass %d: worst %.1f ps from the mean" $pass [expr {1e12 * $worst}]]
-  if {$worst < 10e-12} break
-  set chosen [slice_tap_srams $block $tree_nets $target $sram_buffers $delays]
-}
-
-# Keep the best tap of each SRAM
-dict for {pin choice} $best {
-  lassign $choice net off distance
-  set input [[$block findInst [dict get $sram_buffers $pin]] findITerm A]
+  lassign $best miss net distance arrival
   if {[$input getNet] ne $net} {
     $input disconnect
     $input connect $net
   }
+  return $best
 }
+
+set chosen {}
+for {set round 0} {$round < 2} {incr round} {
+  set worst 0
+  dict for {pin buffer_name} $sram_buffers {
+    set added 20e-12
+    set input [[$block findInst $buffer_name] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      # The buffer and its wires' delay, as measured on its present tap
+      set driver_arrival [lindex [dict get [slice_tree_drivers [list [$input getNet]]] [[$input getNet] getName]] 3]
+      set added [expr {[slice_clock_arrival {*}$pin] - $driver_arrival}]
+    }
+    set result [slice_tap_sram $block $tree_nets $target $pin $buffer_name $added]
+    dict set chosen $pin $result
+  }
+  estimate_parasitics -placement
+  dict for {pin result} $chosen {
+    set worst [expr {max($worst, abs([slice_clock_arrival {*}$pin] - $target))}]
+  }
+  puts [format "SRAM tap round %d: worst %.1f ps from the mean" $round [expr {1e12 * $worst}]]
+}
+
 estimate_parasitics -placement
-dict for {pin choice} $best {
-  lassign $choice net off distance
+dict for {pin result} $chosen {
+  lassign $result miss net distance
   set arrival [slice_clock_arrival {*}$pin]
   puts [format "Clocked %s through %s from %s, %.1f um from its driver: %.1f ps (%+.1f from the mean)" \
     [join $pin /] [dict get $sram_buffers $pin] [$net getName] $distance [expr {1e12 * $arrival}] \
