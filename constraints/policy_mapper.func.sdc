@@ -53,3 +53,20 @@ set_input_delay {*}$axi_outside -max $axi_half $axi_scan_input
 set_input_delay {*}$axi_outside -min 0 $axi_scan_input
 set_output_delay {*}$axi_outside -max $axi_half $axi_scan_output
 set_output_delay {*}$axi_outside -min 0 $axi_scan_output
+
+# Two-cycle collection of the slices' configuration read data
+# The bridge registers each slice's answer and takes the read data that the
+# registered answer selects at the next edge, two edges after the slice's
+# response register loaded. A slice loads that register only with a response,
+# and a response needs a request, which the bridge sends only after answering
+# the slave (specification, section Configuration engine). The checker
+# tb/bridge_read_check.sv, bound into the bridge in the bench's reading tests
+# (make read-hold), fails any load of slice data that changed on the edge
+# before. Hold stays at the launch edge.
+set response_through [get_pins {u_slice*/cfg_rsp_rdata*}]
+set response_capture [get_pins {u_config_bridge.response_rdata*/D}]
+if {[llength $response_through] != 256 || [llength $response_capture] != 32} {
+  error "two-cycle collection: [llength $response_through] slice read data pins and [llength $response_capture] response register inputs found, 256 and 32 expected"
+}
+set_multicycle_path -setup -end 2 -through $response_through -to $response_capture
+set_multicycle_path -hold -end 1 -through $response_through -to $response_capture

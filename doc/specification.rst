@@ -336,7 +336,7 @@ after a fixed wait for the table, as given under `SSID profile table`_.
      - One-cycle response pulse, exactly one for each request.
    * - ``cfg_rsp_rdata[31:0]``
      - out
-     - Read data, 0 for a write.
+     - Read data, 0 for a write, held until the next response.
    * - ``busy``
      - out
      - A clear is in progress, or an operation is waiting or still in the
@@ -353,6 +353,18 @@ since the bridge sends a slice its next request only after the response to
 the last one. A checker bound into every slice's configuration engine judges
 this at every read in the bench's register and reset tests
 (``make read-hold``).
+
+A slice holds ``cfg_rsp_rdata`` from its response until its next response.
+The slices stand up to the die's width from the bridge, so the bridge
+registers each slice's answer and takes the read data that the registered
+answer selects at the next edge, two edges after the slice's response
+register loaded, and answers the slave one edge after that: every slice
+access takes one cycle more than the slice's own answer. The top's
+constraints give the path from the slices' response registers to the
+bridge's response register two cycles for setup, with hold at the launch
+edge. A checker bound into the bridge judges, at every load of slice data in
+the same tests, that no answering slice's read data changed on the edge
+before (``make read-hold``).
 
 Table accesses, clear steps and set-ups become operations that wait for a
 slot at S1 as the interface document states. The wait counter gives up after

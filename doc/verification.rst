@@ -362,8 +362,8 @@ odd, from the cycle equal to the chain's length.
      - 125
      - odd
 
-The two-cycle read check (``make read-hold``) covers the one timing
-exception inside a clock. The slice's constraints give the path from the
+The two-cycle read check (``make read-hold``) covers the two timing
+exceptions inside a clock. The slice's constraints give the path from the
 configuration request address to the flop-register read data register two
 cycles, which is safe only if the address never loads on the edge before
 that register does. ``tb/read_hold_check.sv`` is bound into every
@@ -374,13 +374,27 @@ script builds the top's testbench with Verilator, runs the ``registers``,
 ``BENCH PASS`` and all eight checkers report at least one load and no miss.
 The first run read 1,943 loads with no miss.
 
+The top's constraints give the path from the slices' response registers to
+the bridge's response register two cycles, which is safe only if no
+answering slice's read data changes on the edge before the bridge takes it.
+``tb/bridge_read_check.sv`` is bound into ``config_bridge`` in the same
+build and runs: it notes which slices answered the current request and, at
+each edge where the response register's clock gate is enabled in the wait
+state, compares each such slice's read data with its value one edge earlier.
+The same three tests must end with at least one such load and no miss. The
+first run read 2,988 loads with no miss (1,941 slice loads with no miss in
+the same run).
+
 Each check has a target that plants a fault in a copy under
 ``build/verify`` and must fail: ``make reset-x-faults`` removes the AXI
 reset of the write response valid in the RTL and disconnects ``rst_n``
 inside the top netlist, and ``make scan-shift-fault`` ties the scan enable
 of one flop of chain 1 low in the slice netlist. ``make read-hold-fault``
 loads the read data register one cycle after the request in a copy of
-``slice_config``, which gave 1,904 misses.
+``slice_config``, which gave 1,904 misses, and ``make bridge-read-fault``
+takes the slices' read data at the edge of their answer in a copy of
+``config_bridge``, which gave 2,177 misses in 2,988 loads (the bench itself
+passes on that copy, since its simulation has no wire delay).
 
 The reset simulation takes about 10 s on the RTL and about 1 minute on the
 netlists. The scan shift simulation takes about 9 minutes for 1,639 shift

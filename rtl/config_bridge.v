@@ -77,6 +77,7 @@ module config_bridge (
   wire        threshold_write;
   wire        threshold_clk;
   wire [7:0]  slice_answer;
+  reg  [7:0]  answer_select;
   wire        decode_answer;
   wire        profile_answer;
   wire        read_answer;
@@ -154,7 +155,7 @@ module config_bridge (
           state <= WAIT;
         end
         WAIT: begin
-          if (request_outstanding == 8'd0) begin
+          if (request_outstanding == 8'd0 && answer_select == 8'd0) begin
             state <= IDLE;
           end
         end
@@ -252,11 +253,28 @@ module config_bridge (
   assign cfg_req_addr = command_address[13:2];
   assign cfg_req_wdata = command_wdata;
 
-  // Collect the slice read data
+  // Collect the slice read data one edge after the answer
+  // The slices stand up to the die's width from the bridge, and their read
+  // data needs more than one cycle to arrive. An answering slice holds
+  // cfg_rsp_rdata from its response until its next response, which needs a
+  // new request, and the bridge sends one only after answering the slave. So
+  // the answer is registered here, and the response register takes the data
+  // that the registered answer selects at the next edge: the constraints give
+  // the path from the slices' response registers two cycles, and a checker
+  // bound into the bridge judges every such load in the bench (specification,
+  // section Configuration engine).
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      answer_select <= 8'd0;
+    end else begin
+      answer_select <= slice_answer;
+    end
+  end
+
   always @(*) begin
     slice_rdata = 32'd0;
     for (s = 0; s < 8; s = s + 1) begin
-      if (slice_answer[s]) begin
+      if (answer_select[s]) begin
         slice_rdata = slice_rdata | cfg_rsp_rdata[32*s +: 32];
       end
     end
@@ -266,9 +284,9 @@ module config_bridge (
   assign decode_answer = decode_now && !slice_access && !select_profile;
   assign profile_answer = (state == SETTLE) && command_write && !core_in_reset;
   assign read_answer = (state == READ) && !core_in_reset;
-  assign wait_answer = (state == WAIT) && (request_outstanding == 8'd0) && !core_in_reset;
+  assign wait_answer = (state == WAIT) && (request_outstanding == 8'd0) && (answer_select == 8'd0) && !core_in_reset;
   assign respond = decode_answer || profile_answer || read_answer || wait_answer;
-  assign rdata_load = decode_answer || read_answer || (slice_answer != 8'd0);
+  assign rdata_load = decode_answer || read_answer || (answer_select != 8'd0);
 
   clock_gate u_rdata_gate (
     .clk         (clk),

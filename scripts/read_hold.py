@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Two-cycle read check: the top's bench with a checker bound into every slice_config
+"""Two-cycle read checks: the top's bench with checkers bound into every
+slice_config and into the configuration bridge
 
 The slice's constraints give the path from the configuration request address
 to the read data register two cycles. tb/read_hold_check.sv judges, at every
 edge where that register loads, that the address did not load on the edge
-before. This script builds the bench with Verilator, runs the tests that read
-flop registers, and requires the bench's own verdict and every checker's.
+before. The top's constraints give the path from the slices' response
+registers to the bridge's response register two cycles, and
+tb/bridge_read_check.sv judges, at every edge where that register takes slice
+data, that no answering slice's read data changed on the edge before. This
+script builds the bench with Verilator, runs the tests that read registers,
+and requires the bench's own verdict and every checker's.
 """
 
 import argparse
@@ -43,6 +48,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build/verify/read_hold"))
     parser.add_argument("--plant", action="store_true",
                         help="run on a copy whose read data register loads one cycle after the request")
+    parser.add_argument("--plant-bridge", action="store_true",
+                        help="run on a copy whose bridge takes slice read data at the edge of the answer")
     args = parser.parse_args()
     started = time.time()
 
@@ -61,9 +68,22 @@ def main():
         open(planted, "w").write(text)
         design[design.index(source)] = planted
         print(f"planted fault: the read data register loads one cycle after the request ({planted})")
+    if args.plant_bridge:
+        source = os.path.join(ROOT, "rtl/config_bridge.v")
+        text = open(source).read()
+        for old, new in (("if (answer_select[s]) begin", "if (slice_answer[s]) begin"),
+                         ("|| (answer_select != 8'd0);", "|| (slice_answer != 8'd0);")):
+            if text.count(old) != 1:
+                fail(f"cannot plant the fault in {source} ({text.count(old)} matches of {old!r})")
+            text = text.replace(old, new)
+        planted = os.path.join(args.out, "config_bridge.v")
+        open(planted, "w").write(text)
+        design[design.index(source)] = planted
+        print(f"planted fault: the bridge takes slice read data at the edge of the answer ({planted})")
 
     sources = [os.path.join(ROOT, name) for name in
-               ("tb/asap7_clock_gates.v", "tb/read_hold_check.sv", "tb/policy_mapper_tb.sv")]
+               ("tb/asap7_clock_gates.v", "tb/read_hold_check.sv", "tb/bridge_read_check.sv",
+                 "tb/policy_mapper_tb.sv")]
     sources += sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))
                       if name.startswith("fake") and name.endswith(".v"))
     for path in sources + design:
@@ -82,6 +102,8 @@ def main():
 
     loads = 0
     misses = 0
+    bridge_loads = 0
+    bridge_misses = 0
     for test in TESTS:
         try:
             run = subprocess.run([os.path.join(build_dir, "bench"), f"+test={test}", "+period_ns=1.111"],
@@ -95,23 +117,34 @@ def main():
             fail(f"test {test}: {len(verdicts)} checker verdicts, {SLICES} expected")
         test_loads = sum(int(v[2]) for v in verdicts)
         test_misses = sum(int(v[3]) for v in verdicts)
+        bridge = re.findall(r"^BRIDGE READ (PASS|FAIL) (\S+): (\d+) loads checked, (\d+) misses$", output, re.M)
+        if len(bridge) != 1:
+            fail(f"test {test}: {len(bridge)} bridge checker verdicts, 1 expected")
+        bridge_loads += int(bridge[0][2])
+        bridge_misses += int(bridge[0][3])
         bench_pass = run.returncode == 0 and re.search(r"^BENCH PASS", output, re.M) and "BENCH FAIL" not in output
         print(f"{test}: bench {'passes' if bench_pass else 'FAILS'}, {test_loads} read loads checked, "
-              f"{test_misses} misses")
-        for line in output.splitlines():
-            if line.startswith("READ HOLD MISS"):
-                print("  " + line)
-                break
+              f"{test_misses} misses; bridge {bridge[0][2]} loads checked, {bridge[0][3]} misses")
+        for prefix in ("READ HOLD MISS", "BRIDGE READ MISS"):
+            for line in output.splitlines():
+                if line.startswith(prefix):
+                    print("  " + line)
+                    break
         if not bench_pass:
             fail(f"test {test}: the bench did not pass (exit code {run.returncode})")
         loads += test_loads
         misses += test_misses
 
     print(f"{loads} read loads checked in {len(TESTS)} tests, {misses} misses, {time.time() - started:.0f} s")
+    print(f"{bridge_loads} bridge loads of slice data checked, {bridge_misses} misses")
     if loads == 0:
         fail("no read load was checked")
+    if bridge_loads == 0:
+        fail("no bridge load of slice data was checked")
     if misses:
         fail(f"{misses} read loads took an address that loaded on the edge before")
+    if bridge_misses:
+        fail(f"{bridge_misses} bridge loads took slice read data that changed on the edge before")
     print("READ HOLD CHECK PASS")
 
 

@@ -55,8 +55,9 @@ scan-shift-fault: $(VERIFY_CELLS)
 	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/scan_shift_fault
 	@echo "scan-shift-fault: the planted fault was caught"
 
-# Two-cycle read of the slice configuration engine, judged in the top's bench
-.PHONY: read-hold read-hold-fault
+# Two-cycle read of the slice configuration engine and two-cycle collection of
+# the slices' read data in the bridge, judged in the top's bench
+.PHONY: read-hold read-hold-fault bridge-read-fault
 read-hold:
 	python3 scripts/read_hold.py --out $(VERIFY_DIR)/read_hold
 
@@ -65,3 +66,9 @@ read-hold:
 read-hold-fault:
 	! python3 scripts/read_hold.py --plant --out $(VERIFY_DIR)/read_hold_fault
 	@echo "read-hold-fault: the planted fault was caught"
+
+# Take the slices' read data at the edge of their answer in a copy of the
+# bridge, and require the check to fail
+bridge-read-fault:
+	! python3 scripts/read_hold.py --plant-bridge --out $(VERIFY_DIR)/bridge_read_fault
+	@echo "bridge-read-fault: the planted fault was caught"
