@@ -438,11 +438,12 @@ of the top travels in horizontal channels, and two columns halve that
 traffic against four.
 
 The slice's core is sized from its synthesis, after the scan flops are
-swapped in: (cell area + macro area) / 0.54 = (3,982.9 + 3,430.9) / 0.54 =
-13,729 um2. At 4.5:1 the height is 55.24 um, rounded up to whole row pairs
-(0.54 um) as 55.62 um, and the width 246.8 um, rounded up to the M4 track
-grid as 247.104 um, for 53.9% utilization. A 2.16 um margin gives an outline
-of 251.424 x 59.94 um. The client table stands at the west end, the six tuple
+swapped in: (cell area + macro area) / 0.54 = (3,968.9 + 3,430.9) / 0.54 =
+13,703 um2. At 4.5:1 the height is 55.18 um, rounded up to whole row pairs
+(0.54 um) as 55.62 um, and the width 246.4 um, rounded up to the M4 track
+grid as 246.672 um, for 53.9% utilization. A 2.16 um margin gives an outline
+of 250.992 x 59.94 um (synthesis of this release; the figures follow the
+build's outline report). The client table stands at the west end, the six tuple
 banks two to a column in the middle, and the two bucket arrays at the east
 end, all on the south core edge in R0, so that their pins (left edge, M4)
 face the logic that drives them. Columns stand at least 18 um apart, which
@@ -501,7 +502,13 @@ gains the 4.22 um that the narrower centre channel leaves. Every row
 channel is 12 um wide at most (11.9 um once the slices are snapped to the
 placement grid). The centre channel is 7.78 um wide, because the east column
 stands a whole number of M7 pitches (24 x 10.8 = 259.2 um) east of the west
-column (section Power grid).
+column (section Power grid). Both columns then step west by the placement
+grid (0.192 um) until each column's west edge, where the slice's pins lie,
+stands between 55% and 97% into its global-routing cell (0.57 um), which
+puts them at x = 48.384 and 307.584 um with this release's outlines. The
+step was made for the global router's last overflows, which all sit in the
+gcells of the west column's pins; it did not remove them (runs T10 and T11
+in the run records), and the top's flow routes on with them.
 
 Power grid
 ----------

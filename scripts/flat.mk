@@ -23,14 +23,16 @@ ir-sources-faults:
 	cat $(FLAT_FAULTS)/ir/committed.log
 	grep -q 'policy_mapper.power.toml differs from a fresh copy' $(FLAT_FAULTS)/ir/committed.log
 	@echo "Fault: the top's M7 straps move by 50 nm against the built grid"
-	mkdir -p $(FLAT_FAULTS)/ir/m7/flow/scripts && cp flow/scripts/*.tcl $(FLAT_FAULTS)/ir/m7/flow/scripts/
+	mkdir -p $(FLAT_FAULTS)/ir/m7/flow/scripts $(FLAT_FAULTS)/ir/m7/flow/policy_mapper && cp flow/scripts/*.tcl $(FLAT_FAULTS)/ir/m7/flow/scripts/ \
+	  && cp flow/policy_mapper/config.mk $(FLAT_FAULTS)/ir/m7/flow/policy_mapper/
 	sed -i '/-layer M7 /s/\(-offset [0-9.]*\)/\15/' $(FLAT_FAULTS)/ir/m7/flow/scripts/top_pdn.tcl
 	! python3 scripts/ir_sources.py --root $(FLAT_FAULTS)/ir/m7 --against $(FLAT_BUMPS) $(FLAT_FLOORPLAN) \
 	  > $(FLAT_FAULTS)/ir/m7.log
 	cat $(FLAT_FAULTS)/ir/m7.log
 	grep -q 'slice landings VDD: .* [1-9][0-9]* missing' $(FLAT_FAULTS)/ir/m7.log
 	@echo "Fault: the bump pairs widen by 1 um against the built grid"
-	mkdir -p $(FLAT_FAULTS)/ir/pair/flow/scripts && cp flow/scripts/*.tcl $(FLAT_FAULTS)/ir/pair/flow/scripts/
+	mkdir -p $(FLAT_FAULTS)/ir/pair/flow/scripts $(FLAT_FAULTS)/ir/pair/flow/policy_mapper && cp flow/scripts/*.tcl $(FLAT_FAULTS)/ir/pair/flow/scripts/ \
+	  && cp flow/policy_mapper/config.mk $(FLAT_FAULTS)/ir/pair/flow/policy_mapper/
 	sed -i 's/^set pair_offset .*/set pair_offset 4.0/' $(FLAT_FAULTS)/ir/pair/flow/scripts/top_pdn.tcl
 	! python3 scripts/ir_sources.py --root $(FLAT_FAULTS)/ir/pair --against $(FLAT_BUMPS) $(FLAT_FLOORPLAN) \
 	  > $(FLAT_FAULTS)/ir/pair.log

@@ -16,9 +16,9 @@ PROJECT = Path(__file__).resolve().parent.parent
 # They move only when a new synthesis moves the outline; the check against the
 # build then fails until they are brought up to date.
 TOP_DIE = (595.08, 297.54)
-TOP_WEST_STRIP = 45.967
+TOP_WEST_STRIP = 46.507
 TOP_CHANNEL = 12.0
-SLICE_DIE = (251.424, 59.94)
+SLICE_DIE = (250.992, 59.94)
 
 # pdngen starts a pair of straps with the ground net unless told otherwise
 DEFAULT_FIRST_NET = "GROUND"
@@ -77,6 +77,10 @@ def read_settings(root):
         "slice_margin": number(slice_outline, "margin"),
         "placement_grid": number(top_floorplan, "grid"),
         "m7_pitch": number(top_floorplan, "m7_pitch"),
+        "gcell_low": number(top_floorplan, "gcell_low"),
+        "gcell_high": number(top_floorplan, "gcell_high"),
+        "gcell": float(setting(read_text(root, "flow/policy_mapper/config.mk"),
+                               r"^export TOP_GCELL = ([\d.]+)$")),
     }
 
     # Top grid: M7 over the slices, M8 and M9 pairs under the bumps
@@ -171,19 +175,38 @@ def top_sources(settings):
     return sources
 
 
-def west_column_x(settings):
+def column_xs(settings):
+    """West edges of both columns, as the top floorplan stands them: the east
+    column whole M7 pitches east of the west one, and both stepped west by the
+    placement grid until their edges lie in the east half of their gcells."""
     margin = settings["top_margin"]
     grid = settings["placement_grid"]
-    return math.ceil((margin + TOP_WEST_STRIP) / grid - 1e-9) * grid
-
-
-def east_column_x(settings):
-    grid = settings["placement_grid"]
     pitch = settings["m7_pitch"]
+    west = math.ceil((margin + TOP_WEST_STRIP) / grid - 1e-9) * grid
     column_pitch = math.floor((SLICE_DIE[0] + TOP_CHANNEL) / pitch) * pitch
     while abs(column_pitch / grid - round(column_pitch / grid)) > 1e-6:
         column_pitch -= pitch
-    return west_column_x(settings) + column_pitch
+    east = west + column_pitch
+
+    def phase(x):
+        return math.fmod(x + 1e-6, settings["gcell"]) / settings["gcell"]
+
+    steps = 0
+    while not all(settings["gcell_low"] <= phase(x) <= settings["gcell_high"] for x in (west, east)):
+        west -= grid
+        east -= grid
+        steps += 1
+        if steps > 12:
+            raise SettingError("no column position within 12 grid steps puts both slice edges in the east half of a gcell")
+    return west, east
+
+
+def west_column_x(settings):
+    return column_xs(settings)[0]
+
+
+def east_column_x(settings):
+    return column_xs(settings)[1]
 
 
 def landings(settings, origin):

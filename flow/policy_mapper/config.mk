@@ -28,6 +28,10 @@ export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/top_outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
+# The router's gcell width in this kit (15 M2 tracks of 0.038 um on average),
+# by which the floorplan stands the slices' west edges; the post-route hook
+# fails if the router's grid differs
+export TOP_GCELL = 0.57
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -42,6 +42,37 @@ while {abs($column_pitch / $grid - round($column_pitch / $grid)) > 1e-6} {
   set column_pitch [expr {$column_pitch - $m7_pitch}]
 }
 set east_x [expr {$west_x + $column_pitch}]
+
+# Stand the slices' west edges in the east half of their gcells
+# The slices' pins lie on their west edges, 0.084 um deep. A pin is reached
+# through the edge from the gcell west of its own, which spans from that
+# gcell's centre to the pin gcell's centre; where the slice edge lies west of
+# the pin gcell's centre, the slice's obstructions cut that edge too and the
+# router gives the pin no horizontal capacity. At x 48.576 um the west
+# column's edge lay 22% into its gcell, and every overflow of runs T9 and T10
+# (5 and 8 after 60 rounds) sat in that gcell column, while the east column's
+# edge lay 96% in and routed. The router's -grid_origin did not move its
+# gcells (run T10), so the columns step west by the placement grid until both
+# edges lie between 55% and 97% into their gcells (TOP_GCELL, the router's
+# gcell width; the post-route hook checks it against the grid it wrote).
+set gcell $::env(TOP_GCELL)
+set gcell_low 0.55
+set gcell_high 0.97
+proc gcell_phase {x gcell} {
+  set phase [expr {fmod($x + 1e-6, $gcell) / $gcell}]
+  return $phase
+}
+set steps 0
+while {[gcell_phase $west_x $gcell] < $gcell_low || [gcell_phase $west_x $gcell] > $gcell_high ||
+       [gcell_phase $east_x $gcell] < $gcell_low || [gcell_phase $east_x $gcell] > $gcell_high} {
+  set west_x [expr {$west_x - $grid}]
+  set east_x [expr {$east_x - $grid}]
+  if {[incr steps] > 12} {
+    utl::error FLW 931 "No column position within 12 grid steps puts both slice west edges in the east half of a gcell"
+  }
+}
+puts [format "Slice west edges at %.3f and %.3f um, %.0f%% and %.0f%% into their gcells, %d grid steps west" \
+  $west_x $east_x [expr {100 * [gcell_phase $west_x $gcell]}] [expr {100 * [gcell_phase $east_x $gcell]}] $steps]
 puts [format "Centre channel %.3f um, column pitch %.1f um" [expr {$column_pitch - $slice_width}] $column_pitch]
 set y [expr {ceil($core_bottom / $grid) * $grid}]
 set row_bottoms {}
