@@ -79,3 +79,10 @@ export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PERCENT = 1
+# Route the changed nets with every other wire in place but not held: with
+# the unchanged nets held as special nets, 14 M2 shorts between new hold
+# buffers' pins and held wires stayed through every retry (run E1), while the
+# router's own route of the same database, which starts from the existing
+# wires and reroutes only where it finds a violation, ended clean in its
+# first iteration
+export ECO_HOLD_WIRES = 0

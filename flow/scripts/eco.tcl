@@ -277,7 +277,10 @@ proc eco_violation_nets {report} {
 # all: ECO_ROUTE_END_ITER bounds it, and the held nets that its violations
 # name are then given up and routed with the changed ones.
 set route_args [list -or_seed [eco_setting OR_SEED 1] -verbose 1]
-lappend route_args -droute_end_iter [eco_setting ECO_ROUTE_END_ITER 10] -no_pin_access
+lappend route_args -droute_end_iter [eco_setting ECO_ROUTE_END_ITER 10]
+if {[eco_setting ECO_HOLD_WIRES 1]} {
+  lappend route_args -no_pin_access
+}
 set pin_access_args {}
 foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $variable]} {
@@ -535,8 +538,11 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   }
   # Pin access of every pin while all nets are regular: the router's own
   # would skip the held nets' pins, and writing their access points back
-  # then crashes it (DRT-0300, or a segmentation fault)
-  pin_access {*}$pin_access_args
+  # then crashes it (DRT-0300, or a segmentation fault). Without held nets
+  # the router finds its own.
+  if {[eco_setting ECO_HOLD_WIRES 1]} {
+    pin_access {*}$pin_access_args
+  }
   # Clock nets stay regular: held, the tree's wires broke spacing at its
   # buffers in the gcd test, and the router may move them
   set held [expr {[eco_setting ECO_HOLD_WIRES 1] ? [eco_hold_nets $keep] : {}}]
@@ -577,6 +583,11 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
       puts "eco: releasing all [llength $held] held nets for a full detailed route"
       eco_release_nets $held
       set held {}
+      # With the access points found while the nets were held, the slice's
+      # full route kept 14 M2 shorts at new hold buffers' pins through 20
+      # iterations (run E1); with the router's own it routed the same
+      # database clean in its first iteration
+      set route_args [lsearch -all -inline -not -exact $route_args -no_pin_access]
       lset route_args [expr {[lsearch -exact $route_args -droute_end_iter] + 1}] \
         [eco_setting DETAILED_ROUTE_END_ITERATION 64]
       continue
