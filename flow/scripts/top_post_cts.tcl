@@ -3,6 +3,15 @@
 # Build the slice branch as a balanced trunk
 source [file dirname [info script]]/top_trunk.tcl
 
+# Split leaf nets whose registers spread far from their driver
+# Run T11's global route gave a register leaf of pipe 5's T2 (four clock pins
+# behind a wire buffer, 87 fF) 1.4 ns of slew at SS, which made the worst
+# setup (-587.5 ps) and hold (-362.5 ps) of that stage. As in the slice
+# (flow/scripts/leaf_split.tcl): BUFx12f buffers, 24 um squares, loads over
+# 30 um from the driver.
+source [file dirname [info script]]/leaf_split.tcl
+leaf_split BUFx12f_ASAP7_75t_L 24 30
+
 # Time the built tree
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
