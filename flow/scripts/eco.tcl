@@ -639,6 +639,26 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   check_placement
   global_connect
 
+  # Write the round's database and DEF before the extraction
+  # extract_parasitics drops the router's patches (sign-off of run E2 read
+  # 7,327 M2 minimum-area markers, and 9,264 V1 enclosure markers in the GDS,
+  # where the database had been written after it), so the output is written
+  # here; the next round's route puts the patches back where they are missing.
+  # The DEF goes without the routing obstructions, as the flow writes its own,
+  # and they are put back for the next round.
+  write_db $results/$output.odb
+  set kept_obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend kept_obstructions [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $results/$output.def
+  foreach kept $kept_obstructions {
+    odb::dbObstruction_create $block {*}$kept
+  }
+
   # Extract the routed wires and judge them
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $results/$output.spef
@@ -663,12 +683,18 @@ if {!$edited} {
 if {!$clean} {
   puts "eco: misses remain after the last round"
 }
-write_db $results/$output.odb
+# An edited database and its DEF were written in the last round that routed,
+# ahead of its extraction; an unedited one is written here.
+if {!$edited} {
+  write_db $results/$output.odb
+}
 file copy -force $results/$input.sdc $results/$output.sdc
 write_verilog -remove_cells [find_physical_only_masters] $results/$output.v
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $results/$output.def
+if {!$edited} {
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $results/$output.def
+}
 
 # Write the summary
 set report [open $summary_file w]
