@@ -550,3 +550,93 @@ left out.
      -
      - 30,947
      - `Closure, second pass <closure_second.rst>`_
+   * - K10
+     - slice
+     - clock tree, SRAM taps one at a time, scan chains by clock branch
+     - +15.7
+     - 0
+     - 15.0
+     -
+     -
+     - 29,278
+     - `Closure, third pass <closure_third.rst>`_
+   * - G6
+     - slice
+     - global route with the flow's repair
+     - +0.4
+     - 0
+     - 4.0
+     - 0
+     -
+     - 30,793
+     - `Closure, third pass <closure_third.rst>`_
+   * - R5
+     - slice
+     - detailed route (25 minutes) and final stage, GDS
+     - -18.1
+     - -168
+     - -5.3
+     - 0
+     - 0
+     - 48,667 with fill
+     - `Closure, third pass <closure_third.rst>`_
+   * - E2
+     - slice
+     - ECO stage on R5, two rounds (E1 stopped on 14 shorts)
+     - -24.5
+     - -256
+     - 10.0
+     -
+     - 0
+     -
+     - `Closure, third pass <closure_third.rst>`_
+   * - T10
+     - top
+     - clock tree on G6's views, 4 threads; global route stopped
+     - -246.4
+     - -3,634
+     - -59.7
+     - 8
+     -
+     - 30,906
+     - `Closure, third pass <closure_third.rst>`_
+   * - T11
+     - top
+     - on R5's views from synthesis, bridge read in two cycles
+     - -112.0
+     - -1,440
+     - -141.7
+     -
+     -
+     - 31,702
+     - `Closure, third pass <closure_third.rst>`_
+   * - T12
+     - top
+     - T11 with the leaf split; global route without repair
+     - -473.9
+     - -16,186
+     - -190.0
+     - 0
+     -
+     - 31,644
+     - `Closure, third pass <closure_third.rst>`_
+   * - V11
+     - slice
+     - sign-off of E3, 24 checks pass, 4 fail (two on stale pending rows)
+     - -24.5
+     - -256
+     - 10.0
+     -
+     - 0
+     -
+     - `Closure, third pass <closure_third.rst>`_
+   * - V12
+     - slice
+     - sign-off of E3 with the pending rows of V11: SIGNOFF OPEN, 26 pass
+     - -24.5
+     - -256
+     - 10.0
+     -
+     - 0
+     -
+     - `Closure, third pass <closure_third.rst>`_

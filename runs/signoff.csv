@@ -17,20 +17,21 @@ policy_mapper,setup_slack_ns,-0.955131
 policy_mapper,synth_cells,17580
 policy_mapper,timed_endpoints,20846
 policy_mapper,wire_length_um,768903
-policy_slice,bench_cycles,5995
+policy_slice,bench_cycles,6305
 policy_slice,bench_latency_cycles,11
 policy_slice,bench_results_per_cycle,8
-policy_slice,bench_window_end_ns,6656.43
-policy_slice,bench_window_start_ns,4379.06
-policy_slice,cell_area_um2,4993.56
-policy_slice,core_area_um2,13695.9
-policy_slice,die_area_um2,15018.6
-policy_slice,excepted_endpoints,0
-policy_slice,exceptions,1
-policy_slice,hold_slack_ns,-0.018396
+policy_slice,bench_window_end_ns,7001.15
+policy_slice,bench_window_start_ns,4723.78
+policy_slice,cell_area_um2,4978.9
+policy_slice,core_area_um2,13719.9
+policy_slice,die_area_um2,15044.5
+policy_slice,excepted_endpoints,64
+policy_slice,exceptions,3
+policy_slice,hold_slack_ns,0.010008
+policy_slice,multicycles,3
 policy_slice,period_ns,1.111
-policy_slice,power_mw,17.0629
-policy_slice,setup_slack_ns,-0.032773
-policy_slice,synth_cells,24110
-policy_slice,timed_endpoints,30052
-policy_slice,wire_length_um,257108
+policy_slice,power_mw,17.1752
+policy_slice,setup_slack_ns,-0.024515
+policy_slice,synth_cells,24073
+policy_slice,timed_endpoints,30230
+policy_slice,wire_length_um,260576

@@ -21,46 +21,39 @@ strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 ## Status
 
 The design is **not signed off**. Run records are in `runs/`; the latest
-pass is `runs/closure_second.rst` (commits `35fde59` to the README's own
-commit), and the routed figures still come from `runs/closure.rst`
-(commits `c7f92c7` to `adf4ebb`) unless a row of the table says otherwise.
+pass is `runs/closure_third.rst` (commits `a5a8fe0` to the README's own
+commit). The slice figures below come from that pass; the top's routed
+figures still come from `runs/closure.rst` (R3, V7, V8) unless a row says
+otherwise.
 
-- Slice, second pass (G5, global route): the flop-register read now has
-  two cycles (read answered one cycle later, a two-cycle setup path in the
-  constraints, held by the bound checker of `make read-hold`), the repairs
-  keep a 20% slew margin and a 15 ps hold margin, the tree builder's dummy
-  loads no longer stop the leaf split, and the SRAM straps stand at 2.7 um.
-  Global route reads setup -1.6 ps at SS, hold +18.8 ps (SS) and +14.6 ps
-  (FF), no overflow; the configuration read is no longer among the worst
-  paths. The slice was not detailed-routed in this pass, so the last routed
-  slice is still R4 and its sign-off V9 (setup -34.1 ps, hold -8.1 ps at FF,
-  33 data and 11 clock slew pins, drop 0.57% / 0.60% against 0.5%), whose
-  figures stand in `signoff/pending`. The SRAM clock taps did not settle in
-  G5 (the committed array 37.1 ps after the mean), which must be fixed
-  before the next routed run.
-- The top's SSID table is four row copies with a registered broadcast
-  write, chosen from placement (T5-A against T5-B) and reviewed (design
-  review rows 21 to 24). The columns stand 24 M7 pitches apart so both
-  have the same IR landings, edge strap pairs feed the rails beside the
-  slices, and a placed trunk clocks the eight root gates. Rebuilt on G5's
-  views (T9), the top reads setup -301.5 ps and hold -160.5 ps (SS) after
-  its tree, with hold repair again at its 12% budget, and global route
-  stopped with five overflows in the gcell column of the west slices' edge.
-  The routed top is still R3 of the first pass, signed off as V8 (SIGNOFF
-  OPEN).
-- The ECO stage (`make slice-eco`, `make top-eco`, `flow/scripts/eco.tcl`)
-  repairs clock slew, slew, setup and hold on the routed database and
-  routes only the changed nets, holding every other net's wires. It was
-  tried on the flow's small example design only; it has not yet run on
-  either level, and `make signoff` now runs it and signs off its results.
-- RTL changed after the freeze at `9b5600d` for the report lines of V6 and
-  V9 (slice configuration read) and V7 (SSID row selects), each quoted in
-  its commit.
+- Slice, third pass: routed (R5, 25 minutes of detailed routing, no
+  violation), repaired by the ECO stage (E3: hold and clock slew closed) and
+  signed off as V11 and V12: everything passes except setup at SS, -24.5 ps
+  on the policer's profile lookup (30 endpoints), and the VSS drop, 0.551%
+  against 0.5%; both stand in `signoff/pending`. The SRAM clock taps now
+  settle within 11.2 ps of the mean register arrival, and the scan chains run
+  branch by branch of the clock tree, which halved the hold buffers after
+  the tree (3,378 against 5,692 that stopped at the buffer limit).
+- Top, third pass: the bridge takes the slices' read data one edge after
+  their answer, a two-cycle path with a bound checker (`make read-hold`, and
+  `make bridge-read-fault` for its planted fault); this removed the worst
+  path after the tree (-257.4 ps in T10). On the routed slice's views (T12)
+  the top reads setup -111.4 ps and hold -81.9 ps at FF after its tree, with
+  hold repair again at its 12% budget, and global route converges with no
+  overflow after 60 rounds but reads setup -473.9 ps and hold -190.0 ps on
+  its routes, which the flow does not repair (`SKIP_INCREMENTAL_REPAIR =
+  1`). A run with that repair switched on (T12-R) stopped on the slices'
+  dont_touch mark; its second attempt is recorded in `runs/closure_third.rst`.
+  The top was not detailed-routed in this pass.
+- The ECO stage ran on a routed level for the first time (slice, E1 to E3);
+  it now routes with the other wires in place, and writes its database
+  before extraction. It has not run on the top.
 
-The next pass must balance the top's register tree and make it shallower,
-order the scan chains by clock branch, register the time counter's and the
-wake terms' long paths, settle the slice's SRAM clock taps, and route the
-slice again.
+The next pass must repair the top on its global routes (setup before hold),
+balance and shorten its register tree so that hold repair stays under 5%
+(the `axi_clk` delay chain matches `clk` at SS only, and costs up to 138 ps
+of hold at FF), close the slice's profile lookup and VSS drop, route the
+top on R5's views, and run `make signoff` from a clean checkout.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
@@ -76,16 +69,16 @@ on the layouts named below.
 | Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3, M3 |
 | Latency | at most 13 cycles | 11 cycles | B3, M3 |
 | Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the top, 13 of 13 at the slice | M3, V2 |
-| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3, again on `35fde59` |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2, again on `35fde59` |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3, again on `82d133c` (two-cycle collection) |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2, again in V11 |
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
-| Slice size | about 24,000 cells | 24,110 cells at synthesis (22,498 logic cells), `POLICER_PROFILES` = 26 | V2 |
+| Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: setup -32.8 ps (func SS), hold -18.4 ps (FF); top: setup -955.1 ps, hold -300.1 ps (SS) | V6, V7 |
+| Setup and hold, every mode and corner, with parasitics | met | slice: setup -24.5 ps (func SS), hold met (worst +10.0 ps, FF); top: setup -955.1 ps, hold -300.1 ps (SS) | V11 (`098d2ed`), V7 |
 | SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice 1.05% (open); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates) | V6, V7 |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.472% (passes), VSS 0.551% (open); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates). Sum of the two levels' worst figures x 1.25: (2.09 + 0.551) x 1.25 = 3.30% against 3% (open; the top's figure is from V7) | V11, V7 |
 | Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 3.23% (top) + 1.70% (slice) = 4.93%, VSS 4.43% + 1.74% = 6.17% (open), with each workload's activity and the SRAMs at their specified figure (estimates) | W-R3 (`make workload-summary`) |
 | Idle standard-cell power | at most 15% of full load | 3.4% (4.23 of 123.1 mW, typical corner) | P-R3 (`make power-report`) |
 | Two pipes busy, six idle | at most 38% of full load | 27.1% (33.4 of 123.1 mW) | P-R3 |
@@ -109,12 +102,15 @@ specification, with the split between the levels kept as locked (1.9% and
 and T2 clock buffers and flops in the west strip. Both figures rest on the
 specified SRAM power and are estimates.
 
-The routed slice is shown in `doc/images/policy_slice_routed.png`, and the
-routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
+The routed slice is shown in `doc/images/policy_slice_routed.png` (run R5),
+and the routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
-slices and the row channels the east-west buses. On a clean clone of commit `5a030bc`, `make ci` passed all twelve of its
-steps in 37 minutes (the top's bench, coverage and mutants take 12 of them), which is
-over the 20 minutes that CI aims at.
+slices and the row channels the east-west buses.
+
+On a clean clone of commit `25bc76f`, `make ci` passed all
+thirteen of its steps in 11 minutes 40 seconds, with its three lanes side by
+side and two flow runs on the same machine (the top's bench, coverage and
+mutants, the longest lane, took 10 minutes).
 
 ## Using the repository
 
@@ -125,7 +121,7 @@ own scripts cover what it does not measure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutants at both levels, the vectors against the model, the IR feed points, the slice flow through global placement, the early sign-off checks of both levels and the floorplan and scan check |
+| `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutants at both levels, the vectors against the model, the IR feed points, the two-cycle checks and their planted faults, the slice flow through global placement, the early sign-off checks of both levels and the floorplan and scan check; after four short steps, three lanes run side by side (logs in `build/ci/`) |
 | `make signoff` | Builds both levels to GDS, runs `signoff` on the slice and then the top, and the project's own checks; fails when any step does |
 | `make bench` | The bench on the RTL at both levels, through `signoff` |
 | `make cases` | Regenerates the bench's vectors from the reference model |
@@ -134,13 +130,13 @@ own scripts cover what it does not measure.
 | `make slice-abstract` | The slice's LEF and its Liberty views, one corner a session, from the routed slice |
 | `make sram-views` | The SRAM Liberty views that sign-off reads, without power of their own, so that each SRAM counts its specified figure |
 | `make reset-x`, `make scan-shift` | The four-state reset simulation and the scan shift through every chain, in Icarus |
-| `make read-hold` | The top's bench with a checker in every slice that fails a read data load whose address loaded on the edge before (the two-cycle read path) |
+| `make read-hold` | The top's bench with a checker in every slice that fails a read data load whose address loaded on the edge before (the slice's two-cycle read), and one in the bridge that fails a load of slice read data that changed on the edge before (the top's two-cycle collection) |
 | `make slice-eco`, `make top-eco` | The ECO stage on each level's routed database: repairs and an incremental route of the changed nets, into `7_eco` |
 | `make power-report`, `make cells-report` | Power and SRAM selects from netlist simulation, and the SLVT share, gated flops, utilization and channels |
 | `make flat-timing` | Timing across both levels in one sta session per mode and corner |
 | `make workload-summary` | Power, SRAM selects and static IR drop of the full-load, idle and partial workloads at both levels, and the levels' drops added at 1.25 x full load (`build/workloads/*.rpt`) |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC, workload reports) and their manifest in `build/handoff/`, each read back once; needs `build/workloads/` from `make workload-summary` |
-| `make power-faults`, `make cells-faults`, `make workload-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault`, `make read-hold-fault`, `make handoff-faults` | Plant a fault for each own check and require it to fail |
+| `make power-faults`, `make cells-faults`, `make workload-faults`, `make flat-faults`, `make reset-x-faults`, `make scan-shift-fault`, `make read-hold-fault`, `make bridge-read-fault`, `make handoff-faults` | Plant a fault for each own check and require it to fail |
 | `make handoff-fault` | Leaves one view out of a copy of the hand-off; fails |
 
 A stage is redone when the content of its inputs changes. Each flow run
