@@ -506,9 +506,11 @@ column (section Power grid). Both columns then step west by the placement
 grid (0.192 um) until each column's west edge, where the slice's pins lie,
 stands between 55% and 97% into its global-routing cell (0.57 um), which
 puts them at x = 48.384 and 307.584 um with this release's outlines. The
-step was made for the global router's last overflows, which all sit in the
-gcells of the west column's pins; it did not remove them (runs T10 and T11
-in the run records), and the top's flow routes on with them.
+step was made for the global router's last overflows, which sat in the
+gcells of the west column's pins: before it, run T9 ended its 60 rounds with
+5 there; after it, runs T11 and T12 still had 30 after 30 rounds but none
+after 60, with the slice's views and the top's logic changed as well, so
+the step's share in that is not known.
 
 Power grid
 ----------

@@ -44,17 +44,16 @@ while {abs($column_pitch / $grid - round($column_pitch / $grid)) > 1e-6} {
 set east_x [expr {$west_x + $column_pitch}]
 
 # Stand the slices' west edges in the east half of their gcells
-# The slices' pins lie on their west edges, 0.084 um deep. A pin is reached
-# through the edge from the gcell west of its own, which spans from that
-# gcell's centre to the pin gcell's centre; where the slice edge lies west of
-# the pin gcell's centre, the slice's obstructions cut that edge too and the
-# router gives the pin no horizontal capacity. At x 48.576 um the west
-# column's edge lay 22% into its gcell, and every overflow of runs T9 and T10
-# (5 and 8 after 60 rounds) sat in that gcell column, while the east column's
-# edge lay 96% in and routed. The router's -grid_origin did not move its
-# gcells (run T10), so the columns step west by the placement grid until both
+# The slices' pins lie on their west edges, 0.084 um deep, and the global
+# router's last overflows of runs T9 and T10 sat in the gcells of the west
+# column's pins (the edge 22% into its gcell; the east column's, 96% in,
+# routed). The columns therefore step west by the placement grid until both
 # edges lie between 55% and 97% into their gcells (TOP_GCELL, the router's
-# gcell width; the post-route hook checks it against the grid it wrote).
+# gcell width; the post-route hook checks it against the grid it wrote). This
+# did not remove those overflows by round 30 (run T11: 30, still in the west
+# column's pin gcells); none were left after 60 rounds in T11 and T12 (T9: 5),
+# with other inputs changed too. The router's -grid_origin did not move its
+# gcells (run T10).
 set gcell $::env(TOP_GCELL)
 set gcell_low 0.55
 set gcell_high 0.97
