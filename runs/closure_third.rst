@@ -222,8 +222,24 @@ slew repair::
    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_slice5/pipe_desc[10]' is dont_touch. Cannot insert a buffer.
    [ERROR RSZ-3006] Failed to insert buffer before loads for net pipe\[5\].u_ingress_stage.t2_desc\[10\]
 
-because the pre-route hook marks the slices dont_touch. A second attempt
-without that mark was started at the end of this pass (see below).
+because the pre-route hook marks the slices dont_touch. The second attempt
+ran with a copy of the hook without that mark (8 threads). Its global route
+again converged with no overflow, and the repair on the global routes then
+fixed 360 slew and 24 capacitance violations (703 buffers in 328 nets,
+about 35 minutes) and brought setup from -473.9 ps to -119.9 ps at SS
+(TNS -1,758 ps, 18 endpoints left, the worst the fill comparison into
+``pipe[7].u_egress_stage.t3_result[54]``) by sizing, pin swaps and 25
+buffers::
+
+   [INFO RSZ-0094] Found 74 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1435 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -190.033 | -25682.619 | u_root_gate_control.gate[5].drain[2]$_SDFFE_PP0P_/D
+
+Hold repair on the global routes was still running when this pass ended
+(-118.6 ps at iteration 70); its result is not in this record. The
+committed flow still skips the repair on the global routes and marks the
+slices dont_touch: both are the next pass's first change to the top.
 
 Slice: sign-off (runs V10 to V12)
 ---------------------------------

@@ -640,3 +640,13 @@ left out.
      - 0
      -
      - `Closure, third pass <closure_third.rst>`_
+   * - T12-R
+     - top
+     - T12's global route with the flow's repair, outside the committed flow; setup only (hold repair unfinished)
+     - -119.9
+     - -1,758
+     -
+     - 0
+     -
+     -
+     - `Closure, third pass <closure_third.rst>`_

@@ -42,8 +42,10 @@ otherwise.
   hold repair again at its 12% budget, and global route converges with no
   overflow after 60 rounds but reads setup -473.9 ps and hold -190.0 ps on
   its routes, which the flow does not repair (`SKIP_INCREMENTAL_REPAIR =
-  1`). A run with that repair switched on (T12-R) stopped on the slices'
-  dont_touch mark; its second attempt is recorded in `runs/closure_third.rst`.
+  1`). With that repair switched on and the slices' dont_touch mark taken
+  off (T12-R, outside the committed flow), setup on the global routes came
+  to -119.9 ps before hold repair, which was still running at the end of the
+  pass.
   The top was not detailed-routed in this pass.
 - The ECO stage ran on a routed level for the first time (slice, E1 to E3);
   it now routes with the other wires in place, and writes its database
