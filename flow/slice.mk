@@ -17,7 +17,7 @@ FLOW_SLICE_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SLICE_SYNTH_KEY) \
 FLOW_SLICE_GPL_KEY := $(call flow_key,$(FLOW_SLICE_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),Placement))
 FLOW_SLICE_CTS_KEY := $(call flow_key,$(FLOW_SLICE_GPL_KEY) \
-  $(call flow_files_key,flow/scripts/slice_pre_cts.tcl flow/scripts/slice_post_cts.tcl flow/scripts/slice_summary.tcl) \
+  $(call flow_files_key,flow/scripts/slice_pre_cts.tcl flow/scripts/slice_post_cts.tcl flow/scripts/slice_summary.tcl flow/scripts/leaf_split.tcl) \
   $(call flow_section,$(FLOW_SLICE_CONFIG),Clock tree))
 FLOW_SLICE_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) $(call flow_files_key,flow/scripts/slice_clock_report.tcl))
 FLOW_SLICE_ROUTE_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) \

@@ -56,9 +56,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 
 # Routing
-# Repair after global routing would meet the same hold budget as after the
-# tree and stop, so the top routes with the misses the tree stage reports.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, setup and hold are repaired on the global routes: without
+# it, run T12 read setup -473.9 ps on nets that only the routes showed (a
+# write-data broadcast at 1.3 ns of slew), and the repair took it to -119.9 ps
+# (run T12-R)
+export SKIP_INCREMENTAL_REPAIR = 0
 # With the edge strips fenced, 30 rounds left 31 overflows at the slices' west
 # pin edges, and the count was still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose

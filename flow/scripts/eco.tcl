@@ -386,9 +386,13 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   }
 
   # Repair setup, then hold at every corner, within a budget of hold buffers
-  # Setup repair sizes and swaps pins: its buffering, cloning and load
-  # splitting build their trees from global routes, which a routed database
-  # lacks (RSZ-0074, in the gcd test with buffering too).
+  # Setup repair swaps threshold voltage, sizes and swaps pins: its
+  # buffering, cloning and load splitting build their trees from global
+  # routes, which a routed database lacks (RSZ-0074, in the gcd test with
+  # buffering too). The swap to a faster threshold keeps the cell's footprint
+  # and pins, so its wires stay as they are; without it, the slice's profile
+  # lookup kept ten RVT cells on its worst path (run V11, -24.5 ps) while
+  # the size-up of two rounds gained nothing on it.
   set setup_misses 0
   set hold_misses 0
   foreach corner $::eco_timing_corners {
@@ -400,7 +404,7 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     }
   }
   if {$setup_misses} {
-    repair_timing -setup -setup_margin $setup_margin -sequence [eco_setting ECO_SETUP_SEQUENCE sizeup,swap] \
+    repair_timing -setup -setup_margin $setup_margin -sequence [eco_setting ECO_SETUP_SEQUENCE vt_swap,sizeup,swap] \
       -skip_buffer_removal -verbose
   }
   if {$hold_misses} {

@@ -10,6 +10,7 @@ source [file dirname [info script]]/top_trunk.tcl
 # (flow/scripts/leaf_split.tcl): BUFx12f buffers, 24 um squares, loads over
 # 30 um from the driver.
 source [file dirname [info script]]/leaf_split.tcl
+source [file dirname [info script]]/hold_cells.tcl
 leaf_split BUFx12f_ASAP7_75t_L 24 30
 
 # Time the built tree
@@ -170,6 +171,14 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # margin. At 5% of the cells the buffers ran out with 2,083 endpoints left, so
 # repair may add 12% and what remains is reported.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# Hold buffers are the kit's delay cells, which the platform bars from use
+# with every cell named *xp*. Of the 4,339 hold buffers of T11 (BUFx2, 13 ps
+# at FF), 776 inputs of the T1 descriptor registers needed about 52 ps each at
+# FF and 63 ps at SS: their port budget has no minimum delay, and the 5%
+# derates open about 70 ps between the reference register's clock and theirs
+# below the tree's common point. HB4xp67 gives 34 ps at FF and 67 ps at SS for
+# 1.4 times BUFx2's area.
+hold_delay_cells_free
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 12 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }

@@ -24,8 +24,12 @@ foreach inst [$block getInsts] {
   if {[$master getName] ni $::top_slice_masters} {
     lappend ::top_slice_masters [$master getName]
   }
-  set_dont_touch [$inst getName]
 }
+# The slices are not marked dont_touch: a dont_touch instance's pins take no
+# buffer, and the repair on the global routes stopped on the first slice
+# input whose net it had to buffer (RSZ-3006, run T12-R). The resizer has no
+# other master for a slice, so it cannot resize one, and the placer and its
+# checks see the slices as blocks (below).
 proc top_slices_as {type} {
   foreach name $::top_slice_masters {
     [[ord::get_db] findMaster $name] setType $type
@@ -70,3 +74,15 @@ foreach net [$block getNets] {
   }
 }
 puts "Took the non-default rule off $relaxed clock nets"
+
+# Delay cells for the hold repair on the global routes
+# The stage bars DONT_USE_CELLS again after global routing, so the delay cells
+# are freed as its timing repair starts (flow/scripts/hold_cells.tcl).
+source [file dirname [info script]]/hold_cells.tcl
+if {[info commands top_stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper top_stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    hold_delay_cells_free
+    top_stock_repair_timing_helper {*}$args
+  }
+}
