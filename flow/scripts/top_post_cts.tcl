@@ -182,6 +182,7 @@ hold_delay_cells_free
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 12 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
+hold_delay_cells_trim $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -84,5 +84,6 @@ if {[info commands top_stock_repair_timing_helper] eq ""} {
   proc repair_timing_helper {args} {
     hold_delay_cells_free
     top_stock_repair_timing_helper {*}$args
+    hold_delay_cells_trim $::env(HOLD_SLACK_MARGIN)
   }
 }
