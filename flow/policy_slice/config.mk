@@ -74,7 +74,11 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.t
 # against sign-off's 60 ps, buffering register clock pins over it with the
 # tree's buffer. Hold buffers are budgeted at 1% of the cells.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ECO_ROUNDS = 2
+# Three rounds, repaired to 25 ps: in run E5 (two rounds, 10 ps) the
+# extracted setup came out 26 ps short of the repair's estimate after round 1
+# (-28.6 -> -18.1 ps) and 4 endpoints were left at -7.6 ps after round 2
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 25
 export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R

@@ -19,7 +19,10 @@ set output [eco_setting ECO_OUTPUT 7_eco]
 set rounds [eco_setting ECO_ROUNDS 2]
 set clock_slew_limit [eco_setting ECO_CLOCK_SLEW 60]
 set clock_corner [eco_setting ECO_CLOCK_SLEW_CORNER typical]
-set setup_margin [eco_setting SETUP_SLACK_MARGIN 0]
+# The repair sees the changed nets on placement estimates, which read the
+# slice's setup up to 26 ps better than the extraction after the route (run
+# E4): the stage may repair to a margin of its own
+set setup_margin [eco_setting ECO_SETUP_MARGIN [eco_setting SETUP_SLACK_MARGIN 0]]
 set hold_margin [eco_setting HOLD_SLACK_MARGIN 0]
 set summary_file $::env(REPORTS_DIR)/$output.txt
 puts "eco: $::env(DESIGN_NAME), $input to $output, at most $rounds rounds,\
@@ -581,7 +584,16 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     # When none is left to give up, every held net is released and the route
     # runs once more in full, as the flow's route stage runs it (slow, but
     # it converged where holding left a short in the gcd test).
-    set nets [lmap net $nets {expr {$net in $held ? $net : [continue]}}]
+    # With no net held (ECO_HOLD_WIRES = 0), a route that stops on a pin
+    # without access point (DRT-1231) gives up the named nets instead: their
+    # wires are taken off and the route runs again. In run E6 the second
+    # round stopped on the scan input of a profile register beside a resized
+    # cell.
+    if {$failed && ![llength $held]} {
+      set nets [lmap net $nets {expr {[$net getSigType] ni {POWER GROUND} ? $net : [continue]}}]
+    } else {
+      set nets [lmap net $nets {expr {$net in $held ? $net : [continue]}}]
+    }
     if {($attempt >= [eco_setting ECO_ROUTE_RETRIES 3] || ![llength $nets])
         && [llength $held] && [eco_setting ECO_FULL_ROUTE_FALLBACK 1]} {
       puts "eco: releasing all [llength $held] held nets for a full detailed route"
@@ -602,7 +614,7 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
       }
       break
     }
-    eco_release_nets $nets
+    eco_release_nets [lmap net $nets {expr {$net in $held ? $net : [continue]}}]
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

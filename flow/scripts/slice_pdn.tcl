@@ -30,16 +30,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters [$master getName]
   }
 }
-# The core grid stops at each macro's halo. With 2 um on every side, the core
-# M5 straps above and below a macro began 0.5 um past the first row's VSS
-# rail, which then reached M5 only through 5 to 7 um of M1 and M2 rail: the
-# slice's worst VSS drop (0.551% in run V11, at clkbuf_leaf_22_clk_regs above
-# u_committed_array, and 0.52% at clkbuf_3_2__f_clk above tuple bank 1) sat
-# in those rows, while VDD, whose rail the straps crossed, read 0.472%. The
-# halo is 0.5 um above and below, so the straps cross both rails of that row;
-# it stays 2 um at the sides, where the macros' M4 pins need access.
+# The core grid stops at each macro's halo, which is 2 um at a macro's sides,
+# where its M4 pins need access, and none above and below:
+# - With 2 um above, the core M5 straps over the committed array were trimmed
+#   back to the first VSS rail they met, 0.5 um past the first row's VSS rail
+#   at y 37.8 um, which then reached M5 only through 5 to 7 um of M1 and M2
+#   rail (run V11: VSS 0.551% at clkbuf_leaf_22_clk_regs; VDD, whose rail
+#   they crossed, 0.472%).
+# - With 0.5 um above (run R6), the M6 strap at y 45.73 um, 0.08 um above
+#   the upper tuple banks, still lay inside their halo and was cut over each
+#   of them, so the rows above those banks reached M6 only 8.5 um higher up:
+#   VSS 0.603% at clkbuf_1_0_0_clk_regs (106.27, 48.06 um) over tuple bank 3.
+# With no halo above and below, that M6 strap runs over the banks and the
+# core M5 straps start at the macro's edge, where they cross it.
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
-  -halo {2.0 0.5 2.0 0.5} -voltage_domains CORE
+  -halo {2.0 0.0 2.0 0.0} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
