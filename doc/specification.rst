@@ -518,12 +518,15 @@ Power grid
 The slice routes signals on M1 to M6. Its grid has M1 and M2 rails, M5
 straps at a 5.4 um pitch (over the macros too, to reach their M4 supply
 rails) and M6 straps at a 10.8 um pitch, which are the slice's supply pins.
-Over each macro the M5 straps stand at half that pitch, and the core straps
-stop 0.5 um above and below a macro (2 um at its sides, where its M4 pins
-are), so that they cross both rails of the first row beside it. With 2 um
-on every side the VSS rail of that row reached M5 only through 5 to 7 um of
-M1 and M2 rail, and the slice's worst VSS drop sat there (0.551% in run V11,
-above ``u_committed_array``).
+Over each macro the M5 straps stand at half that pitch. The core grid stops
+2 um from a macro's sides, where its M4 pins are, and runs up to its top and
+bottom edges, so that the M6 strap just above the upper tuple banks stays
+whole and the core M5 straps above a macro start on it and cross both rails
+of the first row. With 2 um on every side the VSS rail of that row reached
+M5 only through 5 to 7 um of M1 and M2 rail (0.551% in run V11, above
+``u_committed_array``), and with 0.5 um above and below the M6 strap over
+the upper tuple banks was cut (0.603% in the check of run R6, above tuple
+bank 3).
 The top routes M1 to M7. Its grid has M7 straps at a 10.8 um pitch, which
 land on the slices' M6 straps, and M8 and M9 straps in pairs on a 25 um
 pitch, so that every VDD and VSS bump (50 um pitch per rail, VSS offset by
