@@ -145,9 +145,9 @@ left out.
      - detailed placement, root gates on the registered reset, rst_n beside clk
      - +28.0
      - 0
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 30,738
      - `Top clock tree and routing <top_route.rst>`_
    * - C5
@@ -156,8 +156,8 @@ left out.
      - +11.3
      - 0
      - +6.0
-     - 
-     - 
+     -
+     -
      - 29,835
      - `Slice clock tree and routing <slice_route.rst>`_
    * - G2
@@ -167,8 +167,8 @@ left out.
      - 0
      - -17.2
      - 0
-     - 
-     - 
+     -
+     -
      - `Slice clock tree and routing <slice_route.rst>`_
    * - K5
      - top
@@ -176,8 +176,8 @@ left out.
      - -55.0
      - -124
      - -164.2
-     - 
-     - 
+     -
+     -
      - 24,483
      - `Top clock tree and routing <top_route.rst>`_
    * - R1
@@ -196,29 +196,29 @@ left out.
      - -32.8
      - -87
      - -18.4
-     - 
+     -
      - 3
      - 31,848
      - `Slice clock tree and routing <slice_route.rst>`_
    * - P-K5
      - both
      - power, selects and cell checks on R1 under K5
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `Top clock tree and routing <top_route.rst>`_
    * - SC-K5
      - both
      - scan shift, 35 of 35 chains, on R1 under K5
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `Top clock tree and routing <top_route.rst>`_
    * - V2
      - slice
@@ -226,7 +226,7 @@ left out.
      - -32.8
      - -87
      - -18.4
-     - 
+     -
      - 3
      - 31,848
      - `Slice clock tree and routing <slice_route.rst>`_
@@ -244,21 +244,21 @@ left out.
      - top
      - sign-off run: 16 checks pass, 9 fail, now in signoff/pending
      - -344.3
-     - 
+     -
      - -292.9
-     - 
+     -
      - 1
-     - 
+     -
      - `Top clock tree and routing <top_route.rst>`_
    * - V5
      - top
      - sign-off run with the open items listed; DRC and mutants unfinished, no verdict
      - -344.3
-     - 
+     -
      - -292.9
-     - 
+     -
      - 1
-     - 
+     -
      - `Top clock tree and routing <top_route.rst>`_
    * - V6
      - slice
@@ -266,7 +266,7 @@ left out.
      - -32.8
      - -87
      - -18.4
-     - 
+     -
      - 3
      - 31,848
      - `Top second pass <top_second_pass.rst>`_
@@ -274,10 +274,10 @@ left out.
      - top
      - detailed placement, edge strips fenced for global placement
      - -174.0
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 29,276
      - `Top second pass <top_second_pass.rst>`_
    * - K6
@@ -286,8 +286,8 @@ left out.
      - -257.3
      - -6,362
      - -182.5
-     - 
-     - 
+     -
+     -
      - 23,599
      - `Top second pass <top_second_pass.rst>`_
    * - K7
@@ -296,8 +296,8 @@ left out.
      - -257.3
      - -6,623
      - -182.5
-     - 
-     - 
+     -
+     -
      - 25,838
      - `Top second pass <top_second_pass.rst>`_
    * - G3
@@ -307,7 +307,7 @@ left out.
      - -100,016
      - -324.3
      - 0
-     - 
+     -
      - 25,838
      - `Top second pass <top_second_pass.rst>`_
    * - R3
@@ -323,22 +323,22 @@ left out.
    * - P-R3
      - both
      - power, selects and cell checks on R3 over R1
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `Top second pass <top_second_pass.rst>`_
    * - SC-R3
      - both
      - scan shift, 35 of 35 chains, on R3 over R1
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `Top second pass <top_second_pass.rst>`_
    * - FT-R3
      - both
@@ -346,29 +346,29 @@ left out.
      - -955.1
      - -148,480
      - -300.1
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - `Top second pass <top_second_pass.rst>`_
    * - V7
      - top
      - sign-off run of R3, every check; FAIL on pending rows that no longer matched; recorded
      - -955.1
-     - 
+     -
      - -300.1
-     - 
+     -
      - 4
-     - 
+     -
      - `Top second pass <top_second_pass.rst>`_
    * - V8
      - top
      - sign-off run of R3 with the pending rows up to date: SIGNOFF OPEN, 24 pass
      - -955.1
-     - 
+     -
      - -300.1
-     - 
+     -
      - 4
-     - 
+     -
      - `Top second pass <top_second_pass.rst>`_
    * - S3
      - top
@@ -403,22 +403,22 @@ left out.
    * - W-R3
      - both
      - power, selects and static IR of the three workloads and of 1.25 x full load on R3 over R1
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `Workload power and static IR <workload_power.rst>`_
    * - H1
      - both
      - hand-off views of R3 over R1, read back in both modes at three corners
      - -955.1
-     - 
+     -
      - -300.1
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - `Hand-off <handoff.rst>`_
    * - FH-R3
      - both
@@ -650,3 +650,103 @@ left out.
      -
      -
      - `Closure, third pass <closure_third.rst>`_
+   * - T13
+     - top
+     - tree on R5's views, hold repair with delay cells
+     - -111.4
+     - -1,317
+     - -51.9
+     -
+     -
+     - 29,021
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T13-R
+     - top
+     - global route of T13 with the repair on the routes
+     - -194.8
+     - -1,762
+     - -58.2
+     - 0
+     -
+     - 30,687
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T14
+     - top
+     - tree on R6's views, delay cells and their trim
+     - -115.3
+     - -1,349
+     - -54.1
+     -
+     -
+     - 29,360
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T15
+     - top
+     - global route of T13 without repair, lowest clock layer M5
+     - -629.9
+     - -24,781
+     - -251.5
+     - 0
+     -
+     - 29,021
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T16
+     - top
+     - as T15 with the lowest clock layer M4 (same figures)
+     - -629.9
+     - -24,781
+     - -251.5
+     - 0
+     -
+     - 29,021
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - R6
+     - slice
+     - rebuild with the macro grid's halo at 0.5 um above and below; final
+     - -28.6
+     - -394
+     - -0.0
+     -
+     - 0
+     - 48,445
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - E4
+     - slice
+     - ECO of R5 with the threshold swap, stopped after round 1
+     - -15.2
+     - -169
+     - 7.1
+     -
+     - 0
+     -
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - E5
+     - slice
+     - ECO of R6, two rounds
+     - -7.6
+     - -17
+     - 9.0
+     -
+     - 0
+     -
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - E6
+     - slice
+     - ECO of R6, three rounds to 25 ps; stopped on DRT-1231 in round 2
+     - -19.4
+     - -86
+     - 9.2
+     -
+     -
+     -
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - R7
+     - slice
+     - rebuild with no macro halo above and below; final
+     - -33.8
+     - -435
+     - 0.5
+     -
+     - 0
+     - 48,363
+     - `Closure, fourth pass <closure_fourth.rst>`_

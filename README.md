@@ -21,41 +21,43 @@ strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 ## Status
 
 The design is **not signed off**. Run records are in `runs/`; the latest
-pass is `runs/closure_third.rst` (commits `a5a8fe0` to the README's own
-commit). The slice figures below come from that pass; the top's routed
-figures still come from `runs/closure.rst` (R3, V7, V8) unless a row says
-otherwise.
+pass is `runs/closure_fourth.rst` (commits `c7ac0dd` to the README's own
+commit). Slice figures below come from that pass unless a row says
+otherwise; the top's routed figures still come from `runs/closure.rst`
+(R3, V7, V8), since the top was not detailed-routed after the first pass.
 
-- Slice, third pass: routed (R5, 25 minutes of detailed routing, no
-  violation), repaired by the ECO stage (E3: hold and clock slew closed) and
-  signed off as V11 and V12: everything passes except setup at SS, -24.5 ps
-  on the policer's profile lookup (30 endpoints), and the VSS drop, 0.551%
-  against 0.5%; both stand in `signoff/pending`. The SRAM clock taps now
-  settle within 11.2 ps of the mean register arrival, and the scan chains run
-  branch by branch of the clock tree, which halved the hold buffers after
-  the tree (3,378 against 5,692 that stopped at the buffer limit).
-- Top, third pass: the bridge takes the slices' read data one edge after
-  their answer, a two-cycle path with a bound checker (`make read-hold`, and
-  `make bridge-read-fault` for its planted fault); this removed the worst
-  path after the tree (-257.4 ps in T10). On the routed slice's views (T12)
-  the top reads setup -111.4 ps and hold -81.9 ps at FF after its tree, with
-  hold repair again at its 12% budget, and global route converges with no
-  overflow after 60 rounds but reads setup -473.9 ps and hold -190.0 ps on
-  its routes, which the flow does not repair (`SKIP_INCREMENTAL_REPAIR =
-  1`). With that repair switched on and the slices' dont_touch mark taken
-  off (T12-R, outside the committed flow), setup on the global routes came
-  to -119.9 ps before hold repair, which was still running at the end of the
-  pass.
-  The top was not detailed-routed in this pass.
-- The ECO stage ran on a routed level for the first time (slice, E1 to E3);
-  it now routes with the other wires in place, and writes its database
-  before extraction. It has not run on the top.
+- Slice, fourth pass: the grid beside the SRAMs was the cause of the open
+  VSS drop (V11: 0.551% in the first row above `u_committed_array`, whose
+  VSS rail reached M5 only through 5 to 7 um of rail; in R6, 0.603% above
+  tuple bank 3, where the M6 strap just above the upper banks was cut by the
+  macro grid's halo). The macro grid now has no halo above and below the
+  macros, and the slice was rebuilt from its floorplan (R7). The ECO's
+  setup repair now swaps threshold voltage first, repairs to a margin of its
+  own and survives a pin without access (DRT-1231) when no net is held.
+  SLICE_V13_LINE
+- Top, fourth pass: hold repair uses the kit's delay cells (HB1xp67 to
+  HB4xp67, which the platform bars with every `*xp*` cell), and delay cells
+  that cost setup at SS are made shorter afterwards. After the tree (T13, on
+  R5's views) 1,710 hold cells (5.9% of the cells) against 4,333 BUFx2 at
+  the 12% budget, and hold at FF -51.9 ps (TNS -243 ps) on the tree stage's
+  estimate. The flow now repairs on the global routes (T13-R): setup
+  -73.6 ps at SS after the repair (T12-R: -119.9 ps), worst the drop marks
+  of T3. On the global routes, however, hold reads -217.7 ps at FF on 1,876
+  endpoints: the tree is balanced and its hold repaired on an estimate of
+  the clock wires that the routes do not follow. The stage's hold repair
+  took hold to -58.2 ps (the drop marks) with 2,689 hold cells (8.8%) and
+  setup back to -194.8 ps; this run predates the trim. The top was not
+  detailed-routed in this pass.
+- The drop marks of T3 (`tm_fill` through the threshold compare) miss setup
+  by 80 ps at SS and hold by 70 ps at FF on the same path: with the top's
+  clock 500 to 850 ps deep, the 5% derates take 53 to 76 ps between the
+  port budgets' reference register and a port register, and an input path
+  gets no reconvergence credit. Delay cells cannot close it; a T3 clock that
+  comes earlier at FF only, a shallower tree or a faster compare can.
 
-The next pass must repair the top on its global routes (setup before hold),
-balance and shorten its register tree so that hold repair stays under 5%
-(the `axi_clk` delay chain matches `clk` at SS only, and costs up to 138 ps
-of hold at FF), close the slice's profile lookup and VSS drop, route the
-top on R5's views, and run `make signoff` from a clean checkout.
+The next pass must balance the top's tree and repair its hold on routed
+clock nets, close the drop marks by one of the means above, route the top on
+the slice's current views, and run `make signoff` from a clean checkout.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
