@@ -396,9 +396,10 @@ Open items
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF OPEN at both levels: 23 checks pass at the slice, 24 at the
-       top
-     - V6, V8
+     - SIGNOFF PASS at the slice (R7 with its ECO E7, 28 checks pass);
+       SIGNOFF OPEN at the top (24 checks pass), on R3 over R1's views: the
+       top has not been signed off on the current slice
+     - V13, V8
    * - Top setup and hold
      - setup -955.1 ps at SS, from the configuration bridge to the SSID
        row-gate enables (412 endpoints); hold -300.1 ps at SS and
@@ -413,24 +414,25 @@ Open items
        pins over 60 ps behind the delay chains of the tree
      - V7
    * - Slice timing
-     - setup -32.8 ps at SS on the configuration read, hold -18.4 ps at FF
-       on a tuple bank address; 3 data and 7 clock pins over their slew
-       limit
-     - V6
+     - met: setup +5.2 ps at SS, hold +0.3 ps at FF, no slew, capacitance
+       or clock slew miss
+     - V13
    * - Static drop
-     - top VSS 2.09% against 1.9%; slice 1.05% (VDD) and 0.83% (VSS)
+     - top VSS 2.09% against 1.9%; slice 0.384% (VDD) and 0.489% (VSS)
        against 0.5%; estimates
-     - V7, V6
+     - V7, V13
    * - Routing
      - top: 2 M4 and 1 M3 spacing violations and 1 M6 wire 0.3 um inside
-       ``u_slice6``; slice: 3 M4 spacing violations at stacked tuple banks
-     - V7, V6
+       ``u_slice6``; slice: none
+     - V7, V13
    * - Clock tree
      - being redesigned: every insertion delay above will change
      - K7, R3, H1
    * - ECO stage
-     - not yet built; ``HANDOFF_STAGE=7_eco`` takes it once it is
-     -
+     - built (``make slice-eco``, ``make top-eco``) and signed off on the
+       slice; not yet run on the top. No hand-off has been written from an
+       ECO database yet (``HANDOFF_STAGE=7_eco`` takes one)
+     - E7, V13
    * - Workload power and IR reports
      - written by the power scripts, which are not yet part of the flow;
        H1 ran with stand-in files, so its views hold no real report

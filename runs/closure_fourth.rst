@@ -243,3 +243,71 @@ The top's tree on R6's views (run T14) read, after its repairs::
 
 with 1,870 hold cells (6.4% of the cells). Its global route was stopped when
 the slice was rebuilt again (R7), whose views the top has not been run on.
+
+E6 (R6, three rounds to 25 ps) stopped in its second round::
+
+   [ERROR DRT-1231] Pin u_policer.profile_entry\[46\].profile\[0\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 682 eco: detailed route failed in round 2: DRT-1231
+
+With no net held (``ECO_HOLD_WIRES = 0``) the stage had nothing it could
+give up and stopped. It now takes the named nets' wires off and routes
+again in that case. Its first round had read -19.4 ps at SS on 13
+endpoints, against the repair's own +26.6 ps on placement estimates.
+
+E7 is the committed stage on R7 (8 threads): clean after two rounds, 30
+minutes in all (``reports/7_eco.txt``)::
+
+   state      corner   setup_wns  setup_tns  setup  hold_wns   hold_tns   hold   slew    cap  clock
+   6_final    slow         -33.8     -435.2     39      18.7        0.0      0      1      0      -
+   6_final    fast         202.7        0.0      0       0.5        0.0      0      0      0      -
+   6_final    typical      157.9        0.0      0      19.0        0.0      0      0      0      0
+   round 1    slow          -2.9       -3.3      2      18.7        0.0      0      0      0      -
+   round 1    typical      157.6        0.0      0      15.7        0.0      0      0      0      3
+   round 2    slow           5.2        0.0      0      18.8        0.0      0      0      0      -
+   round 2    fast         202.5        0.0      0       0.3        0.0      0      0      0      -
+   round 2    typical      157.6        0.0      0      15.7        0.0      0      0      0      0
+
+   round 1: 123 cells changed (5 new, 118 resized), 284 nets rerouted, ... 0 routing violations,
+      0 antenna violations, detailed route 737 s, round 857 s
+   round 2: 19 cells changed (1 new, 18 resized), 63 nets rerouted, ... 0 routing violations,
+      0 antenna violations, detailed route 854 s, round 947 s
+   No miss remains
+
+Round 1 resized 118 cells, most of them by a swap to a faster threshold,
+and took setup from -33.8 to -2.9 ps; round 2 buffered the three clock pins
+over 60 ps at TT and resized 18 more cells.
+
+The IR check alone on R7's final database (as for R6) read VDD 0.39% and
+VSS 0.49% (3.46 mV, at the same point above tuple bank 3), both within
+0.5%::
+
+   PASS  ir           2 of 2 items passed, 395 s
+
+Slice: sign-off (run V13)
+-------------------------
+
+The slice's pending rows (setup at SS and the VSS drop) were taken out of
+``signoff/pending`` and ``signoff run signoff/policy_slice.toml -j 12
+--record`` ran on E7 (``7_eco.odb`` and ``7_eco.gds`` of R7)::
+
+   PASS  slack        36 of 36 items passed, 88 s
+   PASS  ir           2 of 2 items passed, 379 s
+   PASS  drc          3 of 3 items passed, 318 s
+         note: the deck ran on 36 of the die's 156 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 360 s
+   figures: ... die_area_um2=15044 ... power_mw=17.188 period_ns=1.111 setup_slack_ns=0.005191 hold_slack_ns=0.000299 ...
+   SIGNOFF PASS policy_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +5.2 ps at SS and hold +0.3 ps at FF in the functional mode (the
+worst of both modes at every corner), the drop 0.384% on VDD and 0.489% on
+VSS (3.42 mV at ``clkload5``, 106.272, 48.06 um), with each SRAM at its
+specified power (estimates), mutants 29 of 30 and 19 of 20. Its notes say
+what the run left out: the DRC deck ran on 36 of 156 windows; 14,601
+markers in 15 rules that stock blocks break too are not judged; the SRAMs
+are black boxes at their LEF pins for DRC and LVS, and their power and the
+drop rest on their specified figures; activity comes from a run without
+cell delays; 130 of 17,931 compare points of the RTL check rest on random
+cycles. The figures went to ``runs/signoff.csv``.
+
+This is the slice's first SIGNOFF PASS. The top has not been signed off on
+these views: its last sign-off (V7, V8) is of R3 on R1's views.

@@ -750,3 +750,23 @@ left out.
      - 0
      - 48,363
      - `Closure, fourth pass <closure_fourth.rst>`_
+   * - E7
+     - slice
+     - ECO of R7, two rounds, clean
+     - 5.2
+     - 0
+     - 0.3
+     -
+     - 0
+     -
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - V13
+     - slice
+     - sign-off of E7: SIGNOFF PASS, 28 checks pass
+     - 5.2
+     - 0
+     - 0.3
+     -
+     - 0
+     -
+     - `Closure, fourth pass <closure_fourth.rst>`_

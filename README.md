@@ -34,7 +34,10 @@ otherwise; the top's routed figures still come from `runs/closure.rst`
   macros, and the slice was rebuilt from its floorplan (R7). The ECO's
   setup repair now swaps threshold voltage first, repairs to a margin of its
   own and survives a pin without access (DRT-1231) when no net is held.
-  SLICE_V13_LINE
+  R7 routed with no violation, its ECO (E7) closed setup in two rounds, and
+  its sign-off (V13) gives **SIGNOFF PASS** for `policy_slice`: 28 checks
+  pass, setup +5.2 ps at SS, hold +0.3 ps at FF, the drop 0.384% on VDD and
+  0.489% on VSS (SRAMs at their specified power, estimates).
 - Top, fourth pass: hold repair uses the kit's delay cells (HB1xp67 to
   HB4xp67, which the platform bars with every `*xp*` cell), and delay cells
   that cost setup at SS are made shorter afterwards. After the tree (T13, on
@@ -74,15 +77,15 @@ on the layouts named below.
 | Latency | at most 13 cycles | 11 cycles | B3, M3 |
 | Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the top, 13 of 13 at the slice | M3, V2 |
 | Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3, again on `82d133c` (two-cycle collection) |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2, again in V11 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2, again in V11 and V13 |
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: setup -24.5 ps (func SS), hold met (worst +10.0 ps, FF); top: setup -955.1 ps, hold -300.1 ps (SS) | V11 (`098d2ed`), V7 |
+| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top: setup -955.1 ps, hold -300.1 ps (SS) on R3; on the global routes of T13-R setup -194.8 ps, hold -58.2 ps (FF) | V13, V7, T13-R |
 | SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.472% (passes), VSS 0.551% (open); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates). Sum of the two levels' worst figures x 1.25: (2.09 + 0.551) x 1.25 = 3.30% against 3% (open; the top's figure is from V7) | V11, V7 |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.384%, VSS 0.489% (both pass); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates). Sum of the two levels' worst figures x 1.25: (2.09 + 0.489) x 1.25 = 3.22% against 3% (open; the top's figure is from V7, on R3 over R1) | V13, V7 |
 | Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 3.23% (top) + 1.70% (slice) = 4.93%, VSS 4.43% + 1.74% = 6.17% (open), with each workload's activity and the SRAMs at their specified figure (estimates) | W-R3 (`make workload-summary`) |
 | Idle standard-cell power | at most 15% of full load | 3.4% (4.23 of 123.1 mW, typical corner) | P-R3 (`make power-report`) |
 | Two pipes busy, six idle | at most 38% of full load | 27.1% (33.4 of 123.1 mW) | P-R3 |
@@ -106,7 +109,7 @@ specification, with the split between the levels kept as locked (1.9% and
 and T2 clock buffers and flops in the west strip. Both figures rest on the
 specified SRAM power and are estimates.
 
-The routed slice is shown in `doc/images/policy_slice_routed.png` (run R5),
+The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7),
 and the routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
 slices and the row channels the east-west buses.
