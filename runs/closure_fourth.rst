@@ -223,15 +223,35 @@ T16, 4 threads each, on R6's views) reads::
 T15 raised the clock nets' lowest routing layer from M4 to M5
 (``MIN_CLK_ROUTING_LAYER``), to make the routes follow the tree stage's
 estimate of clock wires as M5; T16 kept M4. Both gave the same figures to
-the digit, so that setting did not reach the router in this stage, and the
-question is left open. Timing the tree database with the platform's own
+the digit: the flow sources the platform's routing-layer settings
+(``FASTROUTE_TCL``, where ``MIN_CLK_ROUTING_LAYER`` is read) only in its
+floorplan stage, and the database keeps the layers set there, so the
+setting given to the global-route stage did not reach the router (runs T17
+and T18 below set the layers in the stage's hook). Timing the tree database with the platform's own
 wire estimate for clock and signal wires reads hold -196.5 ps at FF (TNS
 -86,302 ps), and with clock wires as M5 and signal wires as M2, M4 or M5,
 -71.5 to -77.5 ps (TNS -1,680 to -3,953 ps): the clock wires' estimate
 decides the top's hold, and the tree is balanced and its hold repaired on an
 estimate that the routes do not follow. The next pass has to balance the
 tree and repair hold on routed clock nets (a global route of the clock nets
-before the balance, or the balance repeated after the global route).
+before the balance, or the balance repeated after the global route), after
+reading the paths behind runs T17 and T18 below.
+
+T17 and T18 routed T13's tree database globally again, without repair and
+on R7's views (4 threads each), T17 with ``set_routing_layers -clock M5-M7``
+added after the stage's hook and T18 with the hook alone::
+
+   T17: global_route (global_routing): slow setup WNS -626.0 ps TNS -24133.7 ps, fast setup WNS -109.6 ps,
+           slow hold WNS -192.0 ps, fast hold WNS -263.5 ps
+   T18: global_route (global_routing): slow setup WNS -568.3 ps TNS -25806.8 ps, fast setup WNS -108.7 ps,
+           slow hold WNS -25.9 ps, fast hold WNS -78.7 ps
+
+Clock nets held to M5 and above make hold much worse, so the clock layers
+stay as the floorplan sets them (M4 and above). T18 and T16 differ only in
+the slice's views (R7 against R6, whose trees are the same and whose routes
+differ): hold at FF reads -78.7 ps on R7's and -251.5 ps on R6's. The cause
+of so large a difference was not isolated in this pass; the next pass
+should read the worst hold paths of both before changing the tree.
 
 The top's tree on R6's views (run T14) read, after its repairs::
 

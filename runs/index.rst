@@ -770,3 +770,23 @@ left out.
      - 0
      -
      - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T17
+     - top
+     - global route of T13 on R7's views, clock nets on M5 to M7, no repair
+     - -626.0
+     - -24,134
+     - -263.5
+     - 0
+     -
+     - 29,021
+     - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T18
+     - top
+     - as T17 with the clock layers of the floorplan (M4 and above)
+     - -568.3
+     - -25,807
+     - -78.7
+     - 0
+     -
+     - 29,021
+     - `Closure, fourth pass <closure_fourth.rst>`_
