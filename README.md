@@ -114,10 +114,9 @@ and the routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
 slices and the row channels the east-west buses.
 
-On a clean clone of commit `25bc76f`, `make ci` passed all
-thirteen of its steps in 11 minutes 40 seconds, with its three lanes side by
-side and two flow runs on the same machine (the top's bench, coverage and
-mutants, the longest lane, took 10 minutes).
+On a clean clone of commit `6b94561`, `make ci` passed all thirteen of its
+steps in 11 minutes 10 seconds, with its three lanes side by side and no
+other run on the machine.
 
 ## Using the repository
 
