@@ -331,3 +331,30 @@ cycles. The figures went to ``runs/signoff.csv``.
 
 This is the slice's first SIGNOFF PASS. The top has not been signed off on
 these views: its last sign-off (V7, V8) is of R3 on R1's views.
+
+Top: the committed flow on R7's views (run T19)
+-----------------------------------------------
+
+The slice's rebuild changed the views that the top's synthesis reads, so
+``make top-cts`` rebuilt the top from synthesis (8 threads, 16 minutes to
+the end of the tree stage)::
+
+   placed: slow setup WNS -162.5 ps, TNS -847.0 ps (tm_fill[12] -> pipe[3].u_egress_stage.t3_result[54])
+   Clock balance pass 2, chains clk_register_root 0 clk_slice_root 0 axi_clk_register_root 14:
+      clk registers 772.6 ps, slice flops 766.9 ps, axi_clk registers 780.1 ps
+   [INFO RSZ-0046] Found 1243 endpoints with hold violations.
+   hold_delay_cells_trim: 2 delay cells made shorter where their outputs missed setup
+   cts (placement): slow setup WNS -139.8 ps TNS -1364.2 ps, fast setup WNS 30.9 ps,
+      slow hold WNS -18.1 ps, fast hold WNS -76.1 ps, cells 28949 (4725.9 um2)
+
+The database holds 1,753 hold cells (6.1% of the cells). The project's clock
+report gives the register groups at SS and FF::
+
+   clk registers                  5403  slow  694.4  772.6  932.9 238.5  fast  459.9  514.2  623.7 163.8
+   axi_clk registers               125  slow  770.9  788.2  801.4  30.5  fast  435.7  447.2  462.4  26.7
+   T1 (descriptor port) registers   776  slow  711.7  767.0  858.3 146.6  fast  470.6  510.1  573.7 103.1
+   T3 (result port) registers      488  slow  790.3  802.2  826.1  35.7  fast  515.1  526.8  582.6  67.5
+
+The registers' spread at SS (238.5 ps, against 121.5 ps in T13) is twice
+the port register window on each side of the mean (55.6 ps). Global route
+was not run on T19 in this pass.

@@ -790,3 +790,13 @@ left out.
      -
      - 29,021
      - `Closure, fourth pass <closure_fourth.rst>`_
+   * - T19
+     - top
+     - committed flow from synthesis on R7's views, to the tree
+     - -139.8
+     - -1,364
+     - -76.1
+     -
+     -
+     - 28,949
+     - `Closure, fourth pass <closure_fourth.rst>`_

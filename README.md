@@ -49,8 +49,11 @@ otherwise; the top's routed figures still come from `runs/closure.rst`
   endpoints: the tree is balanced and its hold repaired on an estimate of
   the clock wires that the routes do not follow. The stage's hold repair
   took hold to -58.2 ps (the drop marks) with 2,689 hold cells (8.8%) and
-  setup back to -194.8 ps; this run predates the trim. The top was not
-  detailed-routed in this pass.
+  setup back to -194.8 ps; this run predates the trim. Rebuilt by the
+  committed flow on the current slice's views (T19), the top reads setup
+  -139.8 ps and hold -76.1 ps at FF after its tree, with 1,753 hold cells
+  (6.1%); its global route was not run. The top was not detailed-routed in
+  this pass.
 - The drop marks of T3 (`tm_fill` through the threshold compare) miss setup
   by 80 ps at SS and hold by 70 ps at FF on the same path: with the top's
   clock 500 to 850 ps deep, the 5% derates take 53 to 76 ps between the
