@@ -76,6 +76,63 @@ if {$root_gates != 8} {
   error "Expected 8 root gates on clk, found $root_gates"
 }
 
+# Give each region of the register branch a head of its own
+# The registers and gates of the branch stand in the west strip (T1, T2 and
+# the SSID table, about 280 sinks), the east strip (T3, 16 sinks) and the
+# north strip and row channels (the bridge, the reset and the root gates).
+# Built as one tree over the die (run T19), the east strip's sinks hung on
+# leaves in the west half: pipe 7's T3 gate was clocked from a leaf at
+# x 174 um through 380 um of wire buffers, so that its clock was mostly wire
+# delay, 17 ps earlier than the port budgets' reference register at SS and
+# 57 ps later at FF, and the drop marks missed setup and hold on one path.
+# With a head in each region, the tree builder builds each region's subtree
+# in its region and balances the heads against each other. A sink within
+# 20 um of a strip (the reset register, the drop threshold's gate) joins it.
+set slice_left [[$block getDieArea] xMax]
+set slice_right 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set slice_left [expr {min($slice_left, [[$inst getBBox] xMin])}]
+  set slice_right [expr {max($slice_right, [[$inst getBBox] xMax])}]
+}
+set register_net [[$register_root findITerm Y] getNet]
+set region_sinks [dict create west {} east {} centre {}]
+foreach iterm [$register_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x < $slice_left + 20 * $micron} {
+    dict lappend region_sinks west $iterm
+  } elseif {$x >= $slice_right - 20 * $micron} {
+    dict lappend region_sinks east $iterm
+  } else {
+    dict lappend region_sinks centre $iterm
+  }
+}
+dict for {region sinks} $region_sinks {
+  if {[llength $sinks] == 0} {
+    if {$region eq "centre"} continue
+    error "No register of clk in the $region region"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $sinks]
+  set head [top_branch_buffer $block $buffer_master clk_register_$region \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [[$head findITerm Y] getNet]
+  }
+  [$head findITerm A] connect $register_net
+  puts [format "Register branch: %d sinks under clk_register_%s at (%.1f, %.1f) um" $count $region \
+    [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]]
+}
+global_connect
+
 # Give axi_clk a head buffer too, for the same balancing
 set axi_net [[$block findBTerm axi_clk] getNet]
 set axi_box [[$block findBTerm axi_clk] getBBox]

@@ -75,6 +75,57 @@ foreach net [$block getNets] {
 }
 puts "Took the non-default rule off $relaxed clock nets"
 
+# Repair slew and capacitance on the global routes net by net
+# The stage's repair_design walks every net on the global routes: in run
+# T13-R it took 8,230 s for 30,774 nets, of which it changed 299. The nets
+# over a limit on the global routes are found first, every other net is held
+# (dont_touch) while the repair runs, and released after it, so the repair
+# does the same work on the nets that need it. A net within the margin of a
+# limit but not over it is left for the routed database's ECO stage.
+if {[info commands top_stock_repair_design_helper] eq ""} {
+  rename repair_design_helper top_stock_repair_design_helper
+  proc repair_design_helper {args} {
+    set block [ord::get_db_block]
+    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
+    set repair {}
+    set unparsed 0
+    foreach line [split $text "\n"] {
+      if {![string match {*(VIOLATED)*} $line]} continue
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      }
+      if {[llength $net] != 1} {
+        incr unparsed
+        continue
+      }
+      dict set repair [[sta::sta_to_db_net $net] getName] 1
+    }
+    if {$unparsed} {
+      error "repair_design_helper: $unparsed violation lines name no single net"
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
+      if {[$net getSigType] ni {SIGNAL}} continue
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    puts [format "Repairing %d nets over a slew or capacitance limit on the global routes, %d nets held" \
+      [dict size $repair] [llength $held]]
+    set failed [catch {log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose} result options]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
+    puts "After the repair: [llength [lsearch -all [split $text "\n"] {*(VIOLATED)*}]] pins over a limit"
+    return -options $options $result
+  }
+}
+
 # Delay cells for the hold repair on the global routes
 # The stage bars DONT_USE_CELLS again after global routing, so the delay cells
 # are freed as its timing repair starts (flow/scripts/hold_cells.tcl).
