@@ -800,3 +800,33 @@ left out.
      -
      - 28,949
      - `Closure, fourth pass <closure_fourth.rst>`_
+   * - X1
+     - top
+     - T19's placement, a clock head for each register region, to the tree
+     - -156.4
+     - -831
+     - -14.3
+     -
+     -
+     - 29,087
+     - `Closure, fifth pass <closure_fifth.rst>`_
+   * - X3
+     - top
+     - root gates and enable registers in fences of two cells: the placer stopped after one iteration
+     - -3,193.5
+     - -2,662,233
+     - -41.6
+     -
+     -
+     - 55,726
+     - `Closure, fifth pass <closure_fifth.rst>`_
+   * - X4
+     - top
+     - east-strip rule, root gates, enable and reset registers held through placement, regional heads, to the tree
+     - -222.5
+     - -3,084
+     - 1.7
+     -
+     -
+     - 29,045
+     - `Closure, fifth pass <closure_fifth.rst>`_
