@@ -21,7 +21,7 @@ strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 ## Status
 
 The design is **not signed off**. Run records are in `runs/`; the latest
-pass is `runs/closure_fourth.rst` (commits `c7ac0dd` to the README's own
+passes are `runs/closure_fourth.rst` and `runs/closure_fifth.rst` (commits `c7ac0dd` to the README's own
 commit). Slice figures below come from that pass unless a row says
 otherwise; the top's routed figures still come from `runs/closure.rst`
 (R3, V7, V8), since the top was not detailed-routed after the first pass.
@@ -61,9 +61,23 @@ otherwise; the top's routed figures still come from `runs/closure.rst`
   gets no reconvergence credit. Delay cells cannot close it; a T3 clock that
   comes earlier at FF only, a shallower tree or a faster compare can.
 
-The next pass must balance the top's tree and repair its hold on routed
-clock nets, close the drop marks by one of the means above, route the top on
-the slice's current views, and run `make signoff` from a clean checkout.
+- Top, fifth pass (`runs/closure_fifth.rst`, commits `91708ef` and
+  `cec5674`): the register branch of the top's tree now has a clock head in
+  each region (west strip, east strip, the rest), the gates between a slice
+  and the east strip are placed in that strip, and the root gates and their
+  enable registers are held beside the slices' clock pins through global
+  placement. On T19's placement the regional heads alone (X1) took the clk
+  registers' spread from 238.5 to 97.3 ps at SS and hold at FF after the
+  tree from -76.1 to -14.3 ps; with the placement changes (X4, which also
+  held the reset register, since undone) the drop marks read -56 to -71 ps
+  and hold was met after the tree, with 1,713 hold cells (5.9%). The
+  stage's slew repair on the global routes now repairs only the nets over a
+  limit. The committed flow (T20) was started and has no figures yet.
+
+The next pass must run the committed top flow through global route and
+judge it there, close the reset, drop-mark and read-collection paths named
+in the fifth pass's record, route the top on the slice's current views, and
+run `make signoff` from a clean checkout.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
