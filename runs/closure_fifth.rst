@@ -130,17 +130,33 @@ Committed flow (run T20)
 ------------------------
 
 The flow with the regional heads, the east-strip rule, the held root gates
-and enable registers and the repair wrapper (commit ``91708ef``) was started
-from placement in the build folder (``make top-grt``, 8 threads). It had not
-reached the tree stage when this pass ended, so it has no figures here; the
-next pass reruns it from a clean build.
+and enable registers and the repair wrapper (commit ``91708ef``) was run
+from placement in the build folder (``make top-grt``, 8 threads). Its
+detailed placement failed on one resizer buffer::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire14641
+   [ERROR DPL-0036] Detailed placement failed.
+
+X2's first try had failed the same way, and X2 with the east-strip rule
+alone failed at the tree instead: pipe 4's root gate was placed at
+(49.6, 210.6) um, 150 um from its slice's clock pin, the tree builder put a
+buffer between the gate and the pin, and the trunk script, which finds the
+root gates by a slice pin on their output net, found seven (``Expected 8
+root gates, found 7``). The cause of the legalization failure was not found
+in this pass. The two placement changes (east-strip rule, held root gates
+and enable registers) are therefore taken out of the committed flow again,
+which places as T19 did; the regional clock heads (X1, run on T19's
+placement) and the repair wrapper stay. The placement changes are recorded
+above for the next pass, with their figures.
 
 State at the end of this pass
 -----------------------------
 
 - Slice: unchanged, SIGNOFF PASS (V13, fourth pass).
-- Top: not routed in this pass. The tree-stage figures of X1 and X4 are the
-  latest; the remaining setup misses after the tree are the drop marks
+- Top: not routed in this pass. The committed flow places as T19 and builds
+  the tree as X1; X1's tree-stage figures are the committed flow's latest,
+  and X4's show what the placement changes, now taken out, gave; the remaining setup misses after the tree are the drop marks
   (-56 to -71 ps in X4), the core reset register's paths to the root gates
   and the slices' reset inputs (-23.6 ps in X1, where the register is free),
   and the bridge's collection of read data (-40 to -45 ps, where the select

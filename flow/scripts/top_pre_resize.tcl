@@ -14,18 +14,3 @@ foreach region [$block getRegions] {
 }
 
 source [file dirname [info script]]/port_registers.tcl
-
-# Release the cells that global placement held in place
-# (flow/scripts/pre_global_place.tcl: the root gates and their enable
-# registers)
-set released 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
-  if {![regexp {^u_root_gate_control\.gate} [$inst getName]]} continue
-  $inst setPlacementStatus PLACED
-  incr released
-}
-if {$released != 16} {
-  error "Expected 16 pinned cells to release, found $released"
-}
-puts "Released $released pinned cells for legalization"

@@ -61,18 +61,17 @@ otherwise; the top's routed figures still come from `runs/closure.rst`
   gets no reconvergence credit. Delay cells cannot close it; a T3 clock that
   comes earlier at FF only, a shallower tree or a faster compare can.
 
-- Top, fifth pass (`runs/closure_fifth.rst`, commits `91708ef` and
-  `cec5674`): the register branch of the top's tree now has a clock head in
-  each region (west strip, east strip, the rest), the gates between a slice
-  and the east strip are placed in that strip, and the root gates and their
-  enable registers are held beside the slices' clock pins through global
-  placement. On T19's placement the regional heads alone (X1) took the clk
-  registers' spread from 238.5 to 97.3 ps at SS and hold at FF after the
-  tree from -76.1 to -14.3 ps; with the placement changes (X4, which also
-  held the reset register, since undone) the drop marks read -56 to -71 ps
-  and hold was met after the tree, with 1,713 hold cells (5.9%). The
-  stage's slew repair on the global routes now repairs only the nets over a
-  limit. The committed flow (T20) was started and has no figures yet.
+- Top, fifth pass (`runs/closure_fifth.rst`): the register branch of the
+  top's tree now has a clock head in each region (west strip, east strip,
+  the rest). On T19's placement (X1) this took the clk registers' spread
+  from 238.5 to 97.3 ps at SS and hold at FF after the tree from -76.1 to
+  -14.3 ps (setup -156.4 ps, the drop marks). Placing the gates between a
+  slice and the east strip in that strip and holding the root gates and
+  their enable registers beside the slices' clock pins (X4) took the drop
+  marks to -56 to -71 ps and met hold after the tree, but the committed
+  flow with them (T20) failed detailed placement on one buffer
+  (DPL-0036), so they were taken out again. The stage's slew repair on the
+  global routes now repairs only the nets over a limit.
 
 The next pass must run the committed top flow through global route and
 judge it there, close the reset, drop-mark and read-collection paths named
