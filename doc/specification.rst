@@ -387,7 +387,15 @@ clock pin. A root gate passes the clock when its registered enable is set:
 - the cycle in which the slices see ``time_now[26:0]`` = 0 (the age step),
 - the top's core reset (``rst_n`` after its register) is asserted. This
   term also opens the gate directly, past the enable register, so that the
-  slices see every edge of even a one-cycle reset.
+  slices see every edge of even a one-cycle reset. The direct term comes
+  from a copy of the reset register kept for the eight root gates and placed
+  at their centre; the copy loads from ``rst_n`` at the same edge, so the
+  gates open in the same cycle as before.
+
+Each gate's enable and drain registers stand beside it, since the path from
+the enable register to the gate has about 500 ps less than a cycle (the gates
+sit at the head of the slices' branch), and the slice's busy output, which
+leaves the slice late in the cycle, reaches the drain logic there.
 
 A slice therefore stops completely while its pipe is idle, and wakes with
 its pipelines empty.

@@ -36,6 +36,7 @@ module policy_mapper (
 );
 
   wire         core_reset_n;
+  wire         gate_reset;
   wire         core_in_reset;
   wire         axi_sampled_reset_n;
   wire         axi_reset_n;
@@ -91,6 +92,7 @@ module policy_mapper (
     .rst_n               (rst_n),
     .axi_sampled_reset_n (axi_sampled_reset_n),
     .core_reset_n        (core_reset_n),
+    .gate_reset          (gate_reset),
     .core_in_reset       (core_in_reset),
     .axi_reset_n         (axi_reset_n)
   );
@@ -226,6 +228,7 @@ module policy_mapper (
   root_gate_control u_root_gate_control (
     .clk                 (clk),
     .core_reset_n        (core_reset_n),
+    .gate_reset          (gate_reset),
     .scan_en             (scan_en),
     .t1_valid            (t1_valid),
     .t2_valid            (t2_valid),

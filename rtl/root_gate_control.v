@@ -3,6 +3,7 @@
 module root_gate_control (
   input  wire       clk,
   input  wire       core_reset_n,
+  input  wire       gate_reset,
   input  wire       scan_en,
   input  wire [7:0] t1_valid,
   input  wire [7:0] t2_valid,
@@ -40,10 +41,11 @@ module root_gate_control (
       // Open the gate in the first cycle of the core reset
       // The reset term bypasses the enable register, so a slice sees every
       // edge of even a one-cycle reset. Taken from the pin instead, it was a
-      // half-cycle path across the die.
+      // half-cycle path across the die. gate_reset is the reset register's
+      // copy kept for the root gates (reset_control).
       clock_gate u_root_gate (
         .clk         (clk),
-        .enable      (enable || !core_reset_n),
+        .enable      (enable || gate_reset),
         .test_enable (scan_en),
         .gated_clk   (slice_clk[s])
       );

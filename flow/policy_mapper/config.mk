@@ -44,6 +44,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tc
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_resize.tcl
 export PORT_REGISTER_PORTS = tm_result*
 export SCAN_CHAINS = clk:32 clk:33 axi_clk:34
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 
 # Clock tree
