@@ -57,11 +57,18 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 
 # Routing
-# Slew, capacitance, setup and hold are repaired on the global routes: without
-# it, run T12 read setup -473.9 ps on nets that only the routes showed (a
-# write-data broadcast at 1.3 ns of slew), and the repair took it to -119.9 ps
-# (run T12-R)
-export SKIP_INCREMENTAL_REPAIR = 0
+# Slew, capacitance, setup and hold are not repaired on the global routes but
+# on the extracted wires of the routed database, by the ECO stage (make
+# top-eco). On the global routes, each buffer that a repair inserts is routed
+# at once so that its parasitics can be read, and the router's incremental
+# route takes seconds a buffer here: run T13-R took 8,230 s for the slew
+# repair and 1,922 s for the timing repair, and in runs T21 and X7 the slew
+# repair of 391 and 397 nets went at about six nets a minute, with or without
+# congestion allowed in those routes (a stack sample showed the maze router).
+# The stage still reports timing, slew and capacitance on the global routes
+# (flow/scripts/top_post_global_route.tcl), and detailed routing is judged by
+# them.
+export SKIP_INCREMENTAL_REPAIR = 1
 # With the edge strips fenced, 30 rounds left 31 overflows at the slices' west
 # pin edges, and the count was still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose

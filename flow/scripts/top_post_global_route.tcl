@@ -7,6 +7,16 @@ top_restore_slices
 source [file dirname [info script]]/slice_summary.tcl
 slice_summary global_route global_routing
 
+# Count the pins over a slew or capacitance limit on the global routes
+# They are left to the ECO stage on the routed database (SKIP_INCREMENTAL_REPAIR
+# in the flow configuration); the count tells whether detailed routing can
+# start.
+foreach check {max_slew max_capacitance} {
+  tee -quiet -variable text [list report_check_types -$check -violators]
+  set pins [llength [lsearch -all [split $text "\n"] {*(VIOLATED)*}]]
+  puts "Global routes: $pins pins over the $check limit"
+}
+
 # Check the router's gcell grid against the one the floorplan assumed
 set grid [[ord::get_db_block] getGCellGrid]
 set grid_x [$grid getGridX]
