@@ -57,18 +57,12 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 
 # Routing
-# Slew, capacitance, setup and hold are not repaired on the global routes but
-# on the extracted wires of the routed database, by the ECO stage (make
-# top-eco). On the global routes, each buffer that a repair inserts is routed
-# at once so that its parasitics can be read, and the router's incremental
-# route takes seconds a buffer here: run T13-R took 8,230 s for the slew
-# repair and 1,922 s for the timing repair, and in runs T21 and X7 the slew
-# repair of 391 and 397 nets went at about six nets a minute, with or without
-# congestion allowed in those routes (a stack sample showed the maze router).
-# The stage still reports timing, slew and capacitance on the global routes
-# (flow/scripts/top_post_global_route.tcl), and detailed routing is judged by
-# them.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, setup and hold are repaired on the global routes: without
+# it, run T12 read setup -473.9 ps on nets that only the routes showed (a
+# write-data broadcast at 1.3 ns of slew), and T22 read -655.4 ps with 1,441
+# pins over the slew limit. The repairs time the nets they change on
+# placement estimates (flow/scripts/top_pre_global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 # With the edge strips fenced, 30 rounds left 31 overflows at the slices' west
 # pin edges, and the count was still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
@@ -81,9 +75,17 @@ export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/policy_slice/results/6_final.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl
 # ECO
-# As the slice's (make top-eco), with the ECO'd slice's views
+# As the slice's (make top-eco), with the ECO'd slice's views. The top's slew,
+# capacitance and timing repairs all run here, on the extracted wires
+# (SKIP_INCREMENTAL_REPAIR above). Setup is repaired to 20 ps, since the
+# repair reads changed nets on placement estimates, which read the slice's
+# setup up to 26 ps better than the extraction after the route (run E4).
+# The changed nets are routed with every other wire in place but not held,
+# as in the slice's ECO (run E1: held wires left shorts at new buffers' pins).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
 export ECO_ROUNDS = 2
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_WIRES = 0
 export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R

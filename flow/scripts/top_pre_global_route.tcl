@@ -74,3 +74,97 @@ foreach net [$block getNets] {
   }
 }
 puts "Took the non-default rule off $relaxed clock nets"
+
+# Time the repairs' changes on placement estimates
+# The repairs on the global routes read every net's parasitics from its
+# global route. Each net that a repair changes would be routed again at once,
+# and the router's incremental route took seconds a buffer here: run T13-R
+# spent 8,230 s in repair_design and 1,922 s in repair_timing, and runs T21
+# and X7 repaired about six nets a minute (a stack sample showed the maze
+# router under the parasitics update). As in the ECO stage on the routed
+# database, the changed nets get placement estimates while every other net
+# keeps its global route's parasitics. The router records the nets that a
+# repair changes from the start of an incremental route, and routes them once
+# at its end, after the new cells are legalized.
+proc top_repair_begin {} {
+  global_route -start_incremental
+  est::set_parasitics_src placement
+}
+proc top_repair_end {name} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_top_$name.rpt
+  estimate_parasitics -global_routing
+}
+
+# Repair slew and capacitance on the global routes net by net
+# The nets over a limit on the global routes are found first, every other
+# net is held (dont_touch) while the repair runs, and released after it, so
+# the repair changes only the nets that need it. A net within the margin of a
+# limit but not over it is left for the routed database's ECO stage.
+if {[info commands top_stock_repair_design_helper] eq ""} {
+  rename repair_design_helper top_stock_repair_design_helper
+  proc repair_design_helper {args} {
+    set block [ord::get_db_block]
+    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
+    set repair {}
+    set unparsed 0
+    foreach line [split $text "\n"] {
+      if {![string match {*(VIOLATED)*} $line]} continue
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      }
+      if {[llength $net] != 1} {
+        incr unparsed
+        continue
+      }
+      dict set repair [[sta::sta_to_db_net $net] getName] 1
+    }
+    if {$unparsed} {
+      error "repair_design_helper: $unparsed violation lines name no single net"
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
+      if {[$net getSigType] ni {SIGNAL}} continue
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    top_repair_begin
+    puts [format "Repairing %d nets over a slew or capacitance limit on the global routes, %d nets held" \
+      [dict size $repair] [llength $held]]
+    set failed [catch {log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose} result options]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    if {$failed} {
+      return -options $options $result
+    }
+    top_repair_end repair_design
+    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
+    puts "After the repair: [llength [lsearch -all [split $text "\n"] {*(VIOLATED)*}]] pins over a limit"
+    return -options $options $result
+  }
+}
+
+# The timing repair removes no buffer: on a small block (the platform's gcd),
+# a buffer removal after the slew repair's incremental route stopped it with
+# GRT-0013 (a net missing from the router's structures).
+
+# Delay cells for the hold repair on the global routes
+# The stage bars DONT_USE_CELLS again after global routing, so the delay cells
+# are freed as its timing repair starts (flow/scripts/hold_cells.tcl).
+source [file dirname [info script]]/hold_cells.tcl
+if {[info commands top_stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper top_stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    hold_delay_cells_free
+    top_repair_begin
+    top_stock_repair_timing_helper -skip_buffer_removal {*}$args
+    hold_delay_cells_trim $::env(HOLD_SLACK_MARGIN)
+    top_repair_end repair_timing
+  }
+}
