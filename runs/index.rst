@@ -830,3 +830,83 @@ left out.
      -
      - 29,045
      - `Closure, fifth pass <closure_fifth.rst>`_
+   * - X5
+     - top
+     - T20's placement scripts with the hook that takes cells off the slices, to the tree
+     - -104.8
+     - -1,449
+     - -34.5
+     -
+     -
+     - 29,142
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - X6
+     - top
+     - a reset register of their own for the root gates, synthesis to the tree
+     - -151.7
+     - -498
+     - -20.3
+     -
+     -
+     - 29,098
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - X7
+     - top
+     - X6 with the gates' drain registers held beside them, to the tree
+     - -92.6
+     - -562
+     - -8.9
+     -
+     -
+     - 29,187
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - X8
+     - top
+     - X7 with a select in place of the drop-mark compare (taken back)
+     - -256.8
+     - -10,598
+     - -66.4
+     -
+     -
+     - 31,176
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - T22
+     - top
+     - X7's tree in the build folder, global route without repair
+     - -655.4
+     - -43,815
+     - -105.7
+     - 0
+     -
+     - 29,187
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - T23
+     - top
+     - T22's global route with repairs on placement estimates
+     - -512.1
+     - -9,605
+     - 0.8
+     - 0
+     -
+     - 30,498
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - X9
+     - top
+     - edge-strip cells out of the array before legalization, to the global route with repairs
+     - -193.4
+     - -1,806
+     - 6.0
+     - 0
+     -
+     - 29,864
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - X10
+     - top
+     - X9's tree, global route with up to three rounds of slew repair
+     - -158.6
+     - -1,672
+     - 6.0
+     - 0
+     -
+     - 29,865
+     - `Closure, sixth pass <closure_sixth.rst>`_

@@ -73,9 +73,28 @@ otherwise; the top's routed figures still come from `runs/closure.rst`
   (DPL-0036), so they were taken out again. The stage's slew repair on the
   global routes now repairs only the nets over a limit.
 
-The next pass must run the committed top flow through global route and
-judge it there, close the reset, drop-mark and read-collection paths named
-in the fifth pass's record, route the top on the slice's current views, and
+- Top, sixth pass (`runs/closure_sixth.rst`): T20's detailed placement
+  failure was one resizer buffer 25 um inside a slice, beyond the
+  legalizer's window; a hook before legalization now moves every cell over
+  a slice to its edge, and every array cell whose pins lie in an edge strip
+  to that strip, which took the descriptor ports' input buffers out of the
+  row channels (on T23's global routes, 280 of 390 nets routed over three
+  times their span joined a west-strip cell to one in a row channel). The
+  root gates' reset term comes from a register of its own at their centre,
+  and each gate's enable and drain registers stand beside it (RTL and
+  placement; bench, coverage and mutants as before). The repairs on the
+  global routes time the nets they change on placement estimates and take
+  about a minute (T13-R: 2.8 hours). After the tree (X9) setup reads
+  -54.1 ps and hold at FF -13.7 ps; on the global routes (X9) setup
+  -193.4 ps, hold met, 130 pins over the slew limit, no overflow; with three
+  rounds of slew repair (X10, not yet in the flow) -158.6 ps. Hold cells
+  are about 9% of the top's cells, against 5%.
+
+The next pass must close the top's remaining setup on the global routes
+(the slices' T2 descriptor inputs in the east column and the slew pins the
+repair leaves, the drop marks, whose setup and hold cannot both be met on
+this tree, the bridge's read collection, the slices' reset inputs), bring
+the hold cells to 5%, run the top's ECO and sign-off on the routed top, and
 run `make signoff` from a clean checkout.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
