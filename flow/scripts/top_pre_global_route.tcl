@@ -99,54 +99,69 @@ proc top_repair_end {name} {
 # Repair slew and capacitance on the global routes net by net
 # The nets over a limit on the global routes are found first, every other
 # net is held (dont_touch) while the repair runs, and released after it, so
-# the repair changes only the nets that need it. A net within the margin of a
-# limit but not over it is left for the routed database's ECO stage.
+# the repair changes only the nets that need it. The changed nets are routed
+# again, and a net whose new pieces take a long way round is over a limit
+# again: the repair runs again on the new routes while the count of pins
+# over a limit falls, at most three times (run X9: one round repaired 162
+# nets, and 144 pins were over a limit after it). A net within the margin of a limit but not over it is left for the
+# routed database's ECO stage.
+proc top_limit_violations {} {
+  tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
+  set nets {}
+  set pins 0
+  set unparsed 0
+  foreach line [split $text "\n"] {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    incr pins
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {[llength $net] != 1} {
+      incr unparsed
+      continue
+    }
+    dict set nets [[sta::sta_to_db_net $net] getName] 1
+  }
+  if {$unparsed} {
+    error "top_limit_violations: $unparsed violation lines name no single net"
+  }
+  return [list $pins $nets]
+}
 if {[info commands top_stock_repair_design_helper] eq ""} {
   rename repair_design_helper top_stock_repair_design_helper
   proc repair_design_helper {args} {
     set block [ord::get_db_block]
-    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
-    set repair {}
-    set unparsed 0
-    foreach line [split $text "\n"] {
-      if {![string match {*(VIOLATED)*} $line]} continue
-      set name [lindex $line 0]
-      set pin [get_pins -quiet $name]
-      if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-      } else {
-        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    lassign [top_limit_violations] pins repair
+    for {set round 1} {$round <= 3 && $pins > 0} {incr round} {
+      set held {}
+      foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
+        if {[$net getSigType] ni {SIGNAL}} continue
+        $net setDoNotTouch 1
+        lappend held $net
       }
-      if {[llength $net] != 1} {
-        incr unparsed
-        continue
+      top_repair_begin
+      puts [format "Round %d: repairing %d nets with %d pins over a slew or capacitance limit on the global routes, %d nets held" \
+        $round [dict size $repair] $pins [llength $held]]
+      set failed [catch {log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose} result options]
+      foreach net $held {
+        $net setDoNotTouch 0
       }
-      dict set repair [[sta::sta_to_db_net $net] getName] 1
+      if {$failed} {
+        return -options $options $result
+      }
+      top_repair_end repair_design_$round
+      set before $pins
+      lassign [top_limit_violations] pins repair
+      puts "After round $round: $pins pins over a limit"
+      if {$pins >= $before} {
+        break
+      }
     }
-    if {$unparsed} {
-      error "repair_design_helper: $unparsed violation lines name no single net"
-    }
-    set held {}
-    foreach net [$block getNets] {
-      if {[$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
-      if {[$net getSigType] ni {SIGNAL}} continue
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-    top_repair_begin
-    puts [format "Repairing %d nets over a slew or capacitance limit on the global routes, %d nets held" \
-      [dict size $repair] [llength $held]]
-    set failed [catch {log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose} result options]
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
-    if {$failed} {
-      return -options $options $result
-    }
-    top_repair_end repair_design
-    tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators]
-    puts "After the repair: [llength [lsearch -all [split $text "\n"] {*(VIOLATED)*}]] pins over a limit"
-    return -options $options $result
   }
 }
 
