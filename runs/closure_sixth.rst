@@ -239,3 +239,75 @@ fell, at most three times::
 The rounds gained 35 ps of setup and 13 slew pins on X9; about 116 pins
 stay over the limit, which the repair, timing its new pieces on placement
 estimates, does not see.
+
+Routed top R8 (X9 in the build folder)
+--------------------------------------
+
+X9's databases from ``3_4_place_resized`` to ``5_1_grt`` (commit
+``d9589e6``, the slew repair in one round) were copied into the build folder
+and its stamps set; ``make top-final`` (8 threads) then routed and finished
+the top. Detailed routing took 5,738 s (96 minutes, 31 GB at its peak) and
+ended after 64 rounds with one violation (M4 spacing between ``u_slice4``
+and ``net478`` at the slice's west edge, (48.35, 156.73) um). The flow's
+final report on the extracted wires::
+
+   final (extracted): slow setup WNS -130.1 ps TNS -1881.2 ps, fast setup WNS 31.4 ps,
+      slow hold WNS 8.8 ps, fast hold WNS -44.1 ps
+
+The top's ECO stage was not run on R8 in this pass (its input keys changed
+with commit ``e6c904e``, and there was no time for the routes again).
+
+Sign-off on R8 before its ECO (run S-R8)
+----------------------------------------
+
+``signoff run`` with the top's configuration pointed at ``6_final`` instead
+of ``7_eco``, ``--only routing,antenna,power,ir,slack,clocks,electrical``
+(a partial run, no sign-off; DRC, LVS and the function checks were not
+run)::
+
+   N/A   antenna      the kit has no antenna rules
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 173 pins over; worst wire18301/A 0.6553 ns (at most 0.32), input481/A 0.6466 ns
+   FAIL  slack        21 of 30 items passed
+         fail setup/func/SS: -0.28928 ns, scan_in[33] to pipe[1].u_ingress_stage.t2_desc[69]$_DFF_P_/SI;
+              24 of 12807 endpoints miss, by 2.091 ns in all
+         fail hold/func/FF: -0.044118 ns, u_axi_slave.write_data[1]$_DFF_P_/QN to
+              u_config_bridge.command_wdata[1]$_DFF_P_/D; 160 of 12807 endpoints miss, by 1.14 ns in all
+         fail output_hold/func/FF: -0.027864 ns, pipe[1].u_egress_stage.t3_result[29]$_DFF_P_/QN to
+              tm_result[93]; 124 of 570 endpoints miss
+   PASS  power        4 of 4 items passed (147.71 mW, SRAMs at their specified figure)
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk: 0.11388 ns (at most 0.05555), pipe[6].u_egress_stage.t3_result[55]$_DFF_P_/CLK
+              at 0.772, mean 0.8859; 499 of 1277 port registers over
+         fail slew/func/TT: 113.3 ps (at most 60), u_config_bridge.command_wdata[2]$_DFF_P_/CLK; 36 of 5529 pins over
+   PASS  ir           2 of 2 items passed
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M4: 1, inst:u_slice4 and net478 at 48.353 156.732 um
+
+The static drop at full load (SRAMs at their specified power, an estimate)
+is 1.55% (10.9 mV) on VDD and 1.34% (9.4 mV) on VSS, both within the
+top's 1.9%. With the slice's 0.489% (V13), the two levels add up to
+(1.55 + 0.489) x 1.25 = 2.55% at 1.25 times full load, within the 3% of the
+specification (V7 on R3: 2.09% on VSS and 3.22% for the sum).
+
+Against V7 (R3): setup -955.1 -> -289.3 ps, with 24 endpoints missing (the
+worst a scan input into a T2 register's scan input, then the drop marks
+and the T2 descriptor bits into the east column's slices, -110 to -119 ps);
+hold -300.1 (SS) and -244.7 (FF) -> met at SS and -44.1 ps at FF; slew pins
+2,299 -> 173; capacitance pins 63 -> 0; port register skew 177 -> 114 ps;
+routing violations 4 -> 1. The shift mode meets setup at every corner.
+
+State at the end of this pass
+-----------------------------
+
+- Slice: unchanged, SIGNOFF PASS (V13).
+- Top: routed (R8) on commit ``d9589e6``; partial sign-off S-R8 above; the
+  top's ECO and a full sign-off run remain. The flow now repeats the slew
+  repair on the global routes (X10, commit ``e6c904e``), which R8 predates.
+- Open for the top, from S-R8: the scan inputs' paths to the T1 and T2
+  registers (scan_in[32], [33]), the drop marks (setup and hold on one
+  path), the T2 descriptor bits into the east column's slices, the slices'
+  reset inputs, hold at FF into the bridge (160 endpoints) and at the
+  tm_result ports, 173 slew pins, port register skew (114 ps against
+  55.6 ps), 36 register clock pins over 60 ps at TT, one M4 spacing at
+  ``u_slice4``'s west edge, and hold cells at about 9% of the cells.

@@ -910,3 +910,23 @@ left out.
      -
      - 29,865
      - `Closure, sixth pass <closure_sixth.rst>`_
+   * - R8
+     - top
+     - X9 in the build folder, detailed route and final (ECO not run)
+     - -130.1
+     - -1,881
+     - -44.1
+     - 0
+     - 1
+     - 29,864
+     - `Closure, sixth pass <closure_sixth.rst>`_
+   * - S-R8
+     - top
+     - sign-off on R8's 6_final, routing, power, IR, slack, clocks and electrical only (partial)
+     - -289.3
+     - -2,091
+     - -44.1
+     -
+     - 1
+     -
+     - `Closure, sixth pass <closure_sixth.rst>`_

@@ -14,17 +14,19 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper` (run R3 in `runs/`): eight `policy_slice` partitions in
+*Routed `policy_mapper` (run R8 in `runs/`, commit `d9589e6`): eight `policy_slice` partitions in
 two columns of four rows, the descriptor pins and the SSID lookup in the west
 strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 
 ## Status
 
 The design is **not signed off**. Run records are in `runs/`; the latest
-passes are `runs/closure_fourth.rst` and `runs/closure_fifth.rst` (commits `c7ac0dd` to the README's own
-commit). Slice figures below come from that pass unless a row says
-otherwise; the top's routed figures still come from `runs/closure.rst`
-(R3, V7, V8), since the top was not detailed-routed after the first pass.
+passes are `runs/closure_fourth.rst`, `runs/closure_fifth.rst` and
+`runs/closure_sixth.rst` (commits `c7ac0dd` to the README's own commit).
+Slice figures below come from the fourth pass unless a row says otherwise.
+The top's routed figures come from R8 (commit `d9589e6`) and the partial
+sign-off run S-R8 on its `6_final`, before the top's ECO, which was not
+run; the top's last whole sign-off run is still V7/V8 on R3.
 
 - Slice, fourth pass: the grid beside the SRAMs was the cause of the open
   VSS drop (V11: 0.551% in the first row above `u_committed_array`, whose
@@ -87,15 +89,21 @@ otherwise; the top's routed figures still come from `runs/closure.rst`
   about a minute (T13-R: 2.8 hours). After the tree (X9) setup reads
   -54.1 ps and hold at FF -13.7 ps; on the global routes (X9) setup
   -193.4 ps, hold met, 130 pins over the slew limit, no overflow; with three
-  rounds of slew repair (X10, not yet in the flow) -158.6 ps. Hold cells
-  are about 9% of the top's cells, against 5%.
+  rounds of slew repair (X10, now in the flow) -158.6 ps. Hold cells
+  are about 9% of the top's cells, against 5%. X9 routed as R8 with one
+  violation (M4 spacing at `u_slice4`'s west edge); S-R8 read setup
+  -289.3 ps at SS on 24 endpoints (a scan input, the drop marks, T2
+  descriptor bits into the east column), hold -44.1 ps at FF on 160
+  endpoints, 173 slew pins, port register skew 114 ps, and a static drop of
+  1.55% (VDD) and 1.34% (VSS), both within the top's 1.9%.
 
-The next pass must close the top's remaining setup on the global routes
-(the slices' T2 descriptor inputs in the east column and the slew pins the
-repair leaves, the drop marks, whose setup and hold cannot both be met on
-this tree, the bridge's read collection, the slices' reset inputs), bring
-the hold cells to 5%, run the top's ECO and sign-off on the routed top, and
-run `make signoff` from a clean checkout.
+The next pass must close the top's remaining setup (the slices' T2
+descriptor inputs in the east column and the slew pins the repair leaves,
+the scan inputs into the T1 and T2 registers, the drop marks, whose setup
+and hold cannot both be met on this tree, the slices' reset inputs), hold
+at FF into the bridge and at the result ports, bring the hold cells to 5%,
+run the top's ECO and a whole sign-off run on the routed top, and run
+`make signoff` from a clean checkout.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
@@ -116,11 +124,11 @@ on the layouts named below.
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top: setup -955.1 ps, hold -300.1 ps (SS) on R3; on the global routes of T13-R setup -194.8 ps, hold -58.2 ps (FF) | V13, V7, T13-R |
+| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R8 before its ECO: setup -289.3 ps (SS, 24 endpoints), hold -44.1 ps (FF, 160 endpoints), output hold -27.9 ps (FF) (open) | V13, S-R8 (partial) |
 | SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.384%, VSS 0.489% (both pass); top VSS 2.09% (open), VDD 1.82% (passes, 147 mW), at full load, SRAMs at their specified power (estimates). Sum of the two levels' worst figures x 1.25: (2.09 + 0.489) x 1.25 = 3.22% against 3% (open; the top's figure is from V7, on R3 over R1) | V13, V7 |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.384%, VSS 0.489% (both pass); top on R8 VDD 1.55%, VSS 1.34% (both pass, 147.7 mW), at full load, SRAMs at their specified power (estimates). Sum of the two levels' worst figures x 1.25: (1.55 + 0.489) x 1.25 = 2.55% against 3% (met on R8 before its ECO; V7 on R3 read 3.22%) | V13, S-R8 (partial) |
 | Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 3.23% (top) + 1.70% (slice) = 4.93%, VSS 4.43% + 1.74% = 6.17% (open), with each workload's activity and the SRAMs at their specified figure (estimates) | W-R3 (`make workload-summary`) |
 | Idle standard-cell power | at most 15% of full load | 3.4% (4.23 of 123.1 mW, typical corner) | P-R3 (`make power-report`) |
 | Two pipes busy, six idle | at most 38% of full load | 27.1% (33.4 of 123.1 mW) | P-R3 |
@@ -145,7 +153,7 @@ and T2 clock buffers and flops in the west strip. Both figures rest on the
 specified SRAM power and are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7),
-and the routed top in `doc/images/policy_mapper_routed.png` (run R3): the edge
+and the routed top in `doc/images/policy_mapper_routed.png` (run R8): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
 slices and the row channels the east-west buses.
 
