@@ -157,9 +157,9 @@ and the routed top in `doc/images/policy_mapper_routed.png` (run R8): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
 slices and the row channels the east-west buses.
 
-On a clean clone of commit `6b94561`, `make ci` passed all thirteen of its
-steps in 11 minutes 10 seconds, with its three lanes side by side and no
-other run on the machine.
+On a clean clone of commit `6c56ff3`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 12 minutes 24 seconds with an empty home folder,
+its three lanes side by side and no other run on the machine.
 
 ## Using the repository
 
