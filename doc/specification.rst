@@ -400,6 +400,49 @@ leaves the slice late in the cycle, reaches the drain logic there.
 A slice therefore stops completely while its pipe is idle, and wakes with
 its pipelines empty.
 
+The tree has two branches, each from a head buffer beside the ``clk`` pin:
+the slice branch (``clk_slice_root``, the trunk to the eight root gates) and
+the register branch (``clk_register_root``), which has a head of its own in
+each region: ``clk_register_west`` (T1, T2 and the SSID table),
+``clk_register_east`` (T3 and the drop threshold) and
+``clk_register_centre`` (the bridge, the reset registers and the root gates'
+enable and drain registers). ``axi_clk`` has one head,
+``axi_clk_register_root``. Arrivals are taken midway between the early and
+the late clock paths, as the port budgets take them, and a slice's flops at
+its clock pin plus its insertion delay (the mean of its timing view's
+early and late clock tree paths). The branches and regions are brought
+together three times, each at the slow corner:
+
+1. after the tree is built, on placement estimates: a delay chain before
+   ``clk_register_root`` or ``clk_slice_root`` puts the slices' flops at the
+   mean of the ``clk`` registers, and one before ``axi_clk_register_root``
+   puts the ``axi_clk`` registers there too;
+2. on the global routes, before the repairs: where a region's registers, the
+   slices' flops or the registers as a whole come more than 10 ps before
+   their reference, copies of the head go in right after it (the east
+   region to the ``clk`` registers' mean, then the slices and the registers
+   to each other). Routed, the regions part from the estimates: on the
+   routed top R8 the east region came 103 ps and the slices 44 ps before the
+   ``clk`` registers' mean;
+3. on the routed database, in the ECO stage, the same on the extracted wires.
+
+Only delay is added, so a region that comes later than the mean stays
+where it is. The budgets, at the slow corner:
+
+- port registers (T1 and T3): within 55.6 ps (5% of the period) of the
+  ``clk`` registers' mean, the port register skew limit;
+- the slice boundary: the slices' flops within 10 ps of the ``clk``
+  registers' mean, the slices' clock pins within their trunk's spread;
+- the east region: its mean within 10 ps of the ``clk`` registers' mean;
+- ``axi_clk`` registers: at the ``clk`` registers' mean within 10 ps after
+  the tree. At the fast corner they come earlier (69 ps in run X9), since
+  the chain's cells scale more across corners than the tree's wires; the
+  hold repair covers the crossings into ``clk``.
+
+The project's clock report (``make top-cts``) gives each region's
+registers, T1 and T3, and each slice's pin and flops at both corners, on the
+tree's placement estimates.
+
 Inside each slice, unit gates load the stage data registers only for a valid
 slot, and profile, mask and staging flops only on a write. Every gate is an
 ASAP7 ICG cell behind the wrapper ``clock_gate``, with its test enable on
@@ -478,13 +521,16 @@ mid-width on its north edge.
        with its 12 um channel above
    * - west strip
      - 45.97 wide
-     - ``desc_*`` pins, T1, the four SSID table copies and T2 of all pipes
+     - ``desc_*`` pins, T1, the four SSID table copies and T2 of all pipes;
+       the ends of the top's own scan chains (``scan_in[34:32]``,
+       ``scan_out[32]``) within 10 um of the edge's middle, where the chains
+       start
    * - east strip
      - 34.17 wide
      - T3, ``tm_*`` pins
    * - north strip
      - 5.40 high
-     - ``s_axi_*``, ``scan_*``, ``clk``, ``axi_clk`` and ``rst_n`` pins, AXI slave,
+     - ``s_axi_*``, the other ``scan_*``, ``clk``, ``axi_clk`` and ``rst_n`` pins, AXI slave,
        configuration bridge, ``time_now``
    * - die
      - 595.08 x 297.54

@@ -44,7 +44,7 @@ if {$level eq "policy_slice"} {
 } else {
   set top_layer M7
   set keep_out 1.0
-  set sides {desc_* left tm_* right * top}
+  set sides {desc_* left tm_* right {scan_in\[3[234]\]} left {scan_out\[32\]} left * top}
 }
 
 # Routing layers

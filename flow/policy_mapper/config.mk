@@ -67,6 +67,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # pin edges, and the count was still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.tcl
+# Heads brought to a reference on the global routes, before the repairs
+# (head:reference:corner; flow/scripts/clock_heads.tcl): T3's region to the
+# clk registers' mean, then the slices and the registers to each other.
+export TOP_CLOCK_HEADS = clk_register_east:clk:slow clk_slice_root:clk:slow clk_register_root:slices:slow
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 export OR_SEED = 1
 
@@ -83,10 +87,19 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.t
 # The changed nets are routed with every other wire in place but not held,
 # as in the slice's ECO (run E1: held wires left shorts at new buffers' pins).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
-export ECO_ROUNDS = 2
+# One round: on the top a round's route takes about 45 minutes (run E8, its
+# first iteration walks the whole die), and the sign-off judges what the
+# round leaves.
+export ECO_ROUNDS = 1
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_WIRES = 0
 export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
-export ECO_HOLD_BUFFER_PERCENT = 1
+export ECO_HOLD_BUFFER_PERCENT = 2
+# The same heads again on the extracted wires
+export ECO_CLOCK_HEADS = $(TOP_CLOCK_HEADS)
+# Routing violations left by the ECO's route are reported, not fatal: the
+# top's route leaves spacing violations at the slices' west edges (R8, E8),
+# which the sign-off's routing check then reports.
+export ECO_ROUTE_VIOLATIONS_FAIL = 0

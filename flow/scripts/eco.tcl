@@ -343,6 +343,19 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   # placement estimates instead
   est::set_parasitics_src placement
 
+  # Bring regional clock heads to their reference (flow/scripts/clock_heads.tcl)
+  # ECO_CLOCK_HEADS lists head:reference_clock:corner; a head whose registers
+  # come early gets buffers right after it.
+  if {[env_var_exists_and_non_empty ECO_CLOCK_HEADS]} {
+    if {[info commands ::clock_arrival::at_vertex] eq ""} {
+      source /opt/signoff/sdc.tcl
+    }
+    source [file join [file dirname [info script]] clock_heads.tcl]
+    set added [clock_heads_balance [lmap entry $::env(ECO_CLOCK_HEADS) {split $entry :}] \
+      [eco_setting ECO_CLOCK_HEAD_TOLERANCE 10] eco${round}_head]
+    puts "eco: $added buffers after the clock heads"
+  }
+
   # Buffer register clock pins over the slew limit, beside their registers
   # A leaf net that runs far from its driver slows its last pins; a buffer at
   # their centre takes the long wire off them.
@@ -410,9 +423,17 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -sequence [eco_setting ECO_SETUP_SEQUENCE vt_swap,sizeup,swap] \
       -skip_buffer_removal -verbose
   }
+  # The hold repair stops with an error when it reaches its buffer budget
+  # (RSZ-0060, run E8 on the top); what it inserted stays, and the delay
+  # cells below take what is left.
   if {$hold_misses} {
-    repair_timing -hold -hold_margin $hold_margin \
-      -max_buffer_percent [eco_setting ECO_HOLD_BUFFER_PERCENT 1] -verbose
+    if {[catch {repair_timing -hold -hold_margin $hold_margin \
+        -max_buffer_percent [eco_setting ECO_HOLD_BUFFER_PERCENT 1] -verbose} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "eco: hold repair stopped at its buffer budget: $message"
+    }
   }
 
   # Give endpoints that hold repair left up to three delay cells each
@@ -626,10 +647,20 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
       their wires taken off, routing again: [join [lmap net $nets {$net getName}]]"
   }
   eco_release_nets $held
+  # A level may let the stage go on with routing violations left, which then
+  # stand in its summary and in the sign-off's routing check
+  # (ECO_ROUTE_VIOLATIONS_FAIL = 0). The top's route leaves spacing
+  # violations at the slices' west edges that the router does not clear: one
+  # after R8's 64 iterations, two after E8's ECO route.
   if {$violations} {
     write_db $results/${output}_failed.odb
-    error "eco: detailed route ended with $violations violations in round $round ($drc_report,\
+    set text "eco: detailed route ended with $violations violations in round $round ($drc_report,\
       $results/${output}_failed.odb)"
+    if {[eco_setting ECO_ROUTE_VIOLATIONS_FAIL 1]} {
+      error $text
+    }
+    puts "$text; the stage goes on"
+    lappend ::eco_route_violations "round $round: $violations routing violations left ($drc_report)"
   }
   if {![design_is_routed]} {
     write_db $results/${output}_failed.odb
@@ -716,6 +747,10 @@ if {!$edited} {
 set report [open $summary_file w]
 puts $report "ECO of $::env(DESIGN_NAME): $input to $output\n\n$::eco_header\n[join $::eco_table \n]\n"
 puts $report [expr {[llength $changes] ? [join $changes \n] : "No edit made"}]
+if {[info exists ::eco_route_violations]} {
+  puts $report "\n[join $::eco_route_violations \n]"
+  set clean 0
+}
 puts $report [expr {$clean ? "\nNo miss remains" : "\nMisses remain after the last round"}]
 close $report
 puts "eco: wrote $results/$output.odb and $summary_file"

@@ -79,6 +79,16 @@ dict for {clock pins} $registers {
 clock_line $report "T1 (descriptor port) registers" $descriptor_registers clk
 clock_line $report "T3 (result port) registers" $result_registers clk
 
+# Report each region's registers, by the head buffer they hang from
+# (specification, section Clocks and clock gating: balance and budgets)
+source [file join [file dirname [info script]] clock_heads.tcl]
+foreach {head clock} {clk_register_west clk clk_register_east clk clk_register_centre clk axi_clk_register_root axi_clk} {
+  set pins [lmap entry [clock_head_registers [ord::get_db_block] $head] {
+    expr {[lindex $entry 1] eq "register" ? [lindex $entry 0] : [continue]}
+  }]
+  clock_line $report "$head registers" $pins $clock
+}
+
 # Report each slice's clock pin and its flops
 puts $report "\nSlices: clock pin arrival and, with the slice's insertion delay, its flops (ps)"
 set insertion [dict create]

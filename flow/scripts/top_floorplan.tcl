@@ -89,6 +89,7 @@ for {set row 0} {$row < 4} {incr row} {
 set die [$block getDieArea]
 lappend row_bottoms [expr {double([$die yMax]) / $micron}]
 set north {}
+set west_scan {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -97,6 +98,8 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(desc|tm)_(\w+)\[(\d+)\]$} $name -> interface field bit]} {
     set width [dict get {data 96 valid 1 result 64 result_valid 1 fill 4} $field]
     dict lappend pipe_ports [list $interface [expr {$bit / $width / 2}]] $name
+  } elseif {[regexp {^scan_(in\[(32|33|34)\]|out\[32\])$} $name]} {
+    lappend west_scan $name
   } elseif {$name ni {clk rst_n}} {
     lappend north $name
   }
@@ -123,9 +126,22 @@ place_pin -pin_name clk -layer M5 -location [list $clk_x [expr {double([$die yMa
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$clk_x - 1.92}] [expr {double([$die yMax]) / $micron}]] \
   -pin_size {0.024 0.24} -force_to_die_boundary
 
-# AXI, scan and the AXI clock on the north edge
+# AXI, the slices' scan ports and the AXI clock on the north edge
 set_io_pin_constraint -pin_names $north -region top:*
+
+# The top's own chains on the west edge, at its middle
+# Chains 32 and 33 (clk) and 34 (axi_clk) start in the west strip, where the
+# stitching's serpentine begins and where most of the top's flops stand
+# (T1, T2 and the SSID table), and chain 32 ends there. From the north-east
+# corner, scan_in[33] reached its first flop through 600 um of wire buffers
+# and missed setup by 289 ps (run S-R8).
+set west_middle [expr {double([$die yMax] + [$die yMin]) / 2 / $micron}]
+set_io_pin_constraint -pin_names $west_scan -region [format "left:%.3f-%.3f" \
+  [expr {$west_middle - 10}] [expr {$west_middle + 10}]]
 
 # Place the pins on M4 and M5 tracks
 place_pins -hor_layers M4 -ver_layers M5
-puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + 2}] north"
+puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + 2}] north, [llength $west_scan] scan west"
+if {[llength $west_scan] != 4} {
+  utl::error FLW 942 "Expected four scan ports of the top's own chains, found [llength $west_scan]"
+}

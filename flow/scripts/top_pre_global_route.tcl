@@ -11,6 +11,7 @@
 # the stage's last hook restores them before the database is written.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set ::top_scripts [file dirname [info script]]
 set ::top_slice_masters {}
 set ::top_slice_obstructions {}
 foreach inst [$block getInsts] {
@@ -131,10 +132,31 @@ proc top_limit_violations {} {
   }
   return [list $pins $nets]
 }
+# Bring the clock's regions and the partitions together on the global routes
+# The tree is built and balanced on placement estimates, and the routes part
+# its regions again: on the routed top R8 the east head's registers (T3) came
+# 103 ps before the mean of the clk registers at the slow corner, and the
+# slices' flops 44 ps before it. Before the repairs, with every clock wire on
+# its global route, each head of TOP_CLOCK_HEADS whose registers come early
+# gets buffers after it (flow/scripts/clock_heads.tcl), routed with the
+# repairs' changes.
+proc top_clock_heads {} {
+  if {![env_var_exists_and_non_empty TOP_CLOCK_HEADS]} return
+  if {[info commands ::clock_arrival::at_vertex] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  source [file join $::top_scripts clock_heads.tcl]
+  top_repair_begin
+  set added [clock_heads_balance [lmap entry $::env(TOP_CLOCK_HEADS) {split $entry :}] 10 grt_head]
+  puts "Clock heads: $added buffers after the heads on the global routes"
+  top_repair_end clock_heads
+}
+
 if {[info commands top_stock_repair_design_helper] eq ""} {
   rename repair_design_helper top_stock_repair_design_helper
   proc repair_design_helper {args} {
     set block [ord::get_db_block]
+    top_clock_heads
     lassign [top_limit_violations] pins repair
     for {set round 1} {$round <= 3 && $pins > 0} {incr round} {
       set held {}
