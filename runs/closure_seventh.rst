@@ -157,3 +157,53 @@ drivers on the extracted wires, takes them. X11 was routed with its first
 global route as it stood (-304.9 ps on the global routes, against X9's
 -193.4 ps), since the scan ports and the clock balance could only be judged
 routed and no other global route could be had in this session's time.
+
+The slice's ECO again
+---------------------
+
+The ECO script's changes (the hold repair's budget, the clock heads, the
+routing violations setting) change the slice's ECO key, so ``make
+slice-eco-views`` ran the slice's ECO and its views again (8 threads, the
+flow's count). Its netlist and DEF came out byte for byte as E7's, its SPEF
+differs only in the date line, and its LEF and three Liberty views are
+identical, so V13 stands for the slice.
+
+Detailed route of X11 (run R9)
+------------------------------
+
+X11's results from its floorplan to its global route were copied into the
+build folder and its stamps set in order (synthesis unchanged); ``make
+top-final`` (8 threads) started the detailed route at 23:22. The route ran
+slower than R8's: after 46 of its 64 iterations (about 130 minutes) ten
+violations were left, with each iteration then taking about three
+minutes::
+
+   Completing 100% with 10636 violations.     (iteration 0)
+   ... 3603 3055 619 396 266 182 173 148 132 124 93 50 46 ... 41 37 31 ... 15 12 10
+
+The route had not finished when this record was written; R9's final stage,
+ECO and sign-off are the next pass's first runs.
+
+State at the end of this pass
+-----------------------------
+
+- Slice: unchanged, SIGNOFF PASS (V13); its ECO rerun gave the same
+  database.
+- Top: R8 and its partial sign-off S-R8 stand as the last routed figures;
+  E8/S-E8 show the ECO stage and the east head's balance on R8. R9 (X11
+  routed: scan ends on the west edge, clock heads balanced on the global
+  routes) was still in its detailed route.
+- Open for the top: the T2 descriptor bits into the east column
+  (-125.1 ps after E8), pins over the slew limit that only the global
+  routes show (136 left by X11's repair, a hold delay cell on a detoured
+  net the worst), the root gates' drain registers (-53.9 ps), the bridge's
+  collection of read data (-45.9 ps), the slices' ``rst_n`` (-43.3 ps), hold
+  at FF (20 endpoints after E8), hold cells at 8.3% of the cells (X11)
+  against 5%, the spacing violations at the slices' west edges, and a whole
+  sign-off run.
+- Noticed: ``rsz::resize_to_target_slew`` crashes outside an incremental
+  route on the global routes' parasitics (X11); on the global routes the
+  ``clk`` registers come 100 ps later than on the tree's estimates and the
+  slices 16 ps later (X11), after extraction 64 ps and 13 to 17 ps (R8); the
+  ECO's route walks the whole die in its first iteration (44 minutes for
+  777 changed nets on the top).

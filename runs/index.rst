@@ -930,3 +930,33 @@ left out.
      - 1
      -
      - `Closure, sixth pass <closure_sixth.rst>`_
+   * - E8
+     - top
+     - ECO stage on R8's 6_final, one round, east clock head balanced (stopped on two routing violations left)
+     - -130.1 before
+     - -1,881 before
+     - -44.1 before
+     -
+     - 2
+     -
+     - `Closure, seventh pass <closure_seventh.rst>`_
+   * - S-E8
+     - top
+     - sign-off on E8's routed database, slack, clocks and electrical only (partial)
+     - -302.8
+     -
+     - -59.2
+     -
+     -
+     -
+     - `Closure, seventh pass <closure_seventh.rst>`_
+   * - X11
+     - top
+     - floorplan to global route (scratch), scan ends west, clock heads on the global routes
+     - -304.9
+     - -3,730
+     - -1.8
+     - 0
+     -
+     - 29,557
+     - `Closure, seventh pass <closure_seventh.rst>`_

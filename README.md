@@ -21,8 +21,9 @@ strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
 ## Status
 
 The design is **not signed off**. Run records are in `runs/`; the latest
-passes are `runs/closure_fourth.rst`, `runs/closure_fifth.rst` and
-`runs/closure_sixth.rst` (commits `c7ac0dd` to the README's own commit).
+passes are `runs/closure_fourth.rst`, `runs/closure_fifth.rst`,
+`runs/closure_sixth.rst` and `runs/closure_seventh.rst` (commits `c7ac0dd`
+to the README's own commit).
 Slice figures below come from the fourth pass unless a row says otherwise.
 The top's routed figures come from R8 (commit `d9589e6`) and the partial
 sign-off run S-R8 on its `6_final`, before the top's ECO, which was not
@@ -97,13 +98,35 @@ run; the top's last whole sign-off run is still V7/V8 on R3.
   endpoints, 173 slew pins, port register skew 114 ps, and a static drop of
   1.55% (VDD) and 1.34% (VSS), both within the top's 1.9%.
 
-The next pass must close the top's remaining setup (the slices' T2
-descriptor inputs in the east column and the slew pins the repair leaves,
-the scan inputs into the T1 and T2 registers, the drop marks, whose setup
-and hold cannot both be met on this tree, the slices' reset inputs), hold
-at FF into the bridge and at the result ports, bring the hold cells to 5%,
-run the top's ECO and a whole sign-off run on the routed top, and run
-`make signoff` from a clean checkout.
+- Top, seventh pass (`runs/closure_seventh.rst`, commit `f143059`): a
+  clock report of R8's extracted wires showed the routes parting the tree's
+  regions: T3 (the east head's registers) 103 ps and the slices' flops
+  44 ps before the `clk` registers' mean at SS, against the tree's
+  estimates. `flow/scripts/clock_heads.tcl` now brings a head's registers to
+  a reference with copies of the head, on the global routes and again in
+  the ECO stage on the extracted wires (specification, section Clocks and
+  clock gating, gives the structure, the three balance points and the
+  budgets). The top's ECO ran for the first time (E8, one round on R8, east
+  head balanced): against S-R8, port registers over the skew limit
+  499 -> 9, register clock pins over 60 ps at TT 36 -> 0, hold endpoints at
+  FF 160 -> 20 (worst -59.2 ps), slew pins at SS 173 -> 105, the drop marks'
+  setup -119.0 -> -30.5 ps (partial sign-off S-E8); its route left two
+  spacing violations at the slices' west edges. The ends of the top's own
+  scan chains moved to the middle of the west edge, where the chains start
+  (S-R8's worst path, -289.3 ps, was `scan_in[33]` from the north-east
+  corner). X11 rebuilt the top from its floorplan with both changes: no
+  overflow, setup -304.9 ps on the global routes (X9: -193.4 ps), the worst
+  a hold delay cell driving a long global route that the slew repair does
+  not see; hold cells 8.3% of the cells (R8: 9.2%). X11 is being
+  detail-routed as R9; its results are not in this commit.
+
+The next pass must finish R9 (route, final, ECO) and run a whole sign-off
+on it, close the top's remaining setup (the T2 descriptor bits into the east
+column and the slew pins that only the global routes show, the root gates'
+drain registers, the bridge's collection of read data, the slices' reset
+inputs), bring the hold cells from 8.3% to 5%, clear the spacing
+violations at the slices' west edges, and run `make signoff` from a clean
+checkout.
 
 The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
 from R3 over R1 and read back; it is not a release, and the integration
@@ -124,7 +147,7 @@ on the layouts named below.
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R8 before its ECO: setup -289.3 ps (SS, 24 endpoints), hold -44.1 ps (FF, 160 endpoints), output hold -27.9 ps (FF) (open) | V13, S-R8 (partial) |
+| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R8 before its ECO: setup -289.3 ps (SS, 24 endpoints), hold -44.1 ps (FF, 160 endpoints), output hold -27.9 ps (FF); after one ECO round (E8): setup -302.8 ps (SS, 41 endpoints, the worst the scan input since moved), hold -59.2 ps (FF, 20 endpoints) (open) | V13, S-R8 and S-E8 (partial) |
 | SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
@@ -157,9 +180,10 @@ and the routed top in `doc/images/policy_mapper_routed.png` (run R8): the edge
 strips hold the top's logic, M7 carries the north-south wires over the
 slices and the row channels the east-west buses.
 
-On a clean clone of commit `6c56ff3`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 12 minutes 24 seconds with an empty home folder,
-its three lanes side by side and no other run on the machine.
+On a clean clone of commit `f143059`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 16 minutes 49 seconds with an empty home folder,
+its three lanes side by side, at low priority beside a detailed route of
+eight threads (on `6c56ff3`, with no other run, 12 minutes 24 seconds).
 
 ## Using the repository
 
