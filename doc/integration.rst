@@ -14,9 +14,11 @@ AXI4-Lite slave and the other scan ports on the north edge. Pins are on M4
 The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
-The block is **not signed off**. The slice's last sign-off run (V6) and the
-top's (V8) both give SIGNOFF OPEN, and the open items at the end of this
-document will change some of the figures given here. Every figure names its
+The block is **not signed off**. The slice's last sign-off run (V13) gives
+SIGNOFF PASS; the top's last whole sign-off run (V8, on R3) gives SIGNOFF
+OPEN, and its later routed databases (R8, and R8 after one ECO round, E8)
+were judged by partial runs only (S-R8, S-E8). The open items at the end of
+this document will change some of the figures given here. Every figure names its
 run in ``runs/``. H1 is the first hand-off, built by ``make handoff`` from
 the routed top R3 over the routed slice R1, with the parasitics that
 sign-off extracted in V8 and V6.
@@ -401,41 +403,49 @@ Open items
    * - Sign-off
      - SIGNOFF PASS at the slice (R7 with its ECO E7, 28 checks pass);
        SIGNOFF OPEN at the top (24 checks pass), on R3 over R1's views: the
-       top has not been signed off on the current slice
-     - V13, V8
+       top has not been signed off on the current slice; its later routed
+       databases were judged by partial runs only
+     - V13, V8, S-R8, S-E8
    * - Top setup and hold
-     - setup -955.1 ps at SS, from the configuration bridge to the SSID
-       row-gate enables (412 endpoints); hold -300.1 ps at SS and
-       -244.7 ps at FF; read back equal in H1
-     - V7, H1
+     - after one ECO round on R8: setup -302.8 ps at SS on 41 endpoints
+       (the worst a scan input whose port has since moved to the west edge,
+       then a T2 descriptor bit into ``u_slice5`` at -125.1 ps), hold
+       -59.2 ps at FF on 20 endpoints (V7 on R3: -955.1 and -300.1 ps)
+     - S-E8
    * - Top port register skew
-     - 177 ps against 55.6 ps at SS, worst ``pipe[2]`` ``t1_valid`` at
-       901 ps against a mean of 725 ps
-     - V7
+     - 74.8 ps against 55.6 ps at SS, worst ``pipe[0]`` ``t1_valid`` at
+       969.7 ps against a mean of 894.8 ps, 9 of 1,277 port registers over
+       (S-R8, before the east head's balance: 113.9 ps, 499 over)
+     - S-E8
    * - Top slew and capacitance
-     - 2,299 pins over 0.32 ns at SS, 63 pins over capacitance; 104 clock
-       pins over 60 ps behind the delay chains of the tree
-     - V7
+     - 105 pins over 0.32 ns at SS, none over capacitance, no register
+       clock pin over 60 ps at TT
+     - S-E8
    * - Slice timing
      - met: setup +5.2 ps at SS, hold +0.3 ps at FF, no slew, capacitance
        or clock slew miss
      - V13
    * - Static drop
-     - top VSS 2.09% against 1.9%; slice 0.384% (VDD) and 0.489% (VSS)
-       against 0.5%; estimates
-     - V7, V13
+     - top 1.55% (VDD) and 1.34% (VSS) against 1.9%; slice 0.384% (VDD)
+       and 0.489% (VSS) against 0.5%; at 1.25 times full load the two
+       levels add to (1.55 + 0.489) x 1.25 = 2.55% against 3%; estimates
+       (SRAMs at their specified power)
+     - S-R8, V13
    * - Routing
-     - top: 2 M4 and 1 M3 spacing violations and 1 M6 wire 0.3 um inside
-       ``u_slice6``; slice: none
-     - V7, V13
+     - top: spacing violations where top wires run along the slices' west
+       edges (1 on R8, 2 after E8's route); slice: none
+     - S-R8, E8, V13
    * - Clock tree
-     - being redesigned: every insertion delay above will change
-     - K7, R3, H1
+     - regional heads balanced on the global routes and in the ECO stage
+       (specification, section Clocks and clock gating); the insertion
+       delays of H1 above are R3's and will change
+     - E8, X11, R3, H1
    * - ECO stage
      - built (``make slice-eco``, ``make top-eco``) and signed off on the
-       slice; not yet run on the top. No hand-off has been written from an
-       ECO database yet (``HANDOFF_STAGE=7_eco`` takes one)
-     - E7, V13
+       slice; run once on the top in a scratch folder (E8, on R8), not yet
+       by ``make top-eco``. No hand-off has been written from an ECO
+       database yet (``HANDOFF_STAGE=7_eco`` takes one)
+     - E7, V13, E8
    * - Workload power and IR reports
      - written by the power scripts, which are not yet part of the flow;
        H1 ran with stand-in files, so its views hold no real report
