@@ -181,8 +181,14 @@ minutes::
    Completing 100% with 10636 violations.     (iteration 0)
    ... 3603 3055 619 396 266 182 173 148 132 124 93 50 46 ... 41 37 31 ... 15 12 10
 
-The route had not finished when this record was written; R9's final stage,
-ECO and sign-off are the next pass's first runs.
+At 02:12 it was in its 53rd iteration with four violations left, each of
+the last iterations (the router's "stubborn tiles") taking 8 to 17 minutes
+on about one thread. The route had not finished when this record was
+written and was left running in the build folder, to go on to the final
+stage; R9's final figures, its ECO (``make top-eco``) and its sign-off are
+the next pass's first runs. The route's tail is slow because a few
+violations at the slices' west edges stay for many iterations, as in R8
+(one left after 64).
 
 State at the end of this pass
 -----------------------------
@@ -192,7 +198,8 @@ State at the end of this pass
 - Top: R8 and its partial sign-off S-R8 stand as the last routed figures;
   E8/S-E8 show the ECO stage and the east head's balance on R8. R9 (X11
   routed: scan ends on the west edge, clock heads balanced on the global
-  routes) was still in its detailed route.
+  routes) was still in its detailed route (iteration 53 of 64, four
+  violations), left running.
 - Open for the top: the T2 descriptor bits into the east column
   (-125.1 ps after E8), pins over the slew limit that only the global
   routes show (136 left by X11's repair, a hold delay cell on a detoured
