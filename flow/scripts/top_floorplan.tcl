@@ -85,6 +85,25 @@ for {set row 0} {$row < 4} {incr row} {
   set y [snap_down [expr {$y + $slice_height + $channel}] $grid]
 }
 
+# Keep the vertical routing layers off the slices' west pin edges
+# The slices' west pins are M4 stubs reached from the west. The router ran
+# M5 wires on the last track before the edge, 84 nm from it, and their M4
+# via pads stood 61 nm from the slice's M4 obstruction: the spacing
+# violations at u_slice4 (run R8, 64 rounds) and u_slice6 (R9). A routing
+# blockage on M3 and M5, 0.1 um wide along each west edge, removes those
+# tracks; M4, which reaches the pins, stays open.
+set edge_band 0.1
+set edge_blockages 0
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - round($edge_band * $micron)}] [$box yMin] [$box xMin] [$box yMax]
+    incr edge_blockages
+  }
+}
+puts "Routing blockages on M3 and M5 along the slices' west edges: $edge_blockages, $edge_band um wide"
+
 # Sort the ports by side, and the pipe ports by the slice row of their pipe
 set die [$block getDieArea]
 lappend row_bottoms [expr {double([$die yMax]) / $micron}]
