@@ -72,6 +72,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.
 # clk registers' mean, then the slices and the registers to each other.
 export TOP_CLOCK_HEADS = clk_register_east:clk:slow clk_slice_root:clk:slow clk_register_root:slices:slow
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
+# Forty rounds of detailed routing: R9 needed 46 of 64 rounds (about 130
+# minutes) to come down to ten violations, and then 8 to 17 minutes a round on
+# about one thread for the last four; the ECO stage's route takes what is left.
+export DETAILED_ROUTE_END_ITERATION = 40
 export OR_SEED = 1
 
 # Final
