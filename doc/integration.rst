@@ -267,7 +267,7 @@ lattice, so another lattice needs a new grid.
      - the same pairs, VDD 3 um south and VSS 3 um north of each bump row
    * - M7
      - vertical
-     - 0.544 um straps on a 10.8 um pitch, landing on the slices' M6 straps
+     - 0.288 um straps in pairs on a 5.4 um pitch, landing on the slices' M6 straps
        and feeding the rails of the edge strips and channels
 
 M8 and M9 carry power only, so the chip must route no signal on them over

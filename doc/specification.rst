@@ -555,7 +555,7 @@ of the west one, so the array itself is 510.62 um wide and the east strip
 gains the 4.22 um that the narrower centre channel leaves. Every row
 channel is 12 um wide at most (11.9 um once the slices are snapped to the
 placement grid). The centre channel is 7.78 um wide, because the east column
-stands a whole number of M7 pitches (24 x 10.8 = 259.2 um) east of the west
+stands a whole number of M7 pitches (48 x 5.4 = 259.2 um) east of the west
 column (section Power grid). Both columns then step west by the placement
 grid (0.192 um) until each column's west edge, where the slice's pins lie,
 stands between 55% and 97% into its global-routing cell (0.57 um), which
@@ -581,8 +581,8 @@ M5 only through 5 to 7 um of M1 and M2 rail (0.551% in run V11, above
 ``u_committed_array``), and with 0.5 um above and below the M6 strap over
 the upper tuple banks was cut (0.603% in the check of run R6, above tuple
 bank 3).
-The top routes M1 to M7. Its grid has M7 straps at a 10.8 um pitch, which
-land on the slices' M6 straps, and M8 and M9 straps in pairs on a 25 um
+The top routes M1 to M7. Its grid has pairs of 0.288 um M7 straps at a
+5.4 um pitch, which land on the slices' M6 straps, and M8 and M9 straps in pairs on a 25 um
 pitch, so that every VDD and VSS bump (50 um pitch per rail, VSS offset by
 25 um in x and y, over the whole outline) has a strap of its net under its
 pad. The rows of the strips and channels end 1 um from each slice, so one
@@ -597,13 +597,13 @@ figures only add up if the slice's own run is fed where the top really
 feeds it: the slice's IR analysis therefore takes its sources at the
 crossings of the top's M7 straps with the slice's M6 straps, not along whole
 straps, so that the drop along M6 between two landings is counted in the
-slice's figure. The east column stands 259.2 um (24 M7 pitches) east of the
+slice's figure. The east column stands 259.2 um (48 M7 pitches) east of the
 west column, so both columns have the same landings, and ``make
 ir-sources`` fails if they differ.
 
 The top's analysis takes each slice's current in at the middle of every
 shape of its supply pins. The slice's LEF therefore gives each M6 strap as
-pieces of 5.4 um, half the M7 pitch, so that the current enters along the
+pieces of 5.4 um, one M7 pitch, so that the current enters along the
 strap as the landings draw it. With whole straps as pins, the current of a
 slice entered at six points and the top read 17.4% where the same layout
 with the pieces reads 3.2% (at the same power, 358 mW). The strap between a

@@ -36,7 +36,7 @@ set west_x [expr {ceil(($core_left + $::env(TOP_WEST_STRIP)) / $grid) * $grid}]
 # Both columns then take the top's M7 straps at the same landings on their M6
 # supply pins, where the slice's IR run is fed. With the 12 um centre channel
 # the landings of the two columns differed by 3.26 um.
-set m7_pitch 10.8
+set m7_pitch 5.4
 set column_pitch [expr {floor(($slice_width + $channel) / $m7_pitch) * $m7_pitch}]
 while {abs($column_pitch / $grid - round($column_pitch / $grid)) > 1e-6} {
   set column_pitch [expr {$column_pitch - $m7_pitch}]

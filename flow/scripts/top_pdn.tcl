@@ -26,7 +26,13 @@ set pair_spacing [expr {2 * $pair_offset - $strap}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.0
+# M7 pairs of 0.288 um every 5.4 um: the same metal as pairs of 0.544 um every
+# 10.8 um, at twice the landings on the slices' M6 straps and the via stacks
+# to the rails. On R8's placement with the workload's instance powers at 1.25
+# times full load the top read VDD 2.41% and VSS 2.72% with the wide pairs,
+# 1.86% and 2.15% with these, and 2.07% and 1.99% with wide pairs every 5.4 um,
+# which take twice the M7 tracks (trials IR-V0, IR-V4 and IR-V1).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.8 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 25 \
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $pair_spacing -pitch 25 \
