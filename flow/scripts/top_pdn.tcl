@@ -32,7 +32,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # times full load the top read VDD 2.41% and VSS 2.72% with the wide pairs,
 # 1.86% and 2.15% with these, and 2.07% and 1.99% with wide pairs every 5.4 um,
 # which take twice the M7 tracks (trials IR-V0, IR-V4 and IR-V1).
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.8 -pitch 5.4 -offset 1.0
+# The offset keeps each pair 2.4 um clear of the slices' west edges: with 1.0,
+# a pair's via stacks to the rails stood 1.1 um from the west column, and the
+# global route ended with an overflow in the gcell of u_slice2's west pins
+# (run X13). With 4.74 the top read VDD 2.00% and VSS 2.15% (IR-V5).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.8 -pitch 5.4 -offset 4.74
 add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 25 \
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $pair_spacing -pitch 25 \
