@@ -405,36 +405,40 @@ Open items
        SIGNOFF OPEN at the top (24 checks pass), on R3 over R1's views: the
        top has not been signed off on the current slice; its later routed
        databases were judged by partial runs only
-     - V13, V8, S-R8, S-E8
+     - V13, V8, S-R11
    * - Top setup and hold
-     - after one ECO round on R8: setup -302.8 ps at SS on 41 endpoints
-       (the worst a scan input whose port has since moved to the west edge,
-       then a T2 descriptor bit into ``u_slice5`` at -125.1 ps), hold
-       -59.2 ps at FF on 20 endpoints (V7 on R3: -955.1 and -300.1 ps)
-     - S-E8
+     - on R11 before its ECO: setup -140.7 ps at SS on 44 endpoints (the
+       core reset into the root gates' drain registers, then the drop
+       marks), hold -86.5 ps at FF on 225 endpoints (AXI write data into the
+       bridge), output hold -43.3 ps at FF on 493 of 570 result ports
+     - S-R11
    * - Top port register skew
-     - 74.8 ps against 55.6 ps at SS, worst ``pipe[0]`` ``t1_valid`` at
-       969.7 ps against a mean of 894.8 ps, 9 of 1,277 port registers over
-       (S-R8, before the east head's balance: 113.9 ps, 499 over)
-     - S-E8
+     - 125.6 ps against 55.6 ps at SS, worst ``u_reset_control``
+       ``core_reset_n`` at 859 ps against a mean of 985 ps, 379 of 1,277
+       port registers over
+     - S-R11
    * - Top slew and capacitance
-     - 105 pins over 0.32 ns at SS, none over capacitance, no register
-       clock pin over 60 ps at TT
-     - S-E8
+     - 236 pins over 0.32 ns at SS, the slices' input pins included (they
+       are held to the limit since this pass), none over capacitance; 16
+       register clock pins over 60 ps at TT
+     - S-R11
    * - Slice timing
      - met: setup +5.2 ps at SS, hold +0.3 ps at FF, no slew, capacitance
        or clock slew miss
      - V13
    * - Static drop
-     - top 1.55% (VDD) and 1.34% (VSS) against 1.9%; slice 0.384% (VDD)
-       and 0.489% (VSS) against 0.5%; at 1.25 times full load the two
-       levels add to (1.55 + 0.489) x 1.25 = 2.55% against 3%; estimates
-       (SRAMs at their specified power)
-     - S-R8, V13
+     - top 0.929% (VDD) and 1.036% (VSS) against 1.9% at sign-off's own
+       workload power; slice 0.384% (VDD) and 0.489% (VSS) against 0.5%
+       (0.366% and 0.480% fed at the landings of the grid merged after R11);
+       with the bench's full-load activity at 1.25 times full load the two
+       levels add to 3.30% (VDD) and 3.54% (VSS) against 3% on R8 over E7;
+       estimates (SRAMs at their specified power)
+     - S-R11, V13, S-IR14, W-R8
    * - Routing
-     - top: spacing violations where top wires run along the slices' west
-       edges (1 on R8, 2 after E8's route); slice: none
-     - S-R8, E8, V13
+     - top R11: five M3 violations in the via stacks of the west strip's
+       last pair of M7 straps; the slices' west edges are clear since M3 and
+       M5 are blocked along them; slice: none
+     - S-R11, V13
    * - Clock tree
      - regional heads balanced on the global routes and in the ECO stage
        (specification, section Clocks and clock gating); the insertion
@@ -442,14 +446,17 @@ Open items
      - E8, X11, R3, H1
    * - ECO stage
      - built (``make slice-eco``, ``make top-eco``) and signed off on the
-       slice; run once on the top in a scratch folder (E8, on R8), not yet
-       by ``make top-eco``. No hand-off has been written from an ECO
-       database yet (``HANDOFF_STAGE=7_eco`` takes one)
-     - E7, V13, E8
+       slice; on the top, E8 (on R8) ran and E11 (on R11) crashed in the
+       detailed router after a retry in its session; no top ECO database has
+       been signed off, and no hand-off has been written from one
+       (``HANDOFF_STAGE=7_eco`` takes one)
+     - E7, V13, E8, E11
    * - Workload power and IR reports
-     - written by the power scripts, which are not yet part of the flow;
-       H1 ran with stand-in files, so its views hold no real report
-     - H1
+     - W-R8 (R8 over E7): idle 3.8% and partial 27.5% of full-load
+       standard-cell power; levels added at 1.25 times full load 3.30%
+       (VDD) and 3.54% (VSS) against 3%; H1 ran with stand-in files, so its
+       views hold no real report
+     - W-R8, H1
    * - Abstract of the top
      - no LEF or Liberty of ``policy_mapper`` itself is written; placing it
        as a chip block needs both

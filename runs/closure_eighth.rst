@@ -88,7 +88,7 @@ The workload runs had last been run on R3 over R1 (W-R3). W-R8 ran the
 same targets on R8's ``6_final`` over the slice's ECO database (E7), with
 netlists and parasitics extracted by OpenRCX and simulated again
 (``make -j 2 workload-summary POWER_RUN=routed POWER_TOP_ODB=...
-POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb``, 38 minutes).
+POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb``, about 35 minutes beside two flow runs).
 Typical corner, mW; SRAM figures are estimates::
 
    workload   top cells  slice cells  all cells  SRAM spec.  active
@@ -130,7 +130,184 @@ judge the drop only, not routability::
    IR-V2  as V0, plus 5 pairs in the edge strips and one at
           the east core edge                                     2.40%    2.08%
    IR-V3  as V1, plus the pair at the east core edge             2.07%    1.99%
-   IR-V4  as V1 with straps of 0.272 um instead of 0.544         (below)
+   IR-V4  as V1 with straps of 0.288 um instead of 0.544         1.86%    2.15%
 
-With IR-V1's top and W-R8's slice the sums would be 2.07 + 0.89 = 2.96%
-(VDD) and 1.99 + 0.82 = 2.81% (VSS), within 3% but with little margin.
+(0.272 um, first asked for, is not a width of the kit's M7.) Doubling the
+pitch at the same width (IR-V1) takes twice the M7 tracks, and M7 is the
+only layer over the slices; IR-V4 keeps the metal of the committed grid and
+takes about a fifth more tracks, and it was chosen. Its worst points at 1.25
+times full load are the centre channel's clock buffers beside the east
+column for VDD (13.0 mV, ``clkbuf_1_1_2_clk_register_root_clk``) and pipe
+2's clock root buffer in the west strip for VSS (15.0 mV).
+
+The slice's IR run is fed at the landings of the top's M7 straps on its M6
+straps (``make ir-sources`` writes them from the grid scripts), so the new
+grid doubles them, 138 to 276 a supply. A partial sign-off of E7 with the
+new feed points (run S-IR13, ``--only power,ir``) read::
+
+   PASS  ir  drop/VDD 0.37457 % (at most 0.5), 2.62 mV at clkbuf_1_0_0_clk_regs (106.272, 47.79)
+             drop/VSS 0.48129 % (at most 0.5), 3.37 mV at clkload5 (106.272, 48.06)
+
+against V13's 0.384% and 0.489%: the slice's drop lies in its own grid, not
+between the landings. With IR-V4's top and W-R8's slice the levels would add
+up to 1.86 + 0.89 = 2.75% (VDD) and 2.15 + 0.82 = 2.97% (VSS) at 1.25 times
+full load, within 3% with little margin on VSS; the figures come from R8's
+placement and not from a run of the new grid.
+
+The new grid built from the floorplan (X13, X14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of IR-V4 was built in a worktree of its own on branch
+``grid-m7`` (the top's grid script, the floorplan's M7 pitch for the
+columns' alignment, and the slice's feed points written again by ``make
+ir-sources``), from X12's synthesis, in a scratch folder (8 threads).
+
+X13 (pairs at offset 1.0, commit ``c1bbcc5``) ended its global route with
+three overflows (M5 1, M6 2); the one the router listed lay in the gcell of
+``u_slice2``'s west pins, (47.88, 113.43) to (48.45, 114.00) um. There a
+pair of the new grid stood 1.1 um west of the column, inside the rows, with
+via stacks to the rails at every row, where the committed grid's pair at the
+same place stood outside the rows and took none. The pairs were moved to
+offset 4.74 um, which keeps every pair 2.4 um clear of both columns' west
+edges (the columns stand 48 pitches apart, so one offset serves both);
+IR-V5 read the top at 2.00% (VDD) and 2.15% (VSS), and the slice fed at the
+new landings (partial sign-off S-IR14 of E7, ``--only ir``, 276 VDD and
+270 VSS points) read::
+
+   PASS  ir  drop/VDD 0.36643 % (at most 0.5), 2.56 mV at clkbuf_1_0_0_clk_regs (106.272, 47.79)
+             drop/VSS 0.48 % (at most 0.5), 3.36 mV at clkload5 (106.272, 48.06)
+
+X14 (offset 4.74, commit ``02bff7c``)::
+
+   cts (placement):   setup WNS -112.2 ps TNS -1,011.4 ps, hold -14.0 ps, FF hold -13.5 ps,
+                      2,419 hold cells
+   global routes:     no overflow (605 s); 308 hold cells
+   global_route:      setup WNS -58.3 ps TNS -844.0 ps, FF hold -5.9 ps,
+                      97 pins over the slew limit, 0 over capacitance, 30,592 cells
+
+against X12's -121.9 ps, -2,080.8 ps and 201 slew pins on the same
+synthesis. Hold cells are 2,727 of 30,592 (8.9%). X14's detailed route
+(8 threads, 40 rounds, at low priority for its second half) was started
+beside E11's ECO and took 77 minutes: violations after rounds 0, 5, 10 and
+on every fifth round were 14,345, 56, 10, 2, 1, 1, 1, 1. The one left is an
+M6 short between ``net16980`` and ``u_slice4`` at its west edge, (48.384,
+193.856) to (48.427, 193.888) um: M6 is not in the edge blockage. R11 on
+the committed grid took 120 minutes and kept five violations (below).
+X14's final stage (run R12, its report on the extracted wires; its GDS was
+merged again with the slice's GDS from the main build folder, since the
+worktree's build folder holds no slice)::
+
+   final (extracted): slow setup WNS -54.7 ps TNS -460.7 ps, fast setup WNS 90.7 ps,
+                      slow hold WNS -7.4 ps, fast hold WNS -27.4 ps, cells 173683 (46820.4 um2)
+
+against R11's -147.1 ps, -2,368.3 ps and -86.5 ps at FF. R12 has not been
+through its ECO or a sign-off run; it is the next pass's first database.
+
+Detailed route of X12 (run R11)
+-------------------------------
+
+X12's detailed route (commit ``a54a9a3``'s settings, 40 rounds, 8 threads,
+beside X13 and X14 for most of its time) took 119.7 minutes. Violations
+after round 0 and every fifth round: 14,524, 305, 79, 37, 41, 26, 20, 8, 5.
+None is at a slice's edge. The five left are M3 shorts and spacing
+violations with VSS and VDD in the rail-to-M7 via stacks of the west
+strip's last pair of straps, x = 46.1 to 47.9 um, where the row channels
+meet the west strip (y = 142, 160, 212 and 213 um); with 0.544 um straps
+the via stacks' M3 pads are 0.52 um wide (``VIA34_1_7_80_80``), with the
+0.288 um straps of the new grid 0.28 um (``VIA34_1_4_80_80``), and X14's
+route left none there.
+
+X12's results were copied into the build folder with their stamps set in
+order (``make -n top-eco`` then named only the ECO). The final stage's
+report on the extracted wires (``6_report``)::
+
+   final (extracted): slow setup WNS -147.1 ps TNS -2368.3 ps, fast setup WNS 6.7 ps,
+                      slow hold WNS -1.2 ps, fast hold WNS -86.5 ps, cells 173806 (46815.4 um2)
+
+The worst setup path is ``tm_fill[4]`` into pipe 1's ``t3_result[54]``
+(the drop marks), the worst hold at FF the AXI write data into the
+bridge's ``command_wdata`` (-81.1 ps).
+
+The ECO of R11 (run E11)
+------------------------
+
+``make top-eco`` (8 threads) ran one round::
+
+   eco: 6_final    slow        -147.1    -2370.4     41      -1.2       -1.2      1    236      0      -
+   eco: 6_final    fast           6.7        0.0      0     -86.5   -18521.4    588    119      0      -
+   eco: 6_final    typical      -48.7     -216.2     12     -35.6    -4158.3    290    135      0     16
+   clock_heads: clk_register_east, 496 registers of clk at 908.9 ps, clk registers at 984.3 ps (slow), 0 stages
+   clock_heads: clk_register_east, 496 registers of clk at 989.2 ps, clk registers at 991.7 ps (slow), 4 stages
+   clock_heads: clk_slice_root, 8 registers of clk at 951.8 ps, clk registers at 991.7 ps (slow), 0 stages
+   clock_heads: clk_slice_root, 8 registers of clk at 991.9 ps, clk registers at 991.7 ps (slow), 2 stages
+   [INFO RSZ-0034] Found 70 slew violations.   [INFO RSZ-0038] Inserted 5 buffers in 70 nets.
+   [INFO RSZ-0046] Found 411 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 617 hold buffers.
+   eco: 855 cells changed (819 new, 36 resized), 1673 nets changed
+
+(columns: stage, corner, setup WNS and TNS, endpoints, hold WNS and TNS,
+endpoints, slew pins, capacitance pins, clock slew pins at TT). Its first
+route stopped at once on a pin without access point (DRT-1231,
+``u_ssid_table.row[2].u_ssid_copy.entry[17].profile[6]`` SE, net
+``net16330``); the stage took that net's wires off and routed again in the
+same session, and that route ran its ten rounds (50 minutes, 2,524
+violations after the first, 26 before the last) and then stopped with a
+segmentation fault in ``drt::io::Writer::updateDbAccessPoints``
+(``odb::dbITerm::setAccessPoint``) while writing its result back. Nothing
+was written. The ECO script now takes a list of nets whose wires come off
+before the first route (``ECO_REROUTE_NETS``), so that such a net is routed
+in the first attempt; the stage ran again with ``net16330`` named, in the
+scratch folder (run E12).
+
+Sign-off of R11 (run S-R11, partial)
+------------------------------------
+
+With E11 lost, ``signoff run`` judged R11's ``6_final`` (a copy of the
+top's configuration naming ``6_final.odb`` and ``6_final.gds``), the layout
+and timing groups only (``--only layout,timing -j 7``, 9 minutes). The
+tool's lines::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  macros       7 of 7 items passed
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 236 pins over; worst _28544_/A1 0.7625 ns (at most 0.32), _28543_/A 0.7625 ns (at most 0.32)
+         fail slew/func/TT: 135 pins over;  fail slew/func/FF: 119 pins over (the same in shift)
+   FAIL  slack        20 of 30 items passed
+         fail setup/func/SS: -0.14074 ns (at least 0), u_reset_control.core_reset_n$_DFF_P_/QN to
+              u_root_gate_control.gate[5].drain[4]$_SDFFE_PP1P_/D; 44 of 12807 endpoints miss, by 2.197 ns in all
+         fail setup/func/TT: -0.035434 ns, tm_fill[4] to pipe[1].u_egress_stage.t3_result[54]$_DFF_P_/D; 5 of 12807
+         fail hold/func/TT: -0.00984 ns, u_axi_slave.write_data[20]$_DFF_P_/QN to u_config_bridge.command_wdata[20]$_DFF_P_/D; 3 of 12807
+         fail output_hold/func/TT: -0.02358 ns, pipe[7].u_egress_stage.t3_result[32]$_DFF_P_/QN to tm_result[480]; 166 of 570
+         fail hold/func/FF: -0.086469 ns, u_axi_slave.write_data[20]$_DFF_P_/QN to u_config_bridge.command_wdata[20]$_DFF_P_/D; 225 of 12807
+         fail output_hold/func/FF: -0.043312 ns, pipe[7].u_egress_stage.t3_result[32]$_DFF_P_/QN to tm_result[480]; 493 of 570
+         (shift: the same hold and output hold misses)
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.92914 % (at most 1.9), 6.5 mV at clkbuf_0_clk_register_east_clk_regs (591.57, 143.37)
+         drop/VSS 1.0359 % (at most 1.9), 7.25 mV at clkbuf_0_clk_register_east_clk_regs (591.57, 143.64)
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk: 0.12564 ns (at most 0.05555), u_reset_control.core_reset_n$_DFF_P_/CLK at 0.8592,
+              mean 0.9849; 379 of 1277 port registers over
+         fail slew/func/TT: 89.131 ps (at most 60), u_config_bridge.answer_select[1]$_SDFF_PP0_/CLK; 16 of 5529 pins over
+   PASS  sdc          21 of 21 items passed
+   FAIL  routing      4 of 7 items passed
+         fail rules/Metal_Spacing/M3: 2: VSS and net16328 at 46.617 142.003 um, VSS and net16332 at 46.413 160.404 um
+         fail rules/Short/M3: 3: VDD and _05726_ at 47.601 213.030 um, VDD and _05726_ at 47.601 213.570 um,
+              VSS and _00147_ at 46.341 212.760 um
+         fail shorts: 2 shorts: VSS to _00147_ on M3 at 46.341 212.760 um, VDD to _05726_ on M3 at 47.601 213.030 um
+   SIGNOFF FAIL tmp_r11 (not signed off): 10 passed; failed: routing, slack, clocks, electrical; not applicable: antenna
+
+These are R11's figures before any ECO (S-R8 on R8 before its ECO: setup
+-289.3 ps, hold -44.1 ps at FF on 160 endpoints, 173 slew pins without the
+slices' inputs, port skew 113.9 ps). The setup misses moved from the scan
+input and the T2 bits into the east column (both gone) to the core reset
+register, which clocks 126 ps before the ``clk`` registers' mean and feeds
+the root gates' drain registers; the result ports' output hold and the port
+skew come from the same early reset register and from T3, which the ECO's
+east head would have moved (E11: four stages, 908.9 to 989.2 ps against a
+mean of 991.7 ps).

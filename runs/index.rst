@@ -960,3 +960,123 @@ left out.
      -
      - 29,557
      - `Closure, seventh pass <closure_seventh.rst>`_
+   * - R9
+     - top
+     - X11's detailed route, stopped with the session in round 53 of 64 (4 violations)
+     -
+     -
+     -
+     - 0
+     - 4
+     - 29,557
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - R10
+     - top
+     - X11's detailed route again, stopped in round 2 for X12
+     -
+     -
+     -
+     - 0
+     -
+     - 29,557
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - X12
+     - top
+     - synthesis to global route (scratch), blockages at the slices' west edges, slew limit on the slices' pins
+     - -121.9
+     - -2,080.8
+     - -0.3
+     - 0
+     -
+     - 30,684
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - R11
+     - top
+     - X12 routed, 40 rounds, and final (6_report on the extracted wires)
+     - -147.1
+     - -2,368.3
+     - -86.5
+     - 0
+     - 5
+     - 30,684
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - E11
+     - top
+     - ECO stage on R11 (make top-eco), crashed in the detailed router after a retry; nothing written
+     - -147.1 before
+     - -2,370.4 before
+     - -86.5 before
+     -
+     -
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - S-R11
+     - top
+     - sign-off on R11's 6_final, layout and timing groups (partial)
+     - -140.7
+     -
+     - -86.5
+     -
+     - 5
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - W-R8
+     - both
+     - workload power, selects and IR on R8 over E7 (make workload-summary)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - IR-V0 to IR-V5
+     - top
+     - grid trials on R8's placement, workload IR at 1.25 x full load
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - S-IR13, S-IR14
+     - slice
+     - sign-off of E7, power and IR only, fed at the new grid's landings (partial)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - X13
+     - top
+     - floorplan to global route, M7 pairs of 0.288 um every 5.4 um at offset 1.0 (branch grid-m7)
+     -
+     -
+     - -12.3 (tree)
+     - 3
+     -
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - X14
+     - top
+     - as X13 at offset 4.74, to global route and detailed route (40 rounds)
+     - -58.3
+     - -844.0
+     - -5.9
+     - 0
+     - 1
+     - 30,592
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - R12
+     - top
+     - X14 routed (40 rounds, 1 violation) and final (6_report on the extracted wires)
+     - -54.7
+     - -460.7
+     - -27.4
+     - 0
+     - 1
+     - 30,592
+     - `Closure, eighth pass <closure_eighth.rst>`_

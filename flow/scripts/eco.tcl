@@ -578,6 +578,23 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   set drc_report $::env(REPORTS_DIR)/${output}_drc_$round.rpt
   file delete -force $drc_report
   set unroutable {}
+  # Nets whose wires come off before the first route (ECO_REROUTE_NETS)
+  # A route that stops on a pin without access point (DRT-1231) is run again
+  # in the same session with the named nets' wires taken off; on the top
+  # that second route finished its iterations and then crashed while writing
+  # the access points back (odb::dbITerm::setAccessPoint, run E11). Naming
+  # such nets here routes them in the first attempt instead.
+  foreach name [eco_setting ECO_REROUTE_NETS {}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: ECO_REROUTE_NETS names $name, which the design does not hold"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend unroutable $net
+    puts "eco: wires of $name taken off before the route (ECO_REROUTE_NETS)"
+  }
   set route_seconds 0
   set violations 0
   for {set attempt 1} {1} {incr attempt} {

@@ -14,128 +14,71 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper` (run R8 in `runs/`, commit `d9589e6`): eight `policy_slice` partitions in
-two columns of four rows, the descriptor pins and the SSID lookup in the west
-strip, the TM pins and T3 in the east strip, the AXI slave in the north strip.*
+*Routed `policy_mapper`, run R11 (commit `a54a9a3`), before its ECO stage
+(drawn by `flow/scripts/save_image.tcl`, scaled to 1,400 pixels with
+ImageMagick): eight `policy_slice` partitions in two columns of four rows,
+the descriptor pins, T1, T2 and the SSID table in the west strip, the
+traffic manager pins and T3 in the east strip, the AXI slave and the bridge
+in the north strip; M7 (pink) carries the north-south wires over the slices
+and the row channels the east-west buses.*
 
 ## Status
 
-The design is **not signed off**. Run records are in `runs/`; the latest
-passes are `runs/closure_fourth.rst`, `runs/closure_fifth.rst`,
-`runs/closure_sixth.rst` and `runs/closure_seventh.rst` (commits `c7ac0dd`
-to the README's own commit).
-Slice figures below come from the fourth pass unless a row says otherwise.
-The top's routed figures come from R8 (commit `d9589e6`) and the partial
-sign-off run S-R8 on its `6_final`, before the top's ECO, which was not
-run; the top's last whole sign-off run is still V7/V8 on R3.
+The design is **not signed off**. `policy_slice` gives **SIGNOFF PASS**
+(run V13). `policy_mapper` does not: its latest routed database is R11 with
+the partial sign-off S-R11 of its `6_final` (commit `a54a9a3`): the
+ECO of R11 (E11) crashed in its route and wrote nothing, and its rerun
+(E12) was not signed off in this pass. The top's last whole sign-off run is
+still V7/V8 on R3. The run
+records are in `runs/` (`runs/index.rst` lists every run); this pass is
+`runs/closure_eighth.rst`, the earlier ones `runs/closure_fourth.rst` to
+`runs/closure_seventh.rst`. Every open item is a row of `signoff/pending`
+with its figure and cause.
 
-- Slice, fourth pass: the grid beside the SRAMs was the cause of the open
-  VSS drop (V11: 0.551% in the first row above `u_committed_array`, whose
-  VSS rail reached M5 only through 5 to 7 um of rail; in R6, 0.603% above
-  tuple bank 3, where the M6 strap just above the upper banks was cut by the
-  macro grid's halo). The macro grid now has no halo above and below the
-  macros, and the slice was rebuilt from its floorplan (R7). The ECO's
-  setup repair now swaps threshold voltage first, repairs to a margin of its
-  own and survives a pin without access (DRT-1231) when no net is held.
-  R7 routed with no violation, its ECO (E7) closed setup in two rounds, and
-  its sign-off (V13) gives **SIGNOFF PASS** for `policy_slice`: 28 checks
-  pass, setup +5.2 ps at SS, hold +0.3 ps at FF, the drop 0.384% on VDD and
-  0.489% on VSS (SRAMs at their specified power, estimates).
-- Top, fourth pass: hold repair uses the kit's delay cells (HB1xp67 to
-  HB4xp67, which the platform bars with every `*xp*` cell), and delay cells
-  that cost setup at SS are made shorter afterwards. After the tree (T13, on
-  R5's views) 1,710 hold cells (5.9% of the cells) against 4,333 BUFx2 at
-  the 12% budget, and hold at FF -51.9 ps (TNS -243 ps) on the tree stage's
-  estimate. The flow now repairs on the global routes (T13-R): setup
-  -73.6 ps at SS after the repair (T12-R: -119.9 ps), worst the drop marks
-  of T3. On the global routes, however, hold reads -217.7 ps at FF on 1,876
-  endpoints: the tree is balanced and its hold repaired on an estimate of
-  the clock wires that the routes do not follow. The stage's hold repair
-  took hold to -58.2 ps (the drop marks) with 2,689 hold cells (8.8%) and
-  setup back to -194.8 ps; this run predates the trim. Rebuilt by the
-  committed flow on the current slice's views (T19), the top reads setup
-  -139.8 ps and hold -76.1 ps at FF after its tree, with 1,753 hold cells
-  (6.1%); its global route was not run. The top was not detailed-routed in
-  this pass.
-- The drop marks of T3 (`tm_fill` through the threshold compare) miss setup
-  by 80 ps at SS and hold by 70 ps at FF on the same path: with the top's
-  clock 500 to 850 ps deep, the 5% derates take 53 to 76 ps between the
-  port budgets' reference register and a port register, and an input path
-  gets no reconvergence credit. Delay cells cannot close it; a T3 clock that
-  comes earlier at FF only, a shallower tree or a faster compare can.
+Closed:
 
-- Top, fifth pass (`runs/closure_fifth.rst`): the register branch of the
-  top's tree now has a clock head in each region (west strip, east strip,
-  the rest). On T19's placement (X1) this took the clk registers' spread
-  from 238.5 to 97.3 ps at SS and hold at FF after the tree from -76.1 to
-  -14.3 ps (setup -156.4 ps, the drop marks). Placing the gates between a
-  slice and the east strip in that strip and holding the root gates and
-  their enable registers beside the slices' clock pins (X4) took the drop
-  marks to -56 to -71 ps and met hold after the tree, but the committed
-  flow with them (T20) failed detailed placement on one buffer
-  (DPL-0036), so they were taken out again. The stage's slew repair on the
-  global routes now repairs only the nets over a limit.
+- Slice: setup, hold, clock slew, electrical, IR (0.384% VDD, 0.489% VSS,
+  against 0.5%), routing, DRC, LVS, antenna: SIGNOFF PASS on R7 with its ECO
+  E7 (V13).
+- Top: no overflow on the global routes and the detailed route brought to
+  five violations in its 40 rounds (R11); the spacing violations at the
+  slices' west edges (R8, R9) are gone, since the floorplan blocks M3 and M5
+  along those edges (commit `4f83bfc`).
+- Top: the slices' input pins are held to the 320 ps slew limit in the flow
+  and in sign-off (commit `4f83bfc`); on R8 282 of them were over it, unseen
+  by any repair or check.
+- Power ratios and SRAM selects of the three workloads (W-R8): idle 3.8%
+  and two pipes busy 27.5% of full-load standard-cell power; no SRAM selected
+  in idle, neither mask-disabled bank under full load.
 
-- Top, sixth pass (`runs/closure_sixth.rst`): T20's detailed placement
-  failure was one resizer buffer 25 um inside a slice, beyond the
-  legalizer's window; a hook before legalization now moves every cell over
-  a slice to its edge, and every array cell whose pins lie in an edge strip
-  to that strip, which took the descriptor ports' input buffers out of the
-  row channels (on T23's global routes, 280 of 390 nets routed over three
-  times their span joined a west-strip cell to one in a row channel). The
-  root gates' reset term comes from a register of its own at their centre,
-  and each gate's enable and drain registers stand beside it (RTL and
-  placement; bench, coverage and mutants as before). The repairs on the
-  global routes time the nets they change on placement estimates and take
-  about a minute (T13-R: 2.8 hours). After the tree (X9) setup reads
-  -54.1 ps and hold at FF -13.7 ps; on the global routes (X9) setup
-  -193.4 ps, hold met, 130 pins over the slew limit, no overflow; with three
-  rounds of slew repair (X10, now in the flow) -158.6 ps. Hold cells
-  are about 9% of the top's cells, against 5%. X9 routed as R8 with one
-  violation (M4 spacing at `u_slice4`'s west edge); S-R8 read setup
-  -289.3 ps at SS on 24 endpoints (a scan input, the drop marks, T2
-  descriptor bits into the east column), hold -44.1 ps at FF on 160
-  endpoints, 173 slew pins, port register skew 114 ps, and a static drop of
-  1.55% (VDD) and 1.34% (VSS), both within the top's 1.9%.
+Open (details in `signoff/pending` and `runs/closure_eighth.rst`):
 
-- Top, seventh pass (`runs/closure_seventh.rst`, commit `f143059`): a
-  clock report of R8's extracted wires showed the routes parting the tree's
-  regions: T3 (the east head's registers) 103 ps and the slices' flops
-  44 ps before the `clk` registers' mean at SS, against the tree's
-  estimates. `flow/scripts/clock_heads.tcl` now brings a head's registers to
-  a reference with copies of the head, on the global routes and again in
-  the ECO stage on the extracted wires (specification, section Clocks and
-  clock gating, gives the structure, the three balance points and the
-  budgets). The top's ECO ran for the first time (E8, one round on R8, east
-  head balanced): against S-R8, port registers over the skew limit
-  499 -> 9, register clock pins over 60 ps at TT 36 -> 0, hold endpoints at
-  FF 160 -> 20 (worst -59.2 ps), slew pins at SS 173 -> 105, the drop marks'
-  setup -119.0 -> -30.5 ps (partial sign-off S-E8); its route left two
-  spacing violations at the slices' west edges. The ends of the top's own
-  scan chains moved to the middle of the west edge, where the chains start
-  (S-R8's worst path, -289.3 ps, was `scan_in[33]` from the north-east
-  corner). X11 rebuilt the top from its floorplan with both changes: no
-  overflow, setup -304.9 ps on the global routes (X9: -193.4 ps), the worst
-  a hold delay cell driving a long global route that the slew repair does
-  not see; hold cells 8.3% of the cells (R8: 9.2%). X11 is being
-  detail-routed as R9; its results are not in this commit.
-
-The next pass must finish R9 (route, final, ECO) and run a whole sign-off
-on it, close the top's remaining setup (the T2 descriptor bits into the east
-column and the slew pins that only the global routes show, the root gates'
-drain registers, the bridge's collection of read data, the slices' reset
-inputs), bring the hold cells from 8.3% to 5%, clear the spacing
-violations at the slices' west edges, and run `make signoff` from a clean
-checkout.
-
-The first hand-off (H1, `runs/handoff.rst`) was written by `make handoff`
-from R3 over R1 and read back; it is not a release, and the integration
-notes (`doc/integration.rst`) give its figures and open items.
-
-`make signoff` runs the flow, both levels' sign-off and the project's own
-checks in that order. It has not been run in one piece from a clean
-checkout; the own checks of this pass were run with the commands it runs,
-on the layouts named below.
+- Top timing on R11 before any ECO (S-R11): setup -140.7 ps at SS on 44
+  endpoints (the core reset into the root gates' drain registers, the drop
+  marks), hold -86.5 ps at FF on 225 endpoints (AXI write data into the
+  bridge), output hold -43.3 ps at FF on 493 of 570 result ports.
+- Top clocks: port register skew 125.6 ps against 55.6 ps, 16 register clock
+  pins over 60 ps at TT (S-R11).
+- Top slew: 236 pins over 0.32 ns at SS, the slices' inputs now counted
+  (S-R11).
+- Top routing: five M3 violations in the via stacks of the west strip's
+  last strap pair (R11, S-R11).
+- Top hold cells: 9.0% of the cells (X12) against 5%.
+- Static IR of both levels added at 1.25 times full load: 3.30% (VDD) and
+  3.54% (VSS) against 3% (W-R8). The grid merged after R11 (M7 pairs of
+  0.288 um every 5.4 um, commit `01636e5`) read 2.00% and 2.15% at the top
+  on R8's placement (IR-V5), and its first build X14 routed globally
+  without overflow (setup -58.3 ps) and in detail with one violation left
+  (R12: setup -54.7 ps at SS and hold -27.4 ps at FF on the extracted wires,
+  against R11's -147.1 and -86.5 ps); R12 has not been through its ECO or
+  sign-off.
+- The ECO stage on the top: E11's route crashed in the detailed router
+  (`odb::dbITerm::setAccessPoint`) after a retry in the same session;
+  `ECO_REROUTE_NETS` now routes such a net in the first attempt (E12).
+- A whole sign-off of the top on a current database, `make signoff` from a
+  clean checkout, and release 1.0 (`runs/release_1_0.rst` not written).
+- The own checks scan shift, flat timing and the cell counts were last run
+  on R3 over R1.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -147,38 +90,34 @@ on the layouts named below.
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R8 before its ECO: setup -289.3 ps (SS, 24 endpoints), hold -44.1 ps (FF, 160 endpoints), output hold -27.9 ps (FF); after one ECO round (E8): setup -302.8 ps (SS, 41 endpoints, the worst the scan input since moved), hold -59.2 ps (FF, 20 endpoints) (open) | V13, S-R8 and S-E8 (partial) |
+| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R11 before its ECO: setup -140.7 ps (SS, 44 endpoints), hold -86.5 ps (FF, 225 endpoints), output hold -43.3 ps (FF, 493 of 570 ports) (open) | V13, S-R11 (partial) |
 | SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
-| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.384%, VSS 0.489% (both pass); top on R8 VDD 1.55%, VSS 1.34% (both pass, 147.7 mW), at full load, SRAMs at their specified power (estimates). Sum of the two levels' worst figures x 1.25: (1.55 + 0.489) x 1.25 = 2.55% against 3% (met on R8 before its ECO; V7 on R3 read 3.22%) | V13, S-R8 (partial) |
-| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 3.23% (top) + 1.70% (slice) = 4.93%, VSS 4.43% + 1.74% = 6.17% (open), with each workload's activity and the SRAMs at their specified figure (estimates) | W-R3 (`make workload-summary`) |
-| Idle standard-cell power | at most 15% of full load | 3.4% (4.23 of 123.1 mW, typical corner) | P-R3 (`make power-report`) |
-| Two pipes busy, six idle | at most 38% of full load | 27.1% (33.4 of 123.1 mW) | P-R3 |
-| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-R3 |
+| Static IR drop, 1.25 x full load | 3% (top 1.9%, slice 0.5% at full load) | slice VDD 0.384%, VSS 0.489% (V13; 0.366% and 0.480% fed at the merged grid's landings, S-IR14); top on R11 VDD 0.929%, VSS 1.036% at sign-off's own workload power (10.5 mW of cells, SRAMs at their specified power). Sum of the two levels' worst figures x 1.25: (1.036 + 0.489) x 1.25 = 1.91% against 3%; estimates | V13, S-IR14, S-R11 (partial) |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 2.41% (top) + 0.89% (slice) = 3.30%, VSS 2.72% + 0.82% = 3.54% (open), with the full-load workload's activity and the SRAMs at their specified figure (estimates); a grid with M7 pairs of 0.288 um every 5.4 um read 2.00% and 2.15% at the top on R8's placement (trial IR-V5, branch `grid-m7`, not yet built on main) | W-R8 (`make workload-summary`), IR-V5 |
+| Idle standard-cell power | at most 15% of full load | 3.8% (4.76 of 126.3 mW, typical corner) | W-R8 |
+| Two pipes busy, six idle | at most 38% of full load | 27.5% (34.7 of 126.3 mW) | W-R8 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-R8 |
 | Scan shift through every chain | passes | 35 of 35 chains, 1,651 shift cycles, on the routed netlists of both levels (R3 over R1) | SC-R3 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists of `40b7c35` (`make reset-x`) | reset-x |
 | Flat timing across the hierarchy | met | R3 over R1 with the flows' SPEFs: setup -955.1 ps (SS), hold -300.1 ps (SS) and -255.9 ps (FF), 2,194 hold endpoints at FF (open) | FT-R3 (`make flat-timing FLAT_RUN=routed`) |
 
-Runs P-R3, SC-R3 and FT-R3 used the routed top (R3) over the routed slice
-(R1), with parasitics extracted by OpenRCX for power and the flows' SPEFs
-for flat timing. The SRAM power of the power run (222 mW at full load)
-rests on the abstract macro models and is an estimate; sign-off counts each
-SRAM at its specified figure instead.
+Runs SC-R3 and FT-R3 used the routed top (R3) over the routed slice (R1),
+and the cell counts R1 and R3; they were not run again on R11.
 
-Run W-R3 (`runs/workload_power.rst`) took the activity of P-R3's three
-workloads to the grid solver at both levels. At 1.25 times full load the
-top reads 3.23% on VDD and 4.43% on VSS and the busiest slice 1.70% and
-1.74%, so the two levels add up to 4.93% and 6.17% against the 3% of the
-specification, with the split between the levels kept as locked (1.9% and
-0.5% at full load, 3.0% at 1.25 times). The top's worst points are the T1
-and T2 clock buffers and flops in the west strip. Both figures rest on the
-specified SRAM power and are estimates.
+Run W-R8 (`runs/closure_eighth.rst`) simulated the routed netlists of R8
+(top, before its ECO) and E7 (slice) for the bench's three workloads, took
+the activity to OpenSTA's power at the typical corner and the instance
+powers to the grid solver at both levels, fed at the points that sign-off
+uses. At 1.25 times full load the top reads 2.41% (VDD) and 2.72% (VSS) and
+the busiest slice 0.89% and 0.82%: 3.30% and 3.54% added, against 3% (W-R3
+on R3 over R1: 4.93% and 6.17%). The top's worst points are a clock buffer
+in the centre channel and the east strip at the die's edge. The SRAM power
+(222 mW on the macro models, 80.4 mW at the specified figures) and every
+drop are estimates.
 
-The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7),
-and the routed top in `doc/images/policy_mapper_routed.png` (run R8): the edge
-strips hold the top's logic, M7 carries the north-south wires over the
-slices and the row channels the east-west buses.
+The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
 
 On a clean clone of commit `f143059`, `.ci/run` (`make ci`) passed all
 thirteen of its steps in 16 minutes 49 seconds with an empty home folder,
