@@ -311,3 +311,34 @@ the root gates' drain registers; the result ports' output hold and the port
 skew come from the same early reset register and from T3, which the ECO's
 east head would have moved (E11: four stages, 908.9 to 989.2 ps against a
 mean of 991.7 ps).
+
+State at the end of this pass
+-----------------------------
+
+- Slice: SIGNOFF PASS (V13) on E7. Its IR run is now fed at the landings of
+  the merged grid (276 and 270 points); S-IR14 read 0.366% and 0.480% there.
+- Top on the committed grid of ``a54a9a3``: R11 routed with five M3
+  violations; S-R11 (partial) as above; E11 crashed, and E12 (below) was
+  its rerun.
+- Top on the merged grid (``01636e5``): X14 routed globally without
+  overflow and in detail with one violation (R12: setup -54.7 ps at SS,
+  hold -27.4 ps at FF on the extracted wires); no ECO and no sign-off yet.
+  Its results are in a scratch folder; the next pass copies them into the
+  build folder with their stamps or builds them again (``make top-final``,
+  about 2.5 hours).
+- Open for the top: setup (the core reset into the root gates' drain
+  registers, the drop marks), hold at FF (AXI write data into the bridge),
+  output hold at the result ports, port register skew (the core reset
+  register 126 ps early), slew pins, hold cells at about 9% of the cells
+  against 5%, the last routing violation (an M6 short at ``u_slice4``'s
+  west edge on R12: M6 is not in the edge blockage), workload IR of both
+  levels added (3.30% and 3.54% on W-R8; with the merged grid's top
+  figures of IR-V5, 2.00 + 0.89 = 2.89% and 2.15 + 0.82 = 2.97%, estimates
+  not yet measured on a build of it), a whole sign-off run, ``make
+  signoff`` from a clean checkout and release 1.0.
+- Noticed: the detailed router crashes when run a second time in one
+  session after a DRT-1231 stop (E11); signoff's IR at its own workload
+  power reads the top at 1.04% where the bench's full-load activity reads
+  2.18% (R11 and R8, so not the same layout): sign-off's own workload gave
+  10.5 mW of the top's cells against 22.5 mW in W-R8; why its activity is
+  lower was not examined.

@@ -119,8 +119,8 @@ drop are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
 
-On a clean clone of commit `f143059`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 16 minutes 49 seconds with an empty home folder,
+On a clean clone of commit `8fc4c20`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 16 minutes 22 seconds with an empty home folder,
 its three lanes side by side, at low priority beside a detailed route of
 eight threads (on `6c56ff3`, with no other run, 12 minutes 24 seconds).
 
