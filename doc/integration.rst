@@ -411,7 +411,9 @@ Open items
        core reset into the root gates' drain registers, then the drop
        marks), hold -86.5 ps at FF on 225 endpoints (AXI write data into the
        bridge), output hold -43.3 ps at FF on 493 of 570 result ports
-     - S-R11
+       (after one ECO round, E12: setup -105.4 ps on 55 endpoints, hold
+       -61.6 ps at FF on 25, no output hold miss)
+     - S-R11, S-E12
    * - Top port register skew
      - 125.6 ps against 55.6 ps at SS, worst ``u_reset_control``
        ``core_reset_n`` at 859 ps against a mean of 985 ps, 379 of 1,277
@@ -446,11 +448,12 @@ Open items
      - E8, X11, R3, H1
    * - ECO stage
      - built (``make slice-eco``, ``make top-eco``) and signed off on the
-       slice; on the top, E8 (on R8) ran and E11 (on R11) crashed in the
-       detailed router after a retry in its session; no top ECO database has
-       been signed off, and no hand-off has been written from one
-       (``HANDOFF_STAGE=7_eco`` takes one)
-     - E7, V13, E8, E11
+       slice; on the top, E8 (on R8) ran, E11 (on R11) crashed in the
+       detailed router after a retry in its session, and E12 ran it again
+       (setup -105.4 ps at SS, hold -61.6 ps at FF, 15 routing violations
+       left); no top ECO database has been signed off, and no hand-off has
+       been written from one (``HANDOFF_STAGE=7_eco`` takes one)
+     - E7, V13, E8, E11, E12, S-E12
    * - Workload power and IR reports
      - W-R8 (R8 over E7): idle 3.8% and partial 27.5% of full-load
        standard-cell power; levels added at 1.25 times full load 3.30%

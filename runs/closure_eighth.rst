@@ -312,14 +312,72 @@ skew come from the same early reset register and from T3, which the ECO's
 east head would have moved (E11: four stages, 908.9 to 989.2 ps against a
 mean of 991.7 ps).
 
+The ECO of R11 again (run E12)
+------------------------------
+
+E12 ran the ECO script of commit ``8fc4c20`` on R11's ``6_final`` in its
+scratch folder (8 threads), with ``ECO_REROUTE_NETS=net16330``. Its repairs
+were E11's (the same 855 changed cells); its route ran once, ten rounds in
+2,730 s, and wrote ``7_eco``. The stage's summary (``7_eco.txt``)::
+
+   state      corner   setup_wns  setup_tns  setup  hold_wns   hold_tns   hold   slew    cap  clock
+   6_final    slow        -147.1    -2370.4     41      -1.2       -1.2      1    236      0      -
+   6_final    fast           6.7        0.0      0     -86.5   -18521.4    588    119      0      -
+   6_final    typical      -48.7     -216.2     12     -35.6    -4158.3    290    135      0     16
+   round 1    slow        -105.4    -2173.5     57     -26.9     -158.7     12    132      0      -
+   round 1    fast          54.3        0.0      0     -54.3     -554.3     17     25      0      -
+   round 1    typical       12.0        0.0      0     -30.5     -198.9     12     47      0      0
+
+   round 1: 855 cells changed (819 new, 36 resized), 1673 nets rerouted, 1 more for DRT-1231,
+            31231 other nets rerouted by the router, 15 routing violations, 0 antenna violations
+
+Fourteen of the fifteen violations are M3 shorts and spacing with VSS and
+VDD in the west strip's via stacks (x = 46.2 to 47.9 um, y = 160 to
+218 um); one is an M3 spacing violation with ``u_slice6`` at (48.420,
+217.715) um. The router rerouted nearly every net of the design, as in E8
+(its first round walks the whole die).
+Its partial sign-off (S-E12: a copy of the top's configuration naming
+E12's ``7_eco.odb``, ``--only slack,clocks,electrical,routing -j 8``,
+10 minutes)::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 132 pins over; worst _28544_/A1 0.7074 ns (at most 0.32)
+         fail slew/func/TT: 47 pins over;  fail slew/func/FF: 25 pins over (the same in shift)
+   FAIL  slack        23 of 30 items passed
+         fail setup/func/SS: -0.10536 ns (at least 0), u_reset_control.core_reset_n$_DFF_P_/QN to u_slice7/rst_n;
+              55 of 12807 endpoints miss, by 2.121 ns in all
+         fail hold/func/SS: -0.031452 ns, tm_fill[22] to pipe[5].u_egress_stage.t3_result[60]$_DFF_P_/D; 14 of 12807
+         fail hold/func/TT: -0.030492 ns, pipe[4].u_ingress_stage.t2_valid$_SDFF_PN0_/QN to
+              u_config_bridge.cfg_req_valid[4]$_SDFF_PP0_/SI; 14 of 12807
+         fail hold/func/FF: -0.061553 ns, desc_valid[5] to pipe[5].u_ingress_stage.t1_valid$_SDFF_PN0_/D; 25 of 12807
+         (shift: the same hold misses)
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.15631 ns (at most 0.05555), pipe[5].u_ingress_stage.t1_valid$_SDFF_PN0_/CLK at 1.142,
+              mean 0.9857; 4 of 1277 port registers over
+         fail port_skew/func/TT/clk: 0.13879 ns, 65 of 1277 over;  fail port_skew/func/FF/clk: 0.12631 ns, 64 of 1277 over
+   FAIL  routing      4 of 7 items passed
+         fail rules/Metal_Spacing/M3: 2: VSS and net16332 at 46.413 160.404 um, inst:u_slice6 and net15411 at 48.429 217.721 um
+         fail rules/Short/M3: 13 (VDD and VSS in the west strip's via stacks)
+         fail shorts: 8 shorts, VSS and VDD to signal nets on M3 at x = 46.2 to 47.6 um
+   SIGNOFF FAIL tmp_e12 (not signed off): 0 passed; failed: routing, slack, clocks, electrical
+
+Against S-R11 the ECO took setup at SS from -140.7 to -105.4 ps (the worst
+now the core reset into ``u_slice7``'s ``rst_n``), hold at FF from -86.5 ps
+on 225 endpoints to -61.6 ps on 25, the result ports' output hold from 493
+misses to none, slew pins at SS from 236 to 132, register clock pins over
+60 ps at TT from 16 to none, and port registers over the skew limit at SS
+from 379 to 4 (the worst ``pipe[5]`` ``t1_valid``, 156 ps after the mean;
+its clock path was not read); the routing
+violations rose from 5 to 15, all but one in the west strip's via stacks.
+
 State at the end of this pass
 -----------------------------
 
 - Slice: SIGNOFF PASS (V13) on E7. Its IR run is now fed at the landings of
   the merged grid (276 and 270 points); S-IR14 read 0.366% and 0.480% there.
 - Top on the committed grid of ``a54a9a3``: R11 routed with five M3
-  violations; S-R11 (partial) as above; E11 crashed, and E12 (below) was
-  its rerun.
+  violations; S-R11 (partial) as above; E11 crashed, and E12 was its
+  rerun (S-E12, partial).
 - Top on the merged grid (``01636e5``): X14 routed globally without
   overflow and in detail with one violation (R12: setup -54.7 ps at SS,
   hold -27.4 ps at FF on the extracted wires); no ECO and no sign-off yet.

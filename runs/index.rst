@@ -1080,3 +1080,23 @@ left out.
      - 1
      - 30,592
      - `Closure, eighth pass <closure_eighth.rst>`_
+   * - E12
+     - top
+     - ECO stage on R11 again (scratch), ECO_REROUTE_NETS=net16330; one round, 15 routing violations left
+     - -105.4
+     - -2,173.5
+     - -54.3
+     -
+     - 15
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_
+   * - S-E12
+     - top
+     - sign-off on E12's 7_eco, slack, clocks, electrical and routing (partial)
+     - -105.4
+     -
+     - -61.6
+     -
+     - 15
+     -
+     - `Closure, eighth pass <closure_eighth.rst>`_

@@ -27,8 +27,9 @@ and the row channels the east-west buses.*
 The design is **not signed off**. `policy_slice` gives **SIGNOFF PASS**
 (run V13). `policy_mapper` does not: its latest routed database is R11 with
 the partial sign-off S-R11 of its `6_final` (commit `a54a9a3`): the
-ECO of R11 (E11) crashed in its route and wrote nothing, and its rerun
-(E12) was not signed off in this pass. The top's last whole sign-off run is
+ECO of R11 (E11) crashed in its route and wrote nothing; its rerun E12,
+judged by the partial sign-off S-E12, took setup to -105.4 ps and hold at
+FF to -61.6 ps and left 15 routing violations. The top's last whole sign-off run is
 still V7/V8 on R3. The run
 records are in `runs/` (`runs/index.rst` lists every run); this pass is
 `runs/closure_eighth.rst`, the earlier ones `runs/closure_fourth.rst` to
@@ -53,16 +54,19 @@ Closed:
 
 Open (details in `signoff/pending` and `runs/closure_eighth.rst`):
 
-- Top timing on R11 before any ECO (S-R11): setup -140.7 ps at SS on 44
-  endpoints (the core reset into the root gates' drain registers, the drop
-  marks), hold -86.5 ps at FF on 225 endpoints (AXI write data into the
-  bridge), output hold -43.3 ps at FF on 493 of 570 result ports.
-- Top clocks: port register skew 125.6 ps against 55.6 ps, 16 register clock
-  pins over 60 ps at TT (S-R11).
-- Top slew: 236 pins over 0.32 ns at SS, the slices' inputs now counted
-  (S-R11).
-- Top routing: five M3 violations in the via stacks of the west strip's
-  last strap pair (R11, S-R11).
+- Top timing after one ECO round on R11 (E12, S-E12): setup -105.4 ps at
+  SS on 55 endpoints (the core reset into the slices' `rst_n` and the root
+  gates' drain registers), hold -61.6 ps at FF on 25 endpoints (S-R11 before
+  the ECO: -140.7 ps, -86.5 ps on 225 endpoints, output hold -43.3 ps on 493
+  of 570 result ports, none after).
+- Top clocks: port register skew 156.3 ps against 55.6 ps on 4 of 1,277
+  port registers at SS, 64 and 65 at TT and FF (S-E12; S-R11: 125.6 ps on
+  379); no register clock pin over 60 ps at TT.
+- Top slew: 132 pins over 0.32 ns at SS, the slices' inputs now counted
+  (S-E12; 236 on R11).
+- Top routing: 15 violations after E12's route, 14 of them M3 shorts and
+  spacing in the via stacks of the west strip's last strap pair (S-E12;
+  five on R11).
 - Top hold cells: 9.0% of the cells (X12) against 5%.
 - Static IR of both levels added at 1.25 times full load: 3.30% (VDD) and
   3.54% (VSS) against 3% (W-R8). The grid merged after R11 (M7 pairs of
@@ -90,7 +94,7 @@ Open (details in `signoff/pending` and `runs/closure_eighth.rst`):
 | Coverage, both levels | 90% of lines and branches | 100% of lines and branches | M3, V2 |
 | Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R11 before its ECO: setup -140.7 ps (SS, 44 endpoints), hold -86.5 ps (FF, 225 endpoints), output hold -43.3 ps (FF, 493 of 570 ports) (open) | V13, S-R11 (partial) |
+| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on R11 before its ECO: setup -140.7 ps (SS, 44 endpoints), hold -86.5 ps (FF, 225 endpoints), output hold -43.3 ps (FF, 493 of 570 ports); after one ECO round (E12): setup -105.4 ps (SS, 55 endpoints), hold -61.6 ps (FF, 25 endpoints), no output hold miss (open) | V13, S-R11 and S-E12 (partial) |
 | SLVT share | at most 28% of cells | slice 11.1%, top 4.7% | R1, R3 (`make cells-report`) |
 | Flops behind clock gates | at least 92% | 99.7% (47,444 of 47,586), both levels | R1, R3 (`make cells-report`) |
 | Channels | at most 12 um | 11.904 um between columns, 11.868 um between rows | R3 (`make cells-report`) |
