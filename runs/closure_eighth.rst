@@ -383,7 +383,9 @@ State at the end of this pass
   hold -27.4 ps at FF on the extracted wires); no ECO and no sign-off yet.
   Its results are in a scratch folder; the next pass copies them into the
   build folder with their stamps or builds them again (``make top-final``,
-  about 2.5 hours).
+  about 2.5 hours). Its ECO (run E13, the stage of commit ``11ac6b4`` in the
+  scratch folder, 8 threads) was started at 08:09 and left running when
+  this record was written; its figures are the next pass's to read.
 - Open for the top: setup (the core reset into the root gates' drain
   registers, the drop marks), hold at FF (AXI write data into the bridge),
   output hold at the result ports, port register skew (the core reset

@@ -123,10 +123,10 @@ drop are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
 
-On a clean clone of commit `8fc4c20`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 16 minutes 22 seconds with an empty home folder,
-its three lanes side by side, at low priority beside a detailed route of
-eight threads (on `6c56ff3`, with no other run, 12 minutes 24 seconds).
+On a clean clone of commit `11ac6b4`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 9 minutes 21 seconds with an empty home folder,
+its three lanes side by side, with no other run (on `8fc4c20`, beside an
+ECO route of eight threads, 16 minutes 22 seconds).
 
 ## Using the repository
 
