@@ -103,6 +103,22 @@ export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PERCENT = 2
 # The same heads again on the extracted wires
 export ECO_CLOCK_HEADS = $(TOP_CLOCK_HEADS)
+# A load that misses setup behind hold buffers moves up their chain (R12:
+# pipe 3's row-gate enable, -29.7 ps at SS behind the hold buffers on
+# desc_valid[3]), and a register whose data misses setup takes its clock
+# later, at most 40 ps after the mean arrival (R12: T3's drop marks, fed by
+# the fill level, -66.0 ps at SS with their clock 34 ps before the mean)
+export ECO_HOLD_TAPS = 1
+export ECO_SKEW_CELL = BUFx2_ASAP7_75t_R
+export ECO_SKEW_LIMIT = 40
+# Loads more than 10 um from a driver that keeps its size (a hold buffer or a
+# scan flop) get a buffer beside it when they are over the slew limit (R12:
+# T2's flops into the row channels, 0.67 ns at SS)
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
+export ECO_SLEW_FAR = 10
+# M6 joins the floorplan's M3 and M5 bands along the slices' west edges
+export ECO_EDGE_LAYERS = M6
+export ECO_EDGE_BAND = 0.1
 # Routing violations left by the ECO's route are reported, not fatal: the
 # top's route leaves spacing violations at the slices' west edges (R8, E8),
 # which the sign-off's routing check then reports.

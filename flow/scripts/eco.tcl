@@ -298,6 +298,230 @@ foreach {variable option} {OR_K -or_k \
   }
 }
 
+# Driver pin of a net (an instance's output), or "" for a port or no driver
+proc eco_net_driver {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# Move a load pin from its net to another; re-estimate both nets
+# The timer's own network edits keep it and the database in step.
+proc eco_move_pin {pin to_net} {
+  set from [get_nets -of_objects $pin]
+  disconnect_pin $from $pin
+  connect_pin $to_net $pin
+  est::estimate_parasitic_net $from
+  est::estimate_parasitic_net $to_net
+  return $from
+}
+
+# Worst setup and hold slack (ps) of a pin over the timing corners
+proc eco_pin_slacks {pin} {
+  sta::worst_slack -max
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+# Loads that miss setup behind hold buffers (ECO_HOLD_TAPS)
+# The hold repair puts its buffers on a net's stem, where every load of the
+# net pays them: on R12 the hold buffers on desc_valid[3] for pipe 3's
+# t1_valid cost the same pipe's row-gate enable 29.7 ps of setup at SS. A
+# load that misses setup is moved up the chain of buffers that drives it, one
+# net at a time, while it keeps the hold margin at every corner; it stops at
+# the first net where it meets the setup margin. A chain's nets carry the
+# same value (buffers only), and a port's own net is never a tap, since each
+# port drives one buffer.
+proc eco_hold_taps {corner setup_margin hold_margin} {
+  set moved 0
+  foreach name [eco_failing_endpoints $corner max] {
+    set pin [eco_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    # The chain of buffers upstream of the pin, nearest first
+    set net [get_nets -of_objects $pin]
+    set taps {}
+    set holds 0
+    while {1} {
+      set driver [eco_net_driver $net]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(BUFx|HB[0-9])} [get_property $cell ref_name]]} break
+      if {[string match hold* [get_full_name $cell]]} {
+        incr holds
+      }
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set upstream [get_nets -of_objects $input]
+      if {[eco_net_driver $upstream] eq ""} break
+      lappend taps $upstream
+      set net $upstream
+    }
+    if {!$holds || ![llength $taps]} continue
+    set home [get_nets -of_objects $pin]
+    lassign [eco_pin_slacks $pin] setup hold
+    set start $setup
+    set at $home
+    foreach tap $taps {
+      eco_move_pin $pin $tap
+      lassign [eco_pin_slacks $pin] tap_setup tap_hold
+      if {$tap_hold < $hold_margin || $tap_setup <= $setup} {
+        eco_move_pin $pin $at
+        break
+      }
+      set at $tap
+      set setup $tap_setup
+      if {$setup >= $setup_margin} break
+    }
+    if {$at ne $home} {
+      incr moved
+      puts [format "eco: %s moved from %s to %s, setup %.1f to %.1f ps" $name \
+        [get_full_name $home] [get_full_name $at] $start $setup]
+    }
+  }
+  return $moved
+}
+
+# Useful skew at registers that miss setup (ECO_SKEW_CELL)
+# A register whose data misses setup at a corner, while the paths from it keep
+# slack, gets buffers right before its clock pin. Its clock then comes later,
+# up to ECO_SKEW_LIMIT ps after the clock's mean arrival at any corner: the
+# port budgets count from that mean, and the specification holds registers on
+# port paths within 5% of the period of it. On R12 the drop marks of T3 (the
+# fill level into t3_result[54] and [60]) missed setup by up to 66 ps at SS
+# with their clock 34 ps before the mean. The hold repair that follows takes
+# what the later clock costs their data's hold.
+proc eco_clock_arrivals {pin clock} {
+  sta::worst_slack -max
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $rising $clock]} {
+    return {}
+  }
+  return [dict get $rising $clock]
+}
+proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $clock_pin]] $clock_pin
+  }
+  set means {}
+  set added 0
+  foreach name [eco_failing_endpoints $corner max] {
+    set pin [eco_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq "" || ![dict exists $registers [get_full_name $inst]]} continue
+    set clock_pin [dict get $registers [get_full_name $inst]]
+    sta::worst_slack -max
+    set rising [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    if {[dict size $rising] != 1} continue
+    set clock [lindex [dict keys $rising] 0]
+    if {![dict exists $means $clock]} {
+      foreach c $::eco_timing_corners {
+        dict set means $clock $c [expr {1e-12 * [mean_clock_arrival $clock $c]}]
+      }
+    }
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    set start [get_property $pin slack_max]
+    set count 0
+    while {1} {
+      lassign [eco_pin_slacks $pin] setup
+      if {$setup >= $setup_margin} break
+      set before [eco_clock_arrivals $clock_pin $clock]
+      set buffer_name eco${round}_skew_${added}
+      lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] -> x y
+      insert_buffer -load_pins $clock_pin -buffer_cell $cell \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_clk
+      # insert_buffer may add a number to the names: the buffer is the clock
+      # pin's new driver
+      set buffer [[sta::sta_to_db_pin [eco_net_driver [get_nets -of_objects $clock_pin]]] getInst]
+      if {[$buffer getMaster] ne [[ord::get_db] findMaster $cell]} {
+        error "eco: no $cell before [get_full_name $clock_pin] after insert_buffer"
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+          est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+        }
+      }
+      # Undo the stage that takes the clock past the limit or the outputs'
+      # paths under the margin
+      set after [eco_clock_arrivals $clock_pin $clock]
+      set over 0
+      dict for {c time} $after {
+        if {[dict exists $means $clock $c] && 1e12 * ($time - [dict get $means $clock $c]) > $limit_ps} {
+          set over 1
+        }
+      }
+      sta::worst_slack -max
+      foreach output $outputs {
+        set slack [get_property $output slack_max]
+        if {$slack ne "INF" && $slack < $setup_margin} {
+          set over 1
+        }
+      }
+      # A stage that takes the data's hold under its margin stays only while
+      # setup still misses without it: on E14 a second stage took pipe 1's
+      # t3_result[54] from -10.3 to +32.4 ps of setup, and its hold to
+      # -16.0 ps, which the hold repair could not mend
+      lassign [eco_pin_slacks $pin] after_setup after_hold
+      if {$over || $after_setup <= $setup || ($after_hold < $hold_margin && $setup >= 0)} {
+        set sta_buffer [get_cells [$buffer getName]]
+        set in_net [get_nets -of_objects [get_pins -of_objects $sta_buffer -filter "direction == input"]]
+        set out_net [get_nets -of_objects $clock_pin]
+        eco_move_pin $clock_pin $in_net
+        disconnect_pin $in_net [get_pins -of_objects $sta_buffer -filter "direction == input"]
+        delete_instance $sta_buffer
+        delete_net $out_net
+        est::estimate_parasitic_net $in_net
+        break
+      }
+      incr count
+      incr added
+    }
+    if {$count} {
+      lassign [eco_pin_slacks $pin] setup
+      puts [format "eco: %d clock buffers before %s, setup %.1f to %.1f ps" $count \
+        [get_full_name $clock_pin] $start $setup]
+    }
+  }
+  return $added
+}
+
+# Routing blockages along the partitions' west edges (ECO_EDGE_LAYERS)
+# The floorplan blocks M3 and M5 there; R12 and E14 left M6 shorts and
+# end-of-line spacing against u_slice4's and u_slice6's edges (the slices'
+# west pins are on M4). Each named layer gets a band ECO_EDGE_BAND um wide
+# outside each partition's west edge, unless the database has it already.
+proc eco_edge_blockages {layers band} {
+  set block [ord::get_db_block]
+  set width [expr {round($band * [$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach name $layers {
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "eco: no layer $name for the edge blockages"
+      }
+      set found 0
+      foreach obstruction [$block getObstructions] {
+        set other [$obstruction getBBox]
+        if {[$other getTechLayer] eq $layer && [$other xMax] == [$box xMin] && [$other yMin] == [$box yMin]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
+        incr added
+      }
+    }
+  }
+  return $added
+}
+if {[env_var_exists_and_non_empty ECO_EDGE_LAYERS]} {
+  puts "eco: [eco_edge_blockages $::env(ECO_EDGE_LAYERS) [eco_setting ECO_EDGE_BAND 0.1]] routing blockages along the partitions' west edges"
+}
+
 # Judge the routed database
 eco_read_parasitics $results/$input.spef
 set clean [eco_figures $input]
@@ -380,24 +604,69 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     incr index
   }
 
+  # Setup misses behind hold buffers, then useful skew at registers
+  if {[eco_setting ECO_HOLD_TAPS 0]} {
+    puts "eco: [eco_hold_taps [eco_setting ECO_SETUP_CORNER slow] $setup_margin $hold_margin] loads moved up their hold buffers"
+  }
+  if {[env_var_exists_and_non_empty ECO_SKEW_CELL]} {
+    puts "eco: [eco_useful_skew [eco_setting ECO_SETUP_CORNER slow] $::env(ECO_SKEW_CELL) \
+      [eco_setting ECO_SKEW_LIMIT 40] $setup_margin $hold_margin $round] clock buffers for useful skew"
+  }
+
   # Repair slew and capacitance
   repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN 10] -cap_margin [eco_setting ECO_CAP_MARGIN 10] -verbose
 
   # Size up the drivers of pins still over their slew limit
   # repair_design sizes a net's driver by its own estimate of the wire, which
-  # can be far shorter than the routed one.
+  # can be far shorter than the routed one. A hold buffer keeps its size,
+  # since it stands for its delay: on E14 hold19098 on desc_data[308], sized
+  # from BUFx3 to BUFx12f, left pipe 3's t1_desc[20] at -50.7 ps of hold at
+  # FF. A driver that keeps its size (a hold buffer, or a scan flop, which the
+  # flow does not size) gets a buffer beside it for its loads more than
+  # ECO_SLEW_FAR um away: on R12 T2's flops drove the row channels through
+  # detours of up to 42 fF (0.67 ns of slew at SS).
+  set far_limit [expr {round([eco_setting ECO_SLEW_FAR 10] * $units)}]
+  set buffered {}
+  set index 0
+  # The pins over the limit at any corner are taken once, before any change
+  set over {}
   foreach corner $::eco_timing_corners {
     foreach name [eco_check_pins $corner max_slew] {
-      set pin [eco_pin $name]
-      if {$pin eq ""} continue
-      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
+      dict set over $name 1
+    }
+  }
+  foreach name [dict keys $over] {
+    set pin [eco_pin $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![string match hold* [get_full_name $cell]]} {
         rsz::resize_to_target_slew $driver
-        if {[get_property $cell ref_name] ne $master} {
-          puts "eco: driver of $name, [get_full_name $cell], $master to [get_property $cell ref_name]"
+      }
+      if {[get_property $cell ref_name] ne $master} {
+        puts "eco: driver of $name, [get_full_name $cell], $master to [get_property $cell ref_name]"
+        continue
+      }
+      if {![env_var_exists_and_non_empty ECO_SLEW_BUFFER] || [dict exists $buffered [get_full_name $driver]]} continue
+      dict set buffered [get_full_name $driver] 1
+      set net [get_nets -of_objects $driver]
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> driver_x driver_y
+      set far {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] -> load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $far_limit} {
+          lappend far $load
         }
       }
+      if {![llength $far]} continue
+      insert_buffer -load_pins $far -buffer_cell $::env(ECO_SLEW_BUFFER) \
+        -location [list [expr {double($driver_x) / $units}] [expr {double($driver_y) / $units}]] \
+        -buffer_name eco${round}_slew_$index -net_name eco${round}_slew_net_$index
+      est::estimate_parasitic_net [get_nets -of_objects [lindex $far 0]]
+      est::estimate_parasitic_net $net
+      puts "eco: buffered [llength $far] far loads of [get_full_name $driver] ($master) for $name"
+      incr index
     }
   }
 
