@@ -641,6 +641,10 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
+      # A buffer of this step is neither sized nor buffered again: in E15 a
+      # far load's new driver was sized down by its own short estimate, or
+      # got a second buffer
+      if {[dict exists $buffered [get_full_name $cell]]} continue
       if {![string match hold* [get_full_name $cell]]} {
         rsz::resize_to_target_slew $driver
       }
@@ -663,7 +667,9 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
       insert_buffer -load_pins $far -buffer_cell $::env(ECO_SLEW_BUFFER) \
         -location [list [expr {double($driver_x) / $units}] [expr {double($driver_y) / $units}]] \
         -buffer_name eco${round}_slew_$index -net_name eco${round}_slew_net_$index
-      est::estimate_parasitic_net [get_nets -of_objects [lindex $far 0]]
+      set far_net [get_nets -of_objects [lindex $far 0]]
+      dict set buffered [get_full_name [get_cells -of_objects [eco_net_driver $far_net]]] 1
+      est::estimate_parasitic_net $far_net
       est::estimate_parasitic_net $net
       puts "eco: buffered [llength $far] far loads of [get_full_name $driver] ($master) for $name"
       incr index
