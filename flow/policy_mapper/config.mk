@@ -116,9 +116,6 @@ export ECO_SKEW_LIMIT = 40
 # T2's flops into the row channels, 0.67 ns at SS)
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
 export ECO_SLEW_FAR = 10
-# M6 joins the floorplan's M3 and M5 bands along the slices' west edges
-export ECO_EDGE_LAYERS = M6
-export ECO_EDGE_BAND = 0.1
 # Routing violations left by the ECO's route are reported, not fatal: the
 # top's route leaves spacing violations at the slices' west edges (R8, E8),
 # which the sign-off's routing check then reports.

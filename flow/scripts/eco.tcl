@@ -486,42 +486,6 @@ proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round} {
   return $added
 }
 
-# Routing blockages along the partitions' west edges (ECO_EDGE_LAYERS)
-# The floorplan blocks M3 and M5 there; R12 and E14 left M6 shorts and
-# end-of-line spacing against u_slice4's and u_slice6's edges (the slices'
-# west pins are on M4). Each named layer gets a band ECO_EDGE_BAND um wide
-# outside each partition's west edge, unless the database has it already.
-proc eco_edge_blockages {layers band} {
-  set block [ord::get_db_block]
-  set width [expr {round($band * [$block getDbUnitsPerMicron])}]
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach name $layers {
-      set layer [[ord::get_db_tech] findLayer $name]
-      if {$layer eq "NULL"} {
-        error "eco: no layer $name for the edge blockages"
-      }
-      set found 0
-      foreach obstruction [$block getObstructions] {
-        set other [$obstruction getBBox]
-        if {[$other getTechLayer] eq $layer && [$other xMax] == [$box xMin] && [$other yMin] == [$box yMin]} {
-          set found 1
-        }
-      }
-      if {!$found} {
-        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
-        incr added
-      }
-    }
-  }
-  return $added
-}
-if {[env_var_exists_and_non_empty ECO_EDGE_LAYERS]} {
-  puts "eco: [eco_edge_blockages $::env(ECO_EDGE_LAYERS) [eco_setting ECO_EDGE_BAND 0.1]] routing blockages along the partitions' west edges"
-}
-
 # Judge the routed database
 eco_read_parasitics $results/$input.spef
 set clean [eco_figures $input]

@@ -91,20 +91,18 @@ for {set row 0} {$row < 4} {incr row} {
 # via pads stood 61 nm from the slice's M4 obstruction: the spacing
 # violations at u_slice4 (run R8, 64 rounds) and u_slice6 (R9). A routing
 # blockage on M3 and M5, 0.1 um wide along each west edge, removes those
-# tracks; M4, which reaches the pins, stays open. M6 joins them: R12 (one
-# short) and its ECO E14 (a short and an end-of-line spacing) left M6 wires
-# ending on the last track before u_slice4's and u_slice6's edges.
+# tracks; M4, which reaches the pins, stays open.
 set edge_band 0.1
 set edge_blockages 0
 foreach name $slices {
   set box [[$block findInst $name] getBBox]
-  foreach layer {M3 M5 M6} {
+  foreach layer {M3 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [expr {[$box xMin] - round($edge_band * $micron)}] [$box yMin] [$box xMin] [$box yMax]
     incr edge_blockages
   }
 }
-puts "Routing blockages on M3, M5 and M6 along the slices' west edges: $edge_blockages, $edge_band um wide"
+puts "Routing blockages on M3 and M5 along the slices' west edges: $edge_blockages, $edge_band um wide"
 
 # Sort the ports by side, and the pipe ports by the slice row of their pipe
 set die [$block getDieArea]
