@@ -14,14 +14,14 @@ AXI4-Lite slave and the other scan ports on the north edge. Pins are on M4
 The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
-The block is **not signed off**. The slice's last sign-off run (V13) gives
-SIGNOFF PASS; the top's last whole sign-off run (V8, on R3) gives SIGNOFF
-OPEN, and its later routed databases (R8, and R8 after one ECO round, E8)
-were judged by partial runs only (S-R8, S-E8). The open items at the end of
-this document will change some of the figures given here. Every figure names its
-run in ``runs/``. H1 is the first hand-off, built by ``make handoff`` from
-the routed top R3 over the routed slice R1, with the parasitics that
-sign-off extracted in V8 and V6.
+The block is **not signed off**. The slice's last sign-off run (V14) gives
+SIGNOFF PASS; the top's last whole sign-off run (V16, on R12 with its ECO
+E14) gives SIGNOFF OPEN, with the items at the end of this document open.
+Those items will change some of the figures given here. Every figure names
+its run in ``runs/``. H1 is the first hand-off, built by ``make handoff``
+from the routed top R3 over the routed slice R1, with the parasitics that
+sign-off extracted in V8 and V6; H2, from E14 over E7 with the parasitics
+of V16 and V14, is the second (``runs/handoff.rst``).
 
 Clocks
 ------
@@ -402,64 +402,69 @@ Open items
      - Run
    * - Sign-off
      - SIGNOFF PASS at the slice (R7 with its ECO E7, 28 checks pass);
-       SIGNOFF OPEN at the top (24 checks pass), on R3 over R1's views: the
-       top has not been signed off on the current slice; its later routed
-       databases were judged by partial runs only
-     - V13, V8, S-R11
+       SIGNOFF OPEN at the top (R12 with its ECO E14, over E7; 25 checks
+       pass, among them DRC, LVS, IR and power); not yet from one clean
+       ``make signoff``
+     - V14, V15, V16
    * - Top setup and hold
-     - on R11 before its ECO: setup -140.7 ps at SS on 44 endpoints (the
-       core reset into the root gates' drain registers, then the drop
-       marks), hold -86.5 ps at FF on 225 endpoints (AXI write data into the
-       bridge), output hold -43.3 ps at FF on 493 of 570 result ports
-       (after one ECO round, E12: setup -105.4 ps on 55 endpoints, hold
-       -61.6 ps at FF on 25, no output hold miss)
-     - S-R11, S-E12
+     - on E14: setup -3.9 ps at SS on 4 endpoints (the fill level into T3's
+       drop marks), hold -46.2 ps at SS, -47.6 ps at TT and -50.7 ps at FF
+       on 6, 3 and 11 endpoints (one descriptor input, ``desc_data[308]``,
+       into pipe 3's T1); no output hold miss
+     - V15
    * - Top port register skew
-     - 125.6 ps against 55.6 ps at SS, worst ``u_reset_control``
-       ``core_reset_n`` at 859 ps against a mean of 985 ps, 379 of 1,277
-       port registers over
-     - S-R11
+     - 79.8 ps against 55.6 ps at SS, 3 of 1,277 port registers over (pipe
+       2's ``t1_valid``, 80 ps after the mean of 887 ps)
+     - V15
    * - Top slew and capacitance
-     - 236 pins over 0.32 ns at SS, the slices' input pins included (they
-       are held to the limit since this pass), none over capacitance; 16
-       register clock pins over 60 ps at TT
-     - S-R11
+     - 84 pins over 0.32 ns at SS (T2's flops into the row channels), the
+       slices' input pins included; none over capacitance; no register
+       clock pin over 60 ps at TT
+     - V15
    * - Slice timing
      - met: setup +5.2 ps at SS, hold +0.3 ps at FF, no slew, capacitance
        or clock slew miss
-     - V13
+     - V14
+   * - Flat timing
+     - both levels in one session: setup met; hold -103.9 ps at FF on 767
+       of the top's own endpoints, with the port budgets put at the mean of
+       all flops, the slices' included (sign-off, with the top's registers
+       only, reads -50.7 ps). The chip's timing should take the port
+       budgets as sign-off does, from the top's registers, or give the
+       descriptor and fill inputs about 55 ps more hold
+     - FT-E14, V15
    * - Static drop
-     - top 0.929% (VDD) and 1.036% (VSS) against 1.9% at sign-off's own
-       workload power; slice 0.384% (VDD) and 0.489% (VSS) against 0.5%
-       (0.366% and 0.480% fed at the landings of the grid merged after R11);
-       with the bench's full-load activity at 1.25 times full load the two
-       levels add to 3.30% (VDD) and 3.54% (VSS) against 3% on R8 over E7;
-       estimates (SRAMs at their specified power)
-     - S-R11, V13, S-IR14, W-R8
+     - top 1.150% (VDD) and 1.088% (VSS) against 1.9% at sign-off's own
+       workload power; slice 0.366% (VDD) and 0.480% (VSS) against 0.5%, fed
+       at the top grid's M7 landings; with the bench's full-load activity
+       at 1.25 times full load the two levels add to 2.60% (VDD) and 2.92%
+       (VSS) against 3% on E14 over E7 (R12 read the same); estimates
+       (SRAMs at their specified power)
+     - V15, V14, W-E14, W-R12
    * - Routing
-     - top R11: five M3 violations in the via stacks of the west strip's
-       last pair of M7 straps; the slices' west edges are clear since M3 and
-       M5 are blocked along them; slice: none
-     - S-R11, V13
+     - top E14: three M6 violations where wires end at the west edges of
+       ``u_slice4`` and ``u_slice6``; DRC and LVS clean; slice: none
+     - V15, V14
    * - Clock tree
      - regional heads balanced on the global routes and in the ECO stage
-       (specification, section Clocks and clock gating); the insertion
-       delays of H1 above are R3's and will change
-     - E8, X11, R3, H1
+       (specification, section Clocks and clock gating); the ECO stage
+       also delays the clock of a register that misses setup, at most
+       40 ps after the mean (T3's drop marks on E14); the insertion delays
+       of H1 above are R3's and will change
+     - E8, X11, R3, H1, E14
    * - ECO stage
      - built (``make slice-eco``, ``make top-eco``) and signed off on the
-       slice; on the top, E8 (on R8) ran, E11 (on R11) crashed in the
-       detailed router after a retry in its session, and E12 ran it again
-       (setup -105.4 ps at SS, hold -61.6 ps at FF, 15 routing violations
-       left); no top ECO database has been signed off, and no hand-off has
-       been written from one (``HANDOFF_STAGE=7_eco`` takes one)
-     - E7, V13, E8, E11, E12, S-E12
+       slice; on the top, E14 and E15 each ran one round on R12, and E14 is
+       the database signed off in V15 and V16; a round's route reroutes
+       about 31,800 nets of the top, which moves paths that it did not
+       touch by 20 to 40 ps
+     - E7, V14, E14, E15, V15
    * - Workload power and IR reports
-     - W-R8 (R8 over E7): idle 3.8% and partial 27.5% of full-load
-       standard-cell power; levels added at 1.25 times full load 3.30%
-       (VDD) and 3.54% (VSS) against 3%; H1 ran with stand-in files, so its
-       views hold no real report
-     - W-R8, H1
+     - W-E14 (E14 over E7): idle 3.8% and partial 27.4% of full-load
+       standard-cell power; levels added at 1.25 times full load 2.60%
+       (VDD) and 2.92% (VSS) against 3%; H1 ran with stand-in files, and
+       H2 holds W-E14's reports
+     - W-E14, P-E14, H1, H2
    * - Abstract of the top
      - no LEF or Liberty of ``policy_mapper`` itself is written; placing it
        as a chip block needs both

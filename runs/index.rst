@@ -1100,3 +1100,173 @@ left out.
      - 15
      -
      - `Closure, eighth pass <closure_eighth.rst>`_
+   * - W-R12
+     - both
+     - workload power and IR of R12 over E7 (``make workload-summary``): VDD 1.93% + 0.67% = 2.60%, VSS 2.22% + 0.70% = 2.92% at 1.25 x full load, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - V14
+     - slice
+     - sign-off run of E7 with the merged grid's IR feed points (276 and 270): SIGNOFF PASS, 28 checks pass, IR 0.366% and 0.480%
+     - 5.2
+     - 0
+     - 0.3
+     -
+     - 0
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - E13
+     - top
+     - ECO stage on R12 (stage of ``11ac6b4``, ECO_REROUTE_NETS=net16980); stopped by the out-of-memory handler in its route, nothing written
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - E14
+     - top
+     - ECO stage on R12 with hold taps and useful skew; one round, 3 routing violations, stopped at the netlist (STA-0341)
+     - 0.4
+     - 0
+     - -51.4
+     -
+     - 3
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - S-E14
+     - top
+     - sign-off on E14's 7_eco, slack, clocks, electrical and routing (partial)
+     - -3.9
+     -
+     - -50.7
+     -
+     - 3
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - E15
+     - top
+     - ECO stage of ``71de521`` on R12 (far-load buffers, M6 edge bands); one round, 10 routing violations; stopped at its summary
+     - -34.2
+     - -94.9
+     - -24.9
+     -
+     - 10
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - S-E15
+     - top
+     - sign-off on E15's 7_eco, slack, clocks, electrical and routing (partial): 2 slew pins
+     - -34.2
+     -
+     - -24.9
+     -
+     - 10
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - V15
+     - top
+     - sign-off run of E14 over E7, whole: SIGNOFF FAIL (routing rows of R11 stale, three M6 rules without a row); 25 checks pass, DRC, LVS, IR 1.150% and 1.088%
+     - -3.9
+     -
+     - -50.7
+     -
+     - 3
+     - 30,790
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - E16
+     - top
+     - second ECO round on E14 (stage of ``32f0f81``); stopped by the out-of-memory handler in its route, nothing written
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - RH-N9
+     - top
+     - ``make read-hold``: 1,941 read loads and 2,988 bridge loads, no miss, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - SC-E14
+     - both
+     - ``make scan-shift`` on E14 over E7: 35 of 35 chains, 2,782 shift cycles, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - RX-N9
+     - both
+     - ``make reset-x`` on the RTL and the synthesized netlists: 1,042 cycles each, no unknown value, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - FT-E14
+     - both
+     - ``make flat-timing FLAT_RUN=routed`` on E14 over E7: setup met, hold fails on the top's own paths (port budgets at the mean of all flops)
+     - 5.1
+     - 0
+     - -103.9
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - C-E14
+     - both
+     - ``make cells-report`` on E14 over E7: SLVT 11.1% and 7.0%, 99.7% of flops gated, channels 8.208 and 11.868 um, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - V16
+     - top
+     - sign-off run of E14 over E7, whole, with the rows written for it: SIGNOFF OPEN, 25 checks pass; open: routing, slack, clocks, electrical
+     - -3.9
+     -
+     - -50.7
+     -
+     - 3
+     - 30,790
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - P-E14
+     - both
+     - ``make power-report`` on E14 over E7: idle 3.8%, partial 27.4% of full-load cell power; selects PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - W-E14
+     - both
+     - ``make workload-summary`` on E14 over E7: VDD 2.60%, VSS 2.92% at 1.25 x full load, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_

@@ -1,22 +1,23 @@
 name,figure,value
-policy_mapper,bench_cycles,5995
+policy_mapper,bench_cycles,6305
 policy_mapper,bench_latency_cycles,11
 policy_mapper,bench_results_per_cycle,8
-policy_mapper,bench_window_end_ns,6656.43
-policy_mapper,bench_window_start_ns,4379.06
-policy_mapper,cell_area_um2,3595.84
+policy_mapper,bench_window_end_ns,7001.15
+policy_mapper,bench_window_start_ns,4723.78
+policy_mapper,cell_area_um2,4968.14
 policy_mapper,core_area_um2,173223
 policy_mapper,descriptors_per_ns,7.20072
 policy_mapper,die_area_um2,177060
-policy_mapper,excepted_endpoints,0
-policy_mapper,exceptions,1
-policy_mapper,hold_slack_ns,-0.300129
+policy_mapper,excepted_endpoints,64
+policy_mapper,exceptions,3
+policy_mapper,hold_slack_ns,-0.050712
+policy_mapper,multicycles,3
 policy_mapper,period_ns,1.111
-policy_mapper,power_mw,147.104
-policy_mapper,setup_slack_ns,-0.955131
-policy_mapper,synth_cells,17580
-policy_mapper,timed_endpoints,20846
-policy_mapper,wire_length_um,768903
+policy_mapper,power_mw,147.926
+policy_mapper,setup_slack_ns,-0.003856
+policy_mapper,synth_cells,21264
+policy_mapper,timed_endpoints,32464
+policy_mapper,wire_length_um,688727
 policy_slice,bench_cycles,6305
 policy_slice,bench_latency_cycles,11
 policy_slice,bench_results_per_cycle,8
@@ -30,7 +31,7 @@ policy_slice,exceptions,3
 policy_slice,hold_slack_ns,0.000299
 policy_slice,multicycles,3
 policy_slice,period_ns,1.111
-policy_slice,power_mw,17.1875
+policy_slice,power_mw,17.187
 policy_slice,setup_slack_ns,0.005191
 policy_slice,synth_cells,24073
 policy_slice,timed_endpoints,30230
