@@ -457,8 +457,10 @@ Open items
        slice; on the top, E14 and E15 each ran one round on R12, and E14 is
        the database signed off in V15 and V16; a round's route reroutes
        about 31,800 nets of the top, which moves paths that it did not
-       touch by 20 to 40 ps
-     - E7, V14, E14, E15, V15
+       touch by 20 to 40 ps; a second round on E14 (E16) met hold at every
+       corner and left setup -1.4 ps on one endpoint (partial run S-E16),
+       so the stage now runs two rounds on the top
+     - E7, V14, E14, E15, V15, E16, S-E16
    * - Workload power and IR reports
      - W-E14 (E14 over E7): idle 3.8% and partial 27.4% of full-load
        standard-cell power; levels added at 1.25 times full load 2.60%

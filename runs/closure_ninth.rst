@@ -393,13 +393,62 @@ in idle, neither mask-disabled bank under full load: workloads: PASS.
 A second ECO round on E14 (run E16)
 -----------------------------------
 
-E16 ran the stage of commit ``32f0f81`` (the slew step's fix included, no
+E16 ran the stage of commit ``708261b`` (the slew step's fix included, no
 M6 bands) on E14's ``7_eco`` as its input (``ECO_INPUT=7_eco
-ECO_OUTPUT=7_eco2``, 6 threads), to see what a second round on the extracted
-wires does. Its own reading of E14 before the round matched the ECO's table
-above (setup +0.4 ps at SS by its own timing, hold -51.4 ps at FF, 84 slew
-pins); it moved no load and added no skew stage, put in 88 cells (far-load
-and hold buffers) and changed 172 nets. Its route was stopped by the
-kernel's out-of-memory handler in its second iteration (465 violations at
-30%), while V16's DRC, the mutants of V16 and the power simulation ran
-beside it. Nothing was written.
+ECO_OUTPUT=7_eco2``, 6 threads, scratch folder), to see what a second round
+on the extracted wires does. Its first start was stopped by the kernel's
+out-of-memory handler in its route's second iteration, while V16's DRC and
+mutants and P-E14's netlist simulation build ran beside it; it was started
+again at 11:53 and ran to its end (route 3,365 s, round 3,480 s). Its log::
+
+   state     corner  setup_wns setup_tns setup  hold_wns  hold_tns  hold  slew  cap  clock
+   7_eco     slow         0.4       0.0      0     -50.8    -115.1     6    84    0     -
+   7_eco     fast       117.0       0.0      0     -51.4     -91.4    11     4    0     -
+   7_eco     typical     75.6       0.0      0     -50.0     -68.3     6    21    0     0
+   eco: 1 buffers after the clock heads
+   eco: 0 loads moved up their hold buffers
+   eco: 0 clock buffers for useful skew
+   eco: 88 cells changed (88 new, 0 resized), 172 nets changed
+   round 1   slow         4.3       0.0      0      -5.0      -5.0     1     4    0     -
+   round 1   fast       127.7       0.0      0       0.5       0.0     0     0    0     -
+   round 1   typical     88.6       0.0      0       0.5       0.0     0     0    0     0
+   eco: round 1: 88 cells changed (88 new, 0 resized), 172 nets rerouted, 32104 other nets
+        rerouted by the router, 4 routing violations
+
+and four routing violations, all M6 at the slices' west edges: the two of
+E14 at ``u_slice6`` (net20250) and ``u_slice4`` (net16980, now at 183.04
+um), and a far-load buffer's new net (``eco1_slew_net_2520448``) into
+``u_slice2`` at (48.384, 109.056) um.
+
+Its partial sign-off (S-E16: the top's configuration naming E16's
+``7_eco2.odb``, ``--only slack,clocks,electrical,routing -j 8``)::
+
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/SS: -0.00139 ns (at least 0), desc_valid[1] to
+              pipe[1].u_ingress_stage.u_t1_gate.u_icg/ENA; 1 of 12807 endpoints miss
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst input309/A 0.3485 ns (at most 0.32),
+              place14630/A 0.3425 ns (shift alike); none at TT or FF
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.07999 ns (at most 0.05555), pipe[2].u_ingress_stage.t1_valid
+              at 0.9682, mean 0.8882; 3 of 1277 port registers over (TT 0.0734, FF 0.0685)
+   FAIL  routing      5 of 8 items passed
+         fail rules/Lef58SpacingEndOfLine/M6, rules/Metal_Spacing/M6: u_slice6 and net20250 at 48.373 247.312 um
+         fail rules/Short/M6: eco1_slew_net_2520448 and u_slice2 at 48.438 109.072 um,
+              u_slice4 and net16980 at 48.406 183.056 um
+   SIGNOFF FAIL tmp_e16 (not signed off): 0 passed; failed: routing, slack, clocks, electrical
+   (hold_slack_ns +0.000039, setup_slack_ns -0.00139)
+
+Hold is met at every corner in both modes, and setup misses by 1.4 ps on
+one clock gate's enable. E16 is the best top database of this pass; it was
+not signed off whole, and the own checks and the hand-off were not run on
+it, for lack of time in the session (a whole run takes 50 minutes and the
+own checks about 90).
+
+The second round on the extracted wires of the first took the misses that
+the first round's route had made (E14's hold buffer, its slew pins) and
+moved the rest by less than the first round had: its own table reads the
+state after its route within 5 ps of met. The top's configuration now asks
+for two rounds (``ECO_ROUNDS = 2``); a second round in the same session
+has not run on the top (E16 was a session of its own), and E11 crashed on a
+second route in one session (after a DRT-1231 stop, not a second round).

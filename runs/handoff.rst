@@ -112,5 +112,73 @@ Not checked
 The LVS netlists and the workload reports are checksummed but not read
 back. No abstract or Liberty of ``policy_mapper`` itself is written. The
 three SPEF files of each level are equal, because the kit has one set of
-extraction rules. The views come from the 6_final databases; the ECO stage
-is not built yet.
+extraction rules. H1's views come from the 6_final databases; H2's from the
+ECO databases.
+
+H2: the ECO databases
+---------------------
+
+H2 is ``make handoff HANDOFF_STAGE=7_eco
+HANDOFF_SLICE_VIEWS=build/flow/policy_slice/eco_views`` on the top's E14
+over the slice's E7, with the parasitics that sign-off extracted in V16 and
+V14 and the workload reports of W-E14, one session at a time (535 s beside
+an ECO route, then again in 3 s for the manifest once the run table and the
+recorded figures were committed at ``c352606``: the manifest takes its run
+names from ``runs/index.rst`` and the commit of the figures from
+``runs/signoff.csv``). Its manifest:
+
+.. code-block:: text
+
+   commit c35260676a0efc7a600d84f81045c2be63577b85 (clean), the repository that wrote these views
+   sign-off policy_mapper: run V16 (...), SIGNOFF OPEN
+   sign-off policy_slice: run V14 (...), SIGNOFF PASS
+   NOT SIGNED OFF: policy_mapper did not give SIGNOFF PASS, so these views are not a release.
+
+Read-back, each level and mode in a fresh OpenROAD session with all three
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Cells
+     - Nets
+     - SDC commands
+     - Hand-off warnings
+     - Worst slack read back (ps)
+     - Session
+   * - ``policy_mapper`` func
+     - 30,798 (8 ``policy_slice``)
+     - 32,220
+     - 4,586
+     - 0
+     - setup -4.5 (SS), hold -46.8 (SS), -48.3 (TT), -50.4 (FF)
+     - 53 s
+   * - ``policy_mapper`` shift
+     - 30,798
+     - 32,220
+     - 4,583
+     - 0
+     - setup 636.2 (SS), hold as func
+     - 49 s
+   * - ``policy_slice`` func
+     - 29,961 (9 SRAMs)
+     - 30,427
+     - 935
+     - 0
+     - setup 5.2 (SS), hold 0.3 (FF)
+     - 64 s
+   * - ``policy_slice`` shift
+     - 29,961
+     - 30,427
+     - 932
+     - 0
+     - setup 2,867.2 (SS), hold 0.3 (FF)
+     - 59 s
+
+The top's read-back differs from V16 by up to 0.6 ps (setup -4.5 against
+-3.9 ps, hold at FF -50.4 against -50.7 ps), the kind of difference that
+H1 showed where the hand-off SDC names another reference register than
+sign-off chose for a corner (not read further for H2); the slice's equals
+V14's. The planted faults of ``make handoff-fault`` and
+``make handoff-faults`` were not run again on H2.

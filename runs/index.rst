@@ -1180,16 +1180,6 @@ left out.
      - 3
      - 30,790
      - `Closure, ninth pass <closure_ninth.rst>`_
-   * - E16
-     - top
-     - second ECO round on E14 (stage of ``32f0f81``); stopped by the out-of-memory handler in its route, nothing written
-     -
-     -
-     -
-     -
-     -
-     -
-     - `Closure, ninth pass <closure_ninth.rst>`_
    * - RH-N9
      - top
      - ``make read-hold``: 1,941 read loads and 2,988 bridge loads, no miss, PASS
@@ -1268,5 +1258,35 @@ left out.
      -
      -
      -
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - H2
+     - both
+     - hand-off of E14 over E7 (``make handoff HANDOFF_STAGE=7_eco``), V16 and V14's parasitics, W-E14's reports; read-back PASS in both modes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Hand-off <handoff.rst>`_
+   * - E16
+     - top
+     - second ECO round on E14 (stage of ``708261b``), started again after an out-of-memory stop; 4 routing violations
+     - 4.3
+     - 0
+     - -5.0
+     -
+     - 4
+     -
+     - `Closure, ninth pass <closure_ninth.rst>`_
+   * - S-E16
+     - top
+     - sign-off on E16's 7_eco2, slack, clocks, electrical and routing (partial): hold met, 4 slew pins, port skew 80.0 ps
+     - -1.4
+     -
+     - met
+     -
+     - 4
      -
      - `Closure, ninth pass <closure_ninth.rst>`_

@@ -91,10 +91,13 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.t
 # The changed nets are routed with every other wire in place but not held,
 # as in the slice's ECO (run E1: held wires left shorts at new buffers' pins).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
-# One round: on the top a round's route takes about 45 minutes (run E8, its
-# first iteration walks the whole die), and the sign-off judges what the
-# round leaves.
-export ECO_ROUNDS = 1
+# Two rounds: a round's route takes about 40 to 60 minutes on the top (its
+# first iteration walks the whole die) and reroutes about 32,000 nets, which
+# moves paths that it did not touch by 20 to 40 ps (E14 and E15 on R12). A
+# second round on the first one's extracted wires (E16 on E14) read, by the
+# stage's own timing, setup +4.3 ps, hold -5.0 ps on one endpoint and 4
+# slew pins, where E14 had read +0.4 ps, -51.4 ps and 84 pins.
+export ECO_ROUNDS = 2
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_WIRES = 0
 export ECO_CLOCK_SLEW = 60

@@ -34,11 +34,14 @@ cause. Neither level was built from a clean checkout by one `make signoff`,
 and release 1.0 (`runs/release_1_0.rst`) is not written. The run records are
 in `runs/` (`runs/index.rst` lists every run); this pass is
 `runs/closure_ninth.rst`, the earlier ones `runs/closure_fourth.rst` to
-`runs/closure_eighth.rst`. The figures below come from commit `708261b`'s
-build folder: R12 was routed from commit `01636e5`'s configuration (with
-`DETAILED_ROUTE_END_ITERATION = 40`, committed in `a54a9a3`), E14 ran the
-ECO stage with only the first two of the steps that commit `71de521` added
-(the run record says how it differs), and the slice is E7.
+`runs/closure_eighth.rst`. The figures below come from the build folder of
+this pass and were recorded at commit `c352606`: R12 was routed from commit
+`01636e5`'s configuration (with `DETAILED_ROUTE_END_ITERATION = 40`,
+committed in `a54a9a3`), E14 ran the ECO stage with only the first two of
+the steps that commit `71de521` added (the run record says how its script
+differs from any commit), and the slice is E7. The committed ECO stage
+(`708261b` and later) has not been run on R12 as committed; a clean build
+would not give E14 exactly.
 
 Closed:
 
@@ -65,10 +68,13 @@ Open (details in `signoff/pending` and `runs/closure_ninth.rst`):
 
 - Top setup -3.9 ps at SS on 4 endpoints (the fill level into T3's drop
   marks) and hold -50.7 ps at FF on 11 endpoints (one descriptor input whose
-  hold buffer the ECO sized up) (V15). The other ECO round on the same
+  hold buffer the ECO sized up) (V15, V16). The other ECO round on the same
   routed top (E15) missed by 34.2 ps and 24.9 ps in the bridge instead: the
   ECO's route reroutes about 31,800 nets and moves paths it did not touch by
-  20 to 40 ps.
+  20 to 40 ps. A second round on E14 (E16, partial sign-off S-E16) met hold
+  at every corner and missed setup by 1.4 ps on one clock gate's enable,
+  with 4 slew pins at SS; E16 was not signed off whole. The top's
+  configuration now asks for two ECO rounds (commit `7a8dec7`).
 - Top clocks: port register skew 79.8 ps against 55.6 ps on 3 of 1,277 port
   registers (pipe 2's `t1_valid`, on the west strip's ungated branch).
 - Top slew: 84 pins over 0.32 ns at SS, T2's scan flops driving the row
@@ -118,10 +124,10 @@ figures) and every drop are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
 
-On a clean clone of commit `11ac6b4`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 9 minutes 21 seconds with an empty home folder,
-its three lanes side by side, with no other run (on `8fc4c20`, beside an
-ECO route of eight threads, 16 minutes 22 seconds).
+On a clean clone of commit `c352606`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 15 minutes 31 seconds with an empty home folder,
+beside an ECO route of six threads and a hand-off run (on `11ac6b4`, with
+no other run, 9 minutes 21 seconds).
 
 ## Using the repository
 
