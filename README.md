@@ -74,7 +74,7 @@ Open (details in `signoff/pending` and `runs/closure_ninth.rst`):
   20 to 40 ps. A second round on E14 (E16, partial sign-off S-E16) met hold
   at every corner and missed setup by 1.4 ps on one clock gate's enable,
   with 4 slew pins at SS; E16 was not signed off whole. The top's
-  configuration now asks for two ECO rounds (commit `7a8dec7`).
+  configuration now asks for two ECO rounds (commit `4561f63`).
 - Top clocks: port register skew 79.8 ps against 55.6 ps on 3 of 1,277 port
   registers (pipe 2's `t1_valid`, on the west strip's ungated branch).
 - Top slew: 84 pins over 0.32 ns at SS, T2's scan flops driving the row
