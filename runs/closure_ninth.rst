@@ -390,6 +390,10 @@ and VSS 2.22% + 0.70% = 2.92% at 1.25 times full load against 3%, idle
 3.8% and partial 27.4% of full-load standard-cell power, no SRAM selected
 in idle, neither mask-disabled bank under full load: workloads: PASS.
 
+Hold buffers on E14, counted in its database (cells named ``hold*`` by the
+flow's and the ECO's hold repairs, and the ECO's delay cells): 2,887 of the
+top's 30,798 cells, 9.4%, against the 5% that the closure plan asks for.
+
 A second ECO round on E14 (run E16)
 -----------------------------------
 

@@ -86,7 +86,8 @@ Open (details in `signoff/pending` and `runs/closure_ninth.rst`):
   and -103.9 ps at FF on the top's own paths (767 endpoints at FF), since
   the flat session measures the port budgets from the mean of all flops,
   the slices' included; sign-off's abstract view reads -50.7 ps.
-- Top hold cells: about 9% of the top's cells against 5%.
+- Top hold buffers: 2,887 of the top's 30,798 cells (9.4%) on E14, against
+  5%.
 - `make signoff` from a clean checkout and release 1.0.
 
 | Target (specification) | Limit | Measured | Run |
