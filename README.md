@@ -79,9 +79,9 @@ Open (details in `signoff/pending` and `runs/closure_ninth.rst`):
   registers (pipe 2's `t1_valid`, on the west strip's ungated branch).
 - Top slew: 84 pins over 0.32 ns at SS, T2's scan flops driving the row
   channels through detoured wires (V15); the ECO's far-load buffers left 2 in
-  E15.
+  E15 and 4 in E16.
 - Top routing: three M6 violations at the west edges of `u_slice4` and
-  `u_slice6` (V15).
+  `u_slice6` (V15; four on E16, one more at `u_slice2`).
 - Flat timing across both levels (FT-E14): setup met, hold -78.5 ps at SS
   and -103.9 ps at FF on the top's own paths (767 endpoints at FF), since
   the flat session measures the port budgets from the mean of all flops,
