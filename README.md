@@ -125,10 +125,11 @@ figures) and every drop are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
 
-On a clean clone of commit `c352606`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 15 minutes 31 seconds with an empty home folder,
-beside an ECO route of six threads and a hand-off run (on `11ac6b4`, with
-no other run, 9 minutes 21 seconds).
+On a clean clone of commit `3eb4305`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 11 minutes 24 seconds with an empty home folder and
+no other run (on `c352606`, beside an ECO route of six threads and a
+hand-off run, 15 minutes 31 seconds). The commits after `3eb4305` change
+records and the README only.
 
 ## Using the repository
 
