@@ -413,7 +413,15 @@ its clock pin plus its insertion delay (the mean of its timing view's
 early and late clock tree paths). The branches and regions are brought
 together three times, each at the slow corner:
 
-1. after the tree is built, on placement estimates: a delay chain before
+1. after the tree is built, on placement estimates: the tree builder
+   builds each region's ungated registers (the T1 and T2 valid bits, the
+   bridge's and the SSID table's control registers) as a subtree of their
+   own beside the clock gates and delays it with a chain of buffers to the
+   gates' latency; that chain is shortened until the ungated registers'
+   mean arrival falls 20 ps before the region's gated registers', since the
+   routes delay the sparse ungated subtree 13 to 22 ps more than the gated
+   ones (routed top R12: the west region's ungated registers came 38 ps
+   after its gated ones, 22 ps on the estimates). Then a delay chain before
    ``clk_register_root`` or ``clk_slice_root`` puts the slices' flops at the
    mean of the ``clk`` registers, and one before ``axi_clk_register_root``
    puts the ``axi_clk`` registers there too;
@@ -565,6 +573,14 @@ gcells of the west column's pins: before it, run T9 ended its 60 rounds with
 5 there; after it, runs T11 and T12 still had 30 after 30 rounds but none
 after 60, with the slice's views and the top's logic changed as well, so
 the step's share in that is not known.
+
+The floorplan keeps routing off the slices' west edges with blockages, since
+the detailed router leaves its last violations there: M3 and M5 in a 0.1 um
+band west of each edge (their via pads stood 61 nm from the slice's M4
+obstruction, R8 and R9), and M7 from 0.08 um west to 0.12 um east of each
+edge, which removes the three M7 tracks whose M6 via pads straddle the edge
+(every routing violation of R12, E14 and E16 was such a via). M4, which
+reaches the pins, stays open.
 
 Power grid
 ----------

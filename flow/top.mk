@@ -32,7 +32,7 @@ FLOW_TOP_FLOORPLAN_KEY := $(call flow_key,$(FLOW_TOP_SYNTH_KEY) \
 FLOW_TOP_GPL_KEY := $(call flow_key,$(FLOW_TOP_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/pre_global_place.tcl flow/scripts/post_global_place.tcl flow/scripts/port_registers.tcl flow/scripts/top_pre_resize.tcl flow/scripts/top_pre_detail_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Placement))
 FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_TOP_VIEWS_STAMP) \
-  $(call flow_files_key,flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_trunk.tcl flow/scripts/slice_summary.tcl flow/scripts/leaf_split.tcl flow/scripts/hold_cells.tcl) \
+  $(call flow_files_key,flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_trunk.tcl flow/scripts/slice_summary.tcl flow/scripts/leaf_split.tcl flow/scripts/hold_cells.tcl flow/scripts/clock_heads.tcl) \
   $(call flow_section,$(FLOW_TOP_CONFIG),Clock tree))
 FLOW_TOP_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) $(call flow_files_key,flow/scripts/top_clock_report.tcl flow/scripts/clock_heads.tcl))
 FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \

@@ -5,7 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 failed=()
-jobs=${SIGNOFF_JOBS:-8}
 
 step() {
   local name=$1
@@ -27,18 +26,42 @@ level() {
   local name
   name=$(basename "$config" .toml)
   mkdir -p build/signoff
-  signoff run "$config" -j "$jobs" ${SIGNOFF_RECORD:+--record} --out "build/signoff/$name" 2>&1 | tee "build/signoff/$name.log"
+  signoff run "$config" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_RECORD:+--record} --out "build/signoff/$name" 2>&1 | tee "build/signoff/$name.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "build/signoff/$name.log"
 }
 
-# Build both levels to GDS, ECOs included: sign-off reads 7_eco
-step "flow" make --no-print-directory slice-eco slice-eco-views top-eco
+# Run a step in the background; join_step waits for it and counts it
+background_step() {
+  local name=$1
+  shift
+  local file=build/signoff/${name// /_}.status
+  mkdir -p build/signoff
+  rm -f "$file"
+  ( failed=(); step "$name" "$@"; [ ${#failed[@]} -eq 0 ]; echo $? > "$file" ) &
+  eval "background_${name// /_}=$!"
+}
+join_step() {
+  local name=$1
+  local pid_name=background_${name// /_}
+  wait "${!pid_name}"
+  local file=build/signoff/${name// /_}.status
+  if [ ! -s "$file" ] || [ "$(cat "$file")" != 0 ]; then
+    failed+=("$name")
+  fi
+}
 
-# Sign off the slice, then the top
+# Build the slice to GDS, its ECO and views included (sign-off reads 7_eco)
+step "slice flow" make --no-print-directory slice-eco slice-eco-views
 step "SRAM views" make --no-print-directory sram-views
-step "policy_slice" level signoff/policy_slice.toml
-step "policy_mapper" level signoff/policy_mapper.toml
+
+# The slice's sign-off runs beside the top's flow, on fewer threads
+SIGNOFF_JOBS=${SIGNOFF_SLICE_JOBS:-4} background_step "policy_slice" level signoff/policy_slice.toml
+step "top flow" make --no-print-directory top-eco
+join_step "policy_slice"
+
+# The top's sign-off runs beside the project's own checks
+background_step "policy_mapper" level signoff/policy_mapper.toml
 
 # Run the project's own checks on the routed design
 step "two-cycle read" make --no-print-directory read-hold
@@ -57,6 +80,8 @@ step "cells" make --no-print-directory cells-report POWER_RUN=routed \
   POWER_TOP_ODB=build/flow/policy_mapper/results/7_eco.odb \
   POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb \
   POWER_SLICE_VIEWS=build/flow/policy_slice/eco_views
+
+join_step "policy_mapper"
 
 echo "signoff: failed steps: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]

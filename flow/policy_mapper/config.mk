@@ -53,6 +53,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/connect_supplies.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
+# The ungated registers' subtrees are set this far before the gated
+# registers of their region on the tree's estimates, which read them 13 to
+# 22 ps earlier than the routes do (R12; flow/scripts/top_post_cts.tcl)
+export TOP_REGS_LEAD = 20
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 

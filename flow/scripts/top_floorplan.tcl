@@ -104,6 +104,26 @@ foreach name $slices {
 }
 puts "Routing blockages on M3 and M5 along the slices' west edges: $edge_blockages, $edge_band um wide"
 
+# Keep M7 vias off the same edges
+# M7 is the first layer above the slices' obstructions, and its vertical
+# tracks at 48.336, 48.400 and 48.464 um straddle the west edges (48.384 um).
+# Every routing violation left on R12, E14 and E16 was an M7-to-M6 via on one
+# of them: its M6 pad entered the slice's M6 obstruction (shorts at
+# u_slice4 and u_slice2) or ended 21 nm before it (end-of-line spacing at
+# u_slice6). A routing blockage on M7 from 0.08 um west to 0.12 um east of each
+# west edge removes those three tracks; M7 over the rest of the slice stays
+# open.
+set m7_west 0.08
+set m7_east 0.12
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+    [expr {[$box xMin] - round($m7_west * $micron)}] [$box yMin] \
+    [expr {[$box xMin] + round($m7_east * $micron)}] [$box yMax]
+  incr edge_blockages
+}
+puts "Routing blockages on M7 across the slices' west edges, from $m7_west um west to $m7_east um east"
+
 # Sort the ports by side, and the pipe ports by the slice row of their pipe
 set die [$block getDieArea]
 lappend row_bottoms [expr {double([$die yMax]) / $micron}]

@@ -91,6 +91,88 @@ proc top_set_chain {block master head length} {
   global_connect
 }
 
+# Shorten the tree builder's delay chain ahead of each region's ungated registers
+# The tree builder builds a region's ungated registers (the T1 and T2 valid
+# bits, the bridge's and the SSID table's control registers: 83 sinks over
+# the west strip's 290 um) as a subtree of their own beside the clock gates,
+# and delays it with a chain of buffers to the gates' latency. On R12's
+# extracted wires the west strip's ungated registers came 38 ps after its
+# gated ones (midway between early and late, SS), against 22 ps on the
+# tree's placement estimates, and pipe 2's t1_valid 80 ps after the mean of
+# all clk registers, over the specification's 55.6 ps for port registers
+# (V15, S-E16); the east strip's came 20 ps after (7 ps on estimates). The
+# sparse subtree's long wires gain 13 to 22 ps more on the routes than the
+# gated trees' short ones. Each chain loses buffers, one at a time, while
+# that brings the ungated registers' mean nearer to TOP_REGS_LEAD ps before
+# the gated registers' mean of the region, on placement estimates.
+source [file dirname [info script]]/clock_heads.tcl
+proc top_regs_trim {block head lead_ps} {
+  set root [$block findInst clkbuf_0_${head}_clk_regs]
+  if {$root eq "NULL"} {
+    return 0
+  }
+  set regs [clock_head_registers $block [$root getName]]
+  set names [dict create]
+  foreach entry $regs {
+    dict set names [get_full_name [lindex $entry 0]] 1
+  }
+  set gated [lmap entry [clock_head_registers $block $head] {
+    if {[dict exists $names [get_full_name [lindex $entry 0]]]} continue
+    set entry
+  }]
+  if {![llength $gated]} {
+    return 0
+  }
+  set clock [clock_head_clock $regs]
+  set removed 0
+  set stage_ps 25.0
+  while 1 {
+    set offset [expr {1e12 * ([clock_head_mean $regs $clock slow] - [clock_head_mean $gated $clock slow])}]
+    if {$removed} {
+      set stage_ps [expr {max(5.0, ($first_offset - $offset) / $removed)}]
+    } else {
+      set first_offset $offset
+    }
+    # The chain's last buffer of the tree builder's delay chain (delaybuf_*)
+    # nearest the head
+    set buffer NULL
+    set net [[$root findITerm A] getNet]
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match delaybuf_* [$inst getName]]} {
+        set buffer $inst
+      } elseif {![string match clkbuf_regs_* [$inst getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    puts [format "Ungated registers of %s: %d at %.1f ps from its %d gated ones (slow, estimates), %d chain buffers removed" \
+      $head [llength $regs] $offset [llength $gated] $removed]
+    if {$buffer eq "NULL" || abs($offset - $stage_ps + $lead_ps) >= abs($offset + $lead_ps)} break
+    # The buffer's loads go to its input net, with the timer's own edits
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set input_net [get_nets [$input getName]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      disconnect_pin [get_nets [$output getName]] $pin
+      connect_pin $input_net $pin
+    }
+    set output_name [$output getName]
+    delete_instance [get_cells [$buffer getName]]
+    delete_net [get_nets $output_name]
+    est::estimate_parasitic_net $input_net
+    incr removed
+  }
+  return $removed
+}
+foreach region {west east centre} {
+  top_regs_trim $block clk_register_$region $::env(TOP_REGS_LEAD)
+}
+
 # Balance the branches at the slow corner
 # The register branch, or the slice branch when the registers are the later,
 # is delayed until the top's registers meet the slices' flops (pin arrival
