@@ -67,13 +67,15 @@ export HOLD_SLACK_MARGIN = 6
 # pins over the slew limit. The repairs time the nets they change on
 # placement estimates (flow/scripts/top_pre_global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
-# Clock nets are routed on M5 to M7, so that their horizontal runs take M6:
-# with the platform's M4 to M7, the 140 um trunk net into the west region's
-# head went on M4 in one global route and on M6 in another of the same tree
-# (the clean build against T24): 149 ps of wire and a 449 ps slew at the
-# head on M4, which put the west region's 4,858 registers about 100 ps later
-# and read setup -400.2 ps at SS.
-export MIN_CLK_ROUTING_LAYER = M5
+# Clock nets are routed on TOP_MIN_CLOCK_LAYER to M7, so that their
+# horizontal runs take M6: with the platform's M4 to M7, the 140 um trunk net
+# into the west region's head went on M4 in one global route and on M6 in
+# another of the same tree (the clean build against T24): 149 ps of wire and
+# a 449 ps slew at the head on M4, which put the west region's 4,858
+# registers about 100 ps later and read setup -400.2 ps at SS. The platform
+# sets the layers at the floorplan; the top's global-route hook sets them
+# again (flow/scripts/top_pre_global_route.tcl).
+export TOP_MIN_CLOCK_LAYER = M5
 # With the edge strips fenced, 30 rounds left 31 overflows at the slices' west
 # pin edges, and the count was still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose

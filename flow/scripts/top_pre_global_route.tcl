@@ -11,6 +11,11 @@
 # the stage's last hook restores them before the database is written.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Clock nets on TOP_MIN_CLOCK_LAYER and above, so that their horizontal runs
+# take M6 rather than M4 (the configuration's Routing section says why)
+set_routing_layers -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts "Clock nets routed on $::env(TOP_MIN_CLOCK_LAYER) to $::env(MAX_ROUTING_LAYER)"
 set ::top_scripts [file dirname [info script]]
 set ::top_slice_masters {}
 set ::top_slice_obstructions {}
