@@ -1290,3 +1290,83 @@ left out.
      - 4
      -
      - `Closure, ninth pass <closure_ninth.rst>`_
+   * - T24
+     - top
+     - R12's placement through the tree and global route with the ungated subtrees' chains shortened (scratch, commit ``db1b7c6``'s hook): no overflow
+     - -71.1
+     - -1,363.2
+     - -4.5
+     - 0
+     -
+     - 30,634
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - R7', E7'
+     - slice
+     - clean build folder: route and ECO of commit ``9af9ffc``'s slice files; every database R7's and E7's bit for bit
+     - 5.2
+     - 0
+     - 0.3
+     -
+     - 0
+     -
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - V17
+     - slice
+     - sign-off run of E7' on the clean build folder: SIGNOFF PASS, 28 checks pass, IR 0.366% and 0.480%; runs/signoff.csv unchanged
+     - 5.2
+     - 0
+     - 0.3
+     -
+     - 0
+     -
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - G13a
+     - top
+     - clean build: global route of commit ``db1b7c6`` (M7 blockages, shorter chains): the west head's 140 um trunk on M4, registers about 100 ps later
+     - -400.2
+     - -4,709.3
+     - -19.1
+     - 0
+     -
+     - 30,972
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - G13b
+     - top
+     - the same with ``MIN_CLK_ROUTING_LAYER = M5`` (commit ``ec6f560``), which the database's floorplan settings override: the same figures
+     - -400.2
+     - -4,709.3
+     - -19.1
+     - 0
+     -
+     - 30,972
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - G13c
+     - top
+     - global route with clock nets on M5 to M7 set in the global-route hook (commit ``a974277``)
+     - -63.6
+     - -680.9
+     - -7.9
+     - 0
+     -
+     - 30,459
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - R13
+     - top
+     - G13c routed (40 rounds, 62 minutes, 1 M3 violation in the west strip) and final (6_report on the extracted wires)
+     - -41.1
+     - -236.8
+     - -12.2
+     - 0
+     - 1
+     - 30,459
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - S-R13
+     - top
+     - sign-off on R13's 6_final, slack, clocks, electrical and routing (partial): port register skew 25.7 ps (met), 269 slew pins, 12 clock pins over 60 ps
+     - -40.5
+     -
+     - -20.6
+     -
+     - 1
+     -
+     - `Closure, tenth pass <closure_tenth.rst>`_
