@@ -55,12 +55,10 @@ join_step() {
 step "slice flow" make --no-print-directory slice-eco slice-eco-views
 step "SRAM views" make --no-print-directory sram-views
 
-# The slice's sign-off runs beside the top's flow, on fewer threads
+# The slice's sign-off runs beside the top's flow, on fewer threads, and the
+# top's beside the slice's and the project's own checks
 SIGNOFF_JOBS=${SIGNOFF_SLICE_JOBS:-4} background_step "policy_slice" level signoff/policy_slice.toml
 step "top flow" make --no-print-directory top-eco
-join_step "policy_slice"
-
-# The top's sign-off runs beside the project's own checks
 background_step "policy_mapper" level signoff/policy_mapper.toml
 
 # Run the project's own checks on the routed design
@@ -81,6 +79,7 @@ step "cells" make --no-print-directory cells-report POWER_RUN=routed \
   POWER_SLICE_ODB=build/flow/policy_slice/results/7_eco.odb \
   POWER_SLICE_VIEWS=build/flow/policy_slice/eco_views
 
+join_step "policy_slice"
 join_step "policy_mapper"
 
 echo "signoff: failed steps: ${failed[*]:-none}"

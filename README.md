@@ -141,7 +141,7 @@ own scripts cover what it does not measure.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (`.ci/run` calls it): lock, design, bench, coverage and mutants at both levels, the vectors against the model, the IR feed points, the two-cycle checks and their planted faults, the slice flow through global placement, the early sign-off checks of both levels and the floorplan and scan check; after four short steps, three lanes run side by side (logs in `build/ci/`) |
-| `make signoff` | Builds both levels to GDS, runs `signoff` on the slice and then the top, and the project's own checks; fails when any step does |
+| `make signoff` | Builds both levels to GDS and runs `signoff` on each and the project's own checks: the slice's sign-off beside the top's flow, the top's beside the own checks; fails when any step does |
 | `make bench` | The bench on the RTL at both levels, through `signoff` |
 | `make cases` | Regenerates the bench's vectors from the reference model |
 | `make slice-place`, `make top-place` | The flow of each level through detailed placement |
