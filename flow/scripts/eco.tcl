@@ -499,24 +499,26 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
 
   # Take the fillers out and note every cell and connection
   remove_fillers
-  # The decap cells go too, and the fill at the end of the round puts both
-  # back: with them in, the router stopped while writing the pins' access
-  # points back to the database (E17a: Signal 11 in
+  # With ECO_DECAPS_OUT, the decap cells go too, and the fill at the end of
+  # the round puts both back: on the top, the router stopped while writing
+  # the pins' access points back to the database (E17a: Signal 11 in
   # odb::dbITerm::setAccessPoint after the route), and pin_access alone on
   # R13's and R12's 6_final stopped there too, but ran through once the
   # DECAP cells were taken out (the FILLER cells alone made no difference)
-  set fill_masters [dict create]
-  foreach name $::env(FILL_CELLS) {
-    dict set fill_masters $name 1
-  }
-  set fill_removed 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
+  if {[eco_setting ECO_DECAPS_OUT 0]} {
+    set fill_masters [dict create]
+    foreach name $::env(FILL_CELLS) {
+      dict set fill_masters $name 1
     }
+    set fill_removed 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+      }
+    }
+    puts "eco: $fill_removed decap cells taken out with the fillers"
   }
-  puts "eco: $fill_removed decap cells taken out with the fillers"
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [eco_cell $inst]
