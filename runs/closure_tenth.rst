@@ -181,3 +181,87 @@ on R13 before any ECO: the ungated subtrees' shorter chains closed it at
 its cause. The twelve clock pins over 60 ps of slew are the ungated west
 subtree's ``clknet_3_1_0`` leaf, which the ECO's clock slew step buffers
 first. The M7 blockages left no violation at the slices' edges.
+
+ECO of R13 in the build folder (run E17a, ``make top-eco``, 16:38 to 17:33)
+--------------------------------------------------------------------------
+
+The stage's own table on R13 (ps; endpoints and pins)::
+
+   state     corner  setup_wns setup_tns setup  hold_wns  hold_tns  hold  slew  cap  clock
+   6_final   slow       -41.1    -236.8     14     -11.5     -23.8     3   269    0      -
+   6_final   fast       103.9       0.0      0     -12.2     -39.5     7   208    0      -
+   6_final   typical     52.3       0.0      0      -8.4     -12.2     2   196    0     12
+
+Round 1 put 3 buffers after the clock heads, buffered the 12 clock pins of
+the ungated west subtree's ``clknet_3_1_0``, moved one T1 input up its hold
+buffers, gave seven of T3's drop marks a clock buffer for useful skew, and
+buffered or sized the slew pins' drivers: 205 cells changed (193 new, 12
+resized), 408 nets. Its detailed route (no wire held, as configured) came
+down to one violation in its fourth iteration and ended its iterations
+after 36 minutes; the router then stopped the session while writing the
+pins' access points back to the database::
+
+   [INFO DRT-0267] cpu time = 04:16:55, elapsed time = 00:36:05, memory = 20021.59 (MB), peak = 22820.72 (MB)
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+    4# drt::io::Writer::updateDb(...)
+    5# drt::TritonRoute::endFR()
+
+``make`` stopped with error 139 and wrote no ``7_eco``. The same frame
+stopped E11's second route in one session (ninth pass and earlier); E14 and
+E15, the stage's first rounds on R12, ended with Tcl errors after their
+routes whose cause was not found, and E16 ended cleanly. What in R13's
+round makes the router's write-back fail was not found in this pass.
+
+Cause of the stop: the decap cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E17b ran the same stage on a copy of R13's ``6_final`` in a scratch folder
+with ``ECO_HOLD_WIRES=1`` (8 threads), where the stage calls ``pin_access``
+itself before the route: it stopped in the same frame, under
+``drt::TritonRoute::pinAccess``, 15 minutes in, after the same round-1
+edits. That made a short test: a session that loads a database and runs
+``pin_access`` alone (4 threads, about 3 minutes each):
+
+.. code-block:: text
+
+   database                         taken out first                 result
+   R13 6_final                      nothing                         Signal 11
+   R12 6_final (ninth pass)         nothing                         Signal 11
+   R13 5_route                      nothing                         Signal 11
+   R13 6_final                      its 8 M7 blockages              Signal 11
+   R13 6_final                      164,032 FILLER and DECAP cells  ran through
+   R13 6_final                      20,887 FILLER cells             Signal 11
+   R13 6_final                      143,145 DECAP cells             ran through
+
+The stage takes the fillers out before each round (``remove_fillers``), but
+that leaves the decap cells in. It now takes them out too where the level
+asks (``ECO_DECAPS_OUT = 1`` in the top's configuration, commit
+``c68e2ac``); the round's fill puts both back. The slice's ECO keeps its
+behaviour, since its key changed with the script and it had to run again.
+Why the router's write-back fails on the decap cells, and why E14 and E16
+on R12 got through, was not read.
+
+The stage in the build folder (E17, ``make top-eco``) was started again at
+18:11 on commit ``c68e2ac``: the slice's ECO first (its key includes the
+ECO script), then the top's two rounds. It was running when this record
+was written; its figures, the whole sign-off of the top, the own checks and
+the hand-off belong to the next pass.
+
+Noticed and left
+----------------
+
+- The head balance on the global routes adds one stage to measure it and
+  never takes one back: on G13c it added 61.7 ps after the register root to
+  close an 11.2 ps gap, which left the registers 50.5 ps after the slices'
+  flops (the specification holds the slice boundary within 10 ps). The ECO
+  stage's head balance on the extracted wires adds stages after the slice
+  root in that case.
+- Hold buffers on R13: 2,645 of 30,459 cells (8.7%) against the 5% the
+  closure plan asks for. Traced to their source (the first driver above
+  each chain of hold buffers): 1,623 on the descriptor inputs, whose
+  constraints set a minimum input delay of 0 ps, 484 after slice outputs,
+  403 after scan flops and 135 elsewhere.
+- ``make`` keys the slice's ECO on the whole ECO script, so any change to
+  the top's ECO steps runs the slice's ECO again (25 minutes).

@@ -14,39 +14,53 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper`, run E14 (R12 of commit `01636e5` with one round
-of its ECO stage; drawn
-by `flow/scripts/save_image.tcl`, scaled to 1,400 pixels with ImageMagick):
-eight `policy_slice` partitions in two columns of four rows, the descriptor
-pins, T1, T2 and the SSID table in the west strip, the traffic manager pins
-and T3 in the east strip, the AXI slave and the bridge in the north strip;
-M7 (pink) carries the north-south wires over the slices and the row
-channels the east-west buses.*
+*Routed `policy_mapper`, run R13 (the clean build folder's route, commit
+`a974277`, before its ECO; drawn by `flow/scripts/save_image.tcl`, scaled
+to 1,400 pixels with ImageMagick): eight `policy_slice` partitions in two
+columns of four rows, the descriptor pins, T1, T2 and the SSID table in the
+west strip, the traffic manager pins and T3 in the east strip, the AXI
+slave and the bridge in the north strip; M7 (pink) carries the north-south
+wires over the slices and the row channels the east-west buses.*
 
 ## Status
 
 The design is **not signed off**. `policy_slice` gives **SIGNOFF PASS**
-(run V14, on R7 with its ECO E7). `policy_mapper` gives **SIGNOFF
-OPEN** (run V16, on R12 with its ECO E14, over E7): 25 checks pass,
+(runs V14 and V17). `policy_mapper`'s last whole sign-off is V16 (on R12
+with its ECO E14, over the slice's E7): **SIGNOFF OPEN**, 25 checks pass,
 among them DRC, LVS, IR and power; slack, clocks, electrical and three M6
-routing rules are open, each a row of `signoff/pending` with its figure and
-cause. Neither level was built from a clean checkout by one `make signoff`,
-and release 1.0 (`runs/release_1_0.rst`) is not written. The run records are
-in `runs/` (`runs/index.rst` lists every run); this pass is
-`runs/closure_ninth.rst`, the earlier ones `runs/closure_fourth.rst` to
-`runs/closure_eighth.rst`. The figures below come from the build folder of
-this pass and were recorded at commit `c352606`: R12 was routed from commit
-`01636e5`'s configuration (with `DETAILED_ROUTE_END_ITERATION = 40`,
-committed in `a54a9a3`), E14 ran the ECO stage with only the first two of
-the steps that commit `71de521` added (the run record says how its script
-differs from any commit), and the slice is E7. The committed ECO stage
-(`708261b` and later) has not been run on R12 as committed; a clean build
-would not give E14 exactly.
+routing rules open, each a row of `signoff/pending` (the rows still
+describe E14). Release 1.0 (`runs/release_1_0.rst`) is not written.
+
+The tenth pass (`runs/closure_tenth.rst`) started `make` on an empty build
+folder. The slice's stages came out bit for bit as R7 and E7, and its
+sign-off on that folder (V17, commit `9af9ffc`'s slice files) passed. The
+top was built from synthesis on with two causes fixed (commit `db1b7c6`)
+and its clock nets on M5 to M7 (commit `a974277`): on the routed top R13,
+before its ECO, the port register skew is 25.7 ps against 55.6 ps (79.8 ps
+on E14) and the only routing violation is one M3 spacing in the west strip
+(none at the slices' edges) (partial sign-off S-R13). R13's ECO (E17a)
+stopped in the router while it wrote the pins' access points back; the
+decap cells now leave with the fillers before each ECO route (commit
+`c68e2ac`), and the ECO stage was started again in the build folder at
+18:11 and was running when this README was written, so no top figure
+after an ECO exists for this build. The whole top sign-off, the own checks
+and the hand-off have not run on it. The run records are in `runs/`
+(`runs/index.rst` lists every run); earlier passes are
+`runs/closure_fourth.rst` to `runs/closure_ninth.rst`. Figures of E14,
+V15, V16 and the own checks on E14 were recorded at commit `c352606`; those
+of R13, S-R13 and V17 at commit `4400463`.
 
 Closed:
 
-- Slice: every check (V14), with its IR run fed at the top grid's M7
-  landings: 0.366% (VDD) and 0.480% (VSS) against 0.5%.
+- Slice: every check (V14, and V17 on the clean build folder), with its IR
+  run fed at the top grid's M7 landings: 0.366% (VDD) and 0.480% (VSS)
+  against 0.5%.
+- Top port register skew at its cause: the tree builder's delay chains
+  ahead of the ungated registers are shortened after the tree (R13:
+  25.7 ps at SS, 26.5 ps at TT, 29.6 ps at FF, S-R13).
+- Top routing at the slices' west edges: no violation there on R13 with M7
+  kept off the edges (R12, E14 and E16 had one to four M6 violations
+  there).
 - Top, on E14 (V15, V16): DRC (258 rules on 360 of 1,800 windows, no marker
   outside the rules that stock blocks break too), LVS (no short, no open of
   32,222 nets), IR 1.150% (VDD) and 1.088% (VSS) against 1.9% at sign-off's
@@ -54,41 +68,35 @@ Closed:
   bench, coverage and mutants.
 - Static IR of both levels added at 1.25 times full load with the bench's
   full-load activity: 1.93% + 0.67% = 2.60% (VDD) and 2.22% + 0.70% =
-  2.92% (VSS) against 3% (W-E14; W-R12 on R12 before its ECO read the
-  same).
+  2.92% (VSS) against 3% (W-E14).
 - Power ratios and SRAM selects of the three workloads (P-E14, W-E14),
   SLVT share, gated flops and channels (C-E14).
 - Scan shift through all 35 chains on E14 over E7 (2,782 shift cycles), the
   reset check on the RTL and the synthesized netlists, and the two-cycle
   read checks.
-- Top: no overflow on the global routes; the M3 shorts in the west strip's
-  via stacks (R11) are gone with the merged grid (R12).
 
-Open (details in `signoff/pending` and `runs/closure_ninth.rst`):
+Open (details in `signoff/pending`, `runs/closure_ninth.rst` and
+`runs/closure_tenth.rst`):
 
-- Top setup -3.9 ps at SS on 4 endpoints (the fill level into T3's drop
-  marks) and hold -50.7 ps at FF on 11 endpoints (one descriptor input whose
-  hold buffer the ECO sized up) (V15, V16). The other ECO round on the same
-  routed top (E15) missed by 34.2 ps and 24.9 ps in the bridge instead: the
-  ECO's route reroutes about 31,800 nets and moves paths it did not touch by
-  20 to 40 ps. A second round on E14 (E16, partial sign-off S-E16) met hold
-  at every corner and missed setup by 1.4 ps on one clock gate's enable,
-  with 4 slew pins at SS; E16 was not signed off whole. The top's
-  configuration now asks for two ECO rounds (commit `4561f63`).
-- Top clocks: port register skew 79.8 ps against 55.6 ps on 3 of 1,277 port
-  registers (pipe 2's `t1_valid`, on the west strip's ungated branch).
-- Top slew: 84 pins over 0.32 ns at SS, T2's scan flops driving the row
-  channels through detoured wires (V15); the ECO's far-load buffers left 2 in
-  E15 and 4 in E16.
-- Top routing: three M6 violations at the west edges of `u_slice4` and
-  `u_slice6` (V15; four on E16, one more at `u_slice2`).
+- The top's ECO on the clean build (E17) and everything after it: the
+  whole top sign-off, the own checks on the routed netlists, the hand-off
+  and release 1.0. Before its ECO, R13 misses setup by 40.5 ps at SS on 14
+  endpoints (T3's drop marks), hold by 20.6 ps at SS on 3 endpoints (AXI
+  write data), has 269 pins over the 0.32 ns slew limit at SS, 12 clock
+  pins over 60 ps at TT and one M3 spacing violation (S-R13).
+- Top timing on E14, the last whole sign-off: setup -3.9 ps at SS on 4
+  endpoints, hold -50.7 ps at FF on 11 endpoints, 84 slew pins at SS (V16).
 - Flat timing across both levels (FT-E14): setup met, hold -78.5 ps at SS
   and -103.9 ps at FF on the top's own paths (767 endpoints at FF), since
   the flat session measures the port budgets from the mean of all flops,
   the slices' included; sign-off's abstract view reads -50.7 ps.
-- Top hold buffers: 2,887 of the top's 30,798 cells (9.4%) on E14, against
-  5%.
-- `make signoff` from a clean checkout and release 1.0.
+- Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%; 1,623
+  of them are on the descriptor inputs, whose port budget has no minimum
+  input delay (0 ps), 484 after slice outputs and 403 after scan flops.
+- The head balance on the global routes overshoots when one stage is
+  larger than the gap it closes (R13: 61.7 ps added to close 11.2 ps, the
+  registers then 50.5 ps after the slices' flops); the ECO's head balance
+  is left to correct it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -101,9 +109,9 @@ Open (details in `signoff/pending` and `runs/closure_ninth.rst`):
 | Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11, V14 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
 | Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on E14: setup -3.9 ps (SS, 4 endpoints), hold -46.2 ps (SS), -47.6 ps (TT), -50.7 ps (FF, 11 endpoints) (open) | V14, V15 |
-| Port register skew | at most 5% of the period (55.6 ps) | slice met; top 79.8 ps at SS on 3 of 1,277 port registers (open) | V14, V15 |
+| Port register skew | at most 5% of the period (55.6 ps) | slice met; top on R13 before its ECO: 25.7 ps at SS, 26.5 ps at TT, 29.6 ps at FF, no port register over (E14: 79.8 ps on 3 of 1,277, V15) | V17, S-R13 |
 | Slew and capacitance | Liberty's and 0.32 ns | slice met; top 84 pins over 0.32 ns at SS (2 on E15), no capacitance miss (open) | V14, V15, S-E15 |
-| Routing, DRC, LVS | clean | slice clean; top: DRC and LVS clean, 3 M6 routing violations at slice edges (open) | V14, V15 |
+| Routing, DRC, LVS | clean | slice clean; top: DRC and LVS clean on E14 (V15), 3 M6 routing violations at slice edges there; R13 before its ECO: 1 M3 spacing violation in the west strip, none at the slice edges (open) | V17, V15, S-R13 |
 | SLVT share | at most 28% of cells | slice 11.1%, top 7.0% | C-E14 (`make cells-report`, E14 over E7) |
 | Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels | C-E14 |
 | Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14 |
