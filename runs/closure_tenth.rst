@@ -245,8 +245,10 @@ on R12 got through, was not read.
 
 The stage in the build folder (E17, ``make top-eco``) was started again at
 18:11 on commit ``c68e2ac``: the slice's ECO first (its key includes the
-ECO script), then the top's two rounds. It was running when this record
-was written; its figures, the whole sign-off of the top, the own checks and
+ECO script), then the top's two rounds. The slice's ECO ran again (18:11 to
+18:37) and wrote E7 again: its views, netlist and DEF are byte for byte the
+earlier ones, so V17 stands for it. The top's ECO started at 18:38, and was
+running when this record was written; its figures, the whole sign-off of the top, the own checks and
 the hand-off belong to the next pass.
 
 Noticed and left

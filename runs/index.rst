@@ -1370,3 +1370,23 @@ left out.
      - 1
      -
      - `Closure, tenth pass <closure_tenth.rst>`_
+   * - E17a
+     - top
+     - R13's ECO in the build folder (commit ``96bf1f0``): round 1 routed to one violation, then Signal 11 in the router's access-point write-back; no output
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, tenth pass <closure_tenth.rst>`_
+   * - E17b
+     - top
+     - the same on a copy of R13 with held wires (scratch): Signal 11 in pin_access before the route, which led to the decap cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, tenth pass <closure_tenth.rst>`_

@@ -41,8 +41,9 @@ on E14) and the only routing violation is one M3 spacing in the west strip
 (none at the slices' edges) (partial sign-off S-R13). R13's ECO (E17a)
 stopped in the router while it wrote the pins' access points back; the
 decap cells now leave with the fillers before each ECO route (commit
-`c68e2ac`), and the ECO stage was started again in the build folder at
-18:11 and was running when this README was written, so no top figure
+`c68e2ac`), and the ECO stage was started again in the build folder (the
+slice's ECO, which wrote E7 again byte for byte, then the top's two rounds
+from 18:38) and was running when this README was written, so no top figure
 after an ECO exists for this build. The whole top sign-off, the own checks
 and the hand-off have not run on it. The run records are in `runs/`
 (`runs/index.rst` lists every run); earlier passes are
@@ -133,11 +134,10 @@ figures) and every drop are estimates.
 
 The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
 
-On a clean clone of commit `3eb4305`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 11 minutes 24 seconds with an empty home folder and
-no other run (on `c352606`, beside an ECO route of six threads and a
-hand-off run, 15 minutes 31 seconds). The commits after `3eb4305` change
-records and the README only.
+On a clean clone of commit `c68e2ac`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 13 minutes 59 seconds with an empty home folder,
+beside the slice's ECO on eight threads. The commits after `c68e2ac` change
+records, the README and its picture only.
 
 ## Using the repository
 
