@@ -214,8 +214,8 @@ E15, the stage's first rounds on R12, ended with Tcl errors after their
 routes whose cause was not found, and E16 ended cleanly. What in R13's
 round makes the router's write-back fail was not found in this pass.
 
-Cause of the stop: the decap cells
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The decap cells and pin access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 E17b ran the same stage on a copy of R13's ``6_final`` in a scratch folder
 with ``ECO_HOLD_WIRES=1`` (8 threads), where the stage calls ``pin_access``

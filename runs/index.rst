@@ -1390,3 +1390,13 @@ left out.
      -
      -
      - `Closure, tenth pass <closure_tenth.rst>`_
+   * - E17c
+     - top
+     - R13's ECO in the build folder after commit ``c68e2ac`` (0 decap cells left to take out): the same Signal 11 after its route; no output
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, tenth pass <closure_tenth.rst>`_

@@ -38,13 +38,10 @@ top was built from synthesis on with two causes fixed (commit `db1b7c6`)
 and its clock nets on M5 to M7 (commit `a974277`): on the routed top R13,
 before its ECO, the port register skew is 25.7 ps against 55.6 ps (79.8 ps
 on E14) and the only routing violation is one M3 spacing in the west strip
-(none at the slices' edges) (partial sign-off S-R13). R13's ECO (E17a)
-stopped in the router while it wrote the pins' access points back; the
-decap cells now leave with the fillers before each ECO route (commit
-`c68e2ac`), and the ECO stage was started again in the build folder (the
-slice's ECO, which wrote E7 again byte for byte, then the top's two rounds
-from 18:38) and was running when this README was written, so no top figure
-after an ECO exists for this build. The whole top sign-off, the own checks
+(none at the slices' edges) (partial sign-off S-R13). R13's ECO stopped in the router while it wrote the pins'
+access points back, twice (E17a, and E17c after commit `c68e2ac` took the
+decap cells out, which the stage's filler removal had already done), so no
+top figure after an ECO exists for this build. The whole top sign-off, the own checks
 and the hand-off have not run on it. The run records are in `runs/`
 (`runs/index.rst` lists every run); earlier passes are
 `runs/closure_fourth.rst` to `runs/closure_ninth.rst`. Figures of E14,
@@ -79,7 +76,8 @@ Closed:
 Open (details in `signoff/pending`, `runs/closure_ninth.rst` and
 `runs/closure_tenth.rst`):
 
-- The top's ECO on the clean build (E17) and everything after it: the
+- The top's ECO on the clean build, which stops in the router (E17a,
+  E17c), and everything after it: the
   whole top sign-off, the own checks on the routed netlists, the hand-off
   and release 1.0. Before its ECO, R13 misses setup by 40.5 ps at SS on 14
   endpoints (T3's drop marks), hold by 20.6 ps at SS on 3 endpoints (AXI
