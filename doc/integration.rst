@@ -167,11 +167,12 @@ is still running in the core (interface, Resets).
 
 A one-cycle ``rst_n`` pulse resets the core completely. At power-up, the
 reset simulation holds both resets for eight ``axi_clk`` cycles
-(verification, Reset and scan simulations). A reset leaves the tables, SSID profiles, key
-masks, policer profiles and profile index table as they are, and their
-power-up contents are random. Before traffic, software must therefore clear
-every slice (``CLEAR``), write the SSID profiles, key masks and policer
-profiles, and set up each policer that a client uses (``POLICER_SETUP``).
+(verification, Reset and scan simulations). A reset leaves the tables,
+staging registers, SSID profiles, key masks, policer profiles and profile
+index table as they are, and their power-up contents are random. Before
+traffic, software must therefore clear every slice (``CLEAR``), write the
+SSID profiles, key masks and policer profiles, and set up each policer that
+a client uses (``POLICER_SETUP``).
 
 .. list-table::
    :header-rows: 1

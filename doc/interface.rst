@@ -369,8 +369,9 @@ Age and wrap
    since the stamp of the policer's last write: a write sets it to 0, or to
    1 when a half wrap fell between the stamp and the write. The stamp of a
    descriptor is the value of ``time_now`` five cycles after it was
-   presented. Age and the bucket-valid bit are in flops and are cleared by core
-   reset, so random SRAM contents after power-up are never used.
+   presented. A half wrap in the cycle of the stamp itself is not counted.
+   Age and the bucket-valid bit are in flops and are cleared by core reset,
+   so random SRAM contents after power-up are never used.
 
    Because age 2 reads as full, a profile must fill its bursts within half a
    wrap: R * 2^27 >= B for both buckets. Software must keep to this rule.
@@ -422,7 +423,10 @@ Top registers (region 0):
      - RW
      - 0
      - [27:0] ``time_now``. A write loads the counter, which counts on from
-       the written value. Intended for tests of the wrap.
+       the written value. The counter holds the written value two ``clk``
+       cycles before ``BVALID`` is first high, and a read returns the count
+       of the third ``clk`` cycle before ``RVALID`` is first high. Intended
+       for tests of the wrap.
    * - 0x0004
      - ``DROP_THRESHOLD``
      - RW
@@ -464,8 +468,9 @@ Slice registers (regions 1 to 8 and 15, offsets within the region):
      - WO
      -
      - Any write zeroes the client table and the six tuple banks. The
-       response comes when the clear has started. Accesses to this slice's
-       tables wait until it has finished.
+       response comes when the clear has started. A write while a clear runs
+       starts it again from the first entry. Accesses to this slice's tables
+       wait until it has finished.
    * - 0x0008
      - ``POLICER_SETUP``
      - WO
@@ -519,6 +524,8 @@ Slice registers (regions 1 to 8 and 15, offsets within the region):
      - RW
      - random
      - b = 0 to 5, i = 0 to 127. Low and high word of entry i of bank b.
+
+Bits outside a register's fields read as 0, and writes to them are ignored.
 
 Client entry (64 bits):
 
@@ -580,16 +587,20 @@ Responses and errors:
 
 Offsets 0x4000 and above in regions 1 to 8 and 15 are unmapped.
 ``tm_result`` and ``s_axi_rdata`` hold their last value while their valid
-signal is low.
+signal is low, except that the first edge of a core reset can load
+``tm_result`` with the data of a descriptor that the reset drops.
 
 AXI4-Lite slave
 ---------------
 
 The slave serves one access at a time. It may take a write address, write
 data and a read address in the same cycle, and then performs the write
-first. Each channel keeps to the AXI4-Lite handshake: a valid signal, once
-high, stays high with stable payload until its ready, and the slave holds
-``BVALID`` and ``RVALID`` with stable payload until ``BREADY`` and ``RREADY``.
+first. It also takes a read address while a write has only its address or
+only its data taken, and performs that read first unless the rest of the
+write is taken in the same cycle. Each channel keeps to the AXI4-Lite
+handshake: a valid signal, once high, stays high with stable payload until
+its ready, and the slave holds ``BVALID`` and ``RVALID`` with stable payload
+until ``BREADY`` and ``RREADY``.
 The slave raises no ready while it has an access outstanding, while the core
 is in reset, or while it is in its own reset.
 
@@ -604,7 +615,8 @@ Configuration reaches the slice memories through the slice pipeline. Each
 cycle the slice's first stage takes at most one descriptor and at most one
 configuration operation in one slot. An operation is one table read or
 write, one step of a clear (one client entry, and for the first 128 steps
-the entry of the same index in all six banks), or one policer set-up.
+the entry of the same index in all six banks), or one policer set-up. A
+low-word write only loads the staging register and takes no slot.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +660,8 @@ otherwise specified.
    * - Write of ``CIR``, ``CBS``, ``PIR``, ``PBS`` or ``KEY_MASK`` under
        traffic
      - Each descriptor sees the old or the new value of each word; the order
-       is free. Write them while their users are idle. A rate written while a
+       is free. Every descriptor presented once ``BVALID`` is high sees the
+       new word. Write them while their users are idle. A rate written while a
        policer is idle applies to its whole refill at its next descriptor,
        and its buckets keep their tokens; set the policer up again to fill
        them.
@@ -658,6 +671,7 @@ otherwise specified.
        one, and the slot is at or before the one in which ``BVALID`` rises.
    * - Write of ``DROP_THRESHOLD`` under traffic
      - Each descriptor sees the old or the new word; the order is free.
+       Every descriptor presented once ``BVALID`` is high sees the new word.
    * - Write of ``TIME_NOW`` under traffic
      - Refill of policers last written before the write is computed from the
        new value. Use it only in tests.
@@ -685,8 +699,8 @@ Core reset (``rst_n``)
    ``DROP_THRESHOLD`` to 16. Note that ``time_now`` is 0 in the first cycle
    after the reset, so every age steps to 1 there, which changes nothing
    because the bucket-valid bits are clear. It keeps
-   the contents of the tables, the SSID profiles, ``KEY_MASK``, the policer
-   profiles and the profile index table.
+   the contents of the tables, the staging registers, the SSID profiles,
+   ``KEY_MASK``, the policer profiles and the profile index table.
 
    The slave samples an in-reset level from the core at each ``axi_clk``
    edge. The level is high from the edge after ``rst_n`` is first sampled

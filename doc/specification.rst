@@ -336,7 +336,8 @@ after a fixed wait for the table, as given under `SSID profile table`_.
      - One-cycle response pulse, exactly one for each request.
    * - ``cfg_rsp_rdata[31:0]``
      - out
-     - Read data, 0 for a write, held until the next response.
+     - Read data, 0 for a write, held until the next response or the first
+       edge of a core reset.
    * - ``busy``
      - out
      - A clear is in progress, or an operation is waiting or still in the
@@ -354,7 +355,6 @@ the last one. A checker bound into every slice's configuration engine judges
 this at every read in the bench's register and reset tests
 (``make read-hold``).
 
-A slice holds ``cfg_rsp_rdata`` from its response until its next response.
 The slices stand up to the die's width from the bridge, so the bridge
 registers each slice's answer and takes the read data that the registered
 answer selects at the next edge, two edges after the slice's response
@@ -366,10 +366,10 @@ edge. A checker bound into the bridge judges, at every load of slice data in
 the same tests, that no answering slice's read data changed on the edge
 before (``make read-hold``).
 
-Table accesses, clear steps and set-ups become operations that wait for a
-slot at S1 as the interface document states. The wait counter gives up after
-64 cycles, so under full load an operation enters 65 cycles after it was
-ready.
+Table reads, high-word table writes, clear steps and set-ups become
+operations that wait for a slot at S1 as the interface document states.
+The wait counter gives up after 64 cycles, so under full load an operation
+enters 65 cycles after it was ready.
 
 Clocks and clock gating
 -----------------------
