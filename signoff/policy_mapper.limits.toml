@@ -1,7 +1,7 @@
 # policy_mapper: top level, holding eight policy_slice partitions
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the top's own estimate of 14,000
+cells = 14000                  # the top's own planned size (requirements, Size)
 
 [limits]
 ir_drop_pct = 1.9              # at full-load power; with the slice's 0.5, 3% at 1.25 x full load

@@ -1,7 +1,7 @@
 # policy_slice: one of eight hardened partitions of the policy mapper
 kind = "block"
 kit = "asap7"
-cells = 48000                  # twice the slice estimate of 24,000
+cells = 24000                  # the partition's planned size (requirements, Size)
 
 [limits]
 ir_drop_pct = 0.5              # at full-load power; with the top's 1.9, 3% at 1.25 x full load
