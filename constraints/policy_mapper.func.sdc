@@ -54,6 +54,16 @@ set_input_delay {*}$axi_outside -min 0 $axi_scan_input
 set_output_delay {*}$axi_outside -max $axi_half $axi_scan_output
 set_output_delay {*}$axi_outside -min 0 $axi_scan_output
 
+# Shift-only scan ports, nine cycles for setup as in the flow's constraints
+# Each scan input reaches one scan flop's SI or one slice's scan input, and
+# nothing else (floorplan check scan_inputs), which captures nothing while
+# scan_en is held at 0. The scan outputs are read only in scan shift, whose
+# clocks run at 10 ns. Hold stays at the launch edge.
+set_multicycle_path -setup -end 9 -from [get_ports scan_in*]
+set_multicycle_path -hold -end 8 -from [get_ports scan_in*]
+set_multicycle_path -setup -end 9 -to [get_ports scan_out*]
+set_multicycle_path -hold -end 8 -to [get_ports scan_out*]
+
 # Two-cycle collection of the slices' configuration read data
 # The bridge registers each slice's answer and takes the read data that the
 # registered answer selects at the next edge, two edges after the slice's

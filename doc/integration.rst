@@ -6,10 +6,10 @@ um in ASAP7. It holds eight copies of the partition ``policy_slice``, routes
 its signals on M1 to M7 and has its power straps on M7 to M9. Its pins
 stand on three edges: the descriptor inputs on the west edge, the traffic
 manager (TM) interface on the east edge, each pipe beside the row of its
-slice, the ends of the top's own scan chains (``scan_in[32]``,
-``scan_in[33]``, ``scan_in[34]`` and ``scan_out[32]``) on the west edge
-within 10 um of its middle, and ``clk``, ``axi_clk``, ``rst_n``, the
-AXI4-Lite slave and the other scan ports on the north edge. Pins are on M4
+slice, and ``clk``, ``axi_clk``, ``rst_n``, the AXI4-Lite slave and the scan
+ports on the north edge. The ends of the top's own scan chains
+(``scan_in[34:32]`` and ``scan_out[32]``) stand at its west end, above the
+west strip. Pins are on M4
 (west and east) and M5 (north).
 The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.

@@ -529,16 +529,14 @@ mid-width on its north edge.
        with its 12 um channel above
    * - west strip
      - 45.97 wide
-     - ``desc_*`` pins, T1, the four SSID table copies and T2 of all pipes;
-       the ends of the top's own scan chains (``scan_in[34:32]``,
-       ``scan_out[32]``) within 10 um of the edge's middle, where the chains
-       start
+     - ``desc_*`` pins, T1, the four SSID table copies and T2 of all pipes,
+       where the top's own scan chains start
    * - east strip
      - 34.17 wide
      - T3, ``tm_*`` pins
    * - north strip
      - 5.40 high
-     - ``s_axi_*``, the other ``scan_*``, ``clk``, ``axi_clk`` and ``rst_n`` pins, AXI slave,
+     - ``s_axi_*``, ``scan_*``, ``clk``, ``axi_clk`` and ``rst_n`` pins, AXI slave,
        configuration bridge, ``time_now``
    * - die
      - 595.08 x 297.54
@@ -587,7 +585,7 @@ Power grid
 
 The slice routes signals on M1 to M6. Its grid has M1 and M2 rails, M5
 straps at a 5.4 um pitch (over the macros too, to reach their M4 supply
-rails) and M6 straps at a 10.8 um pitch, which are the slice's supply pins.
+rails) and M6 straps at the same pitch, which are the slice's supply pins.
 Over each macro the M5 straps stand at half that pitch. The core grid stops
 2 um from a macro's sides, where its M4 pins are, and runs up to its top and
 bottom edges, so that the M6 strap just above the upper tuple banks stays

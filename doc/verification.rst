@@ -362,7 +362,14 @@ odd, from the cycle equal to the chain's length.
      - 125
      - odd
 
-The two-cycle read check (``make read-hold``) covers the two timing
+The top's functional constraints give the scan ports nine cycles, which is
+safe only if a scan input reaches nothing but a scan flop's SI pin or a
+slice's scan input, since those capture nothing while ``scan_en`` is held
+at 0. The floorplan and scan check (``make slice-check top-check``, run by
+``make signoff``, and the slice's in CI) fails a scan input that reaches any
+other pin through its buffers.
+
+The two-cycle read check (``make read-hold``) covers the two other timing
 exceptions inside a clock. The slice's constraints give the path from the
 configuration request address to the flop-register read data register two
 cycles, which is safe only if the address never loads on the edge before

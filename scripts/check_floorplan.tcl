@@ -44,7 +44,7 @@ if {$level eq "policy_slice"} {
 } else {
   set top_layer M7
   set keep_out 1.0
-  set sides {desc_* left tm_* right {scan_in\[3[234]\]} left {scan_out\[32\]} left * top}
+  set sides {desc_* left tm_* right * top}
 }
 
 # Routing layers
@@ -197,6 +197,39 @@ foreach chain [dict get $settings SCAN_CHAINS] {
 }
 check chains [expr {[llength $broken] == 0 && $on_chains == $scan}] \
   "$on_chains of $scan scan flops on [llength [dict get $settings SCAN_CHAINS]] chains [join $broken {, }]"
+
+# Scan inputs: each reaches one pin only, through buffers
+# That pin is a scan flop's SI or a slice's scan input. The functional mode's
+# multicycle on the scan ports rests on this, with scan_en held at 0.
+proc input_loads {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$depth < 8 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[input_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } else {
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]"
+    }
+  }
+  return $loads
+}
+set strays {}
+set scan_inputs 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]]} {
+    continue
+  }
+  incr scan_inputs
+  set loads [input_loads [$bterm getNet] 0]
+  if {[llength $loads] != 1 || ![regexp {/(SI SDF|scan_in\[\d+\] policy_slice$)} [lindex $loads 0]]} {
+    lappend strays "[$bterm getName]: [join $loads {, }]"
+  }
+}
+check scan_inputs [expr {$scan_inputs > 0 && [llength $strays] == 0}] \
+  "[expr {$scan_inputs - [llength $strays]}] of $scan_inputs scan inputs reach one scan flop's SI or one slice scan input only [join $strays {; }]"
 
 # Slice utilization at floorplan, from the netlist it was sized from
 if {$level eq "policy_slice"} {

@@ -61,6 +61,9 @@ SIGNOFF_JOBS=${SIGNOFF_SLICE_JOBS:-4} background_step "policy_slice" level signo
 step "top flow" make --no-print-directory top-eco
 background_step "policy_mapper" level signoff/policy_mapper.toml
 
+# Hold both placed levels to the floorplan and scan targets
+step "floorplan and scan" make --no-print-directory slice-check top-check
+
 # Run the project's own checks on the routed design
 step "two-cycle read" make --no-print-directory read-hold
 step "scan shift" make --no-print-directory scan-shift

@@ -128,7 +128,7 @@ puts "Routing blockages on M7 across the slices' west edges, from $m7_west um we
 set die [$block getDieArea]
 lappend row_bottoms [expr {double([$die yMax]) / $micron}]
 set north {}
-set west_scan {}
+set top_scan {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -138,7 +138,7 @@ foreach bterm [$block getBTerms] {
     set width [dict get {data 96 valid 1 result 64 result_valid 1 fill 4} $field]
     dict lappend pipe_ports [list $interface [expr {$bit / $width / 2}]] $name
   } elseif {[regexp {^scan_(in\[(32|33|34)\]|out\[32\])$} $name]} {
-    lappend west_scan $name
+    lappend top_scan $name
   } elseif {$name ni {clk rst_n}} {
     lappend north $name
   }
@@ -168,19 +168,16 @@ place_pin -pin_name rst_n -layer M5 -location [list [expr {$clk_x - 1.92}] [expr
 # AXI, the slices' scan ports and the AXI clock on the north edge
 set_io_pin_constraint -pin_names $north -region top:*
 
-# The top's own chains on the west edge, at its middle
+# The top's own chains at the west end of the north edge
 # Chains 32 and 33 (clk) and 34 (axi_clk) start in the west strip, where the
-# stitching's serpentine begins and where most of the top's flops stand
-# (T1, T2 and the SSID table), and chain 32 ends there. From the north-east
-# corner, scan_in[33] reached its first flop through 600 um of wire buffers
-# and missed setup by 289 ps (run S-R8).
-set west_middle [expr {double([$die yMax] + [$die yMin]) / 2 / $micron}]
-set_io_pin_constraint -pin_names $west_scan -region [format "left:%.3f-%.3f" \
-  [expr {$west_middle - 10}] [expr {$west_middle + 10}]]
+# stitching's serpentine begins and where most of the top's flops stand, and
+# chain 32 ends there. Their ports are shift-only paths with nine cycles.
+set_io_pin_constraint -pin_names $top_scan -region [format "top:%.3f-%.3f" \
+  $core_left [expr {$core_left + $::env(TOP_WEST_STRIP)}]]
 
 # Place the pins on M4 and M5 tracks
 place_pins -hor_layers M4 -ver_layers M5
-puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + 2}] north, [llength $west_scan] scan west"
-if {[llength $west_scan] != 4} {
-  utl::error FLW 942 "Expected four scan ports of the top's own chains, found [llength $west_scan]"
+puts "Top pins: descriptors west, traffic manager east, [expr {[llength $north] + [llength $top_scan] + 2}] north, [llength $top_scan] of them the top's own scan ports"
+if {[llength $top_scan] != 4} {
+  utl::error FLW 942 "Expected four scan ports of the top's own chains, found [llength $top_scan]"
 }
