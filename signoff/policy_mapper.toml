@@ -15,6 +15,10 @@ gds = "build/flow/policy_mapper/results/7_eco.gds"
 # IR drop at full-load power, fed at the supply bumps
 [power]
 mode = "func"
+# Power over the workload run's full-load window (all pipes busy, all banks
+# enabled, random clients), between the FIGUREs that the run prints
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"

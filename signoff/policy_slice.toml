@@ -10,6 +10,10 @@ gds = "build/flow/policy_slice/results/7_eco.gds"
 # IR drop at full-load power, fed where the top's M7 straps land on the M6 straps
 [power]
 mode = "func"
+# Power over the workload run's full-load window (all pipes busy, all banks
+# enabled, random clients), between the FIGUREs that the run prints
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"

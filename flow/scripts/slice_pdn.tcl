@@ -7,14 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid, ending on M6 straps that are the slice's supply pins
-# The M5 pitch of 5.4 um and the M6 pitch of 10.8 um keep the static drop under
-# a third of the slice's 0.5% share at full load, with the client table as the
-# densest load. M6 is the sparser layer because east-west signals need it more.
+# M5 and M6 straps both at a pitch of 5.4 um. With M6 at 10.8 um the drop
+# over the full-load window of the workload run was 0.53% (VDD) and 0.56%
+# (VSS) against the 0.5% share, worst at the clock buffers above the upper
+# tuple banks, which then reached M6 through up to 5.4 um of M5 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
