@@ -136,6 +136,6 @@ export ECO_SLEW_FAR = 10
 # top's route leaves spacing violations at the slices' west edges (R8, E8),
 # which the sign-off's routing check then reports.
 export ECO_ROUTE_VIOLATIONS_FAIL = 0
-# The decap cells leave with the fillers before each round's route (E17a:
-# the router stopped on them while writing the pins' access points back)
-export ECO_DECAPS_OUT = 1
+# The database each round's route starts from is kept: R13's ECO stopped in
+# the router's access-point write-back after its route (E17a, E17c)
+export ECO_WRITE_ROUTE_INPUT = 1

@@ -854,6 +854,11 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
     lappend unroutable $net
     puts "eco: wires of $name taken off before the route (ECO_REROUTE_NETS)"
   }
+  # Keep the database that the route starts from (ECO_WRITE_ROUTE_INPUT),
+  # so that a route that stops the session can be run again on its own
+  if {[eco_setting ECO_WRITE_ROUTE_INPUT 0]} {
+    write_db $results/${output}_route_input_$round.odb
+  }
   set route_seconds 0
   set violations 0
   for {set attempt 1} {1} {incr attempt} {
