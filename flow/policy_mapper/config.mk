@@ -104,13 +104,15 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.t
 # The changed nets are routed with every other wire in place but not held,
 # as in the slice's ECO (run E1: held wires left shorts at new buffers' pins).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
-# Two rounds: a round's route takes about 40 to 60 minutes on the top (its
-# first iteration walks the whole die) and reroutes about 32,000 nets, which
-# moves paths that it did not touch by 20 to 40 ps (E14 and E15 on R12). A
-# second round on the first one's extracted wires (E16 on E14) read, by the
-# stage's own timing, setup +4.3 ps, hold -5.0 ps on one endpoint and 4
-# slew pins, where E14 had read +0.4 ps, -51.4 ps and 84 pins.
-export ECO_ROUNDS = 2
+# A round's route takes about 40 to 60 minutes on the top (its first
+# iteration walks the whole die) and reroutes about 32,000 nets, which moves
+# paths that it did not touch by 20 to 40 ps (E14 and E15 on R12). Two
+# rounds served on R12 (E16 on E14 read setup +4.3 ps, hold -5.0 ps on one
+# endpoint and 4 slew pins by the stage's own timing). No round is run now:
+# on R13 each round's route ended by stopping the session in the router's
+# access-point write-back (E17a, E17c), so the stage writes the routed top
+# as 7_eco with its own timing table until that stop is mended.
+export ECO_ROUNDS = 0
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_WIRES = 0
 export ECO_CLOCK_SLEW = 60
