@@ -14,9 +14,11 @@ west strip. Pins are on M4
 The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
-The block is **not signed off**. The slice's last sign-off run (V14) gives
-SIGNOFF PASS; the top's last whole sign-off run (V16, on R12 with its ECO
-E14) gives SIGNOFF OPEN, with the items at the end of this document open.
+The block is **not signed off**. The slice's last sign-off run (V18, on R14
+with its ECO E18) gives SIGNOFF FAIL on slack, clocks and electrical, each
+a row of the open items; the top's last whole sign-off run (V16, on R12 with
+its ECO E14) gives SIGNOFF OPEN, and the top has no sign-off on the current
+floorplan.
 Those items will change some of the figures given here. Every figure names
 its run in ``runs/``. H1 is the first hand-off, built by ``make handoff``
 from the routed top R3 over the routed slice R1, with the parasitics that
@@ -402,11 +404,11 @@ Open items
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF PASS at the slice (R7 with its ECO E7, 28 checks pass);
-       SIGNOFF OPEN at the top (R12 with its ECO E14, over E7; 25 checks
-       pass, among them DRC, LVS, IR and power); not yet from one clean
-       ``make signoff``
-     - V14, V15, V16
+     - SIGNOFF FAIL at the slice (R14 with its ECO E18; 25 checks pass,
+       among them DRC, LVS, IR and power); SIGNOFF OPEN at the top on the
+       previous floorplan (R12 with its ECO E14, over E7), none on the
+       current one; not yet from one clean ``make signoff``
+     - V18, V15, V16
    * - Top setup and hold
      - on E14: setup -3.9 ps at SS on 4 endpoints (the fill level into T3's
        drop marks), hold -46.2 ps at SS, -47.6 ps at TT and -50.7 ps at FF
@@ -423,9 +425,10 @@ Open items
        clock pin over 60 ps at TT
      - V15
    * - Slice timing
-     - met: setup +5.2 ps at SS, hold +0.3 ps at FF, no slew, capacitance
-       or clock slew miss
-     - V14
+     - setup -26.0 ps at SS on 34 endpoints, shift-mode hold -46.3 ps at SS
+       on 2 endpoints, port register skew 58.8 ps, 1, 13 and 41 pins over
+       0.32 ns at SS, TT and FF
+     - V18
    * - Flat timing
      - both levels in one session: setup met; hold -103.9 ps at FF on 767
        of the top's own endpoints, with the port budgets put at the mean of
@@ -435,17 +438,18 @@ Open items
        descriptor and fill inputs about 55 ps more hold
      - FT-E14, V15
    * - Static drop
-     - top 1.150% (VDD) and 1.088% (VSS) against 1.9% at sign-off's own
-       workload power; slice 0.366% (VDD) and 0.480% (VSS) against 0.5%, fed
-       at the top grid's M7 landings; with the bench's full-load activity
+     - slice 0.392% (VDD) and 0.438% (VSS) against 0.5% at the workload
+       run's full-load window (23.96 mW), fed at the top grid's M7 landings;
+       top 1.150% (VDD) and 1.088% (VSS) against 1.9% at the whole run's
+       power on E14, not judged at full load; with the bench's full-load activity
        at 1.25 times full load the two levels add to 2.60% (VDD) and 2.92%
        (VSS) against 3% on E14 over E7 (R12 read the same); estimates
        (SRAMs at their specified power)
-     - V15, V14, W-E14, W-R12
+     - V18, V15, W-E14, W-R12
    * - Routing
      - top E14: three M6 violations where wires end at the west edges of
        ``u_slice4`` and ``u_slice6``; DRC and LVS clean; slice: none
-     - V15, V14
+     - V15, V18
    * - Clock tree
      - regional heads balanced on the global routes and in the ECO stage
        (specification, section Clocks and clock gating); the ECO stage
@@ -454,14 +458,16 @@ Open items
        of H1 above are R3's and will change
      - E8, X11, R3, H1, E14
    * - ECO stage
-     - built (``make slice-eco``, ``make top-eco``) and signed off on the
-       slice; on the top, E14 and E15 each ran one round on R12, and E14 is
+     - built (``make slice-eco``, ``make top-eco``); the slice's passed
+       sign-off on E7 (V14) and three rounds on R14 (E18) left setup
+       -26.0 ps; on the top, E14 and E15 each ran one round on R12, and E14 is
        the database signed off in V15 and V16; a round's route reroutes
        about 31,800 nets of the top, which moves paths that it did not
        touch by 20 to 40 ps; a second round on E14 (E16) met hold at every
-       corner and left setup -1.4 ps on one endpoint (partial run S-E16),
-       so the stage now runs two rounds on the top
-     - E7, V14, E14, E15, V15, E16, S-E16
+       corner and left setup -1.4 ps on one endpoint (partial run S-E16);
+       the stage now runs no round on the top, since each round's route on
+       R13 stopped the session (E17a, E17c)
+     - E7, V14, E14, E15, V15, E16, S-E16, E17a, E17c
    * - Workload power and IR reports
      - W-E14 (E14 over E7): idle 3.8% and partial 27.4% of full-load
        standard-cell power; levels added at 1.25 times full load 2.60%

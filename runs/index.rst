@@ -1400,3 +1400,63 @@ left out.
      -
      -
      - `Closure, tenth pass <closure_tenth.rst>`_
+   * - R14
+     - slice
+     - floorplan to final from an empty build folder, M6 straps at 5.4 um; its first global route stopped with 89 edges over capacity (86 on M5), the rerun with M5 derated by a tenth had none; route 34.8 minutes to 0 violations
+     - -58.9
+     - -1,330
+     - -0.4
+     - 0
+     - 0
+     - 48,550
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - E18
+     - slice
+     - ECO of R14, three rounds (round 2: -9.1 ps); 41 slew pins at FF after round 3
+     - -26.0
+     - -361.6
+     - 12.4
+     -
+     - 0
+     -
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - V18
+     - slice
+     - sign-off run of E18: SIGNOFF FAIL on slack, clocks and electrical (then rows of signoff/pending), 25 checks pass; IR 0.392% (VDD) and 0.438% (VSS) at the full-load window's 23.96 mW
+     - -26.0
+     - -361.6
+     - -46.3
+     -
+     - 0
+     -
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - G15
+     - top
+     - global route over R14's views, the top's own scan ports on the north edge
+     - -225.7
+     - -2,493.5
+     - -85.1
+     - 0
+     -
+     - 30,463
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - SZ15
+     - top
+     - size check of the sign-off command alone, on this pass's synthesis: 19,805 cells buffers and ties aside (21,264 in all) against 21,000
+     -
+     -
+     -
+     -
+     -
+     - 21,264
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - R15
+     - top
+     - route of G15, beside the slice's ECO: 14,407 violations after its first iteration (41.6 minutes); not finished when the pass's records were written
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
