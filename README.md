@@ -14,114 +14,105 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper`, run R13 (the clean build folder's route, commit
-`a974277`, before its ECO; drawn by `flow/scripts/save_image.tcl`, scaled
-to 1,400 pixels with ImageMagick): eight `policy_slice` partitions in two
-columns of four rows, the descriptor pins, T1, T2 and the SSID table in the
-west strip, the traffic manager pins and T3 in the east strip, the AXI
-slave and the bridge in the north strip; M7 (pink) carries the north-south
-wires over the slices and the row channels the east-west buses.*
+*Routed `policy_mapper`, run R13 (commit `a974277`, before its ECO; drawn by
+`flow/scripts/save_image.tcl`, scaled to 1,400 pixels with ImageMagick):
+eight `policy_slice` partitions in two columns of four rows, the descriptor
+pins, T1, T2 and the SSID table in the west strip, the traffic manager pins
+and T3 in the east strip, the AXI slave and the bridge in the north strip;
+M7 (pink) carries the north-south wires over the slices and the row
+channels the east-west buses. R13 predates the current floorplan, which
+puts the top's own scan ports on the north edge.*
 
 ## Status
 
-The design is **not signed off**. `policy_slice` gives **SIGNOFF PASS**
-(runs V14 and V17). `policy_mapper`'s last whole sign-off is V16 (on R12
-with its ECO E14, over the slice's E7): **SIGNOFF OPEN**, 25 checks pass,
-among them DRC, LVS, IR and power; slack, clocks, electrical and three M6
-routing rules open, each a row of `signoff/pending` (the rows still
-describe E14). Release 1.0 (`runs/release_1_0.rst`) is not written.
+The design is **not signed off**. The eleventh pass
+(`runs/closure_eleventh.rst`) rebuilt both levels from an empty build
+folder with three checks restored: sign-off judges power and static IR
+drop over the workload run's full-load window, the top's own scan ports
+stand on the north edge with the scan ports timed as shift-only paths, and
+the size settings are the planned sizes (24,000 and 14,000 cells).
 
-The tenth pass (`runs/closure_tenth.rst`) started `make` on an empty build
-folder. The slice's stages came out bit for bit as R7 and E7, and its
-sign-off on that folder (V17, commit `9af9ffc`'s slice files) passed. The
-top was built from synthesis on with two causes fixed (commit `db1b7c6`)
-and its clock nets on M5 to M7 (commit `a974277`): on the routed top R13,
-before its ECO, the port register skew is 25.7 ps against 55.6 ps (79.8 ps
-on E14) and the only routing violation is one M3 spacing in the west strip
-(none at the slices' edges) (partial sign-off S-R13). R13's ECO stopped in the router while it wrote the pins'
-access points back, twice (E17a, and E17c after commit `c68e2ac` took the
-decap cells out, which the stage's filler removal had already done), so no
-top figure after an ECO exists for this build. The whole top sign-off, the own checks
-and the hand-off have not run on it. The run records are in `runs/`
-(`runs/index.rst` lists every run); earlier passes are
-`runs/closure_fourth.rst` to `runs/closure_ninth.rst`. Figures of E14,
-V15, V16 and the own checks on E14 were recorded at commit `c352606`; those
-of R13, S-R13 and V17 at commit `4400463`.
+- `policy_slice` (route R14 with its ECO E18, M6 straps at 5.4 um): sign-off
+  V18 gives **SIGNOFF FAIL** on slack, clocks and electrical, which are now
+  rows of `signoff/pending`; its 25 other checks pass, IR among them. Its
+  last SIGNOFF PASS (V14, V17) was on E7, with M6 straps at 10.8 um and
+  power over the whole workload run.
+- `policy_mapper`: the route of this pass (R15) had not finished when these
+  figures were taken, so the top has no sign-off on the current floorplan.
+  Its global route (G15) reads setup -225.7 ps at SS. The top's ECO stage
+  runs no round (the rounds' route stopped the session on R13, E17a and
+  E17c) and writes the routed top as `7_eco`. The last whole top sign-off
+  is V16, on E14, with the rows of `signoff/pending` that describe it.
+- Release 1.0 (`runs/release_1_0.rst`) is not written.
+
+Figures of this pass were recorded at commit `c78fb36`; those of
+E14, V15, V16 and the own checks on E14 at commit `c352606`, and those of
+R13, S-R13 and V17 at commit `4400463`.
 
 Closed:
 
-- Slice: every check (V14, and V17 on the clean build folder), with its IR
-  run fed at the top grid's M7 landings: 0.366% (VDD) and 0.480% (VSS)
-  against 0.5%.
-- Top port register skew at its cause: the tree builder's delay chains
-  ahead of the ungated registers are shortened after the tree (R13:
-  25.7 ps at SS, 26.5 ps at TT, 29.6 ps at FF, S-R13).
-- Top routing at the slices' west edges: no violation there on R13 with M7
-  kept off the edges (R12, E14 and E16 had one to four M6 violations
-  there).
-- Top, on E14 (V15, V16): DRC (258 rules on 360 of 1,800 windows, no marker
-  outside the rules that stock blocks break too), LVS (no short, no open of
-  32,222 nets), IR 1.150% (VDD) and 1.088% (VSS) against 1.9% at sign-off's
-  workload power, power, equivalence, crossings, constraints, exceptions,
-  bench, coverage and mutants.
-- Static IR of both levels added at 1.25 times full load with the bench's
-  full-load activity: 1.93% + 0.67% = 2.60% (VDD) and 2.22% + 0.70% =
-  2.92% (VSS) against 3% (W-E14).
-- Power ratios and SRAM selects of the three workloads (P-E14, W-E14),
-  SLVT share, gated flops and channels (C-E14).
-- Scan shift through all 35 chains on E14 over E7 (2,782 shift cycles), the
-  reset check on the RTL and the synthesized netlists, and the two-cycle
-  read checks.
+- Slice static IR at full load: 0.392% (VDD) and 0.438% (VSS) against 0.5%
+  at the full-load window's 23.96 mW (V18; estimates, the SRAMs at their
+  specified power). V14 passed at the whole run's 17.19 mW with M6 straps
+  at 10.8 um; at the full-load window that grid read 0.53% and 0.56%
+  (W-E14).
+- Top scan ports: every one on the north edge (the floorplan check on G15,
+  and 35 of 35 scan inputs reach one scan flop's SI or one slice's scan
+  input only, on which the functional mode's multicycle rests).
+- Size at synthesis: slice 22,399 cells buffers and ties aside (24,073 in
+  all) against 36,000; the top's own 19,805 (21,264 in all) against 21,000.
+- Slice: DRC, LVS, routing (0 violations), power, equivalence, bench,
+  gate-level simulation, coverage and mutants (V18).
 
-Open (details in `signoff/pending`, `runs/closure_ninth.rst` and
-`runs/closure_tenth.rst`):
+Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
 
-- The top's ECO on the clean build, which stops in the router (E17a,
-  E17c), and everything after it: the
-  whole top sign-off, the own checks on the routed netlists, the hand-off
-  and release 1.0. Before its ECO, R13 misses setup by 40.5 ps at SS on 14
-  endpoints (T3's drop marks), hold by 20.6 ps at SS on 3 endpoints (AXI
-  write data), has 269 pins over the 0.32 ns slew limit at SS, 12 clock
-  pins over 60 ps at TT and one M3 spacing violation (S-R13).
-- Top timing on E14, the last whole sign-off: setup -3.9 ps at SS on 4
-  endpoints, hold -50.7 ps at FF on 11 endpoints, 84 slew pins at SS (V16).
-- Flat timing across both levels (FT-E14): setup met, hold -78.5 ps at SS
-  and -103.9 ps at FF on the top's own paths (767 endpoints at FF), since
-  the flat session measures the port budgets from the mean of all flops,
-  the slices' included; sign-off's abstract view reads -50.7 ps.
-- Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%; 1,623
-  of them are on the descriptor inputs, whose port budget has no minimum
-  input delay (0 ps), 484 after slice outputs and 403 after scan flops.
-- The head balance on the global routes overshoots when one stage is
-  larger than the gap it closes (R13: 61.7 ps added to close 11.2 ps, the
-  registers then 50.5 ps after the slices' flops); the ECO's head balance
-  is left to correct it.
+- Slice timing on R14 with E18 (V18): setup -26.0 ps at SS on 34
+  endpoints (the policer profile lookup), hold in the shift mode -46.3 ps at
+  SS on 2 endpoints (`scan_en`), port register skew 58.8 ps against
+  55.6 ps, and 1, 13 and 41 pins over the 0.32 ns slew limit at SS, TT and
+  FF. The route read -58.9 ps where R7, with the sparser grid, read
+  -33.8 ps, and the ECO's third round lost the second's -9.1 ps.
+- Top timing on the current floorplan: G15 misses setup by 225.7 ps at SS
+  on the global routes. The worst paths on placement estimates run from the
+  bridge's command registers, clocked about 400 ps after the mean of the
+  `clk` registers through a gated subtree that spans 250 um of the north
+  strip, to the slices' configuration inputs (-116.3 ps).
+- The top's route, sign-off, ECO rounds (the router's stop after their
+  route, E17a and E17c), own checks on the routed netlists and hand-off on
+  the current floorplan. The top's IR has not been judged at the
+  full-load window's power (V15 read 1.150% and 1.088% at the whole run's
+  147.9 mW, where the window draws about 207 mW).
+- Flat timing across both levels (FT-E14, on the previous layout): hold
+  -78.5 ps at SS and -103.9 ps at FF on the top's own paths.
+- Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | B3, M3; V14, V15 |
-| Latency | at most 13 cycles | 11 cycles | B3, M3; V14, V15 |
-| Bench on the RTL, both levels | every run passes | 15 of 15 items pass at the top, 14 of 14 at the slice | V15, V14 |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V18, V15 |
+| Latency | at most 13 cycles | 11 cycles | V18, V15 |
+| Bench on the RTL, both levels | every run passes | 15 of 15 items pass at the top, 14 of 14 at the slice | V15, V18 |
 | Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3, V15 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V2, again in V11, V13 and V14 |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V15, V14 |
-| Slice size | about 24,000 cells | 24,073 cells at synthesis, `POLICER_PROFILES` = 26 | V11, V14 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V18 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V15, V18 |
+| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V18 |
+| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside (5,529 scan flops, 4,073 inverters after their QN); 25,359 placed, 30,463 after the tree and the global route's repairs | SZ15, G15 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice: met (setup +5.2 ps at SS, hold +0.3 ps at FF); top on E14: setup -3.9 ps (SS, 4 endpoints), hold -46.2 ps (SS), -47.6 ps (TT), -50.7 ps (FF, 11 endpoints) (open) | V14, V15 |
-| Port register skew | at most 5% of the period (55.6 ps) | slice met; top on R13 before its ECO: 25.7 ps at SS, 26.5 ps at TT, 29.6 ps at FF, no port register over (E14: 79.8 ps on 3 of 1,277, V15) | V17, S-R13 |
-| Slew and capacitance | Liberty's and 0.32 ns | slice met; top 84 pins over 0.32 ns at SS (2 on E15), no capacitance miss (open) | V14, V15, S-E15 |
-| Routing, DRC, LVS | clean | slice clean; top: DRC and LVS clean on E14 (V15), 3 M6 routing violations at slice edges there; R13 before its ECO: 1 M3 spacing violation in the west strip, none at the slice edges (open) | V17, V15, S-R13 |
-| SLVT share | at most 28% of cells | slice 11.1%, top 7.0% | C-E14 (`make cells-report`, E14 over E7) |
-| Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels | C-E14 |
-| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14 |
-| Static IR drop at full load (sign-off's workload power) | top 1.9%, slice 0.5% | top VDD 1.150%, VSS 1.088%; slice VDD 0.366%, VSS 0.480% (estimates: SRAMs at their specified power) | V15, V14 |
-| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 1.93% (top) + 0.67% (slice) = 2.60%, VSS 2.22% + 0.70% = 2.92%, with the bench's full-load activity and the SRAMs at their specified figure (estimates) | W-E14 (`make workload-summary`), W-R12 |
-| Idle standard-cell power | at most 15% of full load | 3.8% (4.79 of 126.9 mW, typical corner) | P-E14, W-E14 |
-| Two pipes busy, six idle | at most 38% of full load | 27.4% (34.8 of 126.9 mW) | P-E14, W-E14 |
+| Setup and hold, every mode and corner, with parasitics | met | slice on E18: setup -26.0 ps (SS, 34 endpoints), shift hold -46.3 ps (SS, 2 endpoints) (open); top on the current floorplan not signed off, G15 setup -225.7 ps on the global routes (open); top on E14: setup -3.9 ps, hold -50.7 ps (FF) | V18, G15, V15 |
+| Port register skew | at most 5% of the period (55.6 ps) | slice 58.8 ps at SS, 9 of 755 port registers over (open); top on R13 before its ECO: 25.7 ps at SS | V18, S-R13 |
+| Slew and capacitance | Liberty's and 0.32 ns | slice 1, 13 and 41 pins over 0.32 ns at SS, TT and FF, no capacitance miss (open); top on E14: 84 pins at SS (open) | V18, V15 |
+| Routing, DRC, LVS | clean | slice clean; top on E14: DRC and LVS clean, 3 M6 routing violations; R13: 1 M3 spacing violation (open) | V18, V15, S-R13 |
+| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on G15 |
+| SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
+| Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
+| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G15 |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top not judged at full load on any layout (V15: 1.150%, 1.088% at the whole run's 147.9 mW) (estimates: SRAMs at their specified power) | V18, V15 |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | previous layout: VDD 1.93% (top) + 0.67% (slice) = 2.60%, VSS 2.22% + 0.70% = 2.92%, with the bench's full-load activity (estimates); not run on the current layout | W-E14 (`make workload-summary`) |
+| Idle standard-cell power | at most 15% of full load | 3.8% (4.79 of 126.9 mW, typical corner), previous layout | P-E14, W-E14 |
+| Two pipes busy, six idle | at most 38% of full load | 27.4% (34.8 of 126.9 mW), previous layout | P-E14, W-E14 |
 | SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-E14, W-E14 |
-| Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of both levels (E14 over E7) | SC-E14 (`make scan-shift`) |
+| Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E14 over E7 (previous layout) | SC-E14 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | RX-N9 |
-| Flat timing across the hierarchy | met | E14 over E7 with both levels' SPEFs: setup met (+5.1 ps at SS), hold -78.5 ps (SS, 16 endpoints) and -103.9 ps (FF, 767 endpoints), all on the top's own paths (open) | FT-E14 (`make flat-timing FLAT_RUN=routed`) |
+| Flat timing across the hierarchy | met | E14 over E7: setup met (+5.1 ps at SS), hold -78.5 ps (SS, 16 endpoints) and -103.9 ps (FF, 767 endpoints), all on the top's own paths (open) | FT-E14 (`make flat-timing FLAT_RUN=routed`) |
 
 Runs P-E14 and W-E14 (`runs/closure_ninth.rst`) simulated the routed
 netlists of E14 (top) and E7 (slice) for the bench's three workloads, took
@@ -130,12 +121,13 @@ powers to the grid solver at both levels, fed at the points that sign-off
 uses. The SRAM power (222 mW on the macro models, 80.4 mW at the specified
 figures) and every drop are estimates.
 
-The routed slice is shown in `doc/images/policy_slice_routed.png` (run R7).
+The routed slice R14 is shown in `doc/images/policy_slice_routed.png`.
 
-On a clean clone of commit `c68e2ac`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 13 minutes 59 seconds with an empty home folder,
-beside the slice's ECO on eight threads. The commits after `c68e2ac` change
-records, the README and its picture only.
+The ECO stage's decap step (`ECO_DECAPS_OUT`), which no level sets now,
+stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`.
+
+`.ci/run` (`make ci`) on a clean clone with an empty home folder is
+named with its commit once it has run on this pass's commits.
 
 ## Using the repository
 
