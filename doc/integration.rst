@@ -14,9 +14,9 @@ west strip. Pins are on M4
 The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
-The block is **not signed off**. The slice's last sign-off run (V18, on R14
-with its ECO E18) gives SIGNOFF FAIL on slack, clocks and electrical, each
-a row of the open items; the top's last whole sign-off run (V16, on R12 with
+The block is **not signed off**. The slice's last sign-off run (V18b, on
+R14 with its ECO E18) gives SIGNOFF OPEN, with slack, clocks and electrical
+open; the top's last whole sign-off run (V16, on R12 with
 its ECO E14) gives SIGNOFF OPEN, and the top has no sign-off on the current
 floorplan.
 Those items will change some of the figures given here. Every figure names
@@ -404,11 +404,11 @@ Open items
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF FAIL at the slice (R14 with its ECO E18; 25 checks pass,
+     - SIGNOFF OPEN at the slice (R14 with its ECO E18; 26 checks pass,
        among them DRC, LVS, IR and power); SIGNOFF OPEN at the top on the
        previous floorplan (R12 with its ECO E14, over E7), none on the
        current one; not yet from one clean ``make signoff``
-     - V18, V15, V16
+     - V18b, V15, V16
    * - Top setup and hold
      - on E14: setup -3.9 ps at SS on 4 endpoints (the fill level into T3's
        drop marks), hold -46.2 ps at SS, -47.6 ps at TT and -50.7 ps at FF

@@ -162,7 +162,12 @@ straps at 10.8 um read 0.53% and 0.56% (W-E14). The worst points moved
 from the clock buffers above the upper tuple banks (y 48 um) to clock
 buffers near the bottom rows (y 10 um). The slack, clock and electrical
 misses are new against V14 and V17 (E7), which passed them; they are rows
-of ``signoff/pending`` now. DRC (0 violations beside the kit's stock
+of ``signoff/pending`` now, and the same run with those rows in place
+(V18b, without ``--record``, 28 minutes) gives::
+
+   SIGNOFF OPEN policy_slice (not signed off): 26 passed; open: slack, clocks, electrical
+
+DRC (0 violations beside the kit's stock
 markers), LVS, routing, equivalence, bench, gate-level simulation,
 coverage and mutants pass. The record changed ``runs/signoff.csv``
 (setup -0.025977 ns, hold -0.046295 ns, power 23.96 mW).

@@ -1430,6 +1430,16 @@ left out.
      - 0
      -
      - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - V18b
+     - slice
+     - sign-off run of E18 again, with the rows of V18's misses in signoff/pending: SIGNOFF OPEN, 26 checks pass; open: slack, clocks, electrical
+     - -26.0
+     - -361.6
+     - -46.3
+     -
+     - 0
+     -
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
    * - G15
      - top
      - global route over R14's views, the top's own scan ports on the north edge

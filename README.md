@@ -33,8 +33,9 @@ stand on the north edge with the scan ports timed as shift-only paths, and
 the size settings are the planned sizes (24,000 and 14,000 cells).
 
 - `policy_slice` (route R14 with its ECO E18, M6 straps at 5.4 um): sign-off
-  V18 gives **SIGNOFF FAIL** on slack, clocks and electrical, which are now
-  rows of `signoff/pending`; its 25 other checks pass, IR among them. Its
+  V18 gave SIGNOFF FAIL on slack, clocks and electrical, which are now rows
+  of `signoff/pending`; run again with those rows (V18b) it gives **SIGNOFF
+  OPEN**, 26 checks pass, IR among them. Its
   last SIGNOFF PASS (V14, V17) was on E7, with M6 straps at 10.8 um and
   power over the whole workload run.
 - `policy_mapper`: the route of this pass (R15) had not finished when these
@@ -79,9 +80,10 @@ Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
   strip, to the slices' configuration inputs (-116.3 ps).
 - The top's route, sign-off, ECO rounds (the router's stop after their
   route, E17a and E17c), own checks on the routed netlists and hand-off on
-  the current floorplan. The top's IR has not been judged at the
-  full-load window's power (V15 read 1.150% and 1.088% at the whole run's
-  147.9 mW, where the window draws about 207 mW).
+  the current floorplan. Sign-off has not judged the top's IR at the
+  full-load window's power: V15 read 1.150% and 1.088% at the whole run's
+  147.9 mW, and the project's workload script read 1.55% (VDD) and 1.77%
+  (VSS) at the window's 207.3 mW on E14 (W-E14, estimates).
 - Flat timing across both levels (FT-E14, on the previous layout): hold
   -78.5 ps at SS and -103.9 ps at FF on the top's own paths.
 - Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
@@ -105,7 +107,7 @@ Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
 | SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
 | Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
 | Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G15 |
-| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top not judged at full load on any layout (V15: 1.150%, 1.088% at the whole run's 147.9 mW) (estimates: SRAMs at their specified power) | V18, V15 |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top not judged by sign-off at full load (V15: 1.150%, 1.088% at the whole run's 147.9 mW; the workload script on E14: 1.55%, 1.77% at 207.3 mW) (estimates: SRAMs at their specified power) | V18, V15, W-E14 |
 | Static IR drop, both levels added, 1.25 x full load | 3% per supply | previous layout: VDD 1.93% (top) + 0.67% (slice) = 2.60%, VSS 2.22% + 0.70% = 2.92%, with the bench's full-load activity (estimates); not run on the current layout | W-E14 (`make workload-summary`) |
 | Idle standard-cell power | at most 15% of full load | 3.8% (4.79 of 126.9 mW, typical corner), previous layout | P-E14, W-E14 |
 | Two pipes busy, six idle | at most 38% of full load | 27.4% (34.8 of 126.9 mW), previous layout | P-E14, W-E14 |
