@@ -128,8 +128,9 @@ The routed slice R14 is shown in `doc/images/policy_slice_routed.png`.
 The ECO stage's decap step (`ECO_DECAPS_OUT`), which no level sets now,
 stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`.
 
-`.ci/run` (`make ci`) on a clean clone with an empty home folder is
-named with its commit once it has run on this pass's commits.
+On a clean clone of commit `068af55`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 35 minutes 9 seconds with an empty home folder,
+beside the top's route and a slice sign-off run.
 
 ## Using the repository
 
