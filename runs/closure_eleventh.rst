@@ -184,14 +184,75 @@ synthesis::
 The size check counts cells without buffers and ties, so the top's own
 logic is 1.41 times its plan and meets the bar; with them it is 1.52 times.
 
-Top route (run R15) and what was not run
-----------------------------------------
+Top route, final and ECO stage (runs R15 and E19)
+-------------------------------------------------
 
-The top's route started on G15 at 06:33. Its first iteration took 41.6
-minutes beside the slice's ECO (16 threads on 15 cores) and ended with
-14,407 violations, most of them on M2 and M3; R13's whole route had taken
-62 minutes. It was still in its second iteration when this pass's records
-were written, so R15, its ECO stage, the top's sign-off on the current
-floorplan, the own checks on the routed netlists (scan shift, flat timing,
-power, workloads, cells) and the hand-off were not run. The top's IR has
-therefore not been judged at the full-load window's power on any layout.
+The top's route started on G15 at 06:33 and ended its 40 iterations at
+09:18 with 0 violations (2 hours 39 minutes, 8 threads, peak 29.2 GB). Its
+first iteration took 41.6 minutes beside the slice's ECO (16 threads on 15
+cores) and ended with 14,407 violations, most of them on M2 and M3; by the
+fourth they were 35, all on M3, and R13's whole route had taken 62
+minutes. The final report on the extracted wires::
+
+   final (extracted): slow setup WNS -142.0 ps TNS -1633.2 ps, fast setup WNS 68.3 ps,
+   slow hold WNS -31.2 ps, fast hold WNS -58.2 ps, cells 173749 (46820.8 um2), utilization 96.5%
+
+The ECO stage (E19, no round) judged R15 and wrote it as ``7_eco``::
+
+   state      corner   setup_wns  setup_tns  setup  hold_wns   hold_tns   hold   slew    cap  clock
+   6_final    slow        -142.0    -1633.2     29     -10.1      -15.5      2    273      2      -
+   6_final    fast          68.3        0.0      0     -47.5     -298.2     58    173      2      -
+   6_final    typical       19.1        0.0      0     -29.8      -48.0      3    176      2      5
+
+The routed picture in the README is R15's.
+
+Top sign-off (run V19)
+----------------------
+
+``signoff run signoff/policy_mapper.toml -j 8 --record`` on E19, beside the
+workload reports, with the rows of ``signoff/pending`` that still described
+E14::
+
+   FAIL  electrical   fail slew/func/SS: 273 pins over; worst _27342_/B 1.08 ns (at most 0.32); TT 176, FF 173
+                      fail capacitance/func/SS: 2 pins over; worst hold18627/Y 26.11 fF (at most 23.04)
+   FAIL  slack        fail setup/func/SS: -0.14118 ns, desc_data[494] to pipe[5].u_ingress_stage.t1_desc[14];
+                           29 of 12807 endpoints miss
+                      fail hold/func/SS -0.010051 ns, TT -0.029793 ns, FF -0.047492 ns: u_slice7/result[52] to
+                           pipe[7].u_egress_stage.t3_result[52]; 2, 3 and 46 of 12807 endpoints
+                      fail output_hold/func/FF: -0.002274 ns, t3_result[18] to tm_result[82]; 8 of 570
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.059745 ns (at most 0.05555), u_reset_control.gate_reset at
+                           0.8809, mean 0.9406; 64 of 1277 port registers over (TT 0.0642, FF 0.0649)
+                      fail slew/func/TT: 91.111 ps (at most 60), u_config_bridge.command_wdata[2]; 5 of 5529 pins
+   FAIL  routing      fail pending/rules/Lef58SpacingEndOfLine/M6, Metal_Spacing/M6, Short/M6: nothing fails
+                           under the pending row: remove the row
+   FAIL  ir           fail drop/VSS: 1.9051 % (at most 1.9), 13.3 mV at clkbuf_0_pipe[2].u_ingress_stage.t1_clk
+                           (21.438, 117.72); activity is counted from 4723.78 to 7001.15 ns of the run's 7012.27
+   (DRC, levels and the verdict line had not ended when this was recorded)
+
+R15 routed clean, so the three M6 rows of E14 came out; the slack,
+electrical and clock rows were rewritten for R15, and the VSS drop, 0.005
+points over the share at the full-load window, is a row of its own. The
+scan ports' multicycle matched paths in the functional mode (exceptions
+pass), and no scan port path is among the misses.
+
+Workload reports (run W-R15)
+----------------------------
+
+``make workload-summary`` on R15 (``7_eco``) over E18, beside V19::
+
+   level          case               power mW         VDD drop         VSS drop
+   policy_mapper  full load           208.235   1.63%  11.40 mV   1.71%  12.00 mV
+   policy_mapper  1.25 x full load    260.293   2.04%  14.30 mV   2.13%  14.90 mV
+   policy_slice   full load            23.632   0.39%   2.70 mV   0.43%   3.03 mV
+   policy_slice   1.25 x full load     29.540   0.48%   3.37 mV   0.54%   3.79 mV
+
+   PASS VDD sum of the levels at 1.25 x full load 2.52%, limit 3%
+   PASS VSS sum of the levels at 1.25 x full load 2.67%, limit 3%
+   PASS idle/full standard-cell power 3.8%, limit 15%
+   PASS partial/full standard-cell power 27.5%, limit 38%
+
+The project's solver reads the top's VSS drop at 1.71%, where sign-off's
+reads 1.905%; both are estimates with the SRAMs at their specified power.
+The sum at 1.25 times full load keeps 0.33 points (VSS) of the 3%, where
+W-E14 kept 0.08. Scan shift, flat timing and the cells report were not run
+on R15 over E18, and the hand-off was not built.

@@ -1462,7 +1462,37 @@ left out.
      - `Closure, eleventh pass <closure_eleventh.rst>`_
    * - R15
      - top
-     - route of G15, beside the slice's ECO: 14,407 violations after its first iteration (41.6 minutes); not finished when the pass's records were written
+     - G15 routed (40 rounds, 2 hours 39 minutes, 14,407 violations after the first beside the slice's ECO, 0 at the end) and final (6_report on the extracted wires)
+     - -142.0
+     - -1,633.2
+     - -58.2
+     - 0
+     - 0
+     - 173,749
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - E19
+     - top
+     - ECO stage on R15 with no round (ECO_ROUNDS = 0): R15 judged and written as 7_eco; slow 29 setup endpoints, 273 slew pins, 2 capacitance pins; fast 58 hold endpoints; typical 5 clock pins
+     - -142.0
+     - -1,633.2
+     - -47.5
+     -
+     - 0
+     -
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - V19
+     - top
+     - sign-off run of E19 (R15): SIGNOFF FAIL on slack, clocks, electrical, the VSS drop (1.905% at the full-load window) and three stale M6 routing rows of E14; its DRC had not ended when recorded
+     - -141.2
+     - -1,617
+     - -47.5
+     -
+     - 0
+     -
+     - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - W-R15
+     - both
+     - make workload-summary on R15 over E18: levels added at 1.25 x full load 2.52% (VDD) and 2.67% (VSS); idle 3.8%, partial 27.5%
      -
      -
      -
