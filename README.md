@@ -14,14 +14,14 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper`, run R13 (commit `a974277`, before its ECO; drawn by
+*Routed `policy_mapper`, run R15 (commit `1215d0c`; drawn by
 `flow/scripts/save_image.tcl`, scaled to 1,400 pixels with ImageMagick):
 eight `policy_slice` partitions in two columns of four rows, the descriptor
 pins, T1, T2 and the SSID table in the west strip, the traffic manager pins
 and T3 in the east strip, the AXI slave and the bridge in the north strip;
 M7 (pink) carries the north-south wires over the slices and the row
-channels the east-west buses. R13 predates the current floorplan, which
-puts the top's own scan ports on the north edge.*
+channels the east-west buses. The top's own scan ports stand at the west
+end of the north edge.*
 
 ## Status
 
@@ -38,15 +38,17 @@ the size settings are the planned sizes (24,000 and 14,000 cells).
   OPEN**, 26 checks pass, IR among them. Its
   last SIGNOFF PASS (V14, V17) was on E7, with M6 straps at 10.8 um and
   power over the whole workload run.
-- `policy_mapper`: the route of this pass (R15) had not finished when these
-  figures were taken, so the top has no sign-off on the current floorplan.
-  Its global route (G15) reads setup -225.7 ps at SS. The top's ECO stage
-  runs no round (the rounds' route stopped the session on R13, E17a and
-  E17c) and writes the routed top as `7_eco`. The last whole top sign-off
-  is V16, on E14, with the rows of `signoff/pending` that describe it.
+- `policy_mapper` (route R15, which the ECO stage writes as `7_eco` without
+  a round, E19): sign-off V19 gives **SIGNOFF FAIL**: on slack, clocks, electrical and the VSS drop (1.905%
+  against 1.9% at the full-load window), now rows of `signoff/pending`, and
+  on three rows that still named E14's M6 routing violations, which R15 does
+  not have. Its DRC had not ended when this was written. The ECO
+  stage runs no round, since each round's route on R13 stopped the session
+  in the router (E17a, E17c).
 - Release 1.0 (`runs/release_1_0.rst`) is not written.
 
-Figures of this pass were recorded at commit `c78fb36`; those of
+Figures of this pass were recorded at commits `c78fb36` (slice) and
+`08dfe7f` (top); those of
 E14, V15, V16 and the own checks on E14 at commit `c352606`, and those of
 R13, S-R13 and V17 at commit `4400463`.
 
@@ -57,6 +59,12 @@ Closed:
   specified power). V14 passed at the whole run's 17.19 mW with M6 straps
   at 10.8 um; at the full-load window that grid read 0.53% and 0.56%
   (W-E14).
+- Top routing, LVS and power on R15 (V19): no routing violation, no short
+  or open, and LVS clean.
+- Top static IR at full load, VDD: 1.76% (12.3 mV) against 1.9% at the
+  full-load window, about 215 mW in the grid solver (V19; estimate).
+- Both levels added at 1.25 times full load: 2.52% (VDD) and 2.67% (VSS)
+  against 3% (W-R15; estimates).
 - Top scan ports: every one on the north edge (the floorplan check on G15,
   and 35 of 35 scan inputs reach one scan flop's SI or one slice's scan
   input only, on which the functional mode's multicycle rests).
@@ -73,17 +81,19 @@ Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
   55.6 ps, and 1, 13 and 41 pins over the 0.32 ns slew limit at SS, TT and
   FF. The route read -58.9 ps where R7, with the sparser grid, read
   -33.8 ps, and the ECO's third round lost the second's -9.1 ps.
-- Top timing on the current floorplan: G15 misses setup by 225.7 ps at SS
-  on the global routes. The worst paths on placement estimates run from the
-  bridge's command registers, clocked about 400 ps after the mean of the
-  `clk` registers through a gated subtree that spans 250 um of the north
-  strip, to the slices' configuration inputs (-116.3 ps).
-- The top's route, sign-off, ECO rounds (the router's stop after their
-  route, E17a and E17c), own checks on the routed netlists and hand-off on
-  the current floorplan. Sign-off has not judged the top's IR at the
-  full-load window's power: V15 read 1.150% and 1.088% at the whole run's
-  147.9 mW, and the project's workload script read 1.55% (VDD) and 1.77%
-  (VSS) at the window's 207.3 mW on E14 (W-E14, estimates).
+- Top timing on R15 (V19): setup -141.2 ps at SS on 29 endpoints
+  (`desc_data[494]` into pipe 5's T1), hold -47.5 ps at FF on 46 endpoints
+  (slice 7's result into T3), output hold -2.3 ps at FF on 8, port register
+  skew 59.7 ps at SS (64 of 1,277 port registers over), 5 register clock
+  pins over 60 ps of slew, 273 pins over 0.32 ns at SS and 2 over their
+  capacitance limit. Its global route G15 read -225.7 ps, the bridge's
+  command registers clocked about 400 ps after the mean of the `clk`
+  registers through a gated subtree that spans 250 um of the north strip.
+- Top static IR at full load, VSS: 1.905% against 1.9% at the full-load
+  window (V19; estimate), at a T1 clock buffer in the west strip.
+- The top's ECO rounds (the router's stop after their route, E17a and
+  E17c), the own checks on the current routed netlists other than the
+  workload reports (scan shift, flat timing, cells) and the hand-off.
 - Flat timing across both levels (FT-E14, on the previous layout): hold
   -78.5 ps at SS and -103.9 ps at FF on the top's own paths.
 - Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
@@ -99,29 +109,29 @@ Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
 | Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V18 |
 | Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside (5,529 scan flops, 4,073 inverters after their QN); 25,359 placed, 30,463 after the tree and the global route's repairs | SZ15, G15 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice on E18: setup -26.0 ps (SS, 34 endpoints), shift hold -46.3 ps (SS, 2 endpoints) (open); top on the current floorplan not signed off, G15 setup -225.7 ps on the global routes (open); top on E14: setup -3.9 ps, hold -50.7 ps (FF) | V18, G15, V15 |
-| Port register skew | at most 5% of the period (55.6 ps) | slice 58.8 ps at SS, 9 of 755 port registers over (open); top on R13 before its ECO: 25.7 ps at SS | V18, S-R13 |
-| Slew and capacitance | Liberty's and 0.32 ns | slice 1, 13 and 41 pins over 0.32 ns at SS, TT and FF, no capacitance miss (open); top on E14: 84 pins at SS (open) | V18, V15 |
-| Routing, DRC, LVS | clean | slice clean; top on E14: DRC and LVS clean, 3 M6 routing violations; R13: 1 M3 spacing violation (open) | V18, V15, S-R13 |
+| Setup and hold, every mode and corner, with parasitics | met | slice on E18: setup -26.0 ps (SS, 34 endpoints), shift hold -46.3 ps (SS, 2 endpoints); top on R15: setup -141.2 ps (SS, 29 endpoints), hold -10.1 ps (SS), -29.8 ps (TT), -47.5 ps (FF, 46 endpoints), output hold -2.3 ps (FF, 8 endpoints) (open) | V18, V19 |
+| Port register skew | at most 5% of the period (55.6 ps) | slice 58.8 ps at SS, 9 of 755 port registers over; top on R15 59.7 ps at SS, 64.2 ps at TT, 64.9 ps at FF, 64 of 1,277 over (open) | V18, V19 |
+| Slew and capacitance | Liberty's and 0.32 ns | slice 1, 13 and 41 pins over 0.32 ns at SS, TT and FF, no capacitance miss; top on R15 273, 176 and 173 pins over 0.32 ns (worst 1.08 ns at SS), 2 pins over capacitance (open) | V18, V19 |
+| Routing, DRC, LVS | clean | slice clean; top on R15: no routing violation, LVS clean, DRC not read (V19's DRC had not ended) | V18, V19 |
 | Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on G15 |
 | SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
 | Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
 | Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G15 |
-| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top not judged by sign-off at full load (V15: 1.150%, 1.088% at the whole run's 147.9 mW; the workload script on E14: 1.55%, 1.77% at 207.3 mW) (estimates: SRAMs at their specified power) | V18, V15, W-E14 |
-| Static IR drop, both levels added, 1.25 x full load | 3% per supply | previous layout: VDD 1.93% (top) + 0.67% (slice) = 2.60%, VSS 2.22% + 0.70% = 2.92%, with the bench's full-load activity (estimates); not run on the current layout | W-E14 (`make workload-summary`) |
-| Idle standard-cell power | at most 15% of full load | 3.8% (4.79 of 126.9 mW, typical corner), previous layout | P-E14, W-E14 |
-| Two pipes busy, six idle | at most 38% of full load | 27.4% (34.8 of 126.9 mW), previous layout | P-E14, W-E14 |
-| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | P-E14, W-E14 |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top VDD 1.76%, VSS 1.905% (open) at the full-load window, about 215 mW (estimates: SRAMs at their specified power) | V18, V19 |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 2.04% (top) + 0.48% (slice) = 2.52%, VSS 2.13% + 0.54% = 2.67%, with the bench's full-load activity (estimates) | W-R15 (`make workload-summary`) |
+| Idle standard-cell power | at most 15% of full load | 3.8% (4.85 of 127.8 mW, typical corner) | W-R15 |
+| Two pipes busy, six idle | at most 38% of full load | 27.5% (35.1 of 127.8 mW) | W-R15 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-R15 |
 | Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E14 over E7 (previous layout) | SC-E14 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | RX-N9 |
 | Flat timing across the hierarchy | met | E14 over E7: setup met (+5.1 ps at SS), hold -78.5 ps (SS, 16 endpoints) and -103.9 ps (FF, 767 endpoints), all on the top's own paths (open) | FT-E14 (`make flat-timing FLAT_RUN=routed`) |
 
-Runs P-E14 and W-E14 (`runs/closure_ninth.rst`) simulated the routed
-netlists of E14 (top) and E7 (slice) for the bench's three workloads, took
+Run W-R15 (`runs/closure_eleventh.rst`) simulated the routed netlists of
+R15 (top) and E18 (slice) for the bench's three workloads, took
 the activity to OpenSTA's power at the typical corner and the instance
 powers to the grid solver at both levels, fed at the points that sign-off
-uses. The SRAM power (222 mW on the macro models, 80.4 mW at the specified
-figures) and every drop are estimates.
+uses. The SRAM power (222.3 mW on the macro models, 80.4 mW at the
+specified figures) and every drop are estimates.
 
 The routed slice R14 is shown in `doc/images/policy_slice_routed.png`.
 
