@@ -60,7 +60,7 @@ Closed:
   at 10.8 um; at the full-load window that grid read 0.53% and 0.56%
   (W-E14).
 - Top routing, LVS and power on R15 (V19): no routing violation, no short
-  or open, and LVS clean.
+  or open, LVS clean, and the power check passes.
 - Top static IR at full load, VDD: 1.76% (12.3 mV) against 1.9% at the
   full-load window, about 215 mW in the grid solver (V19; estimate).
 - Both levels added at 1.25 times full load: 2.52% (VDD) and 2.67% (VSS)
