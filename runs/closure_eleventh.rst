@@ -227,11 +227,16 @@ E14::
                            under the pending row: remove the row
    FAIL  ir           fail drop/VSS: 1.9051 % (at most 1.9), 13.3 mV at clkbuf_0_pipe[2].u_ingress_stage.t1_clk
                            (21.438, 117.72); activity is counted from 4723.78 to 7001.15 ns of the run's 7012.27
-   (DRC, levels and the verdict line had not ended when this was recorded)
+   PASS  drc          3 of 3 items passed, 4517 s; the deck ran on 360 of the die's 1800 windows;
+                      216603 markers lie in 18 rules that stock blocks break too, and are not judged
+   FAIL  levels       fail policy_slice: build/signoff/policy_slice/report.json says FAIL
+   SIGNOFF FAIL policy_mapper (not signed off): 23 passed; failed: routing, ir, levels;
+         open: slack, clocks, electrical
 
 R15 routed clean, so the three M6 rows of E14 came out; the slack,
 electrical and clock rows were rewritten for R15, and the VSS drop, 0.005
-points over the share at the full-load window, is a row of its own. The
+points over the share at the full-load window, is a row of its own. Levels read V18's report (FAIL); V18b is OPEN, which
+leaves the top open as well, so levels has a row too. The
 scan ports' multicycle matched paths in the functional mode (exceptions
 pass), and no scan port path is among the misses.
 

@@ -1482,7 +1482,7 @@ left out.
      - `Closure, eleventh pass <closure_eleventh.rst>`_
    * - V19
      - top
-     - sign-off run of E19 (R15): SIGNOFF FAIL on slack, clocks, electrical, the VSS drop (1.905% at the full-load window) and three stale M6 routing rows of E14; its DRC had not ended when recorded
+     - sign-off run of E19 (R15): SIGNOFF FAIL on slack, clocks, electrical, the VSS drop (1.905% at the full-load window) three stale M6 routing rows of E14 and levels (the slice's V18); 23 checks pass, DRC and LVS among them
      - -141.2
      - -1,617
      - -47.5
