@@ -120,7 +120,7 @@ Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
 | SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
 | Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
 | Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G15 |
-| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top VDD 1.76%, VSS 1.905% (open) at the full-load window, about 215 mW (estimates: SRAMs at their specified power) | V18, V19 |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top VDD 1.76%, VSS 1.905% (open) at the full-load window's 214.8 mW (estimates: SRAMs at their specified power) | V18, V19 |
 | Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 2.04% (top) + 0.48% (slice) = 2.52%, VSS 2.13% + 0.54% = 2.67%, with the bench's full-load activity (estimates) | W-R15 (`make workload-summary`) |
 | Idle standard-cell power | at most 15% of full load | 3.8% (4.85 of 127.8 mW, typical corner) | W-R15 |
 | Two pipes busy, six idle | at most 38% of full load | 27.5% (35.1 of 127.8 mW) | W-R15 |
