@@ -16,9 +16,8 @@ document, and the structure behind them in the specification.
 
 The block is **not signed off**. The slice's last sign-off run (V18b, on
 R14 with its ECO E18) gives SIGNOFF OPEN, with slack, clocks and electrical
-open; the top's last whole sign-off run (V16, on R12 with
-its ECO E14) gives SIGNOFF OPEN, and the top has no sign-off on the current
-floorplan.
+open; the top's sign-off run on the current floorplan (V19, on R15)
+gives SIGNOFF FAIL, with its misses among the open items.
 Those items will change some of the figures given here. Every figure names
 its run in ``runs/``. H1 is the first hand-off, built by ``make handoff``
 from the routed top R3 over the routed slice R1, with the parasitics that
@@ -405,25 +404,24 @@ Open items
      - Run
    * - Sign-off
      - SIGNOFF OPEN at the slice (R14 with its ECO E18; 26 checks pass,
-       among them DRC, LVS, IR and power); SIGNOFF OPEN at the top on the
-       previous floorplan (R12 with its ECO E14, over E7), none on the
-       current one; not yet from one clean ``make signoff``
-     - V18b, V15, V16
+       among them DRC, LVS, IR and power); SIGNOFF FAIL at the top (R15, over
+       E18; 23 checks pass, among them DRC, LVS and power; setup, hold,
+       slew, port skew and the VSS drop open); not yet from one clean
+       ``make signoff``
+     - V18b, V19
    * - Top setup and hold
-     - on E14: setup -3.9 ps at SS on 4 endpoints (the fill level into T3's
-       drop marks), hold -46.2 ps at SS, -47.6 ps at TT and -50.7 ps at FF
-       on 6, 3 and 11 endpoints (one descriptor input, ``desc_data[308]``,
-       into pipe 3's T1); no output hold miss
-     - V15
+     - on R15: setup -141.2 ps at SS on 29 endpoints (``desc_data[494]``
+       into pipe 5's T1), hold -47.5 ps at FF on 46 endpoints (slice 7's
+       result into T3), output hold -2.3 ps at FF on 8 ``tm_result`` bits
+     - V19
    * - Top port register skew
-     - 79.8 ps against 55.6 ps at SS, 3 of 1,277 port registers over (pipe
-       2's ``t1_valid``, 80 ps after the mean of 887 ps)
-     - V15
+     - 59.7 ps against 55.6 ps at SS, 64 of 1,277 port registers over
+     - V19
    * - Top slew and capacitance
-     - 84 pins over 0.32 ns at SS (T2's flops into the row channels), the
-       slices' input pins included; none over capacitance; no register
-       clock pin over 60 ps at TT
-     - V15
+     - 273 pins over 0.32 ns at SS (worst 1.08 ns), 2 pins over their
+       capacitance limit, 5 register clock pins over 60 ps at TT in the
+       bridge's command subtree
+     - V19
    * - Slice timing
      - setup -26.0 ps at SS on 34 endpoints, shift-mode hold -46.3 ps at SS
        on 2 endpoints, port register skew 58.8 ps, 1, 13 and 41 pins over
