@@ -103,12 +103,12 @@ Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V18, V15 |
-| Latency | at most 13 cycles | 11 cycles | V18, V15 |
-| Bench on the RTL, both levels | every run passes | 15 of 15 items pass at the top, 14 of 14 at the slice | V15, V18 |
-| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | M3, V15 |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V18, V19 |
+| Latency | at most 13 cycles | 11 cycles | V18, V19 |
+| Bench on the RTL, both levels | every run passes | 15 of 15 items pass at the top, 14 of 14 at the slice | V19, V18 |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | V19 |
 | Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V18 |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V15, V18 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V19, V18 |
 | Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V18 |
 | Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside (5,529 scan flops, 4,073 inverters after their QN); 25,359 placed, 30,463 after the tree and the global route's repairs | SZ15, G15 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
