@@ -141,9 +141,9 @@ The routed slice R14 is shown in `doc/images/policy_slice_routed.png`.
 The ECO stage's decap step (`ECO_DECAPS_OUT`), which no level sets now,
 stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`.
 
-On a clean clone of commit `068af55`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 35 minutes 9 seconds with an empty home folder,
-beside the top's route and a slice sign-off run.
+On a clean clone of commit `8752120`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 18 minutes 18 seconds with an empty home folder.
+The commits after it change the README and the integration notes only.
 
 ## Using the repository
 
