@@ -12,7 +12,7 @@ FLOW_SLICE_SYNTH_KEY := $(call flow_key,$(FLOW_DONT_USE) \
   $(call flow_files_key,$(FLOW_SLICE_RTL_LIST) $(FLOW_SLICE_RTL) $(FLOW_SLICE_SDC) flow/scripts/scan_swap.tcl) \
   $(call flow_section,$(FLOW_SLICE_CONFIG),Design) $(call flow_section,$(FLOW_SLICE_CONFIG),Synthesis))
 FLOW_SLICE_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SLICE_SYNTH_KEY) \
-  $(call flow_files_key,flow/scripts/slice_outline.tcl flow/scripts/slice_floorplan.tcl flow/scripts/slice_pdn.tcl) \
+  $(call flow_files_key,flow/scripts/slice_outline.tcl flow/scripts/slice_floorplan.tcl flow/scripts/slice_pdn.tcl flow/scripts/slice_pdn_trim.tcl) \
   $(call flow_section,$(FLOW_SLICE_CONFIG),Floorplan))
 FLOW_SLICE_GPL_KEY := $(call flow_key,$(FLOW_SLICE_FLOORPLAN_KEY) \
   $(call flow_files_key,flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_checks.tcl flow/scripts/connect_supplies.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),Placement))

@@ -116,6 +116,16 @@ def read_settings(root):
     settings["M6"] = {key: float(options[key]) for key in ("width", "spacing", "pitch", "offset")}
     settings["M6"]["first"] = options.get("starts_with", DEFAULT_FIRST_NET)
 
+    # Added M6 pairs, one each, some of them ending at an east end
+    offsets = setting(slice_pdn, r"^foreach offset \{([\d. ]+)\} \{$")
+    settings["M6_added"] = [float(value) for value in offsets.split()]
+    settings["M6_short"] = {
+        net: [float(value) for value in
+              setting(slice_pdn, rf"^set ::slice_pdn_added_y\({net}\) \{{([\d. ]+)\}}$").split()]
+        for net in ("VDD", "VSS")
+    }
+    settings["M6_short_east"] = float(setting(slice_pdn, r"^set ::slice_pdn_added_east ([\d.]+)$"))
+
     # Bump lattice and the feed points under each pad
     settings["bump_pitch"] = number(bumps, "pitch")
     settings["pad"] = number(bumps, "pad")
@@ -216,6 +226,14 @@ def landings(settings, origin):
     width, height = SLICE_DIE
     margin = settings["slice_margin"]
     m6 = straps(settings["M6"], margin, height - margin)
+    for offset in settings["M6_added"]:
+        added = straps(dict(settings["M6"], offset=offset, pitch=height), margin, height - margin)
+        for net in ("VDD", "VSS"):
+            m6[net].extend(added[net])
+    for net in ("VDD", "VSS"):
+        for y in settings["M6_short"][net]:
+            if not any(abs(y - centre) < 1e-6 for centre in m6[net]):
+                raise SettingError(f"shortened {net} M6 strap at {y} um is not one of the grid's straps")
     half = settings["M7"]["width"] / 2
     sources = {}
     for net in ("VDD", "VSS"):
@@ -227,7 +245,10 @@ def landings(settings, origin):
             right = min(centre + half - origin, width - margin)
             if right - left <= 1e-9:
                 continue
-            for y in m6[net]:
+            for y in sorted(m6[net]):
+                short = any(abs(y - end_y) < 1e-6 for end_y in settings["M6_short"][net])
+                if short and right > settings["M6_short_east"] + 1e-9:
+                    continue
                 points.append(("M6", (left + right) / 2, y))
         sources[net] = points
     return sources

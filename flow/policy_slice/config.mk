@@ -36,6 +36,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pdn_trim.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement

@@ -7,15 +7,34 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid, ending on M6 straps that are the slice's supply pins
-# M5 and M6 straps both at a pitch of 5.4 um. With M6 at 10.8 um the drop
-# over the full-load window of the workload run was 0.53% (VDD) and 0.56%
-# (VSS) against the 0.5% share, worst at the clock buffers above the upper
-# tuple banks, which then reached M6 through up to 5.4 um of M5 strap.
+# M5 straps at a pitch of 5.4 um, M6 strap pairs at 10.8 um, and three pairs
+# between them where the full-load drop needs them. At the workload run's
+# full-load window (23.6 mW), OpenROAD's solver on the routed slice of run E18
+# read, fed at the top's M7 landings:
+#   M6 at 5.4 um everywhere                                  0.39% VDD  0.43% VSS
+#   M6 at 10.8 um                                            0.53%      0.56%
+#   10.8 um, pairs added at 29.7 um full length and at
+#   8.1 and 40.5 um from the west edge to x 105 um           0.44%      0.44%
+# With M6 at 10.8 um alone the drop passed 0.5% in the client and tuple rows
+# (x 0 to 100 um) and at the east end's result registers (y 27 um). Each
+# added pair is a pin of the slice as the others are. The shortened pairs
+# end at ::slice_pdn_added_east, where slice_pdn_trim.tcl (POST_PDN_TCL)
+# cuts them after pdngen; the east part keeps those M6 tracks and M5 to M6
+# vias for signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+foreach offset {5.913 27.513 38.313} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $offset \
+    -number_of_straps 1
+}
+# Centres of the pairs at 8.1 and 40.5 um (VSS first, as pdngen lays them
+# from the core's lower edge at 2.16 um) and their east end
+set ::slice_pdn_added_y(VSS) {8.073 40.473}
+set ::slice_pdn_added_y(VDD) {8.457 40.857}
+set ::slice_pdn_added_east 105
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

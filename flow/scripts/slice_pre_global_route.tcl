@@ -7,12 +7,6 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.20
 
-# Derate M5 by a tenth only
-# With M6 straps at 5.4 um, M5 signals cross twice as many M5 to M6 via
-# arrays, and a fifth off M5 left 86 edges over capacity after 30 iterations
-# (M5 carries 12% of the demand); a tenth left none.
-set_global_routing_layer_adjustment M5 0.10
-
 # Take the clock tree's non-default rules off
 # With the double-spaced clock nets of the tree builder, the global router
 # stopped at once with GRT-0229 (vertical edge usage 2,612 against 2,600 at
