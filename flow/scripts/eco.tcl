@@ -52,8 +52,12 @@ if {![info exists ::env(TYPICAL_LIB_FILES)]} {
   set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) [eco_setting ADDITIONAL_LIBS ""]]
 }
 set ::env(CORNERS) $::eco_corners
-load_design $input.odb $input.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $results/$input.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -128,6 +132,7 @@ set ::eco_header [format "%-10s %-8s %9s %10s %6s %9s %10s %6s %6s %6s %6s" \
   state corner setup_wns setup_tns setup hold_wns hold_tns hold slew cap clock]
 proc eco_figures {label} {
   set clean 1
+  set ::eco_penalty 0.0
   foreach corner $::eco_corners {
     set setup [llength [eco_failing_endpoints $corner max]]
     set hold [llength [eco_failing_endpoints $corner min]]
@@ -140,6 +145,8 @@ proc eco_figures {label} {
       $slew $cap $clock]
     lappend ::eco_table $row
     puts "eco: $row"
+    set ::eco_penalty [expr {$::eco_penalty - min(0.0, [sta::worst_slack -max -scene $corner]) \
+      - min(0.0, [sta::worst_slack -min -scene $corner]) + $slew + $cap + ($clock eq "-" ? 0 : $clock)}]
     if {$setup || $hold || $slew || $cap || ($clock ne "-" && $clock)} {
       set clean 0
     }
@@ -486,13 +493,27 @@ proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round} {
   return $added
 }
 
-# Judge the routed database
+# Read the project's constraints on the extracted tree
+# The flow's written SDC keeps the port budgets' reference register of the
+# tree stage, whose clock the route moved: E18 read hold on scan_en at SS
+# +15.7 ps where sign-off (V18), which takes the register nearest the mean of
+# the routed tree, read -46.3 ps. Read after the extracted wires, the
+# project's SDC takes its reference from the routed tree as sign-off does.
+# The wires are read again after the SDC's loads.
 eco_read_parasitics $results/$input.spef
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+eco_read_parasitics $results/$input.spef
+
+# Judge the routed database
 set clean [eco_figures $input]
+set ::eco_best [list $::eco_penalty 0]
 define_process_corner -ext_model_index 0 X
 
 set changes {}
 set edited 0
+set last_round 0
 for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   set start [clock seconds]
   puts "eco: round $round"
@@ -993,6 +1014,21 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   eco_read_parasitics $results/$output.spef
   set clean [eco_figures "round $round"]
   set antennas [check_antennas]
+
+  # Keep the best state so far
+  # Each round's route reroutes most nets, so a later round can lose what an
+  # earlier one gained (E18: -9.1 ps after round 2, -26.0 ps after round 3).
+  # A state scores its worst negative setup and hold slack of each corner in
+  # ps, plus one for each pin over a slew, capacitance or clock slew limit.
+  puts [format "eco: round %d scores %.1f, the best so far %.1f" $round $::eco_penalty [lindex $::eco_best 0]]
+  if {$::eco_penalty < [lindex $::eco_best 0]} {
+    foreach extension {odb def spef} {
+      file copy -force $results/$output.$extension $results/${output}_best.$extension
+    }
+    write_verilog -remove_cells [find_physical_only_masters] $results/${output}_best.v
+    set ::eco_best [list $::eco_penalty $round]
+  }
+  set last_round $round
   set line [format "round %d: %d cells changed (%d new, %d resized), %d nets rerouted,\
     %d more for DRT-1231, %d other nets rerouted by the router, %d routing violations,\
     %d antenna violations, detailed route %d s, round %d s" \
@@ -1004,6 +1040,25 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
 
 # Write the ECO database and its views
 # With nothing to fix or no edit found, the output is the routed database.
+# The output is the state of the best round, or the routed database if no
+# round did better.
+set best_round [lindex $::eco_best 1]
+set kept_copy 0
+if {$edited && $best_round != $last_round} {
+  if {$best_round == 0} {
+    puts "eco: no round did better than $input, which $output copies"
+    foreach extension {odb def spef v} {
+      file copy -force $results/$input.$extension $results/$output.$extension
+    }
+  } else {
+    puts "eco: $output is the state of round $best_round"
+    foreach extension {odb def spef v} {
+      file copy -force $results/${output}_best.$extension $results/$output.$extension
+    }
+  }
+  lappend changes "kept: the state of [expr {$best_round ? "round $best_round" : $input}]"
+  set kept_copy 1
+}
 if {!$edited} {
   puts "eco: no edit made, $output is a copy of $input"
   file copy -force $results/$input.spef $results/$output.spef
@@ -1017,7 +1072,9 @@ if {!$edited} {
   write_db $results/$output.odb
 }
 file copy -force $results/$input.sdc $results/$output.sdc
-write_verilog -remove_cells [find_physical_only_masters] $results/$output.v
+if {!$kept_copy} {
+  write_verilog -remove_cells [find_physical_only_masters] $results/$output.v
+}
 if {!$edited} {
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
