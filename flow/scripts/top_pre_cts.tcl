@@ -95,18 +95,78 @@ foreach inst [$block getInsts] {
   set slice_left [expr {min($slice_left, [[$inst getBBox] xMin])}]
   set slice_right [expr {max($slice_right, [[$inst getBBox] xMax])}]
 }
+proc top_region {x} {
+  if {$x < $::top_slice_left + 20 * $::top_micron} {
+    return west
+  } elseif {$x >= $::top_slice_right - 20 * $::top_micron} {
+    return east
+  }
+  return centre
+}
+set ::top_slice_left $slice_left
+set ::top_slice_right $slice_right
+set ::top_micron $micron
 set register_net [[$register_root findITerm Y] getNet]
+
+# Give a clock gate a copy in each other region that holds its registers
+# The bridge's command gate in the west strip clocked 53 registers from the
+# strip's north end to x 304 um in the north strip, where they write the
+# slices' configuration inputs. Its one subtree put the far registers about
+# 400 ps after the mean of the clk registers on the global routes (run G15).
+# A copy at the centre of each other region's registers, with the gate's own
+# enables, lets that region's head clock them through a short subtree.
+set cloned 0
+foreach iterm [$register_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set home [top_region $gate_x]
+  set by_region [dict create]
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} continue
+    lassign [[$sink getInst] getLocation] x y
+    set region [top_region $x]
+    if {$region ne $home} {
+      dict lappend by_region $region $sink
+    }
+  }
+  dict for {region sinks} $by_region {
+    if {[llength $sinks] < 4} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region]
+    $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block [$gated getName]_$region]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    puts [format "Clock gate %s: %d of its registers in the %s region on a copy at (%.1f, %.1f) um" \
+      [$gate getName] [llength $sinks] $region [expr {double($sum_x) / [llength $sinks] / $micron}] \
+      [expr {double($sum_y) / [llength $sinks] / $micron}]]
+    incr cloned
+  }
+}
+puts "Copied $cloned clock gates into other regions"
+
 set region_sinks [dict create west {} east {} centre {}]
 foreach iterm [$register_net getITerms] {
   if {![$iterm isInputSignal]} continue
   lassign [[$iterm getInst] getLocation] x y
-  if {$x < $slice_left + 20 * $micron} {
-    dict lappend region_sinks west $iterm
-  } elseif {$x >= $slice_right - 20 * $micron} {
-    dict lappend region_sinks east $iterm
-  } else {
-    dict lappend region_sinks centre $iterm
-  }
+  dict lappend region_sinks [top_region $x] $iterm
 }
 dict for {region sinks} $region_sinks {
   if {[llength $sinks] == 0} {

@@ -189,7 +189,95 @@ if {[info commands top_stock_repair_design_helper] eq ""} {
         break
       }
     }
+    if {$pins > 0} {
+      top_far_loads $repair
+      lassign [top_limit_violations] pins repair
+      puts "After the far loads: $pins pins over a limit"
+    }
   }
+}
+
+# Buffer the far loads of nets still over a limit
+# repair_design leaves a net whose driver it may not size: the kit's delay
+# cells and scan flops are barred from use, and a hold buffer stands for its
+# delay. On G15, 185 pins stayed over a limit after three rounds, most on
+# hold buffers beside the descriptor ports that drive input buffers 25 um
+# away (0.63 ns of slew) and on buffers that legalization moved out of the
+# crowded west strip, 20 to 30 um from their loads. As in the ECO stage, the
+# driver gets a BUFx6f beside it for its loads more than 10 um away. The
+# loads are found before the edits, which the router then routes at once.
+proc top_far_loads {nets} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set far_limit [expr {10 * $units}]
+  set edits {}
+  foreach name [dict keys $nets] {
+    set net [get_nets -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    if {[llength $net] != 1} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> driver_x driver_y
+    set far {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] -> load_x load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $far_limit} {
+        lappend far $load
+      }
+    }
+    if {[llength $far]} {
+      lappend edits [list $far [expr {double($driver_x) / $units}] [expr {double($driver_y) / $units}]]
+    }
+  }
+  top_repair_begin
+  set index 0
+  foreach edit $edits {
+    lassign $edit far x y
+    insert_buffer -load_pins $far -buffer_cell BUFx6f_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name grt_far_$index -net_name grt_far_net_$index
+    incr index
+  }
+  puts "Far loads: $index drivers' far loads buffered"
+  top_repair_end far_loads
+}
+
+# Give endpoints that hold repair left up to three delay cells each
+# The hold repair on G15 left 437 endpoints over its margin, among them the
+# slices' results into T3 (pipe 7's t3_result[52] at -86.4 ps at FF), whose
+# flops the tree clocks later than the slices' at FF though not at SS; the
+# route read -47.5 ps on them. An HB4xp67 (34 ps at FF, 67 to 135 ps at SS)
+# goes in before the register's pin for each 34 ps missing, at most three,
+# where the pin keeps 40 ps of setup after 100 ps a cell. The counts are
+# taken before the edits, which the router then routes at once.
+proc top_hold_delay_cells {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set edits [dict create]
+  tee -quiet -variable text [list report_checks -path_delay min \
+    -group_path_count 1000000 -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 1e-3}] -format end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) } $line -> name]} continue
+    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input" || [dict exists $edits $name]} continue
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set count [expr {min(3, int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / 34.0)))}]
+    while {$count > 0 && $setup - 100 * $count < 40} {
+      incr count -1
+    }
+    if {$count <= 0} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> pin_x pin_y
+    dict set edits $name [list $pin $count [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]]
+  }
+  top_repair_begin
+  set index 0
+  foreach edit [dict values $edits] {
+    lassign $edit pin count x y
+    for {set cell 0} {$cell < $count} {incr cell} {
+      insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name grt_hold_$index -net_name grt_hold_net_$index
+      incr index
+    }
+  }
+  puts "Hold: $index delay cells before [dict size $edits] endpoints that the hold repair left"
+  top_repair_end hold_delay_cells
 }
 
 # The timing repair removes no buffer: on a small block (the platform's gcd),
@@ -208,5 +296,6 @@ if {[info commands top_stock_repair_timing_helper] eq ""} {
     top_stock_repair_timing_helper -skip_buffer_removal {*}$args
     hold_delay_cells_trim $::env(HOLD_SLACK_MARGIN)
     top_repair_end repair_timing
+    top_hold_delay_cells
   }
 }
