@@ -70,24 +70,22 @@ export OR_SEED = 1
 # Final
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl
 # ECO
-# The ECO (flow/scripts/eco.tcl, make slice-eco) repairs on the extracted
-# wires to the margins above, and judges clock slew at the typical corner
-# against sign-off's 60 ps, buffering register clock pins over it with the
-# tree's buffer. Hold buffers are budgeted at 1% of the cells.
+# make slice-eco repairs the routed slice on its extracted wires
+# (flow/scripts/eco.tcl) and writes the best of up to three rounds. Clock
+# slew is judged at the typical corner against sign-off's 60 ps, hold
+# buffers are budgeted at 1% of the cells, and setup is repaired to 25 ps,
+# since a round's placement estimates read setup up to 26 ps better than
+# its route.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Three rounds, repaired to 25 ps: in run E5 (two rounds, 10 ps) the
-# extracted setup came out 26 ps short of the repair's estimate after round 1
-# (-28.6 -> -18.1 ps) and 4 endpoints were left at -7.6 ps after round 2
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 25
 export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PERCENT = 1
-# Route the changed nets with every other wire in place but not held: with
-# the unchanged nets held as special nets, 14 M2 shorts between new hold
-# buffers' pins and held wires stayed through every retry (run E1), while the
-# router's own route of the same database, which starts from the existing
-# wires and reroutes only where it finds a violation, ended clean in its
-# first iteration
+# Port registers more than 45 ps before the mean arrival get a clock
+# buffer of their own, against sign-off's 55.6 ps
+export ECO_PORT_SKEW = 45
+# The changed nets are routed with every other wire in place but not held:
+# held as special nets, they left M2 shorts at new hold buffers' pins
 export ECO_HOLD_WIRES = 0

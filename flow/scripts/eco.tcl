@@ -506,6 +506,50 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 eco_read_parasitics $results/$input.spef
 
+# Port registers before the mean arrival by more than a limit (ps) get a
+# clock buffer; scan ports and scan_en, which the functional mode holds,
+# are left out
+proc eco_port_skew {limit_ps round} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    dict set registers [get_full_name $cell] 1
+  }
+  lassign [::clock_arrival::measure [get_clocks clk]] name pins means
+  set added 0
+  dict for {pin corners} $pins {
+    set cell [get_cells -of_objects $pin]
+    if {![dict exists $registers [get_full_name $cell]]} continue
+    set early 0
+    dict for {corner time} $corners {
+      set lead [sta::time_sta_ui [expr {[dict get $means $corner] - $time}]]
+      set early [expr {max($early, $lead)}]
+    }
+    if {$early <= $limit_ps} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco${round}_port_$added -net_name eco${round}_port_net_$added
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    puts [format "eco: clock of %s %.1f ps before the mean, buffered" [get_full_name $pin] $early]
+    incr added
+  }
+  return $added
+}
+
 # Judge the routed database
 set clean [eco_figures $input]
 set ::eco_best [list $::eco_penalty 0]
@@ -607,6 +651,16 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
       -buffer_name eco${round}_clock_$index -net_name eco${round}_clock_net_$index
     puts "eco: buffered [llength $pins] clock pins of $net at $location um"
     incr index
+  }
+
+  # Delay the clock of port registers that come early
+  # Sign-off holds the registers on port paths to 5% of the period from the
+  # mean register arrival at every corner. On R14 with E18, nine of the
+  # slice's time registers (u_policer.now) came 58.8 ps before the mean at SS
+  # against 55.6 ps (V18). A register more than ECO_PORT_SKEW ps before the
+  # mean at a corner gets a clock buffer of its own before its clock pin.
+  if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+    puts "eco: [eco_port_skew $::env(ECO_PORT_SKEW) $round] port registers given a later clock"
   }
 
   # Setup misses behind hold buffers, then useful skew at registers
