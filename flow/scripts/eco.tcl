@@ -506,6 +506,21 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 eco_read_parasitics $results/$input.spef
 
+# Destroy the stored access points before the router's pin access
+# The router loads them into its pins and, for the slices' pins on the top,
+# writes them back through freed pointers at the end of its first pass
+# (E17a and E17c: Signal 11 in odb::dbITerm::setAccessPoint; plain
+# pin_access on R15 stopped there at u_slice0/cfg_rsp_rdata[30], with every
+# decap cell out). Without them it finds its own: after 300 buffers were
+# resized on R15, pin_access and a one-iteration route ran through.
+proc eco_clear_access_points {} {
+  set points [[ord::get_db_block] getAccessPoints]
+  foreach point $points {
+    odb::dbAccessPoint_destroy $point
+  }
+  puts "eco: [llength $points] stored access points destroyed before the route"
+}
+
 # Port registers before the mean arrival by more than a limit (ps) get a
 # clock buffer; scan ports and scan_en, which the functional mode holds,
 # are left out
@@ -565,11 +580,7 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   # Take the fillers out and note every cell and connection
   remove_fillers
   # With ECO_DECAPS_OUT, the decap cells go too, and the fill at the end of
-  # the round puts both back: on the top, the router stopped while writing
-  # the pins' access points back to the database (E17a: Signal 11 in
-  # odb::dbITerm::setAccessPoint after the route), and pin_access alone on
-  # R13's and R12's 6_final stopped there too, but ran through once the
-  # DECAP cells were taken out (the FILLER cells alone made no difference)
+  # the round puts both back
   if {[eco_setting ECO_DECAPS_OUT 0]} {
     set fill_masters [dict create]
     foreach name $::env(FILL_CELLS) {
@@ -903,6 +914,7 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   # then crashes it (DRT-0300, or a segmentation fault). Without held nets
   # the router finds its own.
   if {[eco_setting ECO_HOLD_WIRES 1]} {
+    eco_clear_access_points
     pin_access {*}$pin_access_args
   }
   # Clock nets stay regular: held, the tree's wires broke spacing at its
@@ -939,6 +951,9 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LOG_DIR)/${output}_route_${round}_$attempt.log
     set route_start [clock seconds]
+    if {"-no_pin_access" ni $route_args} {
+      eco_clear_access_points
+    }
     set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report {*}$route_args]} message]
     set route_seconds [expr {$route_seconds + [clock seconds] - $route_start}]
     if {$failed} {
