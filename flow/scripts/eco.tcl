@@ -1088,7 +1088,9 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   # Each round's route reroutes most nets, so a later round can lose what an
   # earlier one gained (E18: -9.1 ps after round 2, -26.0 ps after round 3).
   # A state scores its worst negative setup and hold slack of each corner in
-  # ps, plus one for each pin over a slew, capacitance or clock slew limit.
+  # ps, plus one for each pin over a slew, capacitance or clock slew limit,
+  # and a thousand for each routing violation that the route left.
+  set ::eco_penalty [expr {$::eco_penalty + 1000 * $violations}]
   puts [format "eco: round %d scores %.1f, the best so far %.1f" $round $::eco_penalty [lindex $::eco_best 0]]
   if {$::eco_penalty < [lindex $::eco_best 0]} {
     foreach extension {odb def spef} {
