@@ -96,48 +96,36 @@ export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/policy_slice/results/6_final.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.tcl
 # ECO
-# As the slice's (make top-eco), with the ECO'd slice's views. The top's slew,
-# capacitance and timing repairs all run here, on the extracted wires
-# (SKIP_INCREMENTAL_REPAIR above). Setup is repaired to 20 ps, since the
-# repair reads changed nets on placement estimates, which read the slice's
-# setup up to 26 ps better than the extraction after the route (run E4).
-# The changed nets are routed with every other wire in place but not held,
-# as in the slice's ECO (run E1: held wires left shorts at new buffers' pins).
+# As the slice's (make top-eco), with the ECO'd slice's views. The stage
+# judges the routed top on its extracted wires and writes it as 7_eco, which
+# sign-off reads. It runs no round: a round's route reroutes about 32,000
+# of the top's nets and takes about an hour, and the flow repairs slew,
+# capacitance, setup and hold on the global routes instead. The settings
+# below serve a round.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
-# A round's route takes about 40 to 60 minutes on the top (its first
-# iteration walks the whole die) and reroutes about 32,000 nets, which moves
-# paths that it did not touch by 20 to 40 ps (E14 and E15 on R12). Two
-# rounds served on R12 (E16 on E14 read setup +4.3 ps, hold -5.0 ps on one
-# endpoint and 4 slew pins by the stage's own timing). No round is run now:
-# on R13 each round's route ended by stopping the session in the router's
-# access-point write-back (E17a, E17c), so the stage writes the routed top
-# as 7_eco with its own timing table until that stop is mended.
 export ECO_ROUNDS = 0
+# Setup to 20 ps, since a round reads the changed nets on placement
+# estimates
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_WIRES = 0
 export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PERCENT = 2
-# The same heads again on the extracted wires
+# The regional heads again on the extracted wires
 export ECO_CLOCK_HEADS = $(TOP_CLOCK_HEADS)
-# A load that misses setup behind hold buffers moves up their chain (R12:
-# pipe 3's row-gate enable, -29.7 ps at SS behind the hold buffers on
-# desc_valid[3]), and a register whose data misses setup takes its clock
-# later, at most 40 ps after the mean arrival (R12: T3's drop marks, fed by
-# the fill level, -66.0 ps at SS with their clock 34 ps before the mean)
+# A load that misses setup behind hold buffers moves up their chain, and a
+# register whose data misses setup takes its clock later, at most 40 ps
+# after the mean arrival
 export ECO_HOLD_TAPS = 1
 export ECO_SKEW_CELL = BUFx2_ASAP7_75t_R
 export ECO_SKEW_LIMIT = 40
-# Loads more than 10 um from a driver that keeps its size (a hold buffer or a
-# scan flop) get a buffer beside it when they are over the slew limit (R12:
-# T2's flops into the row channels, 0.67 ns at SS)
+# Loads more than 10 um from a driver that keeps its size (a hold buffer or
+# a scan flop) get a buffer beside it when they are over the slew limit
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
 export ECO_SLEW_FAR = 10
-# Routing violations left by the ECO's route are reported, not fatal: the
-# top's route leaves spacing violations at the slices' west edges (R8, E8),
-# which the sign-off's routing check then reports.
+# Routing violations that a round's route leaves are reported, not fatal,
+# and such a round is never kept as the stage's output
 export ECO_ROUTE_VIOLATIONS_FAIL = 0
-# The database each round's route starts from is kept: R13's ECO stopped in
-# the router's access-point write-back after its route (E17a, E17c)
+# Keep the database that each round's route starts from
 export ECO_WRITE_ROUTE_INPUT = 1
