@@ -8,17 +8,18 @@ FLOW_TOP_RTL_LIST := $(firstword $(wildcard rtl/$(FLOW_TOP).f) build/top_rtl/REA
 FLOW_TOP_RTL := $(shell cat $(FLOW_TOP_RTL_LIST) 2>/dev/null)
 FLOW_TOP_SDC := $(addprefix constraints/$(FLOW_TOP).,flow.sdc func.sdc common.sdc)
 
-# The top runs on the slice's routed views from synthesis on, so that every
-# stage sees one LEF. FLOW_TOP_PLACE_VIEWS = placed starts synthesis and
-# placement on the placed slice's views instead, before the slice is routed.
-FLOW_TOP_PLACE_VIEWS ?= routed
+# The top's synthesis and placement run on the placed slice's views, and
+# its clock tree and routing on the slice's views at global route, so that
+# the top's flow runs beside the slice's route and ECO. Every stage sees one
+# LEF, since the slice's pins and supply straps are set at its floorplan;
+# the top's final report, ECO and sign-off read the routed and ECO'd
+# slice. FLOW_TOP_PLACE_VIEWS = routed and FLOW_TOP_TREE_VIEWS = routed run
+# the whole top on the routed slice's views instead.
+FLOW_TOP_PLACE_VIEWS ?= placed
 FLOW_TOP_PLACE_VIEWS_DIR := $(if $(filter placed,$(FLOW_TOP_PLACE_VIEWS)),placed_views,abstract)
 FLOW_TOP_PLACE_VIEWS_STAMP := $(if $(filter placed,$(FLOW_TOP_PLACE_VIEWS)),placed_views.$(FLOW_SLICE_PLACED_VIEWS_KEY),abstract.$(FLOW_SLICE_ABSTRACT_KEY))
 FLOW_TOP_PLACED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/$(FLOW_TOP_PLACE_VIEWS_DIR)
-# FLOW_TOP_TREE_VIEWS = global runs the top from its clock tree on over the
-# slice's views at global route, before the slice is routed; sign-off reads
-# the routed views in either case.
-FLOW_TOP_TREE_VIEWS ?= routed
+FLOW_TOP_TREE_VIEWS ?= global
 FLOW_TOP_VIEWS_DIR := $(if $(filter global,$(FLOW_TOP_TREE_VIEWS)),global_views,abstract)
 FLOW_TOP_VIEWS_STAMP := $(if $(filter global,$(FLOW_TOP_TREE_VIEWS)),global_views.$(FLOW_SLICE_GLOBAL_VIEWS_KEY),abstract.$(FLOW_SLICE_ABSTRACT_KEY))
 FLOW_TOP_ROUTED_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/$(FLOW_TOP_VIEWS_DIR)
