@@ -83,6 +83,12 @@ export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PERCENT = 1
+# A register whose data misses setup takes its clock later, at most 40 ps
+# after the mean arrival, while its own outputs keep the setup margin and
+# its data the hold margin. E20's three rounds without it ended at -2.9 ps
+# on five of the policer's age registers, whose outputs keep 560 ps.
+export ECO_SKEW_CELL = BUFx2_ASAP7_75t_R
+export ECO_SKEW_LIMIT = 40
 # Port registers more than 45 ps before the mean arrival get a clock
 # buffer of their own, against sign-off's 55.6 ps
 export ECO_PORT_SKEW = 45
