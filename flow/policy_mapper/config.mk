@@ -127,5 +127,8 @@ export ECO_SLEW_FAR = 10
 # Routing violations that a round's route leaves are reported, not fatal,
 # and such a round is never kept as the stage's output
 export ECO_ROUTE_VIOLATIONS_FAIL = 0
+# The nets of the route stage's own violations are routed again, every
+# other net held, before any round
+export ECO_ROUTE_REPAIR = 1
 # Keep the database that each round's route starts from
 export ECO_WRITE_ROUTE_INPUT = 1

@@ -567,12 +567,88 @@ proc eco_port_skew {limit_ps round} {
 
 # Judge the routed database
 set clean [eco_figures $input]
-set ::eco_best [list $::eco_penalty 0]
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_violations 0
+if {[file exists $route_report]} {
+  set stream [open $route_report]
+  set route_violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+set ::eco_best [list [expr {$::eco_penalty + 1000 * $route_violations}] 0]
 define_process_corner -ext_model_index 0 X
 
 set changes {}
 set edited 0
 set last_round 0
+
+# Route the nets of the route stage's own violations again
+# With ECO_ROUTE_REPAIR, the nets that the route stage's report names lose
+# their wires and are routed again with every other net held as it stands.
+# R17's route ended its 40 iterations with one M6 short at u_slice3's east
+# edge.
+if {[eco_setting ECO_ROUTE_REPAIR 0] && $route_violations} {
+  set start [clock seconds]
+  set nets [eco_violation_nets $route_report]
+  puts "eco: $route_violations violations of the route on [llength $nets] nets: [join [lmap net $nets {$net getName}]]"
+  remove_fillers
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set keep {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && $net ni $nets} {
+      lappend keep $net
+    }
+  }
+  eco_clear_access_points
+  pin_access {*}$pin_access_args
+  set held [eco_hold_nets $keep]
+  set drc_report $::env(REPORTS_DIR)/${output}_drc_repair.rpt
+  set repair_args [lsearch -all -inline -not -exact $route_args -no_pin_access]
+  tee -file $::env(LOG_DIR)/${output}_route_repair.log \
+    [list detailed_route -output_drc $drc_report -no_pin_access {*}$repair_args]
+  set violations [drt::detailed_route_num_drvs]
+  eco_release_nets $held
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $results/$output.odb
+  set kept_obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend kept_obstructions [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $results/$output.def
+  foreach kept $kept_obstructions {
+    odb::dbObstruction_create $block {*}$kept
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/$output.spef
+  eco_read_parasitics $results/$output.spef
+  set clean [eco_figures "repair"]
+  set ::eco_penalty [expr {$::eco_penalty + 1000 * $violations}]
+  puts [format "eco: route repair scores %.1f, the routed database %.1f" $::eco_penalty [lindex $::eco_best 0]]
+  if {$::eco_penalty < [lindex $::eco_best 0]} {
+    foreach extension {odb def spef} {
+      file copy -force $results/$output.$extension $results/${output}_best.$extension
+    }
+    write_verilog -remove_cells [find_physical_only_masters] $results/${output}_best.v
+    set ::eco_best [list $::eco_penalty repair]
+  }
+  if {$violations} {
+    lappend ::eco_route_violations "route repair: $violations routing violations left ($drc_report)"
+  }
+  set clean [expr {$clean && !$violations}]
+  set edited 1
+  set last_round repair
+  lappend changes [format "route repair: %d nets routed again with %d held, %d routing violations left, %d s" \
+    [llength $nets] [llength $held] $violations [expr {[clock seconds] - $start}]]
+  puts "eco: [lindex $changes end]"
+}
 for {set round 1} {$round <= $rounds && !$clean} {incr round} {
   set start [clock seconds]
   puts "eco: round $round"
@@ -1115,8 +1191,8 @@ for {set round 1} {$round <= $rounds && !$clean} {incr round} {
 # round did better.
 set best_round [lindex $::eco_best 1]
 set kept_copy 0
-if {$edited && $best_round != $last_round} {
-  if {$best_round == 0} {
+if {$edited && $best_round ne $last_round} {
+  if {$best_round eq "0"} {
     puts "eco: no round did better than $input, which $output copies"
     foreach extension {odb def spef v} {
       file copy -force $results/$input.$extension $results/$output.$extension
@@ -1127,7 +1203,7 @@ if {$edited && $best_round != $last_round} {
       file copy -force $results/${output}_best.$extension $results/$output.$extension
     }
   }
-  lappend changes "kept: the state of [expr {$best_round ? "round $best_round" : $input}]"
+  lappend changes "kept: the state of [expr {$best_round eq "0" ? $input : $best_round eq "repair" ? "the route repair" : "round $best_round"}]"
   set kept_copy 1
 }
 if {!$edited} {
