@@ -127,8 +127,9 @@ export ECO_SLEW_FAR = 10
 # Routing violations that a round's route leaves are reported, not fatal,
 # and such a round is never kept as the stage's output
 export ECO_ROUTE_VIOLATIONS_FAIL = 0
-# The nets of the route stage's own violations are routed again, every
-# other net held, before any round
-export ECO_ROUTE_REPAIR = 1
+# ECO_ROUTE_REPAIR = 1 routes the nets of the route stage's own violations
+# again, every other net held, before any round. Its route walks the whole
+# die, about an hour on the top, so it is off.
+export ECO_ROUTE_REPAIR = 0
 # Keep the database that each round's route starts from
 export ECO_WRITE_ROUTE_INPUT = 1
