@@ -52,30 +52,40 @@ proc slice_pdn_trim {} {
       }
     }
     # Pin shapes of the added straps
+    # A pin's boxes cannot be resized, and pdngen puts every strap of a net
+    # in one pin: each pin with an added strap is written again with all
+    # its boxes, the added ones shortened.
     foreach bterm [$net getBTerms] {
-      set rewrite {}
       foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set shortened_here 0
         foreach box [$bpin getBoxes] {
-          if {[$box xMax] <= $x_end} continue
+          set x_max [$box xMax]
           set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-          foreach y $centres {
-            if {abs($centre - $y) <= 150} {
-              lappend rewrite [list $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box yMax] [$bpin getPlacementStatus]]
+          if {$x_max > $x_end} {
+            foreach y $centres {
+              if {abs($centre - $y) <= 150} {
+                set x_max $x_end
+                incr shortened_here
+              }
             }
           }
+          if {[$box xMin] < $x_max} {
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] $x_max [$box yMax]]
+          }
         }
-      }
-      foreach entry $rewrite {
-        lassign $entry bpin layer x_min y_min y_max status
+        if {!$shortened_here} continue
+        set status [$bpin getPlacementStatus]
         odb::dbBPin_destroy $bpin
-        if {$x_min >= $x_end} continue
         set new_pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $new_pin $layer $x_min $y_min $x_end $y_max
+        foreach box $boxes {
+          odb::dbBox_create $new_pin {*}$box
+        }
         $new_pin setPlacementStatus $status
-        incr pins
+        incr pins $shortened_here
       }
     }
   }
-  puts "slice_pdn_trim: $shortened added M6 straps end at $::slice_pdn_added_east um, $removed vias east of it removed, $pins pin shapes shortened"
+  puts "slice_pdn_trim: $shortened added M6 straps end at $::slice_pdn_added_east um, $removed vias east of it removed, $pins pin shapes shortened, [llength [[[ord::get_db_block] findBTerm VDD] getBPins]] VDD pins"
 }
 slice_pdn_trim
