@@ -14,11 +14,12 @@ west strip. Pins are on M4
 The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
-The block is **not signed off**. The slice's last sign-off run (V18b, on
-R14 with its ECO E18) gives SIGNOFF OPEN, with slack, clocks and electrical
-open; the top's sign-off run on the current floorplan (V19, on R15)
-gives SIGNOFF FAIL, with its misses among the open items.
-Those items will change some of the figures given here. Every figure names
+The block is **not signed off**. The slice's sign-off run on its current
+layout (V20, on R16 with its ECO E20c) gives SIGNOFF PASS; the top's
+current layout (R17) is routed but not yet signed off, and its figures
+below come from the ECO stage's own timing (E21). The top's last sign-off
+run (V19) was on the previous layout (R15).
+Every figure names
 its run in ``runs/``. H1 is the first hand-off, built by ``make handoff``
 from the routed top R3 over the routed slice R1, with the parasitics that
 sign-off extracted in V8 and V6; H2, from E14 over E7 with the parasitics
@@ -288,18 +289,23 @@ and the package is the chip's.
      - VSS drop
      - Limit
      - Run
-   * - top, with the slices
-     - 147.1 mW
-     - 1.82%
-     - 2.09% (14.7 mV)
+   * - top, with the slices (R15 over E18)
+     - 214.8 mW
+     - 1.76%
+     - 1.905% (13.3 mV)
      - 1.9%
-     - V7
-   * - slice
-     - 17.06 mW
-     - 1.05% (7.36 mV)
-     - 0.83% (5.84 mV)
+     - V19
+   * - slice (E20c)
+     - 23.52 mW
+     - 0.464% (3.25 mV)
+     - 0.448% (3.14 mV)
      - 0.5%
-     - V6
+     - V20
+
+The power is taken over the workload run's full-load window. The top's
+current layout (R17 over E20c) read 10.685% and 11.797% (V21p), because
+that build's slice abstract carries one short M6 strap per net as its
+supply pin; the top's row will be measured again on the rebuilt levels.
 
 These figures are estimates, because each SRAM counts the requirements'
 figure for a macro accessed every cycle instead of a model of the kit's
@@ -403,30 +409,24 @@ Open items
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF OPEN at the slice (R14 with its ECO E18; 26 checks pass,
-       among them DRC, LVS, IR and power); SIGNOFF FAIL at the top (R15, over
-       E18; 23 checks pass, among them DRC, LVS and power; setup, hold,
-       slew, port skew and the VSS drop open); not yet from one clean
-       ``make signoff``
-     - V18b, V19
+     - SIGNOFF PASS at the slice (R16 with its ECO E20c; 28 checks); the
+       top's current layout (R17, over E20c) is not signed off, and a run
+       of its timing, electrical, clock, routing, LVS, IR and power checks
+       only (V21p) gives setup, hold, slew and the static drop open and the
+       clock checks, LVS and power passing; not yet from one clean ``make signoff``
+     - V20, V21p
    * - Top setup and hold
-     - on R15: setup -141.2 ps at SS on 29 endpoints (``desc_data[494]``
-       into pipe 5's T1), hold -47.5 ps at FF on 46 endpoints (slice 7's
-       result into T3), output hold -2.3 ps at FF on 8 ``tm_result`` bits
-     - V19
+     - on R17: setup -35.4 ps at SS on 13 endpoints (``tm_fill[16]`` into
+       pipe 4's T3), hold -9.0 ps at SS on 2 and -13.8 ps at FF on 38
+       endpoints (the AXI slave's read address into the bridge)
+     - V21p, E21
    * - Top port register skew
-     - 59.7 ps against 55.6 ps at SS, 64 of 1,277 port registers over
-     - V19
+     - met at SS, TT and FF on R17 (V19 on R15: 59.7 ps against 55.6 ps)
+     - V21p
    * - Top slew and capacitance
-     - 273 pins over 0.32 ns at SS (worst 1.08 ns), 2 pins over their
-       capacitance limit, 5 register clock pins over 60 ps at TT in the
-       bridge's command subtree
-     - V19
-   * - Slice timing
-     - setup -26.0 ps at SS on 34 endpoints, shift-mode hold -46.3 ps at SS
-       on 2 endpoints, port register skew 58.8 ps, 1, 13 and 41 pins over
-       0.32 ns at SS, TT and FF
-     - V18
+     - 44, 33 and 33 pins over 0.32 ns at SS, TT and FF (worst 0.401 ns at
+       SS), no capacitance miss, no register clock pin over 60 ps at TT
+     - V21p, E21
    * - Flat timing
      - both levels in one session: setup met; hold -103.9 ps at FF on 767
        of the top's own endpoints, with the port budgets put at the mean of
@@ -436,18 +436,22 @@ Open items
        descriptor and fill inputs about 55 ps more hold
      - FT-E14, V15
    * - Static drop
-     - slice 0.392% (VDD) and 0.438% (VSS) against 0.5% at the workload
-       run's full-load window (23.96 mW), fed at the top grid's M7 landings;
-       top 1.150% (VDD) and 1.088% (VSS) against 1.9% at the whole run's
-       power on E14, not judged at full load; with the bench's full-load activity
-       at 1.25 times full load the two levels add to 2.60% (VDD) and 2.92%
-       (VSS) against 3% on E14 over E7 (R12 read the same); estimates
-       (SRAMs at their specified power)
-     - V18, V15, W-E14, W-R12
+     - slice 0.464% (VDD) and 0.448% (VSS) against 0.5% at the workload
+       run's full-load window (23.52 mW), fed at the top grid's M7
+       landings; top on R17 10.685% (VDD) and 11.797% (VSS) at ``u_slice0``,
+       because the slice's abstract of this build carries one short M6
+       strap per net as its supply pin (the grid's trim script, fixed
+       since; both levels need a rebuild); with the bench's full-load
+       activity at 1.25 times full load the two levels added to 2.52%
+       (VDD) and 2.67% (VSS) against 3% on the previous layout (R15 over
+       E18), not yet on R17 over E20c; estimates (SRAMs at their specified
+       power)
+     - V20, V21p, W-R15
    * - Routing
-     - top E14: three M6 violations where wires end at the west edges of
-       ``u_slice4`` and ``u_slice6``; DRC and LVS clean; slice: none
-     - V15, V18
+     - top R17: one M6 short between ``net15310`` and ``u_slice3``'s
+       outline at (558.5, 94.1) um, which the route's 40 iterations left
+       (the route stage's report); slice: none, DRC and LVS clean
+     - R17, V21p, V20
    * - Clock tree
      - regional heads balanced on the global routes and in the ECO stage
        (specification, section Clocks and clock gating); the ECO stage
@@ -456,22 +460,20 @@ Open items
        of H1 above are R3's and will change
      - E8, X11, R3, H1, E14
    * - ECO stage
-     - built (``make slice-eco``, ``make top-eco``); the slice's passed
-       sign-off on E7 (V14) and three rounds on R14 (E18) left setup
-       -26.0 ps; on the top, E14 and E15 each ran one round on R12, and E14 is
-       the database signed off in V15 and V16; a round's route reroutes
-       about 31,800 nets of the top, which moves paths that it did not
-       touch by 20 to 40 ps; a second round on E14 (E16) met hold at every
-       corner and left setup -1.4 ps on one endpoint (partial run S-E16);
-       the stage now runs no round on the top, since each round's route on
-       R13 stopped the session (E17a, E17c)
-     - E7, V14, E14, E15, V15, E16, S-E16, E17a, E17c
+     - built (``make slice-eco``, ``make top-eco``); the slice's (E20c, two
+       rounds with useful skew) is signed off in V20; the top's runs no
+       round, and its route reroutes about 30,000 nets, about an hour a
+       round; the stage destroys the stored access points before the
+       router's pin access, which let pin access and a one-iteration route
+       run through on a copy of R15 where the router had stopped (E17a,
+       E17c), but no full round of the top has run since
+     - E20c, V20, E21, PA-R15
    * - Workload power and IR reports
-     - W-E14 (E14 over E7): idle 3.8% and partial 27.4% of full-load
-       standard-cell power; levels added at 1.25 times full load 2.60%
-       (VDD) and 2.92% (VSS) against 3%; H1 ran with stand-in files, and
-       H2 holds W-E14's reports
-     - W-E14, P-E14, H1, H2
+     - W-R15 (R15 over E18, the previous layout): idle 3.8% and partial
+       27.5% of full-load standard-cell power; levels added at 1.25 times
+       full load 2.52% (VDD) and 2.67% (VSS) against 3%; not yet run on
+       R17 over E20c; H2 holds W-E14's reports
+     - W-R15, H2
    * - Abstract of the top
      - no LEF or Liberty of ``policy_mapper`` itself is written; placing it
        as a chip block needs both

@@ -1500,3 +1500,143 @@ left out.
      -
      -
      - `Closure, eleventh pass <closure_eleventh.rst>`_
+   * - IR-E18
+     - slice
+     - scratch: E18's routed slice with other M6 grids, full-load window power (23.6 mW), OpenROAD's solver: 10.8 um 0.53%/0.56%, 5.4 um 0.39%/0.43%, the committed grid 0.44%/0.44%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - T25
+     - top
+     - scratch: R15's placement through the tree with the clock gate copy (4 threads): the 53 command registers 912 to 968 ps on estimates, mean 954 ps
+     - -63.9
+     - -546.4
+     - -72.5
+     -
+     -
+     - 29,847
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - G15b
+     - top
+     - scratch: T25 on the global routes with the far-load and hold steps: 21 slew pins, no capacitance pin
+     - -89.0
+     - -1,046.1
+     - -73.6
+     - 0
+     -
+     - 30,289
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - PA-R15
+     - top
+     - scratch probe of the router's stop on a copy of R15: pin_access stops in odb::dbITerm::setAccessPoint, runs through with the stored access points destroyed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - R16
+     - slice
+     - floorplan to final with the new grid: global route +11.1 ps, route 49 minutes to 0 violations
+     - -35.4
+     - -388.2
+     - 2.0
+     - 0
+     - 0
+     - 48,036
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - E20
+     - slice
+     - ECO stage on R16, three rounds, round 2 kept (-9.4, -2.9, -11.3 ps)
+     - -2.9
+     - -11.9
+     - 2.0
+     -
+     - 0
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - E20b
+     - slice
+     - ECO stage on R16 with useful skew: 62 clock buffers in round 1, clean after round 2; outputs lost to a later make
+     - 1.0
+     - 0.0
+     - 13.1
+     -
+     - 0
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - G17
+     - top
+     - synthesis on the slice's placed views, tree and global route on its global-route views, gate copy, far-load and hold steps: 33 slew pins, no capacitance pin
+     - -73.7
+     - -782.5
+     - 6.0
+     - 0
+     -
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - R17
+     - top
+     - G17 routed (40 iterations, 2 hours 28 minutes beside the slice's ECO, one M6 short left at u_slice3) and final
+     - -45.2
+     - -369.6
+     - -13.8
+     - 0
+     - 1
+     - 173,208
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - E20c
+     - slice
+     - make slice-eco slice-eco-views again on R16 (the settings of E20b): the same table round by round, clean after round 2
+     - 1.0
+     - 0.0
+     - 13.1
+     -
+     - 0
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - V20
+     - slice
+     - sign-off run of E20c: SIGNOFF PASS, 28 checks; drop 0.464% (VDD) and 0.448% (VSS) at 23.52 mW; port register skew 43.9 ps
+     - 1.0
+     - 0.0
+     - 13.1
+     -
+     - 0
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - E21
+     - top
+     - ECO stage on R17 with no round, on E20c's views: slow 13 setup endpoints and 44 slew pins, fast 38 hold endpoints
+     - -35.4
+     - -224.5
+     - -13.8
+     -
+     -
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - E21r
+     - top
+     - scratch: the route repair on R17 (6 threads beside the slice's ECO), stopped after 57 minutes at 80% of its first iteration with 2 violations
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - V21p
+     - top
+     - sign-off run of E21 with the timing, electrical, clock, routing, LVS, IR and power checks only: setup and hold (slack), slew (electrical) open; clocks, LVS and power pass; IR 10.685%/11.797% at u_slice0 from the slice abstract's supply pins
+     - -35.4
+     - -224.5
+     - -13.8
+     -
+     -
+     -
+     - `Closure, twelfth pass <closure_twelfth.rst>`_

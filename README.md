@@ -14,7 +14,7 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper`, run R15 (commit `1215d0c`; drawn by
+*Routed `policy_mapper`, run R17 (commit `bf4611f`; drawn by
 `flow/scripts/save_image.tcl`, scaled to 1,400 pixels with ImageMagick):
 eight `policy_slice` partitions in two columns of four rows, the descriptor
 pins, T1, T2 and the SSID table in the west strip, the traffic manager pins
@@ -25,125 +25,116 @@ end of the north edge.*
 
 ## Status
 
-The design is **not signed off**. The eleventh pass
-(`runs/closure_eleventh.rst`) rebuilt both levels from an empty build
-folder with three checks restored: sign-off judges power and static IR
-drop over the workload run's full-load window, the top's own scan ports
-stand on the north edge with the scan ports timed as shift-only paths, and
-the size settings are the planned sizes (24,000 and 14,000 cells).
+The design is **not signed off**. The twelfth pass
+(`runs/closure_twelfth.rst`) rebuilt both levels once with the causes of
+the eleventh pass's new misses mended. The slice's grid adds M6 straps
+only where the full-load drop needs them. The ECO stage times with the
+project's SDC on the extracted tree, keeps its best round, gives early
+port registers and registers that miss setup a later clock, and destroys
+the stored access points on which the router stopped. The top's tree hook
+gives a clock gate a copy in each other region of its registers, and its
+global-route hook buffers the far loads and the hold endpoints that the
+stock repairs leave.
 
-- `policy_slice` (route R14 with its ECO E18, M6 straps at 5.4 um): sign-off
-  V18 gave SIGNOFF FAIL on slack, clocks and electrical, which are now rows
-  of `signoff/pending`; run again with those rows (V18b) it gives **SIGNOFF
-  OPEN**, 26 checks pass, IR among them. Its
-  last SIGNOFF PASS (V14, V17) was on E7, with M6 straps at 10.8 um and
-  power over the whole workload run.
-- `policy_mapper` (route R15, which the ECO stage writes as `7_eco` without
-  a round, E19): sign-off V19 gives **SIGNOFF FAIL**: on slack, clocks, electrical and the VSS drop (1.905%
-  against 1.9% at the full-load window), now rows of `signoff/pending`, and
-  on three rows that still named E14's M6 routing violations, which R15 does
-  not have, and on levels, since the slice's sign-off is not PASS; 23
-  checks pass, DRC among them. The ECO
-  stage runs no round, since each round's route on R13 stopped the session
-  in the router (E17a, E17c).
+- `policy_slice` (route R16 with its ECO E20c): sign-off V20 gives
+  **SIGNOFF PASS**, 28 checks, with setup +1.0 ps at SS, hold +13.1 ps at
+  FF, port register skew 43.9 ps and no slew miss, and the drop 0.464%
+  (VDD) and 0.448% (VSS) at the full-load window's 23.52 mW.
+- `policy_mapper` (route R17, which the ECO stage E21 writes as `7_eco`
+  without a round): not signed off on this layout. A sign-off run of its
+  timing, electrical, clock, routing, LVS, IR and power checks only
+  (V21p) reads setup -35.4 ps at SS on 13 endpoints, hold -13.8 ps at FF
+  on 38, 44 slew pins over 0.32 ns at SS, and passes the clock checks (port
+  register skew and clock slew), LVS and power. It reads the static drop
+  at 10.685% (VDD) and 11.797% (VSS) at `u_slice0`: the grid's trim script
+  left the slice's abstract of this build with one short M6 strap per net
+  as its supply pin, so the top's grid lands on 19 points per net instead
+  of 360. The script is fixed (commit `385c095`); both levels need a rebuild
+  from the slice's floorplan. The full sign-off run of the top was not made
+  in this pass.
 - Release 1.0 (`runs/release_1_0.rst`) is not written.
 
-Figures of this pass were recorded at commits `c78fb36` (slice) and
-`08dfe7f` (top); those of
-E14, V15, V16 and the own checks on E14 at commit `c352606`, and those of
-R13, S-R13 and V17 at commit `4400463`.
+Figures of this pass were made at commit `bf4611f`, whose flow files
+rebuild R16, E20c, R17 and E21. Commit `385c095` fixes the trim script,
+which changes the slice's floorplan stage and so every stage after it;
+the other later commits change the documents, the records and
+`signoff/pending` only.
 
 Closed:
 
-- Slice static IR at full load: 0.392% (VDD) and 0.438% (VSS) against 0.5%
-  at the full-load window's 23.96 mW (V18; estimates, the SRAMs at their
-  specified power). V14 passed at the whole run's 17.19 mW with M6 straps
-  at 10.8 um; at the full-load window that grid read 0.53% and 0.56%
-  (W-E14).
-- Top routing, LVS and power on R15 (V19): no routing violation, no short
-  or open, LVS clean, DRC clean (258 rules on 360 of 1,800 windows; the
-  216,603 markers lie in 18 rules that stock blocks break too), and the
-  power check passes.
-- Top static IR at full load, VDD: 1.76% (12.3 mV) against 1.9% at the
-  full-load window's 214.8 mW (V19; estimate).
-- Both levels added at 1.25 times full load: 2.52% (VDD) and 2.67% (VSS)
-  against 3% (W-R15; estimates).
-- Top scan ports: every one on the north edge (the floorplan check on G15,
-  and 35 of 35 scan inputs reach one scan flop's SI or one slice's scan
+- Slice sign-off on this build: SIGNOFF PASS (V20; its own checks do not
+  read its abstract's supply pins, which the rebuild will change), with DRC
+  (258 rules on 36 of 156 windows, no marker outside the stock blocks'
+  rules), LVS, routing, equivalence, bench, gate-level simulation,
+  coverage and mutants among its 28 checks.
+- Slice static IR at full load: 0.464% (VDD) and 0.448% (VSS) against
+  0.5% (V20; estimates, the SRAMs at their specified power).
+- Top scan ports: every one on the north edge (the floorplan check on
+  G17; 35 of 35 scan inputs reach one scan flop's SI or one slice's scan
   input only, on which the functional mode's multicycle rests).
 - Size at synthesis: slice 22,399 cells buffers and ties aside (24,073 in
-  all) against 36,000; the top's own 19,805 (21,264 in all) against 21,000.
-- Slice: DRC, LVS, routing (0 violations), power, equivalence, bench,
-  gate-level simulation, coverage and mutants (V18).
+  all) against 36,000 (V20); the top's own 21,272 in all (G17's
+  synthesis; SZ15 read 19,805 buffers and ties aside on the previous one).
 
-Open (details in `signoff/pending` and `runs/closure_eleventh.rst`):
+Open (details in `signoff/pending` and `runs/closure_twelfth.rst`):
 
-- Slice timing on R14 with E18 (V18): setup -26.0 ps at SS on 34
-  endpoints (the policer profile lookup), hold in the shift mode -46.3 ps at
-  SS on 2 endpoints (`scan_en`), port register skew 58.8 ps against
-  55.6 ps, and 1, 13 and 41 pins over the 0.32 ns slew limit at SS, TT and
-  FF. The route read -58.9 ps where R7, with the sparser grid, read
-  -33.8 ps, and the ECO's third round lost the second's -9.1 ps.
-- Top timing on R15 (V19): setup -141.2 ps at SS on 29 endpoints
-  (`desc_data[494]` into pipe 5's T1), hold -47.5 ps at FF on 46 endpoints
-  (slice 7's result into T3), output hold -2.3 ps at FF on 8, port register
-  skew 59.7 ps at SS (64 of 1,277 port registers over), 5 register clock
-  pins over 60 ps of slew, 273 pins over 0.32 ns at SS and 2 over their
-  capacitance limit. Its global route G15 read -225.7 ps, the bridge's
-  command registers clocked about 400 ps after the mean of the `clk`
-  registers through a gated subtree that spans 250 um of the north strip.
-- Top static IR at full load, VSS: 1.905% against 1.9% at the full-load
-  window (V19; estimate), at a T1 clock buffer in the west strip.
-- The top's ECO rounds (the router's stop after their route, E17a and
-  E17c), the own checks on the current routed netlists other than the
-  workload reports (scan shift, flat timing, cells) and the hand-off.
-- Flat timing across both levels (FT-E14, on the previous layout): hold
+- The slice's supply pins in this build's abstract (one short M6 strap
+  per net, fixed in the trim script since) and with them the top's static
+  drop, 10.685% (VDD) and 11.797% (VSS) against 1.9% (V21p): both levels
+  must be built again from the slice's floorplan.
+- Top timing on R17 (E21, V21p): setup -35.4 ps at SS on 13 endpoints
+  (the traffic manager's fill inputs into T3), hold -9.0 ps at SS and
+  -13.8 ps at FF on 38 endpoints (the AXI slave's read address into the
+  bridge), 44, 33 and 33 pins over 0.32 ns at SS, TT and FF, and the one
+  M6 short that R17's route left at `u_slice3`. V19 on R15 had read
+  -141.2 ps, -47.5 ps, 273 slew pins, 2 capacitance pins and 59.7 ps of
+  port register skew.
+- The top's full sign-off run on R17, an ECO round on the top (the
+  router's stop is mended on pin access and a one-iteration route, not on
+  a full round), and the own checks and the workload reports on R17 over
+  E20c (scan shift, flat timing, cells, workloads) and the hand-off.
+- Flat timing across both levels (FT-E14, on an earlier layout): hold
   -78.5 ps at SS and -103.9 ps at FF on the top's own paths.
 - Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V18, V19 |
-| Latency | at most 13 cycles | 11 cycles | V18, V19 |
-| Bench on the RTL, both levels | every run passes | 15 of 15 items pass at the top, 14 of 14 at the slice | V19, V18 |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V20, V19 |
+| Latency | at most 13 cycles | 11 cycles | V20, V19 |
+| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the slice, 15 of 15 at the top | V20, V19 |
 | Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | V19 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V18 |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V19, V18 |
-| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V18 |
-| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside (5,529 scan flops, 4,073 inverters after their QN); 25,359 placed, 30,463 after the tree and the global route's repairs | SZ15, G15 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V20 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V20, V19 |
+| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V20 |
+| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,272 cells at synthesis; on the previous synthesis 19,805 buffers and ties aside (21,264 in all) | G17, SZ15 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice on E18: setup -26.0 ps (SS, 34 endpoints), shift hold -46.3 ps (SS, 2 endpoints); top on R15: setup -141.2 ps (SS, 29 endpoints), hold -10.1 ps (SS), -29.8 ps (TT), -47.5 ps (FF, 46 endpoints), output hold -2.3 ps (FF, 8 endpoints) (open) | V18, V19 |
-| Port register skew | at most 5% of the period (55.6 ps) | slice 58.8 ps at SS, 9 of 755 port registers over; top on R15 59.7 ps at SS, 64.2 ps at TT, 64.9 ps at FF, 64 of 1,277 over (open) | V18, V19 |
-| Slew and capacitance | Liberty's and 0.32 ns | slice 1, 13 and 41 pins over 0.32 ns at SS, TT and FF, no capacitance miss; top on R15 273, 176 and 173 pins over 0.32 ns (worst 1.08 ns at SS), 2 pins over capacitance (open) | V18, V19 |
-| Routing, DRC, LVS | clean | slice clean; top on R15: no routing violation, LVS clean, DRC clean (258 rules on 360 of 1,800 windows, no marker outside the 18 rules that stock blocks break too) | V18, V19 |
-| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on G15 |
+| Setup and hold, every mode and corner, with parasitics | met | slice on E20c: setup +1.0 ps (SS), hold +13.1 ps (FF), met in both modes; top on R17: setup -35.4 ps (SS, 13 endpoints), hold -9.0 ps (SS), -3.6 ps (TT), -13.8 ps (FF, 38 endpoints) (open) | V20, V21p |
+| Port register skew | at most 5% of the period (55.6 ps) | slice 43.9 ps at SS; top on R17 met at SS, TT and FF | V20, V21p |
+| Slew and capacitance | Liberty's and 0.32 ns | slice none over (worst 0.279 ns); top on R17 44, 33 and 33 pins over 0.32 ns at SS, TT and FF (worst 0.401 ns at SS), no capacitance miss (open) | V20, V21p |
+| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R17: one M6 short left by the route at `u_slice3` (its route report), DRC not run (open) | V20, V21p |
+| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on G17 |
 | SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
 | Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
-| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G15 |
-| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.392%, VSS 0.438% at the full-load window's 23.96 mW; top VDD 1.76%, VSS 1.905% (open) at the full-load window's 214.8 mW (estimates: SRAMs at their specified power) | V18, V19 |
-| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 2.04% (top) + 0.48% (slice) = 2.52%, VSS 2.13% + 0.54% = 2.67%, with the bench's full-load activity (estimates) | W-R15 (`make workload-summary`) |
-| Idle standard-cell power | at most 15% of full load | 3.8% (4.85 of 127.8 mW, typical corner) | W-R15 |
-| Two pipes busy, six idle | at most 38% of full load | 27.5% (35.1 of 127.8 mW) | W-R15 |
-| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-R15 |
+| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G17 |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.464%, VSS 0.448% at the full-load window's 23.52 mW; top on R17 VDD 10.685%, VSS 11.797% at `u_slice0`, from the slice abstract's supply pins (open) (estimates: SRAMs at their specified power) | V20, V21p |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | on the previous layout: VDD 2.04% (top) + 0.48% (slice) = 2.52%, VSS 2.13% + 0.54% = 2.67%, with the bench's full-load activity (estimates); not run on R17 over E20c | W-R15 (`make workload-summary`) |
+| Idle standard-cell power | at most 15% of full load | 3.8% (4.85 of 127.8 mW, typical corner; previous layout) | W-R15 |
+| Two pipes busy, six idle | at most 38% of full load | 27.5% (35.1 of 127.8 mW; previous layout) | W-R15 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load (previous layout) | W-R15 |
 | Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E14 over E7 (previous layout) | SC-E14 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | RX-N9 |
 | Flat timing across the hierarchy | met | E14 over E7: setup met (+5.1 ps at SS), hold -78.5 ps (SS, 16 endpoints) and -103.9 ps (FF, 767 endpoints), all on the top's own paths (open) | FT-E14 (`make flat-timing FLAT_RUN=routed`) |
 
-Run W-R15 (`runs/closure_eleventh.rst`) simulated the routed netlists of
-R15 (top) and E18 (slice) for the bench's three workloads, took
-the activity to OpenSTA's power at the typical corner and the instance
-powers to the grid solver at both levels, fed at the points that sign-off
-uses. The SRAM power (222.3 mW on the macro models, 80.4 mW at the
-specified figures) and every drop are estimates.
+The twelfth pass's own checks (scan shift, flat timing, the cells report)
+and its workload reports were not run on R17 over E20c; the rows that name
+W-R15, SC-E14, FT-E14 and C-E14 give the previous layouts' figures.
 
-The routed slice R14 is shown in `doc/images/policy_slice_routed.png`.
+The routed slice R16 is shown in `doc/images/policy_slice_routed.png`.
 
 The ECO stage's decap step (`ECO_DECAPS_OUT`), which no level sets now,
-stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`.
-
-On a clean clone of commit `8752120`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 18 minutes 18 seconds with an empty home folder.
-The commits after it change the README and the integration notes only.
+stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`. Its route
+repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
+run E21r at commit `352e5f7`.
 
 ## Using the repository
 
