@@ -334,8 +334,16 @@ landings that the grid gives. The script now writes the pin again with all
 its boxes (on the slice's tapcell database: one pin of 9 boxes per net,
 two of them ending at x 105 um). R16, E20c, R17 and E21 were built before
 that fix, so both levels need a rebuild from the slice's floorplan, and
-the top's drop is measured again then. The routing check had not ended
-when this record was written.
+the top's drop is measured again then. The routing check found the
+short that R17's route had left::
+
+   FAIL  routing      fail rules/Short/M6: 1, inst:u_slice3 and net15310 at 558.547 94.096 um
+   SIGNOFF FAIL policy_mapper (not signed off): 2 passed; failed: routing, ir, clocks;
+         open: slack, electrical
+
+Routing, IR and clocks failed against rows of ``signoff/pending`` that
+still described R15; the rows now give R17's routing short and drop, and
+the clock row is out.
 
 Not run in this pass
 --------------------

@@ -1632,7 +1632,7 @@ left out.
      - `Closure, twelfth pass <closure_twelfth.rst>`_
    * - V21p
      - top
-     - sign-off run of E21 with the timing, electrical, clock, routing, LVS, IR and power checks only: setup and hold (slack), slew (electrical) open; clocks, LVS and power pass; IR 10.685%/11.797% at u_slice0 from the slice abstract's supply pins
+     - sign-off run of E21 with the timing, electrical, clock, routing, LVS, IR and power checks only: SIGNOFF FAIL on routing (the M6 short), IR (10.685%/11.797% at u_slice0, from the slice abstract's supply pins) and a stale clock row; slack and electrical open; LVS, power and the clock checks pass
      - -35.4
      - -224.5
      - -13.8
