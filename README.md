@@ -111,7 +111,7 @@ Open (details in `signoff/pending` and `runs/closure_twelfth.rst`):
 | Setup and hold, every mode and corner, with parasitics | met | slice on E20c: setup +1.0 ps (SS), hold +13.1 ps (FF), met in both modes; top on R17: setup -35.4 ps (SS, 13 endpoints), hold -9.0 ps (SS), -3.6 ps (TT), -13.8 ps (FF, 38 endpoints) (open) | V20, V21p |
 | Port register skew | at most 5% of the period (55.6 ps) | slice 43.9 ps at SS; top on R17 met at SS, TT and FF | V20, V21p |
 | Slew and capacitance | Liberty's and 0.32 ns | slice none over (worst 0.279 ns); top on R17 44, 33 and 33 pins over 0.32 ns at SS, TT and FF (worst 0.401 ns at SS), no capacitance miss (open) | V20, V21p |
-| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R17: one M6 short left by the route at `u_slice3` (its route report), DRC not run (open) | V20, V21p |
+| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R17: one M6 short left by the route at `u_slice3` (open), LVS clean, DRC not run | V20, V21p |
 | Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on G17 |
 | SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
 | Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
