@@ -136,6 +136,10 @@ stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`. Its route
 repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
 run E21r at commit `352e5f7`.
 
+On a clean clone of commit `0e21e29`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 18 minutes 8 seconds with an empty home folder.
+The commits after it change the README only.
+
 ## Using the repository
 
 You need the installed sign-off command `signoff`, OpenROAD-flow-scripts with
