@@ -25,7 +25,7 @@ FLOW_SLICE_ROUTE_KEY := $(call flow_key,$(FLOW_SLICE_CTS_KEY) \
 FLOW_SLICE_FINAL_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) \
   $(call flow_files_key,flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl))
 FLOW_SLICE_ECO_KEY := $(call flow_key,$(FLOW_SLICE_FINAL_KEY) \
-  $(call flow_files_key,flow/scripts/eco.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),ECO))
+  $(call flow_files_key,flow/scripts/eco.tcl flow/scripts/useful_skew.tcl) $(call flow_section,$(FLOW_SLICE_CONFIG),ECO))
 FLOW_SLICE_ECO_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_ECO_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 FLOW_SLICE_ABSTRACT_KEY := $(call flow_key,$(FLOW_SLICE_FINAL_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))
 FLOW_SLICE_GLOBAL_VIEWS_KEY := $(call flow_key,$(FLOW_SLICE_ROUTE_KEY) $(call flow_files_key,flow/scripts/abstract.tcl))

@@ -37,11 +37,11 @@ FLOW_TOP_CTS_KEY := $(call flow_key,$(FLOW_TOP_GPL_KEY) $(FLOW_TOP_VIEWS_STAMP) 
   $(call flow_section,$(FLOW_TOP_CONFIG),Clock tree))
 FLOW_TOP_CLOCK_REPORT_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) $(call flow_files_key,flow/scripts/top_clock_report.tcl flow/scripts/clock_heads.tcl))
 FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \
-  $(call flow_files_key,flow/scripts/top_pre_global_route.tcl flow/scripts/top_post_global_route.tcl flow/scripts/hold_cells.tcl flow/scripts/clock_heads.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Routing))
+  $(call flow_files_key,flow/scripts/top_pre_global_route.tcl flow/scripts/top_post_global_route.tcl flow/scripts/hold_cells.tcl flow/scripts/clock_heads.tcl flow/scripts/useful_skew.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Routing))
 FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) $(FLOW_SLICE_FINAL_KEY) \
   $(call flow_files_key,flow/scripts/top_pre_final_report.tcl flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Final))
 FLOW_TOP_ECO_KEY := $(call flow_key,$(FLOW_TOP_FINAL_KEY) $(FLOW_SLICE_ECO_VIEWS_KEY) \
-  $(call flow_files_key,flow/scripts/eco.tcl flow/scripts/clock_heads.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),ECO))
+  $(call flow_files_key,flow/scripts/eco.tcl flow/scripts/useful_skew.tcl flow/scripts/clock_heads.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),ECO))
 # The top's ECO times the slices by the views of the ECO'd slice and merges
 # its GDS
 FLOW_TOP_ECO_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/eco_views \

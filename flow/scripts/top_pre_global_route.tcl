@@ -280,6 +280,27 @@ proc top_hold_delay_cells {} {
   top_repair_end hold_delay_cells
 }
 
+# Useful skew before the timing repair (TOP_SKEW_CELL)
+# Each register whose data misses setup at the slow corner, while the paths
+# from it keep slack, gets buffers before its clock pin, up to TOP_SKEW_LIMIT
+# ps after the clock's mean arrival at any corner (flow/scripts/useful_skew.tcl,
+# as in the ECO stage). On R17's global routes the fill level's drop marks
+# (t3_result[54] and [60] of each pipe, behind tm_fill) missed setup by up to
+# 72.8 ps, which the repair could not mend, and sign-off read -35.4 ps on
+# them with their clock 37 ps before the mean at SS (V21p). The hold repair
+# that follows takes what the later clock costs their data's hold.
+proc top_useful_skew {} {
+  if {![env_var_exists_and_non_empty TOP_SKEW_CELL]} return
+  if {[info commands ::clock_arrival::at_vertex] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  source [file join $::top_scripts useful_skew.tcl]
+  set ::eco_timing_corners $::env(CORNERS)
+  set added [eco_useful_skew slow $::env(TOP_SKEW_CELL) $::env(TOP_SKEW_LIMIT) \
+    $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) _grt]
+  puts "Useful skew: $added clock buffers on the global routes"
+}
+
 # The timing repair removes no buffer: on a small block (the platform's gcd),
 # a buffer removal after the slew repair's incremental route stopped it with
 # GRT-0013 (a net missing from the router's structures).
@@ -293,9 +314,17 @@ if {[info commands top_stock_repair_timing_helper] eq ""} {
   proc repair_timing_helper {args} {
     hold_delay_cells_free
     top_repair_begin
+    top_useful_skew
+    # The repair and the delay cells hold to the global route's own margin
+    set stage_margin $::env(HOLD_SLACK_MARGIN)
+    if {[env_var_exists_and_non_empty TOP_GRT_HOLD_MARGIN]} {
+      set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+    }
+    puts "Hold margin on the global routes: $::env(HOLD_SLACK_MARGIN) ps"
     top_stock_repair_timing_helper -skip_buffer_removal {*}$args
     hold_delay_cells_trim $::env(HOLD_SLACK_MARGIN)
     top_repair_end repair_timing
     top_hold_delay_cells
+    set ::env(HOLD_SLACK_MARGIN) $stage_margin
   }
 }
