@@ -84,17 +84,23 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.
 # (head:reference:corner; flow/scripts/clock_heads.tcl): T3's region to the
 # clk registers' mean, then the slices and the registers to each other.
 export TOP_CLOCK_HEADS = clk_register_east:clk:slow clk_slice_root:clk:slow clk_register_root:slices:slow
+# Slew limit of the repairs on the global routes, 85% of the design's 320
+# ps, so that the nets that the route makes slower keep under 320 ps (R17:
+# 44 pins over it at SS after the route, worst 401 ps;
+# flow/scripts/top_pre_global_route.tcl)
+export TOP_GRT_SLEW_LIMIT = 272
 # Useful skew on the global routes before the timing repair: a register
 # whose data misses setup takes its clock later, at most 40 ps after the
 # mean arrival, since the specification holds port registers to 55.6 ps of
 # it (flow/scripts/top_pre_global_route.tcl)
 export TOP_SKEW_CELL = BUFx2_ASAP7_75t_R
 export TOP_SKEW_LIMIT = 40
-# Hold margin of the repair on the global routes. On R17 every endpoint met
-# hold by 6 ps on the global routes, and the route took up to 20 ps from the
-# AXI slave's address and data into the bridge's command registers, which
-# sign-off read at -13.8 ps at FF (V21p).
-export TOP_GRT_HOLD_MARGIN = 20
+# Hold margin on the global routes of the endpoints that axi_clk launches
+# into clk: on R17 they met 6 ps there, and the route took up to 20 ps from
+# the AXI slave's address and data into the bridge's command registers,
+# which sign-off read at -13.8 ps at FF (V21p). Each such endpoint under 26
+# ps gets a delay cell (flow/scripts/top_pre_global_route.tcl).
+export TOP_GRT_CROSS_HOLD_MARGIN = 26
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 # Forty rounds of detailed routing: R9 needed 46 of 64 rounds (about 130
 # minutes) to come down to ten violations, and then 8 to 17 minutes a round on

@@ -157,42 +157,87 @@ proc top_clock_heads {} {
   top_repair_end clock_heads
 }
 
+# Repair rounds on the nets over a limit; returns the pins and nets over a
+# limit after the last round
+proc top_limit_rounds {pins repair first last} {
+  set block [ord::get_db_block]
+  for {set round $first} {$round <= $last && $pins > 0} {incr round} {
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
+      if {[$net getSigType] ni {SIGNAL}} continue
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    top_repair_begin
+    puts [format "Round %d: repairing %d nets with %d pins over a slew or capacitance limit on the global routes, %d nets held" \
+      $round [dict size $repair] $pins [llength $held]]
+    set failed [catch {log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose} result options]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    if {$failed} {
+      return -options $options $result
+    }
+    top_repair_end repair_design_$round
+    set before $pins
+    lassign [top_limit_violations] pins repair
+    puts "After round $round: $pins pins over a limit"
+    if {$pins >= $before} {
+      break
+    }
+  }
+  return [list $pins $repair]
+}
+
+# The design's slew limit from the common constraints
+proc top_sdc_slew_limit {} {
+  set path [file join [file dirname $::env(PROJECT_SDC)] policy_mapper.common.sdc]
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_max_transition\s+(\S+)\s+\[current_design\]} $text -> limit]} {
+    error "No design slew limit in $path"
+  }
+  return $limit
+}
+
+# The repairs judge slew against TOP_GRT_SLEW_LIMIT ps, below the design's
+# limit, so that a net that the route makes slower than its global route
+# still meets the design's: on R17 these repairs left 42 pins over the limit
+# on the global routes and sign-off read 44 at SS after the route (V21p),
+# worst a scan flop's output at 0.401 ns against 0.32 ns. A far loads'
+# buffer can itself be over the limit (on R17 one BUFx6f took 33 loads over
+# 20 um, 0.37 ns), so the rounds run again after it.
 if {[info commands top_stock_repair_design_helper] eq ""} {
   rename repair_design_helper top_stock_repair_design_helper
   proc repair_design_helper {args} {
-    set block [ord::get_db_block]
     top_clock_heads
-    lassign [top_limit_violations] pins repair
-    for {set round 1} {$round <= 3 && $pins > 0} {incr round} {
-      set held {}
-      foreach net [$block getNets] {
-        if {[$net isDoNotTouch] || [dict exists $repair [$net getName]]} continue
-        if {[$net getSigType] ni {SIGNAL}} continue
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-      top_repair_begin
-      puts [format "Round %d: repairing %d nets with %d pins over a slew or capacitance limit on the global routes, %d nets held" \
-        $round [dict size $repair] $pins [llength $held]]
-      set failed [catch {log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose} result options]
-      foreach net $held {
-        $net setDoNotTouch 0
-      }
-      if {$failed} {
-        return -options $options $result
-      }
-      top_repair_end repair_design_$round
-      set before $pins
-      lassign [top_limit_violations] pins repair
-      puts "After round $round: $pins pins over a limit"
-      if {$pins >= $before} {
-        break
-      }
+    set design_limit [top_sdc_slew_limit]
+    if {[env_var_exists_and_non_empty TOP_GRT_SLEW_LIMIT]} {
+      set_max_transition $::env(TOP_GRT_SLEW_LIMIT) [current_design]
     }
+    lassign [top_limit_violations] pins repair
+    puts "Slew limit of the repairs on the global routes: [expr {[env_var_exists_and_non_empty TOP_GRT_SLEW_LIMIT] ? $::env(TOP_GRT_SLEW_LIMIT) : $design_limit}] ps; $pins pins over a limit"
+    lassign [top_limit_rounds $pins $repair 1 3] pins repair
     if {$pins > 0} {
       top_far_loads $repair
       lassign [top_limit_violations] pins repair
       puts "After the far loads: $pins pins over a limit"
+      lassign [top_limit_rounds $pins $repair 4 5] pins repair
+    }
+    set_max_transition $design_limit [current_design]
+    lassign [top_limit_violations] pins repair
+    puts "At the design's slew limit of $design_limit ps: $pins pins over a limit"
+    foreach name [dict keys $repair] {
+      set net [[ord::get_db_block] findNet $name]
+      set driver "no driver"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        }
+      }
+      puts "  left over a limit: $name, driven by $driver, [llength [$net getITerms]] pins"
     }
   }
 }
@@ -246,19 +291,25 @@ proc top_far_loads {nets} {
 # route read -47.5 ps on them. An HB4xp67 (34 ps at FF, 67 to 135 ps at SS)
 # goes in before the register's pin for each 34 ps missing, at most three,
 # where the pin keeps 40 ps of setup after 100 ps a cell. The counts are
-# taken before the edits, which the router then routes at once.
-proc top_hold_delay_cells {} {
+# taken before the edits, which the router then routes at once. The
+# endpoints that axi_clk launches into clk get the same to a margin of
+# their own (TOP_GRT_CROSS_HOLD_MARGIN): on R17 they met 6 ps on the global
+# routes, and sign-off read them at up to -13.8 ps at FF after the route
+# (V21p), the bridge's command registers behind the AXI slave's address
+# and data; a 20 ps margin on every endpoint would have put in 3,395 hold
+# buffers (scratch global route of R17's tree).
+proc top_hold_delay_cells {margin paths prefix} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set edits [dict create]
-  tee -quiet -variable text [list report_checks -path_delay min \
-    -group_path_count 1000000 -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 1e-3}] -format end]
+  tee -quiet -variable text [list report_checks -path_delay min {*}$paths \
+    -group_path_count 1000000 -slack_max [expr {$margin - 1e-3}] -format end]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+) } $line -> name]} continue
     set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input" || [dict exists $edits $name]} continue
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    set count [expr {min(3, int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / 34.0)))}]
+    set count [expr {min(3, int(ceil(($margin - $hold) / 34.0)))}]
     while {$count > 0 && $setup - 100 * $count < 40} {
       incr count -1
     }
@@ -272,12 +323,12 @@ proc top_hold_delay_cells {} {
     lassign $edit pin count x y
     for {set cell 0} {$cell < $count} {incr cell} {
       insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -location [list $x $y] \
-        -buffer_name grt_hold_$index -net_name grt_hold_net_$index
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
     }
   }
-  puts "Hold: $index delay cells before [dict size $edits] endpoints that the hold repair left"
-  top_repair_end hold_delay_cells
+  puts "Hold: $index delay cells before [dict size $edits] endpoints under $margin ps ($prefix)"
+  top_repair_end $prefix
 }
 
 # Useful skew before the timing repair (TOP_SKEW_CELL)
@@ -288,7 +339,8 @@ proc top_hold_delay_cells {} {
 # (t3_result[54] and [60] of each pipe, behind tm_fill) missed setup by up to
 # 72.8 ps, which the repair could not mend, and sign-off read -35.4 ps on
 # them with their clock 37 ps before the mean at SS (V21p). The hold repair
-# that follows takes what the later clock costs their data's hold.
+# that follows takes what the later clock costs their data's hold. The
+# slices' clock pins keep the balanced trunk (flow/scripts/top_trunk.tcl).
 proc top_useful_skew {} {
   if {![env_var_exists_and_non_empty TOP_SKEW_CELL]} return
   if {[info commands ::clock_arrival::at_vertex] eq ""} {
@@ -297,7 +349,7 @@ proc top_useful_skew {} {
   source [file join $::top_scripts useful_skew.tcl]
   set ::eco_timing_corners $::env(CORNERS)
   set added [eco_useful_skew slow $::env(TOP_SKEW_CELL) $::env(TOP_SKEW_LIMIT) \
-    $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) _grt]
+    $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) _grt $::top_slice_masters]
   puts "Useful skew: $added clock buffers on the global routes"
 }
 
@@ -315,16 +367,13 @@ if {[info commands top_stock_repair_timing_helper] eq ""} {
     hold_delay_cells_free
     top_repair_begin
     top_useful_skew
-    # The repair and the delay cells hold to the global route's own margin
-    set stage_margin $::env(HOLD_SLACK_MARGIN)
-    if {[env_var_exists_and_non_empty TOP_GRT_HOLD_MARGIN]} {
-      set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
-    }
-    puts "Hold margin on the global routes: $::env(HOLD_SLACK_MARGIN) ps"
     top_stock_repair_timing_helper -skip_buffer_removal {*}$args
     hold_delay_cells_trim $::env(HOLD_SLACK_MARGIN)
     top_repair_end repair_timing
-    top_hold_delay_cells
-    set ::env(HOLD_SLACK_MARGIN) $stage_margin
+    top_hold_delay_cells $::env(HOLD_SLACK_MARGIN) {} grt_hold
+    if {[env_var_exists_and_non_empty TOP_GRT_CROSS_HOLD_MARGIN]} {
+      top_hold_delay_cells $::env(TOP_GRT_CROSS_HOLD_MARGIN) \
+        [list -from [get_clocks axi_clk] -to [get_clocks clk]] grt_cross_hold
+    }
   }
 }

@@ -63,7 +63,7 @@ proc eco_clock_arrivals {pin clock} {
   }
   return [dict get $rising $clock]
 }
-proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round} {
+proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round {skip_masters {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set registers {}
@@ -77,6 +77,8 @@ proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round} {
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set inst [get_cells -quiet -of_objects $pin]
     if {$inst eq "" || ![dict exists $registers [get_full_name $inst]]} continue
+    # Instances of the masters in skip_masters keep their clock
+    if {[[[sta::sta_to_db_inst $inst] getMaster] getName] in $skip_masters} continue
     set clock_pin [dict get $registers [get_full_name $inst]]
     sta::worst_slack -max
     set rising [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
