@@ -23,16 +23,16 @@ policy_slice,bench_latency_cycles,11
 policy_slice,bench_results_per_cycle,8
 policy_slice,bench_window_end_ns,7001.15
 policy_slice,bench_window_start_ns,4723.78
-policy_slice,cell_area_um2,4888
+policy_slice,cell_area_um2,4889.02
 policy_slice,core_area_um2,13719.9
 policy_slice,die_area_um2,15044.5
 policy_slice,excepted_endpoints,64
 policy_slice,exceptions,3
-policy_slice,hold_slack_ns,0.013105
+policy_slice,hold_slack_ns,0.012882
 policy_slice,multicycles,3
 policy_slice,period_ns,1.111
-policy_slice,power_mw,23.5208
-policy_slice,setup_slack_ns,0.000986
+policy_slice,power_mw,23.5224
+policy_slice,setup_slack_ns,0.000895
 policy_slice,synth_cells,24073
 policy_slice,timed_endpoints,30230
-policy_slice,wire_length_um,254337
+policy_slice,wire_length_um,254346
