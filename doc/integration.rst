@@ -15,10 +15,10 @@ The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
 The block is **not signed off**. The slice's sign-off run on its current
-layout (V20, on R16 with its ECO E20c) gives SIGNOFF PASS; the top's
-current layout (R17) is routed but not yet signed off, and its figures
-below come from the ECO stage's own timing (E21). The top's last sign-off
-run (V19) was on the previous layout (R15).
+layout (V22, on R18 with its ECO E22) gives SIGNOFF PASS; the top's
+current layout (R19, which its ECO stage E23 writes without a round) was
+signed off in full (V23) and misses hold, port register skew, slew, the
+VSS drop and one routing short, each listed below.
 Every figure names
 its run in ``runs/``. H1 is the first hand-off, built by ``make handoff``
 from the routed top R3 over the routed slice R1, with the parasitics that
@@ -289,23 +289,24 @@ and the package is the chip's.
      - VSS drop
      - Limit
      - Run
-   * - top, with the slices (R15 over E18)
-     - 214.8 mW
-     - 1.76%
-     - 1.905% (13.3 mV)
+   * - top, with the slices (R19 over E22)
+     - 210.9 mW
+     - 1.739%
+     - 1.929% (13.5 mV)
      - 1.9%
-     - V19
-   * - slice (E20c)
+     - V23
+   * - slice (E22)
      - 23.52 mW
-     - 0.464% (3.25 mV)
+     - 0.463% (3.24 mV)
      - 0.448% (3.14 mV)
      - 0.5%
-     - V20
+     - V22
 
-The power is taken over the workload run's full-load window. The top's
-current layout (R17 over E20c) read 10.685% and 11.797% (V21p), because
-that build's slice abstract carries one short M6 strap per net as its
-supply pin; the top's row will be measured again on the rebuilt levels.
+The power is taken over the workload run's full-load window. The
+project's own analysis of the workloads (W-E23, ``make workload-summary``)
+reads the top at 1.58% (VDD) and 1.74% (VSS) at full load, and the two
+levels added at 1.25 times full load at 2.56% (VDD) and 2.72% (VSS)
+against 3%.
 
 These figures are estimates, because each SRAM counts the requirements'
 figure for a macro accessed every cycle instead of a model of the kit's
@@ -409,24 +410,32 @@ Open items
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF PASS at the slice (R16 with its ECO E20c; 28 checks); the
-       top's current layout (R17, over E20c) is not signed off, and a run
-       of its timing, electrical, clock, routing, LVS, IR and power checks
-       only (V21p) gives setup, hold, slew and the static drop open and the
-       clock checks, LVS and power passing; not yet from one clean ``make signoff``
-     - V20, V21p
+     - SIGNOFF PASS at the slice (R18 with its ECO E22; 28 checks); the
+       top's current layout (R19 over E22, written as E23) gives SIGNOFF FAIL (24 checks passing, DRC and LVS among them; slack, electrical, IR and routing open)
+       in its full run; the clock check failed there for want of a
+       pending row for the port skew, and the run of the clock checks
+       alone with the row (V23c) gives them OPEN; not yet from one clean
+       ``make signoff``
+     - V22, V23, V23c
    * - Top setup and hold
-     - on R17: setup -35.4 ps at SS on 13 endpoints (``tm_fill[16]`` into
-       pipe 4's T3), hold -9.0 ps at SS on 2 and -13.8 ps at FF on 38
-       endpoints (the AXI slave's read address into the bridge)
-     - V21p, E21
+     - on R19: setup met at every corner (+18.3 ps at SS); hold -66.3 ps at
+       SS, -37.0 ps at TT and -23.1 ps at FF on 20, 18 and 37 endpoints,
+       T3's 16 drop marks (``t3_result[54]`` and ``[60]``) behind the fill
+       inputs at every corner, whose clock the useful skew on the global
+       routes delayed, 4 of the AXI slave's read address registers at SS
+       and 21 T1 descriptor registers at FF
+     - V23, E23
    * - Top port register skew
-     - met at SS, TT and FF on R17 (V19 on R15: 59.7 ps against 55.6 ps)
-     - V21p
+     - 91.3, 79.8 and 72.3 ps against 55.6 ps at SS, TT and FF on R19, 428
+       of 1,277 port registers over at SS: T3's registers and the root gate
+       and reset control about 65 ps before a mean that came 64 ps later
+       than on R17 (met there), the drop marks 34 to 70 ps after it
+     - V23, V23c
    * - Top slew and capacitance
-     - 44, 33 and 33 pins over 0.32 ns at SS, TT and FF (worst 0.401 ns at
-       SS), no capacitance miss, no register clock pin over 60 ps at TT
-     - V21p, E21
+     - 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (worst 0.355 ns at
+       SS), most of them loads of two far loads' buffers; no capacitance
+       miss, no register clock pin over 60 ps at TT
+     - V23, E23
    * - Flat timing
      - both levels in one session: setup met; hold -103.9 ps at FF on 767
        of the top's own endpoints, with the port budgets put at the mean of
@@ -436,44 +445,44 @@ Open items
        descriptor and fill inputs about 55 ps more hold
      - FT-E14, V15
    * - Static drop
-     - slice 0.464% (VDD) and 0.448% (VSS) against 0.5% at the workload
+     - slice 0.463% (VDD) and 0.448% (VSS) against 0.5% at the workload
        run's full-load window (23.52 mW), fed at the top grid's M7
-       landings; top on R17 10.685% (VDD) and 11.797% (VSS) at ``u_slice0``,
-       because the slice's abstract of this build carries one short M6
-       strap per net as its supply pin (the grid's trim script, fixed
-       since; both levels need a rebuild); with the bench's full-load
-       activity at 1.25 times full load the two levels added to 2.52%
-       (VDD) and 2.67% (VSS) against 3% on the previous layout (R15 over
-       E18), not yet on R17 over E20c; estimates (SRAMs at their specified
-       power)
-     - V20, V21p, W-R15
+       landings; top on R19 1.739% (VDD) and 1.929% (VSS) against 1.9%, at
+       pipe 2's T2 clock buffers in the west strip; with the bench's
+       full-load activity at 1.25 times full load the two levels add to
+       2.56% (VDD) and 2.72% (VSS) against 3%; estimates (SRAMs at their
+       specified power)
+     - V22, V23, W-E23
    * - Routing
-     - top R17: one M6 short between ``net15310`` and ``u_slice3``'s
-       outline at (558.5, 94.1) um, which the route's 40 iterations left
-       (the route stage's report); slice: none, DRC and LVS clean
-     - R17, V21p, V20
+     - top R19: one M6 short between ``net15310`` and ``u_slice3``'s
+       outline at (558.5, 94.1) um, the one that R17's route left too: the
+       router ends an M6 wire 59 nm inside the slice's outline beside its
+       east edge; slice: none, DRC and LVS clean
+     - R19, V23, V22
    * - Clock tree
      - regional heads balanced on the global routes and in the ECO stage
        (specification, section Clocks and clock gating); the ECO stage
-       also delays the clock of a register that misses setup, at most
-       40 ps after the mean (T3's drop marks on E14); the insertion delays
-       of H1 above are R3's and will change
-     - E8, X11, R3, H1, E14
+       and the top's repair on the global routes also delay the clock of a
+       register that misses setup, at most 40 ps after the mean on their
+       own wires (T3's drop marks on E14 and G19; on R19's extracted wires
+       they came 34 to 70 ps after it at SS); the insertion delays of H1
+       above are R3's and will change
+     - E8, X11, R3, H1, E14, G19, V23
    * - ECO stage
-     - built (``make slice-eco``, ``make top-eco``); the slice's (E20c, two
-       rounds with useful skew) is signed off in V20; the top's runs no
-       round, and its route reroutes about 30,000 nets, about an hour a
-       round; the stage destroys the stored access points before the
-       router's pin access, which let pin access and a one-iteration route
-       run through on a copy of R15 where the router had stopped (E17a,
-       E17c), but no full round of the top has run since
-     - E20c, V20, E21, PA-R15
+     - built (``make slice-eco``, ``make top-eco``); the slice's (E22, two
+       rounds with useful skew) is signed off in V22; the top's runs no
+       round, since a round's route reroutes about 30,000 nets, about an
+       hour a round; the stage destroys the stored access points before
+       the router's pin access, which let pin access and a one-iteration
+       route run through on a copy of R15 where the router had stopped
+       (E17a, E17c), but no full round of the top has run since
+     - E22, V22, E23, PA-R15
    * - Workload power and IR reports
-     - W-R15 (R15 over E18, the previous layout): idle 3.8% and partial
-       27.5% of full-load standard-cell power; levels added at 1.25 times
-       full load 2.52% (VDD) and 2.67% (VSS) against 3%; not yet run on
-       R17 over E20c; H2 holds W-E14's reports
-     - W-R15, H2
+     - W-E23 (E23 over E22): idle 3.6% and partial 27.3% of full-load
+       standard-cell power; no SRAM selected in idle and neither masked
+       bank under load; levels added at 1.25 times full load 2.56% (VDD)
+       and 2.72% (VSS) against 3%; H2 holds W-E14's reports
+     - W-E23, H2
    * - Abstract of the top
      - no LEF or Liberty of ``policy_mapper`` itself is written; placing it
        as a chip block needs both

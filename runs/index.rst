@@ -1640,3 +1640,153 @@ left out.
      -
      -
      - `Closure, twelfth pass <closure_twelfth.rst>`_
+   * - SK-R17
+     - top
+     - scratch: the ECO stage's useful skew on R17's routed database with its extracted wires, no route: 18 BUFx2 before the drop marks' clock pins; hold at SS from -9.0 to -17.4 ps
+     - 0.05
+     -
+     - -17.4
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - GS1
+     - top
+     - scratch: global route of R17's tree (twelfth pass's ECO views, 4 threads) with a 20 ps hold margin on every endpoint: 3,395 hold buffers, 257 slew pins
+     - -566.0
+     -
+     - -12.1
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - GS2
+     - top
+     - scratch: as GS1 with two repair rounds after the far loads, at 320 ps: 65 pins over a limit after the repairs
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - GS3
+     - top
+     - scratch: as GS2 at 272 ps, delay cells on the axi_clk to clk endpoints under 26 ps (11), useful skew: 59 slew pins, no capacitance pin
+     - -21.1
+     - -90.0
+     - -12.4
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - G19
+     - top
+     - synthesis, placement and tree as G17; global route with slew repaired to 272 ps, 137 useful-skew buffers and 13 cross-clock delay cells: 27 slew pins, no capacitance pin; hold -36.7 ps at SS on the drop marks
+     - -48.4
+     - -456.8
+     - -36.7
+     - 0
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - R18
+     - slice
+     - floorplan to route again with the trim script's fixed supply pin (45 minutes to 0 violations) and final
+     - -29.7
+     - -320.6
+     - 2.6
+     - 0
+     - 0
+     - 48,036
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - E22
+     - slice
+     - ECO stage on R18: 61 useful-skew buffers in round 1, 2 in round 2, clean after round 2
+     - 0.9
+     - 0.0
+     - 12.9
+     -
+     - 0
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - V22
+     - slice
+     - sign-off run of E22: SIGNOFF PASS, 28 checks; drop 0.463% (VDD) and 0.448% (VSS) at 23.52 mW; port register skew 44.0 ps
+     - 0.9
+     - 0.0
+     - 12.9
+     -
+     - 0
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - R19
+     - top
+     - G19 routed (40 iterations, 2 hours 17 minutes beside the slice's route, ECO and sign-off; the M6 short of R17 at u_slice3 left again) and final
+     - 3.9
+     - 0.0
+     - -54.0
+     - 0
+     - 1
+     - 173,852
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - E23
+     - top
+     - ECO stage on R19 with no round, on E22's views: setup met at every corner; slow 20 and fast 37 hold endpoints, 83 slew pins at SS
+     - 18.3
+     - 0.0
+     - -66.3
+     -
+     - 1
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - V23
+     - top
+     - full sign-off run of E23: SIGNOFF FAIL, 24 checks passing (DRC on 360 of 1,800 windows, LVS, levels among them); clocks failed with no row for the port skew (91.3 ps); slack, electrical, IR (VSS 1.929%) and routing (1 M6 short) open
+     - 18.3
+     - 0.0
+     - -66.3
+     -
+     - 1
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - V23c
+     - top
+     - sign-off run of E23's clock checks alone, with the port-skew row: clocks OPEN (91.3 ps at SS against 55.6 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - W-E23
+     - both
+     - make workload-summary on E23 over E22: idle 3.6%, partial 27.3%, selects met, levels added at 1.25 x full load 2.56% (VDD) and 2.72% (VSS); estimates
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - C-E23
+     - both
+     - make cells-report on E23 over E22: SLVT 11.1% and 6.7%, gated flops 99.7%, channels met
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - SC-E23
+     - both
+     - ``make scan-shift`` on E23 over E22: 35 of 35 chains, 2,782 shift cycles, PASS (1,694 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_

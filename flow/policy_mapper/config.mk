@@ -85,14 +85,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.
 # clk registers' mean, then the slices and the registers to each other.
 export TOP_CLOCK_HEADS = clk_register_east:clk:slow clk_slice_root:clk:slow clk_register_root:slices:slow
 # Slew limit of the repairs on the global routes, 85% of the design's 320
-# ps, so that the nets that the route makes slower keep under 320 ps (R17:
-# 44 pins over it at SS after the route, worst 401 ps;
-# flow/scripts/top_pre_global_route.tcl)
+# ps (flow/scripts/top_pre_global_route.tcl). R17, repaired at 320 ps, had
+# 42 pins over 320 ps after the repairs and 44 at SS after the route; R19,
+# at 272 ps, had 25 and 83 (G19, V23).
 export TOP_GRT_SLEW_LIMIT = 272
 # Useful skew on the global routes before the timing repair: a register
 # whose data misses setup takes its clock later, at most 40 ps after the
-# mean arrival, since the specification holds port registers to 55.6 ps of
-# it (flow/scripts/top_pre_global_route.tcl)
+# mean arrival on the global routes, since the specification holds port
+# registers to 55.6 ps of it (flow/scripts/top_pre_global_route.tcl). On
+# R19 it met setup and moved T3's drop marks' miss to hold: -66.3 ps at
+# SS, their clock 34 to 70 ps after the mean on the extracted wires (V23).
 export TOP_SKEW_CELL = BUFx2_ASAP7_75t_R
 export TOP_SKEW_LIMIT = 40
 # Hold margin on the global routes of the endpoints that axi_clk launches

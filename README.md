@@ -14,7 +14,7 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper`, run R17 (commit `bf4611f`; drawn by
+*Routed `policy_mapper`, run R19 (commit `83ea6a7`; drawn by
 `flow/scripts/save_image.tcl`, scaled to 1,400 pixels with ImageMagick):
 eight `policy_slice` partitions in two columns of four rows, the descriptor
 pins, T1, T2 and the SSID table in the west strip, the traffic manager pins
@@ -25,120 +25,140 @@ end of the north edge.*
 
 ## Status
 
-The design is **not signed off**. The twelfth pass
-(`runs/closure_twelfth.rst`) rebuilt both levels once with the causes of
-the eleventh pass's new misses mended. The slice's grid adds M6 straps
-only where the full-load drop needs them. The ECO stage times with the
-project's SDC on the extracted tree, keeps its best round, gives early
-port registers and registers that miss setup a later clock, and destroys
-the stored access points on which the router stopped. The top's tree hook
-gives a clock gate a copy in each other region of its registers, and its
-global-route hook buffers the far loads and the hold endpoints that the
-stock repairs leave.
+The design is **not signed off**. The thirteenth pass
+(`runs/closure_thirteenth.rst`) rebuilt both levels once more: the slice
+from its floorplan with the grid's trim script fixed, so that its abstract
+carries every M6 strap of its supply pins again, and the top from
+synthesis, with three changes to its repairs on the global routes (useful
+skew before the timing repair, slew repaired to 272 ps with rounds after
+the far loads' buffers, delay cells on the endpoints that `axi_clk`
+launches into `clk`).
 
-- `policy_slice` (route R16 with its ECO E20c): sign-off V20 gives
-  **SIGNOFF PASS**, 28 checks, with setup +1.0 ps at SS, hold +13.1 ps at
-  FF, port register skew 43.9 ps and no slew miss, and the drop 0.464%
+- `policy_slice` (route R18 with its ECO E22): sign-off V22 gives
+  **SIGNOFF PASS**, 28 checks, with setup +0.9 ps at SS, hold +12.9 ps at
+  FF, port register skew 44.0 ps and no slew miss, and the drop 0.463%
   (VDD) and 0.448% (VSS) at the full-load window's 23.52 mW.
-- `policy_mapper` (route R17, which the ECO stage E21 writes as `7_eco`
-  without a round): not signed off on this layout. A sign-off run of its
-  timing, electrical, clock, routing, LVS, IR and power checks only
-  (V21p) reads setup -35.4 ps at SS on 13 endpoints, hold -13.8 ps at FF
-  on 38, 44 slew pins over 0.32 ns at SS, and passes the clock checks (port
-  register skew and clock slew), LVS and power. It reads the static drop
-  at 10.685% (VDD) and 11.797% (VSS) at `u_slice0`: the grid's trim script
-  left the slice's abstract of this build with one short M6 strap per net
-  as its supply pin, so the top's grid lands on 19 points per net instead
-  of 360. The script is fixed (commit `385c095`); both levels need a rebuild
-  from the slice's floorplan. The full sign-off run of the top was not made
-  in this pass.
+- `policy_mapper` (route R19, which the ECO stage E23 writes as `7_eco`
+  without a round): the full sign-off run V23 gives **SIGNOFF FAIL**. 24
+  checks pass, among them DRC (on 360 of the die's 1,800 windows), LVS,
+  power, equivalence, bench, gate-level simulation, coverage, mutants and
+  the slice's sign-off (`levels`); slack, electrical, IR and routing are
+  open under their rows of `signoff/pending`; the clock check fails,
+  because no row stood for the port skew when the run started. The run of
+  the clock checks alone with that row (V23c) gives them OPEN.
+  - Setup is met at every corner (+18.3 ps at SS) for the first time on
+    the top.
+  - Hold misses by 66.3 ps at SS on T3's 16 drop marks behind the fill
+    inputs, whose clock the useful skew on the global routes delayed
+    (40 ps after the mean at most there, 34 to 70 ps after it on the
+    extracted wires at SS).
+  - Port register skew is 91.3 ps against 55.6 ps at SS: T3's other
+    registers came about 65 ps before a mean that was 64 ps later than on
+    R17, and the drop marks after it.
+  - 83 pins are over the slew limit at SS (worst 0.355 ns).
+  - The VSS drop is 1.929% against 1.9% (VDD 1.739%).
+  - The route left the same M6 short at `u_slice3` as R17's.
 - Release 1.0 (`runs/release_1_0.rst`) is not written.
 
-Figures of this pass were made at commit `bf4611f`, whose flow files
-rebuild R16, E20c, R17 and E21. Commit `385c095` fixes the trim script,
-which changes the slice's floorplan stage and so every stage after it;
-the other later commits change the documents, the records and
-`signoff/pending` only.
+Figures of this pass were made at commit `83ea6a7`, whose flow files
+rebuild R18, E22, R19 and E23. The later commits change the documents,
+the records, the pictures, `signoff/pending` and two comments of the
+top's configuration; the comments are part of the key of the top's
+global route, so `make` at a later commit builds that stage and the ones
+after it again, with the same settings.
 
 Closed:
 
-- Slice sign-off on this build: SIGNOFF PASS (V20; its own checks do not
-  read its abstract's supply pins, which the rebuild will change), with DRC
-  (258 rules on 36 of 156 windows, no marker outside the stock blocks'
-  rules), LVS, routing, equivalence, bench, gate-level simulation,
-  coverage and mutants among its 28 checks.
-- Slice static IR at full load: 0.464% (VDD) and 0.448% (VSS) against
-  0.5% (V20; estimates, the SRAMs at their specified power).
-- Top scan ports: every one on the north edge (the floorplan check on
-  G17; 35 of 35 scan inputs reach one scan flop's SI or one slice's scan
-  input only, on which the functional mode's multicycle rests).
+- Slice sign-off: SIGNOFF PASS (V22), with DRC (258 rules on 36 of 156
+  windows, no marker outside the stock blocks' rules), LVS, routing,
+  equivalence, bench, gate-level simulation, coverage and mutants among
+  its 28 checks.
+- Slice static IR at full load: 0.463% (VDD) and 0.448% (VSS) against
+  0.5% (V22; estimates, the SRAMs at their specified power).
+- The slice abstract's supply pins: the top's grid lands on all 360 (VDD)
+  and 353 (VSS) points of the slices' M6 straps (`scripts/ir_sources.py
+  --against` on R19's floorplan), where R17's landed on 19 per net.
+- Top setup: met at SS, TT and FF (V23).
+- Top hold of the bridge's command registers behind the AXI slave
+  (axi_clk into clk), -13.8 ps at FF on R17: met (V23).
+- Top scan ports: every one on the north edge (35 of 35 scan inputs reach
+  one scan flop's SI or one slice's scan input only, on which the
+  functional mode's multicycle rests; floorplan check on R19's global
+  placement, 11 of 11 items).
 - Size at synthesis: slice 22,399 cells buffers and ties aside (24,073 in
-  all) against 36,000 (V20); the top's own 21,272 in all (G17's
-  synthesis; SZ15 read 19,805 buffers and ties aside on the previous one).
+  all) against 36,000 (V22); the top's own 19,805 (21,264 in all) against
+  21,000 (V23).
 
-Open (details in `signoff/pending` and `runs/closure_twelfth.rst`):
+Open (details in `signoff/pending` and `runs/closure_thirteenth.rst`):
 
-- The slice's supply pins in this build's abstract (one short M6 strap
-  per net, fixed in the trim script since) and with them the top's static
-  drop, 10.685% (VDD) and 11.797% (VSS) against 1.9% (V21p): both levels
-  must be built again from the slice's floorplan.
-- Top timing on R17 (E21, V21p): setup -35.4 ps at SS on 13 endpoints
-  (the traffic manager's fill inputs into T3), hold -9.0 ps at SS and
-  -13.8 ps at FF on 38 endpoints (the AXI slave's read address into the
-  bridge), 44, 33 and 33 pins over 0.32 ns at SS, TT and FF, and the one
-  M6 short that R17's route left at `u_slice3`. V19 on R15 had read
-  -141.2 ps, -47.5 ps, 273 slew pins, 2 capacitance pins and 59.7 ps of
-  port register skew.
-- The top's full sign-off run on R17, an ECO round on the top (the
-  router's stop is mended on pin access and a one-iteration route, not on
-  a full round), and the own checks and the workload reports on R17 over
-  E20c (scan shift, flat timing, cells, workloads) and the hand-off.
-- Flat timing across both levels (FT-E14, on an earlier layout): hold
-  -78.5 ps at SS and -103.9 ps at FF on the top's own paths.
+- Top hold on R19 (E23, V23): -66.3 ps at SS, -37.0 ps at TT and -23.1 ps
+  at FF on 20, 18 and 37 endpoints, the 16 drop marks at every corner. On
+  R17's extracted wires their setup and hold at SS added to about +4 ps,
+  so a clock about 37 ps after R17's would meet both; on the global
+  routes they added to about -85 ps, and the skew procedure, which keeps a
+  stage while setup misses, took their clock to its limit. This is worse
+  than the figure listed before the twelfth pass (E14: -50.7 ps at FF).
+  Next: skew the drop marks in the ECO stage on the extracted wires,
+  keeping the stage that makes the worse of setup and hold best; not
+  built or run in this pass.
+- Top port register skew: 91.3, 79.8 and 72.3 ps against 55.6 ps at SS,
+  TT and FF (V23; R17 met it, E14 read 79.8 ps); the cause of the tree's
+  later mean is not found.
+- Top slew: 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (V23), most of
+  them loads of two far loads' buffers; no capacitance miss.
+- Top VSS drop 1.929% against 1.9% (V23; V19 on R15 read 1.905%).
+- Top routing: the M6 short between `net15310` and `u_slice3`'s outline
+  at (558.5, 94.1) um, which R17's and R19's routes both left after 40
+  iterations: the router ends an M6 wire 59 nm inside the slice's
+  outline beside its east edge. The ECO stage's route repair is off
+  (about an hour an iteration on the top); a keep-out along the slices'
+  edges on M6 was not tried.
+- Flat timing across both levels (FT-E14, on an earlier layout).
 - Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V20, V19 |
-| Latency | at most 13 cycles | 11 cycles | V20, V19 |
-| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the slice, 15 of 15 at the top | V20, V19 |
-| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | V19 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V20 |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V20, V19 |
-| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V20 |
-| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,272 cells at synthesis; on the previous synthesis 19,805 buffers and ties aside (21,264 in all) | G17, SZ15 |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V22, V23 |
+| Latency | at most 13 cycles | 11 cycles | V22, V23 |
+| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the slice, 15 of 15 at the top | V22, V23 |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | V23 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V22 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V22, V23 |
+| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V22 |
+| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside | V23 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice on E20c: setup +1.0 ps (SS), hold +13.1 ps (FF), met in both modes; top on R17: setup -35.4 ps (SS, 13 endpoints), hold -9.0 ps (SS), -3.6 ps (TT), -13.8 ps (FF, 38 endpoints) (open) | V20, V21p |
-| Port register skew | at most 5% of the period (55.6 ps) | slice 43.9 ps at SS; top on R17 met at SS, TT and FF | V20, V21p |
-| Slew and capacitance | Liberty's and 0.32 ns | slice none over (worst 0.279 ns); top on R17 44, 33 and 33 pins over 0.32 ns at SS, TT and FF (worst 0.401 ns at SS), no capacitance miss (open) | V20, V21p |
-| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R17: one M6 short left by the route at `u_slice3` (open), LVS clean, DRC not run | V20, V21p |
-| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on G17 |
-| SLVT share | at most 28% of cells | slice 11.1%, top 7.0% (previous layout) | C-E14 (`make cells-report`, E14 over E7) |
-| Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels (previous layout) | C-E14 |
-| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E14, floorplan check on G17 |
-| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.464%, VSS 0.448% at the full-load window's 23.52 mW; top on R17 VDD 10.685%, VSS 11.797% at `u_slice0`, from the slice abstract's supply pins (open) (estimates: SRAMs at their specified power) | V20, V21p |
-| Static IR drop, both levels added, 1.25 x full load | 3% per supply | on the previous layout: VDD 2.04% (top) + 0.48% (slice) = 2.52%, VSS 2.13% + 0.54% = 2.67%, with the bench's full-load activity (estimates); not run on R17 over E20c | W-R15 (`make workload-summary`) |
-| Idle standard-cell power | at most 15% of full load | 3.8% (4.85 of 127.8 mW, typical corner; previous layout) | W-R15 |
-| Two pipes busy, six idle | at most 38% of full load | 27.5% (35.1 of 127.8 mW; previous layout) | W-R15 |
-| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load (previous layout) | W-R15 |
-| Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E14 over E7 (previous layout) | SC-E14 (`make scan-shift`) |
+| Setup and hold, every mode and corner, with parasitics | met | slice on E22: setup +0.9 ps (SS), hold +12.9 ps (FF), met in both modes; top on E23: setup met (+18.3 ps at SS), hold -66.3 ps (SS, 20 endpoints), -37.0 ps (TT, 18), -23.1 ps (FF, 37), the drop marks behind the fill inputs (open) | V22, V23 |
+| Port register skew | at most 5% of the period (55.6 ps) | slice 44.0 ps at SS; top on E23 91.3, 79.8 and 72.3 ps at SS, TT and FF (open) | V22, V23, V23c |
+| Slew and capacitance | Liberty's and 0.32 ns | slice none over (worst 0.281 ns); top on E23 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (worst 0.355 ns at SS), no capacitance miss (open) | V22, V23 |
+| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R19: one M6 short left by the route at `u_slice3` (open), DRC clean on 360 of 1,800 windows, LVS clean | V22, V23 |
+| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on R19's global placement |
+| SLVT share | at most 28% of cells | slice 11.1% (3,339 of 30,008), top 6.7% (2,041 of 30,639) | C-E23 (`make cells-report`, E23 over E22) |
+| Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels | C-E23 |
+| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E23, floorplan check on R19's global placement |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.463%, VSS 0.448% at the full-load window's 23.52 mW; top VDD 1.739%, VSS 1.929% at pipe 2's T2 clock buffers (open) (estimates: SRAMs at their specified power) | V22, V23 |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 1.98% (top) + 0.58% (slice) = 2.56%, VSS 2.17% + 0.55% = 2.72%, with the bench's full-load activity (estimates) | W-E23 (`make workload-summary`) |
+| Idle standard-cell power | at most 15% of full load | 3.6% (4.47 of 124.7 mW, typical corner) | W-E23 |
+| Two pipes busy, six idle | at most 38% of full load | 27.3% (34.0 of 124.7 mW) | W-E23 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-E23 |
+| Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E23 over E22 | SC-E23 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | RX-N9 |
 | Flat timing across the hierarchy | met | E14 over E7: setup met (+5.1 ps at SS), hold -78.5 ps (SS, 16 endpoints) and -103.9 ps (FF, 767 endpoints), all on the top's own paths (open) | FT-E14 (`make flat-timing FLAT_RUN=routed`) |
 
-The twelfth pass's own checks (scan shift, flat timing, the cells report)
-and its workload reports were not run on R17 over E20c; the rows that name
-W-R15, SC-E14, FT-E14 and C-E14 give the previous layouts' figures.
+The own checks and the workload reports of this pass ran on E23 over E22
+(W-E23, C-E23, SC-E23 and the floorplan check); the rows that name FT-E14
+and RX-N9 give an earlier layout's or the netlists' figures.
 
-The routed slice R16 is shown in `doc/images/policy_slice_routed.png`.
+The routed slice R18 is shown in `doc/images/policy_slice_routed.png`.
 
 The ECO stage's decap step (`ECO_DECAPS_OUT`), which no level sets now,
 stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`. Its route
 repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
 run E21r at commit `352e5f7`.
 
-On a clean clone of commit `0e21e29`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 18 minutes 8 seconds with an empty home folder.
-The commits after it change the README only.
+On a clean clone of commit `83ea6a7`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 18 minutes 40 seconds with an empty home folder,
+beside the top's route. The commits after it change the documents, the
+records, the pictures and `signoff/pending` only.
 
 ## Using the repository
 
