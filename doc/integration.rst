@@ -437,13 +437,14 @@ Open items
        miss, no register clock pin over 60 ps at TT
      - V23, E23
    * - Flat timing
-     - both levels in one session: setup met; hold -103.9 ps at FF on 767
-       of the top's own endpoints, with the port budgets put at the mean of
-       all flops, the slices' included (sign-off, with the top's registers
-       only, reads -50.7 ps). The chip's timing should take the port
-       budgets as sign-off does, from the top's registers, or give the
-       descriptor and fill inputs about 55 ps more hold
-     - FT-E14, V15
+     - both levels in one session (E23 over E22): setup -15.7 ps at SS on
+       2 endpoints, the bridge's write data into slice 1's configuration
+       request; hold -130.9 ps at SS on 47 and -93.6 ps at FF on 801 of the
+       top's own endpoints, with the port budgets put at the mean of all
+       flops, the slices' included (sign-off, with the top's registers
+       only, takes them otherwise). The chip's timing should take the port
+       budgets as sign-off does, from the top's registers
+     - FT-E23, V23
    * - Static drop
      - slice 0.463% (VDD) and 0.448% (VSS) against 0.5% at the workload
        run's full-load window (23.52 mW), fed at the top grid's M7

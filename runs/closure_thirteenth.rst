@@ -258,8 +258,8 @@ drop marks' skew in the ECO stage on the extracted wires, keeping the
 stage that makes the worse of a register's setup and hold best, and the
 tree's lateness found before the next route.
 
-Own checks and workload reports (W-E23, C-E23, SC-E23)
-------------------------------------------------------
+Own checks and workload reports (W-E23, C-E23, SC-E23, FT-E23)
+--------------------------------------------------------------
 
 ``make workload-summary``, ``cells-report``, ``scan-shift`` and
 ``flat-timing FLAT_RUN=routed`` on E23 over E22 (routed databases, the
@@ -284,8 +284,23 @@ slices' ECO views), beside V23::
 ``make scan-shift`` (SC-E23, 1,694 s): E23's and E22's netlists in Icarus;
 35 of 35 chains pass, 2,782 shift cycles: SCAN SHIFT PASS.
 
-``make flat-timing FLAT_RUN=routed`` was started on E23 over E22 beside
-the other checks; its result is given below when it has one.
+``make flat-timing FLAT_RUN=routed`` (FT-E23, 25 minutes): both netlists
+in one sta session a mode and corner, with the extracted wires of both
+levels::
+
+   setup top_to_slice  endpoints 5259   failing 2    wns_ps -15.7   (SS)
+   setup inside_slice  endpoints 91461  failing 0    wns_ps 1.0     (SS)
+   hold  top_only      endpoints 11277  failing 47   wns_ps -130.9  (SS)
+   hold  top_only      801 failing at FF, wns_ps -93.6
+   hold  inside_slice  endpoints 95136  failing 0    wns_ps 16.9    (SS)
+   Flat timing: FAIL
+
+The two setup misses are the bridge's write data into slice 1's
+configuration request (``command_wdata[21]`` to
+``u_config.request_data[21]``), which sign-off, timing the slice by its
+view, reads as met. The hold misses lie on the top's own paths, as on
+FT-E14: the flat session takes the port budgets from the mean of all
+flops, the slices' included.
 
 The floorplan check on R19's global placement (``make top-check``) passed
 its 11 items, the scan ports among them.

@@ -1790,3 +1790,13 @@ left out.
      -
      -
      - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - FT-E23
+     - both
+     - ``make flat-timing FLAT_RUN=routed`` on E23 over E22: setup -15.7 ps at SS on 2 top-to-slice endpoints; hold -130.9 ps (SS, 47) and -93.6 ps (FF, 801) on the top's own paths; inside the slices met; FAIL
+     - -15.7
+     - -19.0
+     - -130.9
+     -
+     -
+     -
+     - `Closure, thirteenth pass <closure_thirteenth.rst>`_

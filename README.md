@@ -113,7 +113,10 @@ Open (details in `signoff/pending` and `runs/closure_thirteenth.rst`):
   outline beside its east edge. The ECO stage's route repair is off
   (about an hour an iteration on the top); a keep-out along the slices'
   edges on M6 was not tried.
-- Flat timing across both levels (FT-E14, on an earlier layout).
+- Flat timing across both levels (FT-E23): setup -15.7 ps at SS on the
+  bridge's write data into slice 1, hold -130.9 ps at SS and -93.6 ps at
+  FF on the top's own paths, where the flat session takes the port
+  budgets from the mean of all flops.
 - Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
 
 | Target (specification) | Limit | Measured | Run |
@@ -142,11 +145,11 @@ Open (details in `signoff/pending` and `runs/closure_thirteenth.rst`):
 | SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-E23 |
 | Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E23 over E22 | SC-E23 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | RX-N9 |
-| Flat timing across the hierarchy | met | E14 over E7: setup met (+5.1 ps at SS), hold -78.5 ps (SS, 16 endpoints) and -103.9 ps (FF, 767 endpoints), all on the top's own paths (open) | FT-E14 (`make flat-timing FLAT_RUN=routed`) |
+| Flat timing across the hierarchy | met | E23 over E22: setup -15.7 ps at SS on 2 endpoints (the bridge's write data into slice 1's configuration request), hold -130.9 ps (SS, 47 endpoints) and -93.6 ps (FF, 801 endpoints), all hold misses on the top's own paths; inside the slices met (open) | FT-E23 (`make flat-timing FLAT_RUN=routed`) |
 
 The own checks and the workload reports of this pass ran on E23 over E22
-(W-E23, C-E23, SC-E23 and the floorplan check); the rows that name FT-E14
-and RX-N9 give an earlier layout's or the netlists' figures.
+(W-E23, C-E23, SC-E23, FT-E23 and the floorplan check); the row that
+names RX-N9 gives the synthesized netlists' figures.
 
 The routed slice R18 is shown in `doc/images/policy_slice_routed.png`.
 
@@ -155,10 +158,10 @@ stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`. Its route
 repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
 run E21r at commit `352e5f7`.
 
-On a clean clone of commit `83ea6a7`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 18 minutes 40 seconds with an empty home folder,
-beside the top's route. The commits after it change the documents, the
-records, the pictures and `signoff/pending` only.
+On a clean clone of commit `eeb83ee`, `.ci/run` (`make ci`) passed all
+thirteen of its steps in 16 minutes 24 seconds with an empty home folder.
+The commits after it change the documents, the records and
+`signoff/pending` only.
 
 ## Using the repository
 
