@@ -433,8 +433,9 @@ Open items
      - V23, V23c
    * - Top slew and capacitance
      - 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (worst 0.355 ns at
-       SS), most of them loads of two far loads' buffers; no capacitance
-       miss, no register clock pin over 60 ps at TT
+       SS), most of them loads of a few nets (the global routes left two
+       far loads' buffers over the limit, one with 29 loads); no
+       capacitance miss, no register clock pin over 60 ps at TT
      - V23, E23
    * - Flat timing
      - both levels in one session (E23 over E22): setup -15.7 ps at SS on

@@ -105,7 +105,8 @@ Open (details in `signoff/pending` and `runs/closure_thirteenth.rst`):
   TT and FF (V23; R17 met it, E14 read 79.8 ps); the cause of the tree's
   later mean is not found.
 - Top slew: 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (V23), most of
-  them loads of two far loads' buffers; no capacitance miss.
+  them loads of a few nets (the global routes left two far loads'
+  buffers over the limit, one with 29 loads); no capacitance miss.
 - Top VSS drop 1.929% against 1.9% (V23; V19 on R15 read 1.905%).
 - Top routing: the M6 short between `net15310` and `u_slice3`'s outline
   at (558.5, 94.1) um, which R17's and R19's routes both left after 40
