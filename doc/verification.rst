@@ -325,14 +325,33 @@ The reset simulation (``make reset-x``) runs ``tb/reset_x_tb.v`` on the RTL
 and on the synthesized netlists of both levels, with ``scan_en`` at 0. Both
 resets are held for eight ``axi_clk`` cycles from power-up. The bench then
 clears the tables, sends 32 descriptors on every pipe, resets the AXI slave
-alone and the core alone (for one cycle and for eight) under traffic, and
+alone and the core alone (for one cycle and for eight) under traffic, then
+reads ``KEY_MASK[0]`` of each slice k with a two-cycle core reset whose
+``rst_n`` falls k falling edges after the slice's request pulse, and
 checks at every falling edge of ``clk`` from the sixth edge of the first
 reset on. The control outputs are ``tm_result_valid``, the AXI ready and
 valid outputs, and ``result_valid``, ``busy`` and ``cfg_rsp_valid`` of every
 slice. ``tm_result``, ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_bresp`` and
 the slices' ``result`` are data that a valid qualifies, so they are checked
 only while their valid is high. ``scan_out`` is test data and is not
-checked. The run ends with ``RESET X PASS`` or ``RESET X FAIL``.
+checked. Besides, after every edge at which a slice takes its ``rst_n``
+low, that slice's ``cfg_rsp_valid`` must be 0: the response is a
+one-cycle pulse, exactly one for each request (specification, section
+Configuration engine), and a core reset clears the slice's configuration
+logic. The run ends with ``RESET X PASS`` or ``RESET X FAIL``.
+
+The slices' ports are checked here because the bench cannot see them. A
+lost core reset of a slice's ``cfg_rsp_valid`` changes only that port, in
+reset: the bridge reads the port only through its outstanding flags, which
+the in-reset level keeps at 0 from the slice's first reset edge to its first
+edge out of reset, and nothing inside the slice reads it. So no output of the
+top shows the fault in the functional mode, while this simulation finds the
+port unknown through the power-up reset, and at 1 after the first reset
+edge of the read whose reset falls as the slice answers (slice 3's). ``make
+ci`` runs the simulation on the RTL (``make reset-x-rtl``) and two planted
+faults on the RTL (``make reset-x-rtl-fault`` and ``make
+reset-x-response-fault``); the netlists' runs need the synthesized netlists
+and the cell models and are not in it.
 
 The scan shift simulation (``make scan-shift``) takes the netlists of both
 levels as ``SCAN_TOP_NETLIST`` and ``SCAN_SLICE_NETLIST``, by default the
@@ -394,8 +413,12 @@ the same run).
 
 Each check has a target that plants a fault in a copy under
 ``build/verify`` and must fail: ``make reset-x-faults`` removes the AXI
-reset of the write response valid in the RTL and disconnects ``rst_n``
-inside the top netlist, and ``make scan-shift-fault`` ties the scan enable
+reset of the write response valid in the RTL (``make reset-x-rtl-fault``),
+removes the core reset of the slices' ``cfg_rsp_valid`` in the RTL with
+that register and the core reset register starting at 0, so that only the
+check of the responses in reset can see it (``make
+reset-x-response-fault``), and disconnects ``rst_n`` inside the top
+netlist, and ``make scan-shift-fault`` ties the scan enable
 of one flop of chain 1 low in the slice netlist. ``make read-hold-fault``
 loads the read data register one cycle after the request in a copy of
 ``slice_config``, which gave 1,904 misses, and ``make bridge-read-fault``

@@ -61,3 +61,82 @@ defines:
   cycle count for it, so no run can tell.
 - ``LOST_COUNT`` bit 15: reaching it takes 32,768 lost results, over two
   million cycles.
+
+Lost reset of a slice's response valid
+--------------------------------------
+
+A fault in ``slice_config`` that removes the core-reset assignment of
+``cfg_rsp_valid``, so that the register keeps its value while ``rst_n`` is
+low, shows at the ports of ``policy_slice`` only: the port keeps its last
+value through a core reset, and is unknown from power-up until the slice's
+first edge out of reset. No output of the top shows it in the functional
+mode, so neither the bench, which sees only the top's ports, nor the
+sign-off's mutant runs of either level can catch it:
+
+- the bridge takes a slice's response only through
+  ``cfg_rsp_valid & request_outstanding``, and nothing inside the slice
+  reads the port;
+- ``request_outstanding`` is cleared at every edge at which the stretched
+  in-reset level ``core_in_reset`` is high: from the slice's first reset
+  edge to its first edge out of reset, where the register takes
+  ``response``, the same value as without the fault, since the fault
+  changes no other register;
+- the bridge sets an outstanding flag again only in ``DECODE``, after a new
+  access is taken, at least two edges later.
+
+The scan chains, which would show it in a capture cycle with the slice in
+reset, are inserted after synthesis and are not in the RTL.
+
+The four-state reset simulation (``make reset-x-rtl``) judges every slice's
+``cfg_rsp_valid`` from the sixth edge of the power-up reset and sees the
+fault as an unknown value. A register that starts at a known value, as in
+a two-state simulation or in silicon, shows the fault only as a value, so
+the reset bench also reads ``KEY_MASK[0]`` of each slice k with a
+two-cycle core reset whose ``rst_n`` falls k falling edges after the
+slice's request pulse, requires each slice's ``cfg_rsp_valid`` to be 0
+after every edge at which the slice takes its ``rst_n`` low, and fails
+unless at least one response stands at a slice's first reset edge. ``make
+ci`` runs the RTL's simulation, its planted fault and a second planted
+fault, ``make reset-x-response-fault``: the fault above, with the response
+register and the core reset register starting at 0 in the copy, so that no
+unknown value shows it.
+
+Runs on this machine, Icarus Verilog 13, on the RTL of commit ``1347fdc``,
+with the reset bench of that commit (old) or the one that reads with a
+core reset (new):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench, design
+     - Result
+   * - RX-C1
+     - old bench, RTL
+     - 1,042 cycles checked, no unknown value, RESET X PASS (14 s)
+   * - RX-F1
+     - old bench, RTL with the fault
+     - 96 unknown values, all ``cfg_rsp_valid`` of the eight slices in
+       cycles 7 to 18 (the power-up reset and the cycles before the slices'
+       first edge out of it), RESET X FAIL (10 s)
+   * - RX-C2
+     - new bench, RTL
+     - 1,356 cycles checked, no unknown or failed value, one response at a
+       first reset edge (slice 3), RESET X PASS (18 s)
+   * - RX-F2
+     - new bench, RTL with the fault
+     - 194 unknown or failed values, RESET X FAIL
+   * - RX-F3
+     - new bench, RTL with the fault and both registers starting at 0
+       (``make reset-x-response-fault``)
+     - 2 failed values, ``cfg_rsp_valid`` of slice 3 at 1 after the two
+       edges of its reset (cycles 1141 and 1142), RESET X FAIL
+   * - RX-V1
+     - new bench with every offset at 0, RTL
+     - no response at a first reset edge, RESET X FAIL (the guard against a
+       run that tests nothing)
+
+The bench's reads are answered at a fixed number of cycles after the
+request, so the offset that catches the fault (3 on this RTL) moves if that
+count changes; the guard then fails the run rather than letting it pass
+without a response at a reset edge.

@@ -34,7 +34,8 @@ run_signoff() {
 
 # Run a list of steps in order in the background, into a log of its own
 # Steps of one lane share a build folder's stages; lanes share none, so they
-# run side by side: the benches, the two-cycle read checks, and the flow.
+# run side by side: the benches, the two-cycle read checks and the RTL's reset
+# simulation, and the flow.
 lane() {
   local log=$1
   shift
@@ -70,7 +71,10 @@ lane build/ci/lane_slice_bench.log \
     signoff/policy_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_policy_slice ";;" \
   "two-cycle read" make --no-print-directory read-hold ";;" \
   "two-cycle read, planted fault" make --no-print-directory read-hold-fault ";;" \
-  "two-cycle collection, planted fault" make --no-print-directory bridge-read-fault ";;"
+  "two-cycle collection, planted fault" make --no-print-directory bridge-read-fault ";;" \
+  "reset simulation on the RTL" make --no-print-directory reset-x-rtl ";;" \
+  "reset simulation on the RTL, planted fault" make --no-print-directory reset-x-rtl-fault ";;" \
+  "reset simulation, slice response kept in reset" make --no-print-directory reset-x-response-fault ";;"
 lane build/ci/lane_flow.log \
   "policy_slice flow to global placement" make --no-print-directory slice-gpl ";;" \
   "policy_slice early" run_signoff build/ci/early_policy_slice.log \

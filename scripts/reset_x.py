@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--cells", help="cell models generated from the kit's Liberty")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/verify/reset_x"))
     parser.add_argument("--plant", action="store_true", help="run on a copy with a lost reset")
+    parser.add_argument("--plant-response", action="store_true",
+                        help="run on an RTL copy whose slices keep cfg_rsp_valid in a core reset, from known flops")
     args = parser.parse_args()
     started = time.time()
 
@@ -63,8 +65,21 @@ def main():
                       if name.startswith("fake") and name.endswith(".v"))
 
     # Collect the design
+    if args.plant_response and args.level != "rtl":
+        fail("--plant-response is for the rtl")
     if args.level == "rtl":
         design = rtl_files()
+        if args.plant_response:
+            # Drop the core reset of the slices' response valid, and start it
+            # and the core reset register at 0, so that no unknown value shows
+            # the fault: only a response held through a core reset can
+            config = os.path.join(ROOT, "rtl/slice_config.v")
+            design[design.index(config)] = plant(
+                config, r"(output reg +cfg_rsp_valid)(,[\s\S]*if \(!rst_n\) begin\s*)cfg_rsp_valid <= 1'b0;",
+                r"\1 = 1'b0\2", args.out, "slice_config.v")
+            control = os.path.join(ROOT, "rtl/reset_control.v")
+            design[design.index(control)] = plant(
+                control, r"(output reg +core_reset_n),", r"\1 = 1'b0,", args.out, "reset_control.v")
         if args.plant:
             # Drop the AXI reset of the write response valid, which then holds X
             slave = os.path.join(ROOT, "rtl/axi_slave.v")

@@ -9,7 +9,7 @@ RESET_SLICE_NETLIST ?= build/flow/policy_slice/results/1_2_yosys.v
 SCAN_TOP_NETLIST ?= build/flow/policy_mapper/results/7_eco.v
 SCAN_SLICE_NETLIST ?= build/flow/policy_slice/results/7_eco.v
 
-.PHONY: verify reset-x reset-x-rtl reset-x-netlist reset-x-faults scan-shift scan-shift-fault verify-cells
+.PHONY: verify reset-x reset-x-rtl reset-x-netlist reset-x-faults reset-x-rtl-fault reset-x-response-fault scan-shift scan-shift-fault verify-cells
 
 verify: reset-x scan-shift
 
@@ -38,11 +38,22 @@ reset-x-netlist: $(VERIFY_CELLS)
 	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/reset_x_netlist
 
 # Plant a lost reset in a copy of each and require the check to fail
-reset-x-faults: $(VERIFY_CELLS)
+# The RTL's run needs no cell models, so CI runs it alone (reset-x-rtl-fault).
+reset-x-rtl-fault:
 	! python3 scripts/reset_x.py rtl --plant --out $(VERIFY_DIR)/reset_x_rtl_fault
+	@echo "reset-x-rtl-fault: the planted fault was caught"
+
+# Keep the slices' response valid through a core reset in an RTL copy that
+# starts every flop on the path at 0, so that only the check of the slices'
+# responses in reset can see it
+reset-x-response-fault:
+	! python3 scripts/reset_x.py rtl --plant-response --out $(VERIFY_DIR)/reset_x_response_fault
+	@echo "reset-x-response-fault: the planted fault was caught"
+
+reset-x-faults: reset-x-rtl-fault reset-x-response-fault $(VERIFY_CELLS)
 	! python3 scripts/reset_x.py netlist --plant --top $(RESET_TOP_NETLIST) --slice $(RESET_SLICE_NETLIST) \
 	  --cells $(VERIFY_CELLS) --out $(VERIFY_DIR)/reset_x_netlist_fault
-	@echo "reset-x-faults: both planted faults were caught"
+	@echo "reset-x-faults: the three planted faults were caught"
 
 # Flush every scan chain of the top with the slices under it
 scan-shift: $(VERIFY_CELLS)

@@ -91,6 +91,14 @@ module reset_x_tb;
     dut.u_slice7.cfg_rsp_valid, dut.u_slice6.cfg_rsp_valid, dut.u_slice5.cfg_rsp_valid, dut.u_slice4.cfg_rsp_valid,
     dut.u_slice3.cfg_rsp_valid, dut.u_slice2.cfg_rsp_valid, dut.u_slice1.cfg_rsp_valid, dut.u_slice0.cfg_rsp_valid
   };
+  wire [7:0] slice_rst_n = {
+    dut.u_slice7.rst_n, dut.u_slice6.rst_n, dut.u_slice5.rst_n, dut.u_slice4.rst_n,
+    dut.u_slice3.rst_n, dut.u_slice2.rst_n, dut.u_slice1.rst_n, dut.u_slice0.rst_n
+  };
+  wire [7:0] slice_req_valid = {
+    dut.u_slice7.cfg_req_valid, dut.u_slice6.cfg_req_valid, dut.u_slice5.cfg_req_valid, dut.u_slice4.cfg_req_valid,
+    dut.u_slice3.cfg_req_valid, dut.u_slice2.cfg_req_valid, dut.u_slice1.cfg_req_valid, dut.u_slice0.cfg_req_valid
+  };
   wire [511:0] slice_result = {
     dut.u_slice7.result, dut.u_slice6.result, dut.u_slice5.result, dut.u_slice4.result,
     dut.u_slice3.result, dut.u_slice2.result, dut.u_slice1.result, dut.u_slice0.result
@@ -154,7 +162,12 @@ module reset_x_tb;
   end
 
   // Check the outputs on every falling edge of clk
+  // slice_reset_before holds each slice's rst_n at the falling edge before,
+  // which is the level that the slice took at the rising edge between.
   integer bit_index;
+  reg [7:0] slice_reset_before = 8'bx;
+  integer reset_answers_checked = 0;
+  integer answers_at_reset_edge = 0;
   always @(negedge clk) begin
     if (checking) begin
       checked_cycles = checked_cycles + 1;
@@ -176,6 +189,24 @@ module reset_x_tb;
         expect_known("u_slice.cfg_rsp_valid", bit_index, slice_rsp_valid[bit_index] === 1'bx || slice_rsp_valid[bit_index] === 1'bz);
       end
 
+      // A slice gives no response after an edge of its core reset
+      // The response is a one-cycle pulse, exactly one for each request
+      // (specification, section Configuration engine), and the core reset
+      // clears the slice's configuration logic, so a response that was
+      // high at the first reset edge falls there.
+      // Count the responses that stand at a slice's first reset edge, so a
+      // run in which none does cannot pass.
+      for (bit_index = 0; bit_index < PIPES; bit_index = bit_index + 1) begin
+        if (slice_reset_before[bit_index] === 1'b0 && slice_rsp_valid[bit_index] !== 1'b0) begin
+          fail($sformatf("u_slice.cfg_rsp_valid[%0d] is %b after an edge of the core reset", bit_index,
+                         slice_rsp_valid[bit_index]));
+        end
+        if (slice_reset_before[bit_index] === 1'b1 && slice_rst_n[bit_index] === 1'b0 &&
+            slice_rsp_valid[bit_index] === 1'b1) begin
+          answers_at_reset_edge = answers_at_reset_edge + 1;
+        end
+      end
+
       // Check the data that a valid qualifies
       for (bit_index = 0; bit_index < PIPES; bit_index = bit_index + 1) begin
         if (tm_result_valid[bit_index] === 1'b1) begin
@@ -193,6 +224,7 @@ module reset_x_tb;
         expect_known("s_axi_rresp and s_axi_rdata", 0, ^{s_axi_rresp, s_axi_rdata} === 1'bx);
       end
     end
+    slice_reset_before = slice_rst_n;
   end
 
   // Wait for the next axi_clk edge
@@ -270,6 +302,57 @@ module reset_x_tb;
     end
   endtask
 
+  // Read KEY_MASK[0] low of one slice and reset the core for two cycles,
+  // rst_n falling a given number of falling edges after the slice's request
+  // pulse. The read is answered at a fixed number of cycles after the
+  // request, so one of the offsets 0 to 7 puts the slice's first reset edge
+  // at an edge where its response register holds the answer. The response,
+  // OKAY before the reset or SLVERR from the slave, is not judged.
+  task read_with_core_reset(input integer slice, input integer offset);
+    integer waited;
+    integer request_waited;
+    begin
+      fork
+        begin
+          s_axi_araddr = {slice[3:0] + 4'd1, 16'h0040};
+          s_axi_arvalid = 1'b1;
+          waited = 0;
+          while (s_axi_arready !== 1'b1 && waited < HANDSHAKE_LIMIT) begin
+            axi_edge;
+            waited = waited + 1;
+          end
+          axi_edge;
+          s_axi_arvalid = 1'b0;
+          while (s_axi_rvalid !== 1'b1 && waited < HANDSHAKE_LIMIT) begin
+            axi_edge;
+            waited = waited + 1;
+          end
+          if (waited >= HANDSHAKE_LIMIT) begin
+            fail($sformatf("read of slice %0d with a core reset got no response", slice));
+            s_axi_arvalid = 1'b0;
+          end
+          axi_edge;
+        end
+        begin
+          request_waited = 0;
+          @(negedge clk);
+          while (slice_req_valid[slice] !== 1'b1 && request_waited < HANDSHAKE_LIMIT) begin
+            @(negedge clk);
+            request_waited = request_waited + 1;
+          end
+          if (request_waited >= HANDSHAKE_LIMIT) begin
+            fail($sformatf("slice %0d saw no request", slice));
+          end
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          wait_cycles(2);
+          rst_n = 1'b1;
+          reset_answers_checked = reset_answers_checked + 1;
+        end
+      join
+    end
+  endtask
+
   task wait_cycles(input integer count);
     begin
       repeat (count) @(negedge clk);
@@ -293,6 +376,7 @@ module reset_x_tb;
 
   // Run the phases
   reg [31:0] read_data;
+  integer slice_index;
   integer results_before [0:PIPES-1];
   initial begin
     for (pipe = 0; pipe < PIPES; pipe = pipe + 1) begin
@@ -371,6 +455,22 @@ module reset_x_tb;
     axi_read(20'h00004, read_data);
     if (read_data !== 32'd16) begin
       fail($sformatf("DROP_THRESHOLD reads %08h after the core reset", read_data));
+    end
+
+    // Reset the core as a slice answers a configuration read
+    // Slice k is read with rst_n falling k falling edges after its request.
+    start_phase("core reset at a slice's answer");
+    for (slice_index = 0; slice_index < PIPES; slice_index = slice_index + 1) begin
+      axi_edge;
+      read_with_core_reset(slice_index, slice_index);
+      wait_cycles(24);
+    end
+    if (reset_answers_checked != PIPES) begin
+      fail($sformatf("%0d of %0d reads with a core reset ran", reset_answers_checked, PIPES));
+    end
+    $display("%0d slice responses stood at a first core-reset edge", answers_at_reset_edge);
+    if (answers_at_reset_edge == 0) begin
+      fail("no slice response stood at a first core-reset edge");
     end
 
     // Drain and report
