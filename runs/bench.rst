@@ -131,6 +131,15 @@ core reset (new):
        (``make reset-x-response-fault``)
      - 2 failed values, ``cfg_rsp_valid`` of slice 3 at 1 after the two
        edges of its reset (cycles 1141 and 1142), RESET X FAIL
+   * - RX-N1
+     - new bench, synthesized netlists of both levels at commit
+       ``b199759`` (``make reset-x-netlist``)
+     - 1,356 cycles checked, no unknown or failed value, one response at a
+       first reset edge (slice 3), RESET X PASS (65 s)
+   * - RX-FF1
+     - ``make reset-x-faults`` at commit ``b199759``
+     - all three planted faults caught (the two RTL faults above and
+       ``rst_n`` disconnected in the top netlist), 4 min 48 s
    * - RX-V1
      - new bench with every offset at 0, RTL
      - no response at a first reset edge, RESET X FAIL (the guard against a

@@ -1800,3 +1800,33 @@ left out.
      -
      -
      - `Closure, thirteenth pass <closure_thirteenth.rst>`_
+   * - RX-C2
+     - both
+     - ``make reset-x-rtl`` with the bench that reads each slice with a core reset: 1,356 cycles, no unknown or failed value, one response at a first reset edge, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_
+   * - RX-N1
+     - both
+     - ``make reset-x-netlist`` on the synthesized netlists at ``b199759``: 1,356 cycles, no unknown or failed value, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_
+   * - RX-FF1
+     - both
+     - ``make reset-x-faults`` at ``b199759``: three planted faults caught (lost AXI reset, slices' response kept in a core reset, ``rst_n`` disconnected in the top netlist)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench and mutants <bench.rst>`_

@@ -145,12 +145,13 @@ Open (details in `signoff/pending` and `runs/closure_thirteenth.rst`):
 | Two pipes busy, six idle | at most 38% of full load | 27.3% (34.0 of 124.7 mW) | W-E23 |
 | SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-E23 |
 | Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E23 over E22 | SC-E23 (`make scan-shift`) |
-| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists (`make reset-x`) | RX-N9 |
+| No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists, and each slice's response valid at 0 after every edge of its core reset (`make reset-x`) | RX-C2, RX-N1 (`runs/bench.rst`) |
 | Flat timing across the hierarchy | met | E23 over E22: setup -15.7 ps at SS on 2 endpoints (the bridge's write data into slice 1's configuration request), hold -130.9 ps (SS, 47 endpoints) and -93.6 ps (FF, 801 endpoints), all hold misses on the top's own paths; inside the slices met (open) | FT-E23 (`make flat-timing FLAT_RUN=routed`) |
 
 The own checks and the workload reports of this pass ran on E23 over E22
-(W-E23, C-E23, SC-E23, FT-E23 and the floorplan check); the row that
-names RX-N9 gives the synthesized netlists' figures.
+(W-E23, C-E23, SC-E23, FT-E23 and the floorplan check); the reset
+simulation's row gives the RTL's and the synthesized netlists' figures
+(RX-C2 and RX-N1, bench and netlists of commit `b199759`).
 
 The routed slice R18 is shown in `doc/images/policy_slice_routed.png`.
 
