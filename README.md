@@ -160,10 +160,9 @@ stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`. Its route
 repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
 run E21r at commit `352e5f7`.
 
-On a clean clone of commit `eeb83ee`, `.ci/run` (`make ci`) passed all
-thirteen of its steps in 16 minutes 24 seconds with an empty home folder.
-The commits after it change the documents, the records and
-`signoff/pending` only.
+On a clean clone of commit `83506a2`, `.ci/run` (`make ci`) passed all
+sixteen of its steps in 13 minutes 59 seconds with an empty home folder.
+The commits after it change the documents only.
 
 ## Using the repository
 
