@@ -41,7 +41,7 @@ FLOW_TOP_ROUTE_KEY := $(call flow_key,$(FLOW_TOP_CTS_KEY) \
 FLOW_TOP_FINAL_KEY := $(call flow_key,$(FLOW_TOP_ROUTE_KEY) $(FLOW_SLICE_FINAL_KEY) \
   $(call flow_files_key,flow/scripts/top_pre_final_report.tcl flow/scripts/slice_final_report.tcl flow/scripts/save_image.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),Final))
 FLOW_TOP_ECO_KEY := $(call flow_key,$(FLOW_TOP_FINAL_KEY) $(FLOW_SLICE_ECO_VIEWS_KEY) \
-  $(call flow_files_key,flow/scripts/eco.tcl flow/scripts/useful_skew.tcl flow/scripts/clock_heads.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),ECO))
+  $(call flow_files_key,flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/useful_skew.tcl flow/scripts/clock_heads.tcl) $(call flow_section,$(FLOW_TOP_CONFIG),ECO))
 # The top's ECO times the slices by the views of the ECO'd slice and merges
 # its GDS
 FLOW_TOP_ECO_VIEWS := SLICE_VIEWS=$(CURDIR)/$(FLOW_SLICE_DIR)/eco_views \

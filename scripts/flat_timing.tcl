@@ -105,9 +105,54 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 
+# Port budgets from the top's own registers, as sign-off takes them
+# Sign-off times the slices by their views, so the mean arrival that the top's
+# port budgets count from, and the register nearest it, are the top's own
+# registers'. Read flat, the sign-off's helper (sourced by the constraints)
+# would count the slices' flops too and move the budgets to their mean. Each
+# time the constraints source it, its register latencies here leave out the
+# pins inside the slices.
+proc flat_top_latencies {} {
+  if {[info commands ::clock_arrival::latencies_all] ne ""} {
+    rename ::clock_arrival::latencies_all {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    set left 0
+    dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+      dict for {pin corners} $pins {
+        if {[regexp {^u_slice[0-7]/} [sta::get_full_name $pin]]} {
+          incr left
+          continue
+        }
+        dict set found $clock $pin $corners
+      }
+    }
+    if {!$left || ![dict size $found]} {
+      puts "Flat timing: FAIL, the budgets' register latencies left out $left slice pins and kept [dict size $found] clocks"
+      exit 1
+    }
+    return $found
+  }
+}
+rename source flat_stock_source
+proc source {args} {
+  set code [catch {uplevel 1 [list flat_stock_source {*}$args]} result options]
+  if {!$code && [file normalize [lindex $args end]] eq "/opt/signoff/sdc.tcl"} {
+    flat_top_latencies
+  }
+  return -options $options $result
+}
+
 # Read the top's constraints of the mode
 puts "Flat timing: reading $sdc_file"
 read_sdc $sdc_file
+rename source {}
+rename flat_stock_source source
+if {[info commands ::clock_arrival::latencies_all] eq ""} {
+  fail "$sdc_file did not source the sign-off's clock arrival helper"
+}
 
 # Take the SRAM derates from the slice's own constraints, which the top's constraints leave out
 set slice_sdc constraints/policy_slice.common.sdc

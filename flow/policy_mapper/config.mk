@@ -85,23 +85,25 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_pre_global_route.
 # clk registers' mean, then the slices and the registers to each other.
 export TOP_CLOCK_HEADS = clk_register_east:clk:slow clk_slice_root:clk:slow clk_register_root:slices:slow
 # Slew limit of the repairs on the global routes, 85% of the design's 320
-# ps (flow/scripts/top_pre_global_route.tcl). R17, repaired at 320 ps, had
-# 42 pins over 320 ps after the repairs and 44 at SS after the route; R19,
-# at 272 ps, had 25 and 83 (G19, V23).
+# ps, since the route makes some nets slower than their global routes
+# (flow/scripts/top_pre_global_route.tcl)
 export TOP_GRT_SLEW_LIMIT = 272
 # Useful skew on the global routes before the timing repair: a register
-# whose data misses setup takes its clock later, at most 40 ps after the
-# mean arrival on the global routes, since the specification holds port
-# registers to 55.6 ps of it (flow/scripts/top_pre_global_route.tcl). On
-# R19 it met setup and moved T3's drop marks' miss to hold: -66.3 ps at
-# SS, their clock 34 to 70 ps after the mean on the extracted wires (V23).
+# whose data misses setup takes its clock later, at most TOP_SKEW_LIMIT ps
+# after the mean arrival, within the specification's 55.6 ps for port
+# registers. A register on a port path takes it at most TOP_SKEW_PORT_LIMIT
+# ps after the mean there: its port budget and the port register skew bind
+# its clock to the mean from both sides, the global routes read that window
+# worse than the extracted wires, and the ECO stage sets it on the extracted
+# wires (ECO_SWAP) (flow/scripts/top_pre_global_route.tcl).
 export TOP_SKEW_CELL = BUFx2_ASAP7_75t_R
 export TOP_SKEW_LIMIT = 40
+export TOP_SKEW_PORT_LIMIT = 0
 # Hold margin on the global routes of the endpoints that axi_clk launches
-# into clk: on R17 they met 6 ps there, and the route took up to 20 ps from
-# the AXI slave's address and data into the bridge's command registers,
-# which sign-off read at -13.8 ps at FF (V21p). Each such endpoint under 26
-# ps gets a delay cell (flow/scripts/top_pre_global_route.tcl).
+# into clk, the bridge's command registers behind the AXI slave: the route
+# takes up to about 20 ps of hold from them, more than the repair's margin,
+# so each such endpoint under 26 ps gets a delay cell
+# (flow/scripts/top_pre_global_route.tcl)
 export TOP_GRT_CROSS_HOLD_MARGIN = 26
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_global_route.tcl
 # Forty rounds of detailed routing: R9 needed 46 of 64 rounds (about 130
@@ -117,11 +119,22 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.t
 # ECO
 # As the slice's (make top-eco), with the ECO'd slice's views. The stage
 # judges the routed top on its extracted wires and writes it as 7_eco, which
-# sign-off reads. It runs no round: a round's route reroutes about 32,000
-# of the top's nets and takes about an hour, and the flow repairs slew,
-# capacitance, setup and hold on the global routes instead. The settings
-# below serve a round.
+# sign-off reads. Its threshold-voltage swaps (ECO_SWAP,
+# flow/scripts/eco_swap.tcl) change no wire, so they need no route: they
+# bring the port registers within ECO_SWAP_PORT_SKEW ps of their clock's
+# mean, balance the setup and hold of the endpoints that miss one of them,
+# and make the drivers of nets over a slew limit faster. It runs no round: a
+# round's detailed route works over the whole die, about an hour on the top,
+# and the flow repairs slew, capacitance, setup and hold on the global routes
+# instead. The settings below the swaps' serve a round.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
+export ECO_SWAP = 1
+# 45 ps of the specification's 55.6 ps for port registers
+export ECO_SWAP_PORT_SKEW = 45
+# A swap keeps each corner's worst setup and hold slack at 2 ps or at its
+# value before the swap, whichever is lower
+export ECO_SWAP_FLOOR = 2
+export ECO_SWAP_MINUTES = 40
 export ECO_ROUNDS = 0
 # Setup to 20 ps, since a round reads the changed nets on placement
 # estimates

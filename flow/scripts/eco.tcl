@@ -435,6 +435,36 @@ set changes {}
 set edited 0
 set last_round 0
 
+# Threshold-voltage swaps on the routed wires (ECO_SWAP,
+# flow/scripts/eco_swap.tcl): they change no wire, so they need no route,
+# and the rounds below start from their state
+set ::eco_swapped 0
+if {[eco_setting ECO_SWAP 0]} {
+  source [file join [file dirname [info script]] eco_swap.tcl]
+  lappend changes [eco_swap_step]
+  set ::eco_swapped [expr {$::swap_count(faster) + $::swap_count(slower)}]
+  set clean [eco_figures swap]
+  if {$::eco_swapped} {
+    # The swapped state is the one to beat, and the one kept if no round
+    # does better; its wires are the routed database's
+    set ::eco_best [list [expr {$::eco_penalty + 1000 * $route_violations}] swap]
+    write_db $results/${output}_best.odb
+    file copy -force $results/$input.spef $results/${output}_best.spef
+    write_verilog -remove_cells [find_physical_only_masters] $results/${output}_best.v
+    set kept_obstructions {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      lappend kept_obstructions [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+    deleteRoutingObstructions
+    write_def $results/${output}_best.def
+    foreach kept $kept_obstructions {
+      odb::dbObstruction_create $block {*}$kept
+    }
+  }
+}
+
 # Route the nets of the route stage's own violations again
 # With ECO_ROUTE_REPAIR, the nets that the route stage's report names lose
 # their wires and are routed again with every other net held as it stands.
@@ -1057,11 +1087,15 @@ if {$edited && $best_round ne $last_round} {
       file copy -force $results/${output}_best.$extension $results/$output.$extension
     }
   }
-  lappend changes "kept: the state of [expr {$best_round eq "0" ? $input : $best_round eq "repair" ? "the route repair" : "round $best_round"}]"
+  lappend changes "kept: the state of [expr {$best_round eq "0" ? $input : $best_round eq "repair" ? "the route repair" : $best_round eq "swap" ? "the swaps" : "round $best_round"}]"
   set kept_copy 1
 }
 if {!$edited} {
-  puts "eco: no edit made, $output is a copy of $input"
+  if {$::eco_swapped} {
+    puts "eco: no round routed, $output is $input with its $::eco_swapped threshold-voltage swaps"
+  } else {
+    puts "eco: no edit made, $output is a copy of $input"
+  }
   file copy -force $results/$input.spef $results/$output.spef
 }
 if {!$clean} {

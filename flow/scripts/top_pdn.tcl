@@ -37,7 +37,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # global route ended with an overflow in the gcell of u_slice2's west pins
 # (run X13). With 4.74 the top read VDD 2.00% and VSS 2.15% (IR-V5).
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.8 -pitch 5.4 -offset 4.74
-add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 25 \
+# M8 pairs every 12.5 um: the pairs under the bump rows and one more pair
+# midway between them. The top routes no signal above M7, so M8 is free, and
+# the added pairs halve the width of metal that carries the current of a
+# strip's cells across to the M9 straps of the fed bump columns: the west
+# strip's cells stand up to 38 um west of the first VSS bump column, and
+# the top's worst VSS drop, 1.929% against 1.9%, stood there (pipe 2's T2
+# clock buffers at 14.7 um).
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing $pair_spacing -pitch 12.5 \
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $pair_spacing -pitch 25 \
   -offset $m9_offset -starts_with POWER

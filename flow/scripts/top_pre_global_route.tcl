@@ -335,12 +335,13 @@ proc top_hold_delay_cells {margin paths prefix} {
 # Each register whose data misses setup at the slow corner, while the paths
 # from it keep slack, gets buffers before its clock pin, up to TOP_SKEW_LIMIT
 # ps after the clock's mean arrival at any corner (flow/scripts/useful_skew.tcl,
-# as in the ECO stage). On R17's global routes the fill level's drop marks
-# (t3_result[54] and [60] of each pipe, behind tm_fill) missed setup by up to
-# 72.8 ps, which the repair could not mend, and sign-off read -35.4 ps on
-# them with their clock 37 ps before the mean at SS (V21p). The hold repair
-# that follows takes what the later clock costs their data's hold. The
-# slices' clock pins keep the balanced trunk (flow/scripts/top_trunk.tcl).
+# as in the ECO stage), and a register on a port path up to
+# TOP_SKEW_PORT_LIMIT ps after it. A port register's data and clock are bound
+# to the mean from both sides, by its port budget and the port register skew,
+# and the global routes read that window worse than the extracted wires do:
+# the routed ECO stage sets such a register's clock on the extracted wires
+# instead (ECO_SWAP). The slices' clock pins keep the balanced trunk
+# (flow/scripts/top_trunk.tcl).
 proc top_useful_skew {} {
   if {![env_var_exists_and_non_empty TOP_SKEW_CELL]} return
   if {[info commands ::clock_arrival::at_vertex] eq ""} {
@@ -349,7 +350,8 @@ proc top_useful_skew {} {
   source [file join $::top_scripts useful_skew.tcl]
   set ::eco_timing_corners $::env(CORNERS)
   set added [eco_useful_skew slow $::env(TOP_SKEW_CELL) $::env(TOP_SKEW_LIMIT) \
-    $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) _grt $::top_slice_masters]
+    $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) _grt $::top_slice_masters \
+    [expr {[env_var_exists_and_non_empty TOP_SKEW_PORT_LIMIT] ? $::env(TOP_SKEW_PORT_LIMIT) : $::env(TOP_SKEW_LIMIT)}]]
   puts "Useful skew: $added clock buffers on the global routes"
 }
 

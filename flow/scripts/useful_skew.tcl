@@ -63,12 +63,41 @@ proc eco_clock_arrivals {pin clock} {
   }
   return [dict get $rising $clock]
 }
-proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round {skip_masters {}}} {
+# Registers on port paths: those that a functional input reaches and those
+# that reach a functional output, scan ports left out ({name 1} for each)
+proc eco_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+      [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    dict set registers [get_full_name $cell] 1
+  }
+  return $registers
+}
+
+# A register on a port path takes its clock at most port_limit_ps after the
+# mean, where a caller gives one; others at most limit_ps after it
+proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round {skip_masters {}} {port_limit_ps ""}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set registers {}
   foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     dict set registers [get_full_name [get_cells -of_objects $clock_pin]] $clock_pin
+  }
+  set port_registers {}
+  if {$port_limit_ps ne ""} {
+    set port_registers [eco_port_registers]
   }
   set means {}
   set added 0
@@ -91,6 +120,7 @@ proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round {skip_
     }
     set outputs [get_pins -of_objects $inst -filter "direction == output"]
     set start [get_property $pin slack_max]
+    set register_limit [expr {[dict exists $port_registers [get_full_name $inst]] ? $port_limit_ps : $limit_ps}]
     set count 0
     while {1} {
       lassign [eco_pin_slacks $pin] setup
@@ -117,7 +147,7 @@ proc eco_useful_skew {corner cell limit_ps setup_margin hold_margin round {skip_
       set after [eco_clock_arrivals $clock_pin $clock]
       set over 0
       dict for {c time} $after {
-        if {[dict exists $means $clock $c] && 1e12 * ($time - [dict get $means $clock $c]) > $limit_ps} {
+        if {[dict exists $means $clock $c] && 1e12 * ($time - [dict get $means $clock $c]) > $register_limit} {
           set over 1
         }
       }
