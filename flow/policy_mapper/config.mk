@@ -135,6 +135,8 @@ export ECO_SWAP_PORT_SKEW = 45
 # value before the swap, whichever is lower
 export ECO_SWAP_FLOOR = 2
 export ECO_SWAP_MINUTES = 40
+# The design's slew limit
+export ECO_SWAP_SLEW_LIMIT = 320
 export ECO_ROUNDS = 0
 # Setup to 20 ps, since a round reads the changed nets on placement
 # estimates

@@ -13,9 +13,11 @@
 #   registers that come more than ECO_SWAP_PORT_SKEW ps before the mean
 #   arrival of their clock's registers is made slower, and one above late
 #   port registers faster, while the worst distance of a port register from
-#   the mean at any corner falls.
-# - Endpoints that miss setup or hold at any corner: the cells of the worst
-#   path and the clock cells that serve only a few registers before the
+#   the mean at any corner falls; in each of up to four passes, the
+#   ECO_SWAP_CLOCK_CELLS cells above the most such registers are tried.
+# - Endpoints that miss setup or hold at any corner, the worst first: the
+#   ECO_SWAP_PATH_CELLS cells of the worst path nearest the endpoint, and
+#   the clock cells that serve at most ECO_SWAP_LOCAL_SINKS pins before the
 #   endpoint's register, each in the direction that helps, while the worse
 #   of the endpoint's setup and hold slack rises (the useful skew of a port
 #   register, whose data and clock both count from the mean, is balanced so).
@@ -23,9 +25,11 @@
 #   worst slew falls.
 #
 # A swap stays only if, at every corner, the worst setup and hold slack stay
-# at or above the lower of their value before it and ECO_SWAP_FLOOR ps, the
-# total negative slack of each does not grow, and no pin is newly over a
-# slew limit. ECO_SWAP_MINUTES bounds the step; it says when it stops there.
+# at or above the lower of their value before it and ECO_SWAP_FLOOR ps, and
+# the total negative slack of each does not grow, and if the worst slew on
+# the nets of the swapped cell's pins stays within ECO_SWAP_SLEW_LIMIT ps or
+# does not grow. ECO_SWAP_MINUTES bounds the step; it says when it stops
+# there.
 
 # The kit's threshold voltages, slowest first
 set ::swap_flavors {R L SL}
@@ -120,7 +124,7 @@ proc swap_slew_pins {} {
 # The nets that an instance drives
 proc swap_output_nets {inst} {
   set nets {}
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       lappend nets $net
@@ -129,40 +133,61 @@ proc swap_output_nets {inst} {
   return $nets
 }
 
-# Try one swap: keep it when the check passes and the floors hold, else undo.
-# check is a command prefix that gets the figure before the swap and returns
-# the figure after it, or "" when the swap does not help.
-proc swap_try {inst step measure better} {
+# The state that a swap is judged against: each corner's slack as of the
+# last swap kept
+proc swap_state {} {
+  set ::swap_state_timing [swap_timing]
+}
+
+# The worst slew (ps) on the nets of an instance's pins
+proc swap_local_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set worst [expr {max($worst, [swap_net_slew $net])}]
+    }
+  }
+  return $worst
+}
+
+# Try one swap: keep it when the figure that measure returns gets better by
+# the command better, the floors hold, and the worst slew on the
+# instance's nets stays within ECO_SWAP_SLEW_LIMIT ps or does not grow;
+# else undo it. figure is the measure before the swap, where the caller has
+# it.
+proc swap_try {inst step measure better {figure ""}} {
   set master [swap_next $inst $step]
   if {$master eq "NULL"} {
     return 0
   }
   set old [$inst getMaster]
-  set before [swap_timing]
-  set figure [{*}$measure]
-  set ::swap_last_figure $figure
-  set over_before [swap_over_count $inst]
+  if {$figure eq ""} {
+    set figure [{*}$measure]
+  }
+  set slew [swap_local_slew $inst]
   swap_set $inst $master
   set after_figure [{*}$measure]
-  if {[{*}$better $figure $after_figure] && [swap_timing_kept $before [swap_timing]]
-      && [swap_over_count $inst] <= $over_before} {
-    incr ::swap_count([expr {$step > 0 ? "faster" : "slower"}])
-    set ::swap_last_figure $after_figure
-    return 1
+  if {[{*}$better $figure $after_figure]} {
+    set new_slew [swap_local_slew $inst]
+    if {$new_slew <= max($slew, $::swap_slew_limit)} {
+      set timing [swap_timing]
+      if {[swap_timing_kept $::swap_state_timing $timing]} {
+        set ::swap_state_timing $timing
+        set ::swap_last_figure $after_figure
+        incr ::swap_count([expr {$step > 0 ? "faster" : "slower"}])
+        return 1
+      }
+    }
   }
   swap_set $inst $old
   return 0
 }
 
-# Pins over their slew limit in the design
-proc swap_over_count {inst} {
-  return [sta::max_slew_violation_count]
-}
-
 proc swap_out_of_time {} {
   if {[clock seconds] > $::swap_deadline} {
     if {!$::swap_timed_out} {
-      puts "eco swap: stopped at its limit of $::env(ECO_SWAP_MINUTES) minutes"
+      puts "eco swap: stopped at its limit of $::swap_minutes minutes"
       set ::swap_timed_out 1
     }
     return 1
@@ -181,7 +206,12 @@ proc swap_clock_path {clock_pin} {
     set cell [get_cells -of_objects $driver]
     set ref [get_property $cell ref_name]
     if {[string match ICG* $ref]} {
-      set input [get_pins -quiet [get_full_name $cell]/CLK]
+      set input {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          lappend input $pin
+        }
+      }
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $ref]} {
       set input [get_pins -of_objects $cell -filter "direction == input"]
     } else {
@@ -227,7 +257,8 @@ proc swap_port_skew_better {before after} {
 }
 
 proc swap_port_skew_pass {} {
-  lassign [swap_port_skew_figure] worst excess
+  set figure [swap_port_skew_figure]
+  lassign $figure worst excess
   set start $worst
   puts [format "eco swap: port registers at most %.1f ps from their clock's mean, %.1f ps over %.1f ps in all" \
     $worst $excess $::swap_port_target]
@@ -249,21 +280,23 @@ proc swap_port_skew_pass {} {
         dict set votes $name [list $inst $step [incr count]]
       }
     }
-    set candidates [lsort -integer -decreasing -index 2 [lmap {name vote} $votes {
+    set candidates [lrange [lsort -integer -decreasing -index 2 [lmap {name vote} $votes {
       if {[lindex $vote 1] == 0} continue
       set vote
-    }]]
+    }]] 0 [expr {$::swap_clock_cells - 1}]]
     set kept 0
     foreach candidate $candidates {
       if {[swap_out_of_time]} break
       lassign $candidate inst step count
-      while {[swap_try $inst $step swap_port_skew_figure swap_port_skew_better]} {
+      while {[swap_try $inst $step swap_port_skew_figure swap_port_skew_better $figure]} {
+        set figure $::swap_last_figure
         incr kept
         puts [format "eco swap: clock cell %s to %s (%d port registers below over the target)" \
           [$inst getName] [[$inst getMaster] getName] $count]
       }
     }
-    lassign [swap_port_skew_figure] worst excess
+    set figure [swap_port_skew_figure]
+    lassign $figure worst excess
     puts [format "eco swap: port skew pass %d, %d swaps, port registers at most %.1f ps from the mean" $pass $kept $worst]
     if {!$kept} break
   }
@@ -285,9 +318,10 @@ proc swap_path_cells {pin delay corner} {
   set cells {}
   foreach end [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1] {
     foreach path_pin [[$end path] pins] {
+      # A port on the path has no instance of its own
+      if {[get_ports -quiet [get_full_name $path_pin]] ne ""} continue
       set cell [get_cells -quiet -of_objects $path_pin]
-      if {$cell eq ""} continue
-      set inst [sta::sta_to_db_inst $cell]
+      if {[llength $cell] != 1 || [catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} continue
       if {$inst ni $cells} {
         lappend cells $inst
       }
@@ -326,12 +360,18 @@ proc swap_endpoint_pass {} {
     }
   }
   puts "eco swap: [dict size $targets] endpoints miss setup or hold at a corner"
-  set mended 0
+  # The worst first
+  set ranked {}
   dict for {name miss} $targets {
-    if {[swap_out_of_time]} break
-    lassign $miss corner delay
     set pin [eco_pin $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    lappend ranked [list $name [swap_endpoint_figure $pin] {*}$miss]
+  }
+  set mended 0
+  foreach entry [lsort -real -index 1 $ranked] {
+    if {[swap_out_of_time]} break
+    lassign $entry name start corner delay
+    set pin [eco_pin $name]
     set start [swap_endpoint_figure $pin]
     for {set pass 0} {$pass < 3} {incr pass} {
       set figure [swap_endpoint_figure $pin]
@@ -355,7 +395,7 @@ proc swap_endpoint_pass {} {
       foreach inst [swap_local_clock_cells $register] {
         lappend candidates [list $inst [expr {-$data_step}]]
       }
-      foreach inst [swap_path_cells $pin $delay $worst_corner] {
+      foreach inst [lrange [swap_path_cells $pin $delay $worst_corner] 0 [expr {$::swap_path_cells - 1}]] {
         lappend candidates [list $inst $data_step]
       }
       set kept 0
@@ -389,7 +429,7 @@ proc swap_slew_pass {} {
     if {$net eq ""} continue
     set driver [eco_net_driver $net]
     if {$driver eq ""} continue
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+    dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $net
   }
   puts "eco swap: [dict size $over] pins over a slew limit, on [dict size $drivers] nets"
   dict for {name net} $drivers {
@@ -411,7 +451,11 @@ proc eco_swap_step {} {
   set ::swap_floor [eco_setting ECO_SWAP_FLOOR 2]
   set ::swap_port_target [eco_setting ECO_SWAP_PORT_SKEW 45]
   set ::swap_local_sinks [eco_setting ECO_SWAP_LOCAL_SINKS 4]
-  set ::swap_deadline [expr {[clock seconds] + 60 * [eco_setting ECO_SWAP_MINUTES 40]}]
+  set ::swap_path_cells [eco_setting ECO_SWAP_PATH_CELLS 16]
+  set ::swap_slew_limit [eco_setting ECO_SWAP_SLEW_LIMIT 320]
+  set ::swap_clock_cells [eco_setting ECO_SWAP_CLOCK_CELLS 40]
+  set ::swap_minutes [eco_setting ECO_SWAP_MINUTES 40]
+  set ::swap_deadline [expr {[clock seconds] + 60 * $::swap_minutes}]
   set ::swap_timed_out 0
   array set ::swap_count {faster 0 slower 0}
   if {[info commands ::clock_arrival::at_vertex] eq ""} {
@@ -420,9 +464,10 @@ proc eco_swap_step {} {
   set ::swap_port_registers [eco_port_registers]
   set ::swap_clock_pins {}
   foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-    dict set ::swap_clock_pins [get_full_name [get_cells -of_objects $clock_pin]] $clock_pin
+    dict set ::swap_clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] getName] $clock_pin
   }
   set start [clock seconds]
+  swap_state
   lassign [swap_port_skew_pass] skew_start skew_end
   lassign [swap_endpoint_pass] missed mended
   lassign [swap_slew_pass] slew_start slew_end
