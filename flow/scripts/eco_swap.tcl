@@ -7,7 +7,9 @@
 # only in their implant layers. A swap therefore changes no wire, and the
 # extracted wires still hold after it, so the step needs no route. It works
 # in three passes, each swap timed at every corner on the extracted wires and
-# kept only where it helps:
+# kept only where it helps. The step runs the endpoint pass, the port skew
+# pass, the endpoint pass again, the slew pass and the endpoint pass once
+# more:
 #
 # - Port register skew: a clock buffer, inverter or gate above port
 #   registers that come more than ECO_SWAP_PORT_SKEW ps before the mean
@@ -26,7 +28,8 @@
 #
 # A swap stays only if, at every corner, the worst setup and hold slack stay
 # at or above the lower of their value before it and ECO_SWAP_FLOOR ps, and
-# the total negative slack of each does not grow, and if the worst slew on
+# (outside the port skew pass) the total negative slack of each does not
+# grow, and if the worst slew on
 # the nets of the swapped cell's pins stays within ECO_SWAP_SLEW_LIMIT ps or
 # does not grow. ECO_SWAP_MINUTES bounds the step; it says when it stops
 # there.
@@ -91,7 +94,7 @@ proc swap_timing_kept {before after} {
     if {$new_setup_wns < min($setup_wns, $floor) - 0.05 || $new_hold_wns < min($hold_wns, $floor) - 0.05} {
       return 0
     }
-    if {$new_setup_tns < $setup_tns - 0.05 || $new_hold_tns < $hold_tns - 0.05} {
+    if {$::swap_tns_kept && ($new_setup_tns < $setup_tns - 0.05 || $new_hold_tns < $hold_tns - 0.05)} {
       return 0
     }
   }
@@ -159,6 +162,7 @@ proc swap_local_slew {inst} {
 proc swap_try {inst step measure better {figure ""}} {
   set master [swap_next $inst $step]
   if {$master eq "NULL"} {
+    incr ::swap_refused(flavor)
     return 0
   }
   set old [$inst getMaster]
@@ -168,20 +172,29 @@ proc swap_try {inst step measure better {figure ""}} {
   set slew [swap_local_slew $inst]
   swap_set $inst $master
   set after_figure [{*}$measure]
-  if {[{*}$better $figure $after_figure]} {
-    set new_slew [swap_local_slew $inst]
-    if {$new_slew <= max($slew, $::swap_slew_limit)} {
-      set timing [swap_timing]
-      if {[swap_timing_kept $::swap_state_timing $timing]} {
-        set ::swap_state_timing $timing
-        set ::swap_last_figure $after_figure
-        incr ::swap_count([expr {$step > 0 ? "faster" : "slower"}])
-        return 1
-      }
+  if {![{*}$better $figure $after_figure]} {
+    incr ::swap_refused(figure)
+  } elseif {[swap_local_slew $inst] > max($slew, $::swap_slew_limit)} {
+    incr ::swap_refused(slew)
+  } else {
+    set timing [swap_timing]
+    if {[swap_timing_kept $::swap_state_timing $timing]} {
+      set ::swap_state_timing $timing
+      set ::swap_last_figure $after_figure
+      incr ::swap_count([expr {$step > 0 ? "faster" : "slower"}])
+      return 1
     }
+    incr ::swap_refused(timing)
   }
   swap_set $inst $old
   return 0
+}
+
+# Print and clear the count of swaps refused, by reason
+proc swap_refusals {} {
+  puts [format "eco swap: refused %d swaps for want of a flavor, %d that did not help, %d over the slew limit, %d under the floors" \
+    $::swap_refused(flavor) $::swap_refused(figure) $::swap_refused(slew) $::swap_refused(timing)]
+  array set ::swap_refused {flavor 0 figure 0 slew 0 timing 0}
 }
 
 proc swap_out_of_time {} {
@@ -229,6 +242,7 @@ proc swap_clock_path {clock_pin} {
 # over the target
 proc swap_port_skew_figure {} {
   set worst 0.0
+  set ::swap_port_worst ""
   set excess 0.0
   set ::swap_port_offsets {}
   foreach clock [all_clocks] {
@@ -244,6 +258,9 @@ proc swap_port_skew_figure {} {
         }
       }
       dict set ::swap_port_offsets $pin $offset
+      if {abs($offset) > $worst} {
+        set ::swap_port_worst [format "%s %+.1f ps" [get_full_name $pin] $offset]
+      }
       set worst [expr {max($worst, abs($offset))}]
       set excess [expr {$excess + max(0.0, abs($offset) - $::swap_port_target)}]
     }
@@ -260,8 +277,8 @@ proc swap_port_skew_pass {} {
   set figure [swap_port_skew_figure]
   lassign $figure worst excess
   set start $worst
-  puts [format "eco swap: port registers at most %.1f ps from their clock's mean, %.1f ps over %.1f ps in all" \
-    $worst $excess $::swap_port_target]
+  puts [format "eco swap: port registers at most %.1f ps from their clock's mean (%s), %.1f ps over %.1f ps in all" \
+    $worst $::swap_port_worst $excess $::swap_port_target]
   set tried {}
   for {set pass 0} {$pass < 4 && $worst > $::swap_port_target && ![swap_out_of_time]} {incr pass} {
     # Each clock cell above an early or a late port register, with the
@@ -285,6 +302,8 @@ proc swap_port_skew_pass {} {
       set vote
     }]] 0 [expr {$::swap_clock_cells - 1}]]
     set kept 0
+    puts "eco swap: port skew pass $pass, [llength $candidates] clock cells to try,\
+      [llength [lsearch -all -index 1 $candidates -1]] of them slower"
     foreach candidate $candidates {
       if {[swap_out_of_time]} break
       lassign $candidate inst step count
@@ -295,9 +314,11 @@ proc swap_port_skew_pass {} {
           [$inst getName] [[$inst getMaster] getName] $count]
       }
     }
+    swap_refusals
     set figure [swap_port_skew_figure]
     lassign $figure worst excess
-    puts [format "eco swap: port skew pass %d, %d swaps, port registers at most %.1f ps from the mean" $pass $kept $worst]
+    puts [format "eco swap: port skew pass %d, %d swaps, port registers at most %.1f ps from the mean (%s)" \
+      $pass $kept $worst $::swap_port_worst]
     if {!$kept} break
   }
   return [list $start $worst]
@@ -416,6 +437,7 @@ proc swap_endpoint_pass {} {
       puts [format "eco swap: %s, worse of setup and hold %.1f to %.1f ps" $name $start $end]
     }
   }
+  swap_refusals
   return [list [dict size $targets] $mended]
 }
 
@@ -440,6 +462,7 @@ proc swap_slew_pass {} {
         [[$inst getMaster] getName] [swap_net_slew $net]]
     }
   }
+  swap_refusals
   return [list [dict size $over] [dict size [swap_slew_pins]]]
 }
 proc swap_falls {before after} {
@@ -458,6 +481,7 @@ proc eco_swap_step {} {
   set ::swap_deadline [expr {[clock seconds] + 60 * $::swap_minutes}]
   set ::swap_timed_out 0
   array set ::swap_count {faster 0 slower 0}
+  array set ::swap_refused {flavor 0 figure 0 slew 0 timing 0}
   if {[info commands ::clock_arrival::at_vertex] eq ""} {
     source /opt/signoff/sdc.tcl
   }
@@ -468,14 +492,23 @@ proc eco_swap_step {} {
   }
   set start [clock seconds]
   swap_state
-  lassign [swap_port_skew_pass] skew_start skew_end
+  set ::swap_tns_kept 1
+  # The endpoints first, so that the port skew pass finds slack to spend
   lassign [swap_endpoint_pass] missed mended
-  lassign [swap_slew_pass] slew_start slew_end
+  # A clock swap for the port skew moves many endpoints at once: it keeps
+  # each corner's worst slacks but may add to the totals, which the next
+  # endpoint pass takes back
+  set ::swap_tns_kept 0
+  lassign [swap_port_skew_pass] skew_start skew_end
+  set ::swap_tns_kept 1
+  swap_state
   lassign [swap_endpoint_pass] missed_again mended_again
-  set line [format "threshold-voltage swaps: %d cells faster, %d slower; port registers at most %.1f ps from the mean before, %.1f ps after; %d endpoints missing setup or hold, %d of them bettered, then %d and %d; %d pins over a slew limit before, %d after; %d s%s" \
-    $::swap_count(faster) $::swap_count(slower) $skew_start $skew_end $missed $mended \
-    $missed_again $mended_again $slew_start $slew_end [expr {[clock seconds] - $start}] \
-    [expr {$::swap_timed_out ? ", stopped at its time limit" : ""}]]
+  lassign [swap_slew_pass] slew_start slew_end
+  lassign [swap_endpoint_pass] missed_last mended_last
+  set line [format "threshold-voltage swaps: %d cells faster, %d slower; %d endpoints missing setup or hold, %d of them bettered; port registers at most %.1f ps from the mean before, %.1f ps after; then %d and %d endpoints; %d pins over a slew limit before, %d after; then %d and %d endpoints; %d s%s" \
+    $::swap_count(faster) $::swap_count(slower) $missed $mended $skew_start $skew_end \
+    $missed_again $mended_again $slew_start $slew_end $missed_last $mended_last \
+    [expr {[clock seconds] - $start}] [expr {$::swap_timed_out ? ", stopped at its time limit" : ""}]]
   puts "eco: $line"
   return $line
 }

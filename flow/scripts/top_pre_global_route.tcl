@@ -141,10 +141,15 @@ proc top_limit_violations {} {
 # The tree is built and balanced on placement estimates, and the routes part
 # its regions again: on the routed top R8 the east head's registers (T3) came
 # 103 ps before the mean of the clk registers at the slow corner, and the
-# slices' flops 44 ps before it. Before the repairs, with every clock wire on
-# its global route, each head of TOP_CLOCK_HEADS whose registers come early
-# gets buffers after it (flow/scripts/clock_heads.tcl), routed with the
-# repairs' changes.
+# slices' flops 44 ps before it. After the slew repairs, which buffer the
+# long trunk wires into the heads, and with every clock wire on its global
+# route, each head of TOP_CLOCK_HEADS whose registers come early gets buffers
+# after it (flow/scripts/clock_heads.tcl), routed at once. Balanced before
+# the repairs, the heads were parted again by them: the trunk into the
+# west head, which clocks most registers, took two wire buffers and a
+# BUFx6f far-load buffer, and the one into the east head (T3) two wire
+# buffers, so that T3, the reset control and the root gates' registers came
+# about 65 ps before the mean of the clk registers.
 proc top_clock_heads {} {
   if {![env_var_exists_and_non_empty TOP_CLOCK_HEADS]} return
   if {[info commands ::clock_arrival::at_vertex] eq ""} {
@@ -212,7 +217,6 @@ proc top_sdc_slew_limit {} {
 if {[info commands top_stock_repair_design_helper] eq ""} {
   rename repair_design_helper top_stock_repair_design_helper
   proc repair_design_helper {args} {
-    top_clock_heads
     set design_limit [top_sdc_slew_limit]
     if {[env_var_exists_and_non_empty TOP_GRT_SLEW_LIMIT]} {
       set_max_transition $::env(TOP_GRT_SLEW_LIMIT) [current_design]
@@ -226,6 +230,7 @@ if {[info commands top_stock_repair_design_helper] eq ""} {
       puts "After the far loads: $pins pins over a limit"
       lassign [top_limit_rounds $pins $repair 4 5] pins repair
     }
+    top_clock_heads
     set_max_transition $design_limit [current_design]
     lassign [top_limit_violations] pins repair
     puts "At the design's slew limit of $design_limit ps: $pins pins over a limit"
@@ -251,6 +256,8 @@ if {[info commands top_stock_repair_design_helper] eq ""} {
 # crowded west strip, 20 to 30 um from their loads. As in the ECO stage, the
 # driver gets a BUFx6f beside it for its loads more than 10 um away. The
 # loads are found before the edits, which the router then routes at once.
+# A clock net keeps its driver: a BUFx6f far-load buffer on the trunk into a
+# regional head would slow every register below it.
 proc top_far_loads {nets} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set far_limit [expr {10 * $units}]
@@ -259,7 +266,7 @@ proc top_far_loads {nets} {
     set net [get_nets -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
     if {[llength $net] != 1} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} continue
+    if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> driver_x driver_y
     set far {}
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
