@@ -93,7 +93,8 @@ $(foreach level,policy_mapper policy_slice,$(eval $(call flat_views_rule,$(level
 
 flat-views: $(call flat_netlist,policy_mapper) $(call flat_netlist,policy_slice)
 
-# One sta session: mode, corner, output folder, top limits, slice limits, slice SPEF
+# One sta session: mode, corner, output folder, top limits, slice limits, slice
+# SPEF, and settings of the session's own (optional)
 # The status file is written even when sta fails or times out, and the summary judges it.
 define flat_session
 	@echo "Flat timing: $(1) at the $(2) corner, into $(3)"
@@ -102,7 +103,7 @@ define flat_session
 	if python3 scripts/flat_limits.py $(1) --top $(4) --slice $(5) > $(3)/limits.txt 2> $(3)/sta.log; then \
 	  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(3) FLAT_LIMITS=$(3)/limits.txt \
 	    FLAT_TOP_NETLIST=$(call flat_netlist,policy_mapper) FLAT_SLICE_NETLIST=$(call flat_netlist,policy_slice) \
-	    FLAT_TOP_SPEF=$(call flat_spef,policy_mapper) FLAT_SLICE_SPEF=$(6) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+	    FLAT_TOP_SPEF=$(call flat_spef,policy_mapper) FLAT_SLICE_SPEF=$(6) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" $(7) \
 	    timeout $(FLAT_TIMEOUT) sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
 	    | tee $(3)/sta.log | grep --line-buffered '^Flat timing'; \
 	  code=$${PIPESTATUS[0]}; \
@@ -138,6 +139,14 @@ flat-timing: flat-views
 	  echo "Flat timing: FAIL, no Liberty lists from the flow settings"; exit 1; fi
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner),$(FLAT_RUN_DIR)/timing/$(mode)_$(corner),$(FLAT_LIMITS_TOP),$(FLAT_LIMITS_SLICE),$(call flat_spef,policy_slice))))
 	$(call flat_summary,$(FLAT_RUN_DIR)/timing,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_RUN_DIR)/flat_timing.rst)
+
+# The budgets' register latencies keep the slices' flops: the session must stop
+define flat_budgets_fault
+	@echo "Fault: the port budgets' register latencies keep the slices' flops"
+	$(call flat_session,shift,fast,$(FLAT_FAULT_DIR)/budgets/shift_fast,$(FLAT_LIMITS_TOP),$(FLAT_LIMITS_SLICE),$(call flat_spef,policy_slice),FLAT_SLICE_PINS='^no_slice/')
+	@! $(call flat_summary,$(FLAT_FAULT_DIR)/budgets,shift,fast,$(FLAT_FAULT_DIR)/budgets.rst) > $(FLAT_FAULT_DIR)/budgets.log
+	grep 'left out 0 slice pins' $(FLAT_FAULT_DIR)/budgets/shift_fast/sta.log
+endef
 
 # Plant faults in the flat timing and require that each fails with its message
 FLAT_FAULT_DIR = $(FLAT_FAULTS)/timing_$(FLAT_RUN)
@@ -175,4 +184,6 @@ flat-faults: flat-views
 	sed -i '/^hold all /d' $(FLAT_FAULT_DIR)/cut/shift_fast/figures.txt
 	@! $(call flat_summary,$(FLAT_FAULT_DIR)/cut,shift,fast,$(FLAT_FAULT_DIR)/cut.rst) > $(FLAT_FAULT_DIR)/cut.log
 	grep 'section for all is missing' $(FLAT_FAULT_DIR)/cut.log
-	@echo "Flat timing faults: all four caught"
+	@# With ideal clocks (FLAT_RUN=placed) the budgets take no register latency
+	$(if $(filter routed,$(FLAT_RUN)),$(flat_budgets_fault))
+	@echo "Flat timing faults: all $(if $(filter routed,$(FLAT_RUN)),five,four) caught"

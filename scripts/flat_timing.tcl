@@ -111,7 +111,8 @@ if {$clocks eq "propagated"} {
 # registers'. Read flat, the sign-off's helper (sourced by the constraints)
 # would count the slices' flops too and move the budgets to their mean. Each
 # time the constraints source it, its register latencies here leave out the
-# pins inside the slices.
+# pins inside the slices (FLAT_SLICE_PINS, a pattern on the pin names).
+set ::flat_slice_pins [expr {[info exists ::env(FLAT_SLICE_PINS)] ? $::env(FLAT_SLICE_PINS) : {^u_slice[0-7]/}}]
 proc flat_top_latencies {} {
   if {[info commands ::clock_arrival::latencies_all] ne ""} {
     rename ::clock_arrival::latencies_all {}
@@ -122,7 +123,7 @@ proc flat_top_latencies {} {
     set left 0
     dict for {clock pins} [::clock_arrival::latencies_all $skip] {
       dict for {pin corners} $pins {
-        if {[regexp {^u_slice[0-7]/} [sta::get_full_name $pin]]} {
+        if {[regexp $::flat_slice_pins [sta::get_full_name $pin]]} {
           incr left
           continue
         }
