@@ -137,6 +137,10 @@ export ECO_SWAP_FLOOR = 2
 export ECO_SWAP_MINUTES = 40
 # The design's slew limit
 export ECO_SWAP_SLEW_LIMIT = 320
+# Setup margin at the slices' inputs: the slice's timing view read the
+# bridge's write data into a slice's configuration request met where both
+# levels timed flat missed it by 15.7 ps
+export ECO_SWAP_BLOCK_MARGIN = 20
 export ECO_ROUNDS = 0
 # Setup to 20 ps, since a round reads the changed nets on placement
 # estimates

@@ -23,6 +23,8 @@
 #   endpoint's register, each in the direction that helps, while the worse
 #   of the endpoint's setup and hold slack rises (the useful skew of a port
 #   register, whose data and clock both count from the mean, is balanced so).
+#   A partition's inputs whose setup slack is under ECO_SWAP_BLOCK_MARGIN
+#   ps count too, and are raised to that margin.
 # - Pins over a slew limit: the net's driver is made faster while the net's
 #   worst slew falls.
 #
@@ -329,6 +331,11 @@ proc swap_endpoint_figure {pin} {
   sta::worst_slack -max
   return [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
 }
+# The setup slack of a partition's input over the corners (ps)
+proc swap_setup_figure {pin} {
+  sta::worst_slack -max
+  return [get_property $pin slack_max]
+}
 proc swap_rises {before after} {
   return [expr {$after > $before + 0.05}]
 }
@@ -381,25 +388,44 @@ proc swap_endpoint_pass {} {
     }
   }
   puts "eco swap: [dict size $targets] endpoints miss setup or hold at a corner"
-  # The worst first
+  # A partition's inputs to a margin of their own (ECO_SWAP_BLOCK_MARGIN),
+  # in setup alone; the other endpoints to the floor; the worst first
   set ranked {}
+  set blocks {}
+  if {$::swap_block_margin > $::swap_floor} {
+    sta::worst_slack -max
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] {
+        set setup [get_property $pin slack_max]
+        if {$setup eq "INF" || $setup >= $::swap_block_margin} continue
+        set name [get_full_name $pin]
+        dict set blocks $name 1
+        lappend ranked [list $name $setup slow max $::swap_block_margin swap_setup_figure]
+      }
+    }
+    puts "eco swap: [dict size $blocks] partition inputs under $::swap_block_margin ps of setup"
+  }
   dict for {name miss} $targets {
+    if {[dict exists $blocks $name]} continue
     set pin [eco_pin $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    lappend ranked [list $name [swap_endpoint_figure $pin] {*}$miss]
+    lappend ranked [list $name [swap_endpoint_figure $pin] {*}$miss $::swap_floor swap_endpoint_figure]
   }
+  set block_pins [llength [lmap name [dict keys $blocks] {expr {[dict exists $targets $name] ? [continue] : $name}}]]
   set mended 0
   foreach entry [lsort -real -index 1 $ranked] {
     if {[swap_out_of_time]} break
-    lassign $entry name start corner delay
+    lassign $entry name start corner delay floor measure
     set pin [eco_pin $name]
-    set start [swap_endpoint_figure $pin]
+    set start [$measure $pin]
     for {set pass 0} {$pass < 3} {incr pass} {
-      set figure [swap_endpoint_figure $pin]
-      if {$figure >= $::swap_floor} break
-      # The side that misses now, and the direction that helps it
+      set figure [$measure $pin]
+      if {$figure >= $floor} break
+      # The side that misses now, and the direction that helps it; a
+      # partition's input is raised in setup alone
       sta::worst_slack -max
-      set hold_misses [expr {[get_property $pin slack_min] <= [get_property $pin slack_max]}]
+      set hold_misses [expr {$measure eq "swap_endpoint_figure" && [get_property $pin slack_min] <= [get_property $pin slack_max]}]
       set delay [expr {$hold_misses ? "min" : "max"}]
       set worst_corner $corner
       set worst_slack 1e9
@@ -423,22 +449,23 @@ proc swap_endpoint_pass {} {
       foreach candidate $candidates {
         if {[swap_out_of_time]} break
         lassign $candidate inst step
-        while {[swap_try $inst $step [list swap_endpoint_figure $pin] swap_rises]} {
+        while {[swap_try $inst $step [list $measure $pin] swap_rises]} {
           incr kept
-          if {[swap_endpoint_figure $pin] >= $::swap_floor} break
+          if {[$measure $pin] >= $floor} break
         }
-        if {[swap_endpoint_figure $pin] >= $::swap_floor} break
+        if {[$measure $pin] >= $floor} break
       }
       if {!$kept} break
     }
-    set end [swap_endpoint_figure $pin]
+    set end [$measure $pin]
     if {$end > $start + 0.05} {
       incr mended
-      puts [format "eco swap: %s, worse of setup and hold %.1f to %.1f ps" $name $start $end]
+      puts [format "eco swap: %s, %s %.1f to %.1f ps" $name \
+        [expr {$measure eq "swap_endpoint_figure" ? "worse of setup and hold" : "setup"}] $start $end]
     }
   }
   swap_refusals
-  return [list [dict size $targets] $mended]
+  return [list [expr {[dict size $targets] + $block_pins}] $mended]
 }
 
 proc swap_slew_pass {} {
@@ -477,6 +504,7 @@ proc eco_swap_step {} {
   set ::swap_path_cells [eco_setting ECO_SWAP_PATH_CELLS 16]
   set ::swap_slew_limit [eco_setting ECO_SWAP_SLEW_LIMIT 320]
   set ::swap_clock_cells [eco_setting ECO_SWAP_CLOCK_CELLS 40]
+  set ::swap_block_margin [eco_setting ECO_SWAP_BLOCK_MARGIN 0]
   set ::swap_minutes [eco_setting ECO_SWAP_MINUTES 40]
   set ::swap_deadline [expr {[clock seconds] + 60 * $::swap_minutes}]
   set ::swap_timed_out 0
