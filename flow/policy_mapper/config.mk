@@ -123,12 +123,10 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_final_report.t
 # flow/scripts/eco_swap.tcl) change no wire, so they need no route: they
 # bring the port registers within ECO_SWAP_PORT_SKEW ps of their clock's
 # mean, balance the setup and hold of the endpoints that miss one of them,
-# and make the drivers of nets over a slew limit faster. One round follows
-# for what the swaps leave, the drop marks' setup among it: their window
-# between the fill input's budget and the mean is near zero at SS, and a
-# later clock needs buffers, which only a round can route. A round's
-# detailed route works over the whole die; the state kept is the best of
-# the swaps' and the round's.
+# and make the drivers of nets over a slew limit faster. It runs no round: a
+# round's detailed route works over the whole die, about an hour on the top,
+# and the flow repairs slew, capacitance, setup and hold on the global routes
+# instead. The settings below the swaps' serve a round.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/policy_slice_typical.lib
 export ECO_SWAP = 1
 # 45 ps of the specification's 55.6 ps for port registers
@@ -143,7 +141,7 @@ export ECO_SWAP_SLEW_LIMIT = 320
 # bridge's write data into a slice's configuration request met where both
 # levels timed flat missed it by 15.7 ps
 export ECO_SWAP_BLOCK_MARGIN = 20
-export ECO_ROUNDS = 1
+export ECO_ROUNDS = 0
 # Setup to 20 ps, since a round reads the changed nets on placement
 # estimates
 export ECO_SETUP_MARGIN = 20
