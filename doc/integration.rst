@@ -15,10 +15,11 @@ The ports and their behaviour are given in the policy mapper interface
 document, and the structure behind them in the specification.
 
 The block is **not signed off**. The slice's sign-off run on its current
-layout (V22, on R18 with its ECO E22) gives SIGNOFF PASS; the top's
-current layout (R19, which its ECO stage E23 writes without a round) was
-signed off in full (V23) and misses hold, port register skew, slew, the
-VSS drop and one routing short, each listed below.
+layout (V24, on R20 with its ECO E24) gives SIGNOFF PASS; the top's
+current layout (R21, which its ECO stage E25 writes with threshold-voltage
+swaps and no round) was signed off in full (V25) and misses setup at SS on
+T3's drop marks, hold by a few ps, one slew pin and one routing short, each
+listed below.
 Every figure names
 its run in ``runs/``. H1 is the first hand-off, built by ``make handoff``
 from the routed top R3 over the routed slice R1, with the parasitics that
@@ -289,24 +290,23 @@ and the package is the chip's.
      - VSS drop
      - Limit
      - Run
-   * - top, with the slices (R19 over E22)
-     - 210.9 mW
-     - 1.739%
-     - 1.929% (13.5 mV)
+   * - top, with the slices (R21 over E24)
+     - 210.7 mW
+     - 0.999% (6.99 mV)
+     - 1.406% (9.84 mV)
      - 1.9%
-     - V23
-   * - slice (E22)
+     - V25
+   * - slice (E24)
      - 23.52 mW
      - 0.463% (3.24 mV)
      - 0.448% (3.14 mV)
      - 0.5%
-     - V22
+     - V24
 
 The power is taken over the workload run's full-load window. The
-project's own analysis of the workloads (W-E23, ``make workload-summary``)
-reads the top at 1.58% (VDD) and 1.74% (VSS) at full load, and the two
-levels added at 1.25 times full load at 2.56% (VDD) and 2.72% (VSS)
-against 3%.
+project's own analysis of the workloads (W-E25, ``make workload-summary``)
+reads the top at 0.93% (VDD) and 1.29% (VSS) at full load, and the two levels added at 1.25
+times full load at 1.74% (VDD) and 2.17% (VSS) against 3%.
 
 These figures are estimates, because each SRAM counts the requirements'
 figure for a macro accessed every cycle instead of a model of the kit's
@@ -410,81 +410,75 @@ Open items
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF PASS at the slice (R18 with its ECO E22; 28 checks); the
-       top's current layout (R19 over E22, written as E23) gives SIGNOFF FAIL (24 checks passing, DRC and LVS among them; slack, electrical, IR and routing open)
-       in its full run; the clock check failed there for want of a
-       pending row for the port skew, and the run of the clock checks
-       alone with the row (V23c) gives them OPEN; not yet from one clean
+     - SIGNOFF PASS at the slice (R20 with its ECO E24; 28 checks); the
+       top's current layout (R21 over E24, written as E25) gives
+       SIGNOFF OPEN (26 checks passing, DRC, LVS, the clocks
+       and IR among them; slack, electrical and routing open) in its full run; not yet from one clean
        ``make signoff``
-     - V22, V23, V23c
+     - V24, V25
    * - Top setup and hold
-     - on R19: setup met at every corner (+18.3 ps at SS); hold -66.3 ps at
-       SS, -37.0 ps at TT and -23.1 ps at FF on 20, 18 and 37 endpoints,
-       T3's 16 drop marks (``t3_result[54]`` and ``[60]``) behind the fill
-       inputs at every corner, whose clock the useful skew on the global
-       routes delayed, 4 of the AXI slave's read address registers at SS
-       and 21 T1 descriptor registers at FF
-     - V23, E23
+     - on R21: setup -27.1 ps at SS on 9 endpoints, T3's drop marks
+       (``t3_result[54]`` and ``[60]``) behind the fill inputs, whose
+       setup and hold at SS leave a window near zero with their clocks at
+       the mean; met at TT and FF; hold -6.7 ps at SS on 2 endpoints (the
+       AXI slave's read address) and -5.0 ps at FF on 5 (T1 descriptor
+       registers), met at TT
+     - V25, E25
    * - Top port register skew
-     - 91.3, 79.8 and 72.3 ps against 55.6 ps at SS, TT and FF on R19, 428
-       of 1,277 port registers over at SS: T3's registers and the root gate
-       and reset control about 65 ps before a mean that came 64 ps later
-       than on R17 (met there), the drop marks 34 to 70 ps after it
-     - V23, V23c
+     - met: 40.3, 41.7 and 43.5 ps against 55.6 ps at SS, TT and FF on
+       R21, 0 of 1,277 port registers over (R19: 91.3 ps at SS)
+     - V25, E25
    * - Top slew and capacitance
-     - 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (worst 0.355 ns at
-       SS), most of them loads of a few nets (the global routes left two
-       far loads' buffers over the limit, one with 29 loads); no
-       capacitance miss, no register clock pin over 60 ps at TT
-     - V23, E23
+     - one pin over 0.32 ns at SS (``input311/A``, 0.338 ns, behind the
+       hold buffer ``hold18819``); no capacitance miss, no register clock
+       pin over 60 ps at TT
+     - V25, E25
    * - Flat timing
-     - both levels in one session (E23 over E22): setup -15.7 ps at SS on
-       2 endpoints, the bridge's write data into slice 1's configuration
-       request; hold -130.9 ps at SS on 47 and -93.6 ps at FF on 801 of the
-       top's own endpoints, with the port budgets put at the mean of all
-       flops, the slices' included (sign-off, with the top's registers
-       only, takes them otherwise). The chip's timing should take the port
-       budgets as sign-off does, from the top's registers
-     - FT-E23, V23
+     - both levels in one session (E25 over E24), with the port budgets
+       from the top's registers, as sign-off takes them: the top's own
+       figures equal sign-off's; setup -4.8 ps at SS on 29 endpoints into
+       the slices, the worst from the reset control's ``core_reset_n``
+       into slice 7's policer, which the slice's timing view reads at
+       least 20 ps better; inside the slices met
+     - FT-E25, V25
    * - Static drop
      - slice 0.463% (VDD) and 0.448% (VSS) against 0.5% at the workload
        run's full-load window (23.52 mW), fed at the top grid's M7
-       landings; top on R19 1.739% (VDD) and 1.929% (VSS) against 1.9%, at
-       pipe 2's T2 clock buffers in the west strip; with the bench's
-       full-load activity at 1.25 times full load the two levels add to
-       2.56% (VDD) and 2.72% (VSS) against 3%; estimates (SRAMs at their
-       specified power)
-     - V22, V23, W-E23
+       landings; top on R21 0.999% (VDD) and 1.406% (VSS) against 1.9%,
+       with M8 pairs every 12.5 um; with the bench's full-load activity at
+       1.25 times full load the two levels add to 1.74% (VDD) and 2.17% (VSS) against 3%;
+       estimates (SRAMs at their specified power)
+     - V24, V25, W-E25
    * - Routing
-     - top R19: one M6 short between ``net15310`` and ``u_slice3``'s
-       outline at (558.5, 94.1) um, the one that R17's route left too: the
-       router ends an M6 wire 59 nm inside the slice's outline beside its
-       east edge; slice: none, DRC and LVS clean
-     - R19, V23, V22
+     - top R21: one M6 short between ``net15310`` and ``u_slice3``'s
+       outline at (558.5, 94.1) um, the one that R17's and R19's routes
+       left too: the router ends an M6 wire 59 nm inside the slice's
+       outline beside its east edge; slice: none, DRC and LVS clean
+     - R21, V25, V24
    * - Clock tree
-     - regional heads balanced on the global routes and in the ECO stage
-       (specification, section Clocks and clock gating); the ECO stage
-       and the top's repair on the global routes also delay the clock of a
-       register that misses setup, at most 40 ps after the mean on their
-       own wires (T3's drop marks on E14 and G19; on R19's extracted wires
-       they came 34 to 70 ps after it at SS); the insertion delays of H1
+     - regional heads balanced on the global routes after their slew
+       repairs (specification, section Clocks and clock gating); no clock
+       net takes a far-load buffer there; the repair on the global routes
+       delays the clock of a register that misses setup, at most 40 ps
+       after the mean, or to the mean for a register on a port path; the
+       ECO stage swaps clock cells between threshold voltages to bring port
+       registers within 45 ps of the mean; the insertion delays of H1
        above are R3's and will change
-     - E8, X11, R3, H1, E14, G19, V23
+     - E8, X11, R3, H1, G21, E25
    * - ECO stage
-     - built (``make slice-eco``, ``make top-eco``); the slice's (E22, two
-       rounds with useful skew) is signed off in V22; the top's runs no
-       round, since a round's route reroutes about 30,000 nets, about an
-       hour a round; the stage destroys the stored access points before
-       the router's pin access, which let pin access and a one-iteration
-       route run through on a copy of R15 where the router had stopped
-       (E17a, E17c), but no full round of the top has run since
-     - E22, V22, E23, PA-R15
+     - built (``make slice-eco``, ``make top-eco``); the slice's (E24, two
+       rounds with useful skew) is signed off in V24; the top's swaps cells
+       between threshold voltages on the extracted wires, with no route
+       (E25, 90 swaps), and runs no round: a round tried on R21 (E26)
+       stopped once on an untouched pin without access point and then
+       stood at 586 routing violations after 7 of its 10 iterations
+     - E24, V24, E25, E26
    * - Workload power and IR reports
-     - W-E23 (E23 over E22): idle 3.6% and partial 27.3% of full-load
+     - W-E25 (E25 over E24): idle 3.5% and partial 27.3% of full-load
        standard-cell power; no SRAM selected in idle and neither masked
-       bank under load; levels added at 1.25 times full load 2.56% (VDD)
-       and 2.72% (VSS) against 3%; H2 holds W-E14's reports
-     - W-E23, H2
+       bank under load; levels added at 1.25 times full load 1.74% (VDD)
+       and 2.17% (VSS) against 3%; H2 holds W-E14's reports
+     - W-E25, H2
    * - Abstract of the top
      - no LEF or Liberty of ``policy_mapper`` itself is written; placing it
        as a chip block needs both

@@ -1830,3 +1830,173 @@ left out.
      -
      -
      - `Bench and mutants <bench.rst>`_
+   * - G21a
+     - top
+     - synthesis, placement and tree as G19 (equal figures at every stage); global route with the heads balanced before the slew repairs, as G19: a BUFx6f far-load buffer on the trunk into the west head; stopped 22 minutes into its route
+     - -80.2
+     - -963.8
+     - 6.1
+     - 0
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - SW-G21a
+     - top
+     - scratch: the ECO stage's threshold-voltage swaps on G21a's global routes (written and read back as SPEF, 2 threads), the port skew pass first: no clock cell swap kept; slew pins from 19 to 1, 376 s
+     - -63.9
+     -
+     - -10.3
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - G21
+     - top
+     - global route with the heads balanced after the slew repairs and no far-load buffer on a clock net: 2 pins over 320 ps left (G21a: 25), 26 useful-skew and 23 cross-clock delay cells; port registers at most 72.2 ps from the mean (G21a: 124.5 ps)
+     - -73.6
+     - -765.9
+     - 6.0
+     - 0
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - SW-G21
+     - top
+     - scratch: the swaps on G21's global routes, endpoints first: port registers from 72.2 to 41.8 ps of the mean, 99 endpoints bettered, 14 left, slew pins from 4 to 1, 392 s
+     - -46.5
+     -
+     - -3.0
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - R20
+     - slice
+     - R18's stages built again from placement (45 minutes of route to 0 violations) and final: the same figures as R18
+     - -29.7
+     - -320.6
+     - 2.6
+     - 0
+     - 0
+     - 48,036
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - E24
+     - slice
+     - ECO stage on R20: the same table as E22 round by round, clean after round 2
+     - 0.9
+     - 0.0
+     - 12.9
+     -
+     - 0
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - V24
+     - slice
+     - sign-off run of E24: SIGNOFF PASS, 28 checks; drop 0.463% (VDD) and 0.448% (VSS) at 23.52 mW; port register skew 44.0 ps; every recorded figure equal to V22's
+     - 0.9
+     - 0.0
+     - 12.9
+     -
+     - 0
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - R21
+     - top
+     - G21 routed (40 iterations, 1 hour 32 minutes; the M6 short of R17 and R19 at u_slice3 left again) and final
+     - -53.8
+     - -503.8
+     - -5.8
+     - 0
+     - 1
+     - 173,331
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - E25
+     - top
+     - ECO stage on R21 with the threshold-voltage swaps and no round, on E24's views: port registers within 42.1 ps of the mean, slow 8 setup endpoints (the drop marks), slow 2 and fast 5 hold endpoints, 1 slew pin at SS
+     - -25.1
+     - -92.0
+     - -6.6
+     -
+     - 1
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - IR-E25
+     - top
+     - scratch: sign-off's IR check alone on E25 (a copy of the configuration naming E25's database and GDS): VDD 0.999%, VSS 1.406% against 1.9% at the full-load window, 204 and 165 feed points
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - E26
+     - top
+     - ECO stage on R21 with the swaps and one round (commit ``26096ca``): drop marks given clock buffers; the round's route stopped on DRT-1231 at an untouched pin, and again at 586 violations after 7 of its 10 iterations; stopped, not kept
+     -
+     -
+     -
+     -
+     - 586
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - C-E25
+     - both
+     - ``make cells-report POWER_RUN=routed`` on E25 over E24: SLVT 11.1% (slice) and 6.8% (top), 99.7% of flops behind clock gates, widest channels 8.208 and 11.868 um
+     -
+     -
+     -
+     -
+     -
+     - 29,904
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - SC-E25
+     - both
+     - ``make scan-shift`` on E25's and E24's netlists: 35 of 35 chains, 2,782 shift cycles, 1,320 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - FT-E25
+     - both
+     - ``make flat-timing FLAT_RUN=routed`` on E25 over E24, port budgets from the top's registers: the top's own figures equal sign-off's; setup -4.8 ps at SS on 29 endpoints into the slices (worst from the reset control's core_reset_n); FAIL
+     - -27.1
+     - -154.6
+     - -6.6
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - FF-E25
+     - both
+     - ``make flat-faults FLAT_RUN=routed`` on E25 over E24: five planted faults caught, the budgets' register latencies keeping the slices' flops among them
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - W-E25
+     - both
+     - ``make workload-summary`` on E25 over E24 (routed databases, the slices' ECO views): idle 3.5% and partial 27.3% of full-load standard-cell power; levels added at 1.25 x full load VDD 1.74%, VSS 2.17%; no SRAM selected in idle, neither masked bank under load
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_
+   * - V25
+     - top
+     - full sign-off run of E25: SIGNOFF OPEN, 26 checks passing (DRC on 360 of 1,800 windows, LVS, clocks with port register skew 40.3 ps, IR with VDD 0.999% and VSS 1.406%, levels among them); slack (setup -27.1 ps at SS on the drop marks, hold -6.7 ps), electrical (1 slew pin) and routing (1 M6 short) open
+     - -27.1
+     - -108.3
+     - -6.7
+     -
+     - 1
+     -
+     - `Closure, fourteenth pass <closure_fourteenth.rst>`_

@@ -14,7 +14,7 @@ all).
 
 ![Routed policy_mapper](doc/images/policy_mapper_routed.png)
 
-*Routed `policy_mapper`, run R19 (commit `83ea6a7`; drawn by
+*Routed `policy_mapper`, run R21 (commit `2e815df`; drawn by
 `flow/scripts/save_image.tcl`, scaled to 1,400 pixels with ImageMagick):
 eight `policy_slice` partitions in two columns of four rows, the descriptor
 pins, T1, T2 and the SSID table in the west strip, the traffic manager pins
@@ -25,144 +25,160 @@ end of the north edge.*
 
 ## Status
 
-The design is **not signed off**. The thirteenth pass
-(`runs/closure_thirteenth.rst`) rebuilt both levels once more: the slice
-from its floorplan with the grid's trim script fixed, so that its abstract
-carries every M6 strap of its supply pins again, and the top from
-synthesis, with three changes to its repairs on the global routes (useful
-skew before the timing repair, slew repaired to 272 ps with rounds after
-the far loads' buffers, delay cells on the endpoints that `axi_clk`
-launches into `clk`).
+The design is **not signed off**. The fourteenth pass
+(`runs/closure_fourteenth.rst`) rebuilt both levels and found why the top's
+clock tree had come later: the repairs on the global routes, which ran after
+the regional heads had been balanced, put a BUFx6f far-load buffer on the
+trunk into the west head, ahead of 4,853 of the 5,404 `clk` registers. The
+heads are now balanced after those repairs and no clock net takes a
+far-load buffer; the useful skew on the global routes holds port registers
+at the mean; the ECO stage swaps cells between threshold voltages on the
+extracted wires, with no route; the top's M8 pairs stand every 12.5 um; and
+flat timing takes the port budgets from the top's registers, as sign-off
+does.
 
-- `policy_slice` (route R18 with its ECO E22): sign-off V22 gives
-  **SIGNOFF PASS**, 28 checks, with setup +0.9 ps at SS, hold +12.9 ps at
-  FF, port register skew 44.0 ps and no slew miss, and the drop 0.463%
-  (VDD) and 0.448% (VSS) at the full-load window's 23.52 mW.
-- `policy_mapper` (route R19, which the ECO stage E23 writes as `7_eco`
-  without a round): the full sign-off run V23 gives **SIGNOFF FAIL**. 24
-  checks pass, among them DRC (on 360 of the die's 1,800 windows), LVS,
-  power, equivalence, bench, gate-level simulation, coverage, mutants and
-  the slice's sign-off (`levels`); slack, electrical, IR and routing are
-  open under their rows of `signoff/pending`; the clock check fails,
-  because no row stood for the port skew when the run started. The run of
-  the clock checks alone with that row (V23c) gives them OPEN.
-  - Setup is met at every corner (+18.3 ps at SS) for the first time on
-    the top.
-  - Hold misses by 66.3 ps at SS on T3's 16 drop marks behind the fill
-    inputs, whose clock the useful skew on the global routes delayed
-    (40 ps after the mean at most there, 34 to 70 ps after it on the
-    extracted wires at SS).
-  - Port register skew is 91.3 ps against 55.6 ps at SS: T3's other
-    registers came about 65 ps before a mean that was 64 ps later than on
-    R17, and the drop marks after it.
-  - 83 pins are over the slew limit at SS (worst 0.355 ns).
-  - The VSS drop is 1.929% against 1.9% (VDD 1.739%).
-  - The route left the same M6 short at `u_slice3` as R17's.
+- `policy_slice` (route R20 with its ECO E24, R18 and E22 built again):
+  sign-off V24 gives **SIGNOFF PASS**, 28 checks, with every figure of V22:
+  setup +0.9 ps at SS, hold +12.9 ps at FF, port register skew 44.0 ps,
+  no slew miss, and the drop 0.463% (VDD) and 0.448% (VSS) at the
+  full-load window's 23.52 mW.
+- `policy_mapper` (route R21, which the ECO stage E25 writes as `7_eco`
+  with 90 threshold-voltage swaps and no round): the full sign-off run V25
+  gives **SIGNOFF OPEN**: 26 checks pass, among them DRC (on 360 of the
+  die's 1,800 windows), LVS, the clocks, IR, power, equivalence, bench,
+  gate-level simulation, coverage, mutants and the slice's sign-off
+  (`levels`); slack, electrical and routing are open under their rows of
+  `signoff/pending`. V23 on R19 had failed, with 24 checks passing.
+  - Hold: -6.7 ps at SS on 2 endpoints (the AXI slave's read address),
+    -5.0 ps at FF on 5 (T1 descriptor registers), met at TT; R19 missed by
+    66.3 ps on the drop marks.
+  - Setup misses by 27.1 ps at SS on 9 endpoints, T3's drop marks behind
+    the fill inputs, where R19 met it: with their clocks held at the mean,
+    their setup and hold at SS leave a window near zero, and the later
+    clock that their setup needs calls for clock buffers, which only an ECO
+    round can route. The round that was tried did not converge (586 routing
+    violations after 7 of its 10 iterations) and was stopped.
+  - Port register skew is met: 40.3, 41.7 and 43.5 ps against 55.6 ps at SS, TT and FF, where
+    R19 read 91.3, 79.8 and 72.3 ps.
+  - One pin is over the slew limit at SS (0.338 ns against 0.32 ns), where
+    R19 had 83.
+  - Static drop is met: 0.999% (VDD) and 1.406% (VSS) at the full-load window against 1.9%, where R19 read 1.739% and 1.929%
+    (estimates).
+  - The route left the same M6 short at `u_slice3` as R17's and R19's.
+- Flat timing across both levels (FT-E25): the top's own paths read as
+  sign-off reads them, now that the session takes the port budgets from the
+  top's registers (hold -6.6 ps at SS, where FT-E23 read -130.9 ps), and
+  setup misses by 4.8 ps at SS on 29 endpoints into the slices, the worst
+  from the reset control's `core_reset_n`, which the swaps clocked later
+  for its port register skew; FAIL.
 - Release 1.0 (`runs/release_1_0.rst`) is not written.
 
-Figures of this pass were made at commit `83ea6a7`, whose flow files
-rebuild R18, E22, R19 and E23. The later commits change the documents,
-the records, the pictures, `signoff/pending` and two comments of the
-top's configuration; the comments are part of the key of the top's
-global route, so `make` at a later commit builds that stage and the ones
-after it again, with the same settings.
+Figures of this pass were made at commit `2e815df`, whose flow files
+rebuild R20, E24, R21 and E25 (its top configuration is that of
+`a04ab04`, under which E25 ran). `make signoff` was not run in one piece
+from a clean checkout in this pass: the stages were built by `make` target
+by target, as the records give, and the slice's stages up to its
+placement and both levels' synthesis came from the build folder of an
+earlier session with equal content keys. The later commits change the
+documents, the records, the pictures and `signoff/pending`.
 
 Closed:
 
-- Slice sign-off: SIGNOFF PASS (V22), with DRC (258 rules on 36 of 156
-  windows, no marker outside the stock blocks' rules), LVS, routing,
-  equivalence, bench, gate-level simulation, coverage and mutants among
-  its 28 checks.
+- Slice sign-off: SIGNOFF PASS (V24), with DRC (on 36 of 156 windows),
+  LVS, routing, equivalence, bench, gate-level simulation, coverage and
+  mutants among its 28 checks.
 - Slice static IR at full load: 0.463% (VDD) and 0.448% (VSS) against
-  0.5% (V22; estimates, the SRAMs at their specified power).
-- The slice abstract's supply pins: the top's grid lands on all 360 (VDD)
-  and 353 (VSS) points of the slices' M6 straps (`scripts/ir_sources.py
-  --against` on R19's floorplan), where R17's landed on 19 per net.
-- Top setup: met at SS, TT and FF (V23).
-- Top hold of the bridge's command registers behind the AXI slave
-  (axi_clk into clk), -13.8 ps at FF on R17: met (V23).
+  0.5% (V24; estimates, the SRAMs at their specified power).
+- The top's supply points: its grid lands on all 360 (VDD) and 353 (VSS)
+  points of the slices' M6 straps, and its 204 VDD and 165 VSS bump
+  points stand on its M9 straps (`make ir-sources-build-check` on R21's
+  floorplan).
+- Top port register skew: 40.3, 41.7 and 43.5 ps against 55.6 ps at SS, TT
+  and FF (V25).
+- Top static drop at full load: 0.999% (VDD) and 1.406% (VSS) against 1.9% (V25) (estimates).
+- Top hold of the drop marks (-66.3 ps at SS on R19): met (V25).
 - Top scan ports: every one on the north edge (35 of 35 scan inputs reach
   one scan flop's SI or one slice's scan input only, on which the
-  functional mode's multicycle rests; floorplan check on R19's global
+  functional mode's multicycle rests; floorplan check on R21's global
   placement, 11 of 11 items).
 - Size at synthesis: slice 22,399 cells buffers and ties aside (24,073 in
-  all) against 36,000 (V22); the top's own 19,805 (21,264 in all) against
-  21,000 (V23).
+  all) against 36,000 (V24); the top's own 19,805 (21,264 in all) against
+  21,000 (V25).
 
-Open (details in `signoff/pending` and `runs/closure_thirteenth.rst`):
+Open (details in `signoff/pending` and `runs/closure_fourteenth.rst`):
 
-- Top hold on R19 (E23, V23): -66.3 ps at SS, -37.0 ps at TT and -23.1 ps
-  at FF on 20, 18 and 37 endpoints, the 16 drop marks at every corner. On
-  R17's extracted wires their setup and hold at SS added to about +4 ps,
-  so a clock about 37 ps after R17's would meet both; on the global
-  routes they added to about -85 ps, and the skew procedure, which keeps a
-  stage while setup misses, took their clock to its limit. This is worse
-  than the figure listed before the twelfth pass (E14: -50.7 ps at FF).
-  Next: skew the drop marks in the ECO stage on the extracted wires,
-  keeping the stage that makes the worse of setup and hold best; not
-  built or run in this pass.
-- Top port register skew: 91.3, 79.8 and 72.3 ps against 55.6 ps at SS,
-  TT and FF (V23; R17 met it, E14 read 79.8 ps); the cause of the tree's
-  later mean is not found.
-- Top slew: 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (V23), most of
-  them loads of a few nets (the global routes left two far loads'
-  buffers over the limit, one with 29 loads); no capacitance miss.
-- Top VSS drop 1.929% against 1.9% (V23; V19 on R15 read 1.905%).
+- Top setup: -27.1 ps at SS on 9 endpoints, the drop marks (V25); met at
+  TT and FF. Worse than R19's, which met it. Next: two clock buffers
+  before each drop mark, which needs an ECO round whose route converges
+  (the round's route from the ECO's state stood at 586 violations after
+  7 iterations with every net free; with held nets the top's router
+  stopped on the slices' access points in earlier passes).
+- Top hold: -6.7 ps at SS (2 endpoints) and -5.0 ps at FF (5) (V25),
+  better than the figure listed before (-50.7 ps).
+- Top slew: 1 pin over 0.32 ns at SS (V25), `input311/A` behind the hold
+  buffer `hold18819`; no capacitance miss.
 - Top routing: the M6 short between `net15310` and `u_slice3`'s outline
-  at (558.5, 94.1) um, which R17's and R19's routes both left after 40
-  iterations: the router ends an M6 wire 59 nm inside the slice's
+  at (558.5, 94.1) um, which R17's, R19's and R21's routes all left after
+  40 iterations: the router ends an M6 wire 59 nm inside the slice's
   outline beside its east edge. The ECO stage's route repair is off
   (about an hour an iteration on the top); a keep-out along the slices'
   edges on M6 was not tried.
-- Flat timing across both levels (FT-E23): setup -15.7 ps at SS on the
-  bridge's write data into slice 1, hold -130.9 ps at SS and -93.6 ps at
-  FF on the top's own paths, where the flat session takes the port
-  budgets from the mean of all flops.
+- Flat timing across both levels: FT-E25 fails on the top's own
+  misses above and on setup -4.8 ps at SS into the slices (29 endpoints),
+  the worst from the reset control's `core_reset_n` into slice 7's
+  policer, which the slice's timing view reads at least 20 ps better than
+  the flat session.
+- `make signoff` in one piece from a clean checkout, and the hand-off of
+  this layout (`make handoff`), were not run in this pass.
 - Top hold buffers: 2,645 of R13's 30,459 cells (8.7%) against 5%.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V22, V23 |
-| Latency | at most 13 cycles | 11 cycles | V22, V23 |
-| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the slice, 15 of 15 at the top | V22, V23 |
-| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | V23 |
-| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V22 |
-| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V22, V23 |
-| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V22 |
-| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside | V23 |
+| Throughput | 8 results/cycle, 7.2 G/s | 8.0 results/cycle, 7.2 G/s (bench `workload`) | V24, V25 |
+| Latency | at most 13 cycles | 11 cycles | V24, V25 |
+| Bench on the RTL, both levels | every run passes | 14 of 14 items pass at the slice, 15 of 15 items pass at the top | V24, V25 |
+| Mutants, top | 85% of 30, 70% of 20 | 93% (28 of 30), 100% (20 of 20) | V25 |
+| Mutants, slice | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | V24 |
+| Coverage, both levels | 90% of lines and branches | 100% of lines and branches | V24, V25 |
+| Slice size | about 24,000 cells (size bar 36,000, buffers and ties aside) | 24,073 cells at synthesis, 22,399 buffers and ties aside, `POLICER_PROFILES` = 26 | V24 |
+| Top's own size | about 14,000 cells (size bar 21,000, buffers and ties aside) | 21,264 cells at synthesis, 19,805 buffers and ties aside | V25 |
 | Placed timing, SS, 5% OCV | WNS no worse than -56 ps | slice +17.3 ps, top -174.0 ps (first pass +28.0 ps) | P5, T4 (T3) |
-| Setup and hold, every mode and corner, with parasitics | met | slice on E22: setup +0.9 ps (SS), hold +12.9 ps (FF), met in both modes; top on E23: setup met (+18.3 ps at SS), hold -66.3 ps (SS, 20 endpoints), -37.0 ps (TT, 18), -23.1 ps (FF, 37), the drop marks behind the fill inputs (open) | V22, V23 |
-| Port register skew | at most 5% of the period (55.6 ps) | slice 44.0 ps at SS; top on E23 91.3, 79.8 and 72.3 ps at SS, TT and FF (open) | V22, V23, V23c |
-| Slew and capacitance | Liberty's and 0.32 ns | slice none over (worst 0.281 ns); top on E23 83, 9 and 7 pins over 0.32 ns at SS, TT and FF (worst 0.355 ns at SS), no capacitance miss (open) | V22, V23 |
-| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R19: one M6 short left by the route at `u_slice3` (open), DRC clean on 360 of 1,800 windows, LVS clean | V22, V23 |
-| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on R19's global placement |
-| SLVT share | at most 28% of cells | slice 11.1% (3,339 of 30,008), top 6.7% (2,041 of 30,639) | C-E23 (`make cells-report`, E23 over E22) |
-| Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels | C-E23 |
-| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E23, floorplan check on R19's global placement |
-| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.463%, VSS 0.448% at the full-load window's 23.52 mW; top VDD 1.739%, VSS 1.929% at pipe 2's T2 clock buffers (open) (estimates: SRAMs at their specified power) | V22, V23 |
-| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 1.98% (top) + 0.58% (slice) = 2.56%, VSS 2.17% + 0.55% = 2.72%, with the bench's full-load activity (estimates) | W-E23 (`make workload-summary`) |
-| Idle standard-cell power | at most 15% of full load | 3.6% (4.47 of 124.7 mW, typical corner) | W-E23 |
-| Two pipes busy, six idle | at most 38% of full load | 27.3% (34.0 of 124.7 mW) | W-E23 |
-| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-E23 |
-| Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E23 over E22 | SC-E23 (`make scan-shift`) |
+| Setup and hold, every mode and corner, with parasitics | met | slice on E24: setup +0.9 ps (SS), hold +12.9 ps (FF), met in both modes; top on E25: setup -27.1 ps at SS on 9 endpoints, the drop marks behind the fill inputs, met at TT and FF; hold -6.7 ps (SS, 2 endpoints) and -5.0 ps (FF, 5), met at TT (open) | V24, V25 |
+| Port register skew | at most 5% of the period (55.6 ps) | slice 44.0 ps at SS; top on E25 40.3, 41.7 and 43.5 ps at SS, TT and FF | V24, V25 |
+| Slew and capacitance | Liberty's and 0.32 ns | slice none over (worst 0.281 ns); top on E25 one pin over 0.32 ns at SS (0.338 ns), none at TT and FF, no capacitance miss (open) | V24, V25 |
+| Routing, DRC, LVS | clean | slice clean (DRC on 36 of 156 windows); top on R21: one M6 short left by the route at `u_slice3` (open), DRC clean on 360 of 1,800 windows, LVS clean | V24, V25 |
+| Pins by side | AXI and scan on the north, descriptors west, traffic manager east | met, every scan port on the north edge | floorplan check on R21's global placement |
+| SLVT share | at most 28% of cells | slice 11.1% (3,339 of 30,008), top 6.8% (2,020 of 29,904) | C-E25 (`make cells-report`, E25 over E24) |
+| Flops behind clock gates | at least 92% | 99.7% (49,971 of 50,129), both levels | C-E25 |
+| Channels | at most 12 um | 8.208 um between columns, 11.868 um between rows | C-E25, floorplan check on R21's global placement |
+| Static IR drop at full load | top 1.9%, slice 0.5% | slice VDD 0.463%, VSS 0.448% at the full-load window's 23.52 mW; top VDD 0.999%, VSS 1.406% (estimates: SRAMs at their specified power) | V24, V25 |
+| Static IR drop, both levels added, 1.25 x full load | 3% per supply | VDD 1.16% (top) + 0.58% (slice) = 1.74%, VSS 1.62% + 0.55% = 2.17%, with the bench's full-load activity (estimates) | W-E25 (`make workload-summary`) |
+| Idle standard-cell power | at most 15% of full load | 3.5% (4.40 of 124.5 mW, typical corner) | W-E25 |
+| Two pipes busy, six idle | at most 38% of full load | 27.3% (33.9 of 124.5 mW) | W-E25 |
+| SRAM selects | none in idle, no masked bank under load | none of 72 selected in idle; neither masked bank (slice 7, banks 3 and 5) under full load | W-E25 |
+| Scan shift through every chain | passes | 35 of 35 chains, 2,782 shift cycles, on the routed netlists of E25 over E24 | SC-E25 (`make scan-shift`) |
 | No unknown control output after reset (Icarus) | none | none on the RTL and the synthesized netlists, and each slice's response valid at 0 after every edge of its core reset (`make reset-x`) | RX-C2, RX-N1 (`runs/bench.rst`) |
-| Flat timing across the hierarchy | met | E23 over E22: setup -15.7 ps at SS on 2 endpoints (the bridge's write data into slice 1's configuration request), hold -130.9 ps (SS, 47 endpoints) and -93.6 ps (FF, 801 endpoints), all hold misses on the top's own paths; inside the slices met (open) | FT-E23 (`make flat-timing FLAT_RUN=routed`) |
+| Flat timing across the hierarchy | met | E25 over E24, port budgets from the top's registers: the top's own paths as sign-off reads them (setup -27.1 ps at SS, hold -6.6 ps at SS and -5.0 ps at FF); setup -4.8 ps at SS on 29 endpoints into the slices, the worst from the reset control into slice 7; inside the slices met (open) | FT-E25 (`make flat-timing FLAT_RUN=routed`) |
 
-The own checks and the workload reports of this pass ran on E23 over E22
-(W-E23, C-E23, SC-E23, FT-E23 and the floorplan check); the reset
-simulation's row gives the RTL's and the synthesized netlists' figures
-(RX-C2 and RX-N1, bench and netlists of commit `b199759`).
+The own checks and the workload reports of this pass ran on E25 over E24
+(W-E25, C-E25, SC-E25, FT-E25 and FF-E25, and the floorplan check on R21's
+global placement); the reset simulation's row gives the RTL's and the
+synthesized netlists' figures (RX-C2 and RX-N1, bench and netlists of
+commit `b199759`, whose RTL and synthesis this pass keeps).
 
-The routed slice R18 is shown in `doc/images/policy_slice_routed.png`.
+The routed slice R20 (as R18) is shown in `doc/images/policy_slice_routed.png`.
 
 The ECO stage's decap step (`ECO_DECAPS_OUT`), which no level sets now,
 stays in `flow/scripts/eco.tcl`; it ran at commit `c68e2ac`. Its route
 repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
-run E21r at commit `352e5f7`.
+run E21r at commit `352e5f7`. Its rounds, off at the top, ran there last
+as E26 at commit `26096ca`, whose route did not converge.
 
-On a clean clone of commit `83506a2`, `.ci/run` (`make ci`) passed all
-sixteen of its steps in 13 minutes 59 seconds with an empty home folder.
-The commits after it change the documents only.
+On a clean clone of commit `9f6bf31`, `.ci/run` (`make ci`) passed all
+sixteen of its steps in 17 minutes 24 seconds with an empty home folder.
+The later commits change the flow's global-route hook and ECO stage and
+their settings, which CI does not run, the documents, the records and
+`signoff/pending`.
 
 ## Using the repository
 
