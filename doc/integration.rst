@@ -421,8 +421,8 @@ Open items
        (``t3_result[54]`` and ``[60]``) behind the fill inputs, whose
        setup and hold at SS leave a window near zero with their clocks at
        the mean; met at TT and FF; hold -6.7 ps at SS on 2 endpoints (the
-       AXI slave's read address) and -5.0 ps at FF on 5 (T1 descriptor
-       registers), met at TT
+       worst the AXI slave's ``read_address[16]``) and -5.0 ps at FF on 5
+       (the worst pipe 6's ``t1_desc[18]``), met at TT
      - V25, E25
    * - Top port register skew
      - met: 40.3, 41.7 and 43.5 ps against 55.6 ps at SS, TT and FF on

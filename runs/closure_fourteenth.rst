@@ -81,10 +81,11 @@ and TT and kept only if each corner's worst setup and hold slack stay at 2 ps
 or at their value before it, whichever is lower, and (outside the port skew
 pass) their totals do not grow.
 
-Scratch runs on the global routes (SW-G21a and SW-G21, the global routes
-written and read back as SPEF, 2 threads) tried it before the routed
-database existed. A swap and its undo left every slack and clock mean as it
-was. On G21::
+Scratch runs tried it before the routed database existed. On the slice's
+tree database, with its estimated wires written and read back as SPEF, a
+swap of a clock buffer and its undo left every slack and the clock's mean
+as they were. On the top's global routes, written and read back as SPEF
+(SW-G21a and SW-G21, 2 threads), the step ran through; on G21::
 
    port registers at most 72.2 ps from the mean before, 41.8 ps after
    99 endpoints missing setup or hold bettered, 14 left

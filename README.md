@@ -49,21 +49,21 @@ does.
   gate-level simulation, coverage, mutants and the slice's sign-off
   (`levels`); slack, electrical and routing are open under their rows of
   `signoff/pending`. V23 on R19 had failed, with 24 checks passing.
-  - Hold: -6.7 ps at SS on 2 endpoints (the AXI slave's read address),
-    -5.0 ps at FF on 5 (T1 descriptor registers), met at TT; R19 missed by
-    66.3 ps on the drop marks.
+  - Hold: -6.7 ps at SS on 2 endpoints (the worst the AXI slave's
+    `read_address[16]`), -5.0 ps at FF on 5 (the worst pipe 6's
+    `t1_desc[18]`), met at TT; R19 missed by 66.3 ps on the drop marks.
   - Setup misses by 27.1 ps at SS on 9 endpoints, T3's drop marks behind
     the fill inputs, where R19 met it: with their clocks held at the mean,
     their setup and hold at SS leave a window near zero, and the later
     clock that their setup needs calls for clock buffers, which only an ECO
     round can route. The round that was tried did not converge (586 routing
     violations after 7 of its 10 iterations) and was stopped.
-  - Port register skew is met: 40.3, 41.7 and 43.5 ps against 55.6 ps at SS, TT and FF, where
-    R19 read 91.3, 79.8 and 72.3 ps.
+  - Port register skew is met: 40.3, 41.7 and 43.5 ps against 55.6 ps at
+    SS, TT and FF, where R19 read 91.3, 79.8 and 72.3 ps.
   - One pin is over the slew limit at SS (0.338 ns against 0.32 ns), where
     R19 had 83.
-  - Static drop is met: 0.999% (VDD) and 1.406% (VSS) at the full-load window against 1.9%, where R19 read 1.739% and 1.929%
-    (estimates).
+  - Static drop is met: 0.999% (VDD) and 1.406% (VSS) at the full-load
+    window against 1.9%, where R19 read 1.739% and 1.929% (estimates).
   - The route left the same M6 short at `u_slice3` as R17's and R19's.
 - Flat timing across both levels (FT-E25): the top's own paths read as
   sign-off reads them, now that the session takes the port budgets from the
@@ -95,7 +95,8 @@ Closed:
   floorplan).
 - Top port register skew: 40.3, 41.7 and 43.5 ps against 55.6 ps at SS, TT
   and FF (V25).
-- Top static drop at full load: 0.999% (VDD) and 1.406% (VSS) against 1.9% (V25) (estimates).
+- Top static drop at full load: 0.999% (VDD) and 1.406% (VSS) against
+  1.9% (V25; estimates).
 - Top hold of the drop marks (-66.3 ps at SS on R19): met (V25).
 - Top scan ports: every one on the north edge (35 of 35 scan inputs reach
   one scan flop's SI or one slice's scan input only, on which the
