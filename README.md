@@ -175,11 +175,9 @@ repair (`ECO_ROUTE_REPAIR`), off at both levels, ran only as the scratch
 run E21r at commit `352e5f7`. Its rounds, off at the top, ran there last
 as E26 at commit `26096ca`, whose route did not converge.
 
-On a clean clone of commit `9f6bf31`, `.ci/run` (`make ci`) passed all
-sixteen of its steps in 17 minutes 24 seconds with an empty home folder.
-The later commits change the flow's global-route hook and ECO stage and
-their settings, which CI does not run, the documents, the records and
-`signoff/pending`.
+On a clean clone of commit `d85f241`, `.ci/run` (`make ci`) passed all
+sixteen of its steps in 10 minutes 53 seconds with an empty home folder.
+The commits after it change the documents and `signoff/pending` only.
 
 ## Using the repository
 
